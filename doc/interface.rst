@@ -509,9 +509,21 @@ While the state-valid flag is set and no command runs, ``prim_ready`` and
 ``vtx_ready`` are high except when the block's queues are full. The block
 takes one record every two cycles with four tiles each, and one vertex word a
 cycle, at the same time, with ``ready`` held high, when the L2 takes writes
-without back-pressure. Every accepted tile reaches its pointer macro's
-address pins within six cycles of the record's acceptance when no earlier
-update waits for the same bank.
+without back-pressure and the line writes fit in the write channel beside the
+vertex stream. This is the peak workload.
+
+The write channel carries one beat a cycle. A vertex stream at one word a
+cycle takes half of it. Full lines take 2/7 of a beat a cycle at two tile
+updates a cycle, so evictions may take the remaining 3/14 of a beat a cycle,
+about one update in nine. A stream whose tiles stay in a window that maps
+onto distinct combining lines (32 columns by 8 rows, for example) and moves
+on slowly stays within that. Records spread at random over the whole grid
+evict on most updates, so ``prim_ready`` then falls for lack of write
+bandwidth, which is expected.
+
+Every accepted tile reaches its pointer macro's address pins within six
+cycles of the record's acceptance when no earlier update waits for the same
+bank.
 
 Frame end
 ~~~~~~~~~
