@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic against
+the requirements, for ordinary operation, limits, errors and mode changes, and
+the budgets. Rows DR-1 to DR-16 are the review's findings; rows from DR-17 on
+were found by the project during the work and had the same treatment. The last
+column names the bench run (``+test=`` name) or the flow run that covers each
+row; the run records and the bench's pending list say which of them pass
+today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A builder burst with a one-beat bank write granted after its first
+       beat puts the bank line at the burst's next address, and ``WLAST``
+       falls on the wrong beat.
+     - serious
+     - Whole bursts are granted at AW, only to a requester whose burst is
+       staged; W follows the AW order.
+     - L2 model's AXI4 checks in every run, above all ``workload``
+   * - DR-2
+     - Frame init set every tail to 0, so four banks' first lines went to one
+       address; a frame without preempt was never written out.
+     - serious
+     - First block of each tile fixed at heap base + 512 B x tile; frame end
+       command runs drain, close, flush, terminators and the response wait.
+     - ``frame_end`` (whole image against the model); every run starts from
+       frame init
+   * - DR-3
+     - Two landing entries in the memory port and registers on the bank wires
+       lost a bank one or two read slots after each write-out, about 1.2
+       tile updates a cycle at the peak.
+     - serious
+     - Four line entries beside each combining macro with a local credit
+       count; link write held in a register of the bank.
+     - ``workload`` and the goal ``bench_tile_updates_per_cycle`` >= 2.0
+   * - DR-4
+     - The builder's drain had no slack: under round-robin it took 384 cycles
+       a block against a fill of 256, and ``vtx_ready`` was low a third of
+       the time.
+     - serious
+     - Staging FIFO of two 4-beat bursts; the builder has priority at the
+       arbiter.
+     - ``workload`` asserts ``vtx_ready`` high in its window
+   * - DR-5
+     - A core reset in mid-burst left the L2 owed W beats and about 100 B
+       responses, which corrupted the next burst and the outstanding count.
+     - serious
+     - Link tracker reset only by ``m_axi_aresetn``; a core reset completes
+       the open burst with ``WSTRB`` low and takes every response before the
+       core units leave reset.
+     - ``core_reset`` (mid-burst, responses outstanding, L2 model not reset)
+   * - DR-6
+     - After a core reset, power-up or BIST, stale macro state was written by
+       a preempt in the first cycle after.
+     - serious
+     - State-valid flag cleared by core reset and BIST, set by frame init or
+       resume; while clear, ingress is closed and a preempt completes with no
+       writes.
+     - ``core_reset`` (preempt and record in the first cycle after release),
+       ``bist`` (preempt after BIST)
+   * - DR-7
+     - A central allocator four or more cycles from bank 3 halved the
+       throughput of a full-screen first primitive.
+     - serious
+     - Fixed first blocks and per-bank heap shares; allocation never leaves
+       the bank.
+     - ``random`` (records crossing block boundaries in all banks at once),
+       throughput goal
+   * - DR-8
+     - The IR plan used 55 mW and 50 um between bumps of one rail; with
+       Liberty macro power and a checkerboard (70.7 um) point feeds reach 5.6
+       to 6.7%.
+     - serious
+     - Grid sized for about 19 mA a bump at 1.25 times, fine interleaved M8
+       and M9 straps, each bump fed over its pad; IR analysis of the
+       floorplan before placement.
+     - floorplan IR run; sign-off ``ir`` with the bumps as sources
+   * - DR-9
+     - With the header first, table bursts crossed 4 KB lines on write and
+       resume.
+     - moderate
+     - Header after the table; checkpoint and block bases 4 KB aligned.
+     - L2 model's 4 KB check in ``checkpoint``
+   * - DR-10
+     - An 8-bit outstanding counter stretched a checkpoint to about 4,200
+       cycles at 400 cycles of L2 latency.
+     - moderate
+     - 12-bit counter.
+     - ``checkpoint`` at an L2 latency of 400 cycles
+   * - DR-11
+     - An SLVERR table beat on resume reopened ingress on arbitrary tails.
+     - moderate
+     - A read error leaves the state-valid flag clear and raises
+       ``sb_error``.
+     - ``errors`` (SLVERR table beat, no write follows)
+   * - DR-12
+     - Ports were timed against clocks absent from the mode.
+     - moderate
+     - In ``shift`` every port against ``scan_clk``; in ``func`` and
+       ``mbist`` the test ports against ``core_clk``; half the period where
+       no budget is given.
+     - sign-off ``sdc`` and ``constrained`` in every mode, from the first
+       placed database (``signoff run --early`` in CI)
+   * - DR-13
+     - The cross-macro read cycle went negative with a separate macro tree
+       (165 ps spread) and hold buffers on macro inputs.
+     - moderate
+     - Both results registered; macro clock pins on register-tree leaves;
+       spread under 60 ps; hold delay ahead of the wrapper mux.
+     - placed timing at the slow corner on the bank paths (first placement
+       record)
+   * - DR-14
+     - Throughput and checkpoint figures were printed but not bounded; the
+       six-cycle bound had no check.
+     - moderate
+     - Goals on ``bench_tile_updates_per_cycle`` and
+       ``bench_checkpoint_cycles`` in the limits; RTL assertions on the
+       six-cycle bound.
+     - goals check; every bench run carries the assertions
+   * - DR-15
+     - Reset synchronizers cannot be scan flops in ASAP7.
+     - minor
+     - ``DFFASRHQNx1`` flops, off the chains, bypassed by ``test_mode``.
+     - scan check, which lists every non-scan flop
+   * - DR-16
+     - The logic area rested on cells that the platform bars.
+     - minor
+     - Outline sized from the first synthesis with the platform's cell list,
+       fixed at RTL freeze.
+     - utilization check at placement
+   * - DR-17
+     - With the merge registered at the end of the read cycle, a single-port
+       macro writes it only at the edge after the next update's read edge, so
+       a second update to the same tile or line back to back would read the
+       old value. The plan said no bypass was needed.
+     - serious
+     - One-entry forward from the pending write registers, selected by a
+       compare made a cycle early, so the read cycle gains one mux level.
+     - ``random`` (repeats of a tile and of a line back to back); bank
+       pipeline model
+   * - DR-18
+     - At two tile updates a cycle with records spread over the whole grid,
+       most updates evict, and the line writes need about 1.75 beats a cycle
+       beside the vertex stream's half beat.
+     - moderate
+     - The specification defines the peak workload as records whose
+       evictions fit the write channel's remaining 3/14 beat a cycle; records
+       beyond that are limited by the write channel, with ``prim_ready`` low.
+     - ``workload`` (window that moves), ``random`` (whole grid, back-pressure)
+   * - DR-19
+     - A request passed from the configuration clock to the core as a toggle
+       or a level is replayed or made up when one domain is reset alone.
+     - moderate
+     - Requests are high for one ``cfg_clk`` cycle and taken as rising
+       edges through a register without reset; command writes during a core
+       reset get SLVERR.
+     - ``core_reset``, ``cfg_reset`` (access in the first cycle after)
