@@ -32,10 +32,11 @@ module tile_expansion #(
   reg         second_row;
 
   // TILES OF THE RECORD
-  reg  [2:0]    credit [0:BANKS-1];
   wire [BANKS-1:0] wanted;
   wire [BANKS-1:0] blocked;
   wire [BANKS*LB-1:0] tile_local;
+  wire [BANKS-1:0] credit_full;
+  wire advance;
 
   genvar b;
   generate
@@ -46,6 +47,7 @@ module tile_expansion #(
       wire [5:0] tile_y = {1'b0, y} + {5'd0, step_y};
       wire       in_rectangle = (~step_x | wide) & (~step_y | tall);
       wire       in_grid = (tile_x < grid_width) & (tile_y < grid_height);
+      reg  [2:0] credit;
 
       if (BANKS == 4) begin : gen_row_by_bank
         assign step_y = y[0] ^ (b / 2 == 1);
@@ -54,12 +56,29 @@ module tile_expansion #(
       end
 
       assign wanted[b] = in_rectangle & in_grid;
-      assign blocked[b] = in_rectangle & (credit[b] == 3'd0);
+      assign blocked[b] = in_rectangle & (credit == 3'd0);
       assign tile_local[b*LB +: LB] = {tile_y[4 -: LB-5], tile_x[5:1]};
+      assign credit_full[b] = credit == QUEUE_DEPTH;
+
+      // Credits of the bank's update queue
+      always @(posedge clk) begin
+        if (reset) begin
+          credit <= QUEUE_DEPTH;
+        end else begin
+          credit <= credit - {2'd0, advance & wanted[b]} + {2'd0, update_credit[b]};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!reset) begin
+          assert (credit <= QUEUE_DEPTH);
+          assert (!(advance && wanted[b] && credit == 3'd0));
+        end
+      end
     end
   endgenerate
 
-  wire advance = record_valid & ~(|blocked);
+  assign advance = record_valid & ~(|blocked);
   wire last_pass = (BANKS == 4) | second_row | ~tall;
 
   assign record_ready = advance & last_pass;
@@ -99,19 +118,11 @@ module tile_expansion #(
     stage_entry <= entry;
   end
 
-  // CREDITS
-  integer i;
   always @(posedge clk) begin
     if (reset) begin
       update_valid <= {BANKS{1'b0}};
-      for (i = 0; i < BANKS; i = i + 1) begin
-        credit[i] <= QUEUE_DEPTH;
-      end
     end else begin
       update_valid <= stage_valid;
-      for (i = 0; i < BANKS; i = i + 1) begin
-        credit[i] <= credit[i] - {2'd0, advance & wanted[i]} + {2'd0, update_credit[i]};
-      end
     end
   end
 
@@ -141,14 +152,6 @@ module tile_expansion #(
   endgenerate
 
   // STATUS
-  reg [BANKS-1:0] credit_full;
-
-  always @(*) begin
-    for (i = 0; i < BANKS; i = i + 1) begin
-      credit_full[i] = credit[i] == QUEUE_DEPTH;
-    end
-  end
-
   assign idle = ~(|stage_valid) & ~(|update_valid) & (&credit_full);
 
   // CHECKS
@@ -165,10 +168,6 @@ module tile_expansion #(
       check_accepted <= wanted & {BANKS{advance}};
       check_staged <= check_accepted;
       assert (update_valid == check_staged);
-      for (i = 0; i < BANKS; i = i + 1) begin
-        assert (credit[i] <= QUEUE_DEPTH);
-        assert (!(advance && wanted[i] && credit[i] == 3'd0));
-      end
     end
   end
 
