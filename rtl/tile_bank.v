@@ -103,6 +103,7 @@ module tile_bank #(
   wire fifo_pop;
   wire terminator_room = ({1'b0, fifo_count} + {3'd0, terminator_cycle}) < 4'd4;
   wire fifo_space = (fifo_count != 3'd4) | fifo_pop;
+  wire fifo_space_two = (fifo_count < 3'd3) | ((fifo_count == 3'd3) & fifo_pop);
 
   wire init_write = state == STATE_INIT;
   wire load_write = (state == STATE_LOAD) & load_valid;
@@ -225,6 +226,7 @@ module tile_bank #(
   wire [31:0]   head_entry = head[31:0];
   wire [PB-1:0] head_macro = head_local[LB-1 -: PB];
   wire          queue_pop = update_cycle | (discard & (queue_count != 3'd0));
+  wire          read_start;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -236,7 +238,7 @@ module tile_bank #(
       queue_count <= queue_count + {2'd0, update_valid} - {2'd0, queue_pop};
       queue_head <= queue_head + {1'b0, queue_pop};
       queue_tail <= queue_tail + {1'b0, update_valid};
-      update_credit <= queue_pop;
+      update_credit <= read_start | (discard & (queue_count != 3'd0));
     end
   end
 
@@ -245,9 +247,13 @@ module tile_bank #(
   // The merged values are registered at the end of the read cycle and written
   // at the write edge after the next read, so the next update's read is
   // served from the pending registers when it hits the same tile or line.
+  // A link line that finds no credit moves into the write-out buffer at the
+  // read edge, so a read needs two free entries while one is held.
   wire link_send;
-  wire link_free = ~link_valid | link_send;
-  wire read_start = read_phase & state_update & ~op_start & (queue_count != 3'd0) & fifo_space & link_free;
+  wire link_held = link_valid & ~link_send;
+  wire link_spill;
+  wire read_room = link_held ? fifo_space_two : fifo_space;
+  assign read_start = read_phase & state_update & ~op_start & (queue_count != 3'd0) & read_room;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -412,7 +418,7 @@ module tile_bank #(
     if (reset | op_restart) begin
       link_valid <= 1'b0;
     end else begin
-      link_valid <= (update_cycle & link_take) | (link_valid & ~link_send);
+      link_valid <= (update_cycle & link_take) | (link_held & ~link_spill);
     end
   end
 
@@ -420,11 +426,17 @@ module tile_bank #(
   // Every read cycle writes the tail entry, which a read only starts with
   // free, and the tail moves only when a line really leaves.
   wire         fifo_write = update_cycle | (line_step & (state == STATE_LINES)) | terminator_cycle;
-  wire         fifo_push = (update_cycle & (evict | full)) | (line_step & (state == STATE_LINES) & old_valid) |
+  assign       link_spill = link_held & ~fifo_write & fifo_space;
+  wire         fifo_push = link_spill | (update_cycle & (evict | full)) | (line_step & (state == STATE_LINES) & old_valid) |
                            (terminator_cycle & (list_count != 32'd0));
-  wire [31:0]  out_header = terminator_cycle ? {2'b11, 3'd0, terminator_tag, tail} :
-                                               {2'b01, full ? 3'd7 : old_count, old_header[26:0]};
-  wire [223:0] out_words = {full ? head_entry : line_in[255:224], line_in[223:32]};
+
+  // A link line keeps its own slot in word 1, which the channel sends as 0.
+  wire [31:0]  link_header = {2'b10, 6'd0, link_next, 4'd0};
+  wire [23:0]  link_slot = {link_block, 4'd15};
+  wire [31:0]  out_header = link_spill ? link_header :
+                            terminator_cycle ? {2'b11, 3'd0, terminator_tag, tail} :
+                            {2'b01, full ? 3'd7 : old_count, old_header[26:0]};
+  wire [223:0] out_words = {full ? head_entry : line_in[255:224], line_in[223:56], link_spill ? link_slot : line_in[55:32]};
   wire [4*257-1:0] fifo_flat;
 
   generate
@@ -434,13 +446,13 @@ module tile_bank #(
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (fifo_write & (fifo_tail == q)),
+        .enable      ((fifo_write | link_spill) & (fifo_tail == q)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        entry <= {~terminator_cycle, out_words, out_header};
+        entry <= {~terminator_cycle & ~link_spill, out_words, out_header};
       end
 
       assign fifo_flat[q*257 +: 257] = entry;
@@ -480,10 +492,10 @@ module tile_bank #(
 
   always @(posedge line_clk) begin
     if (link_send) begin
-      line_slot <= {link_block, 4'd15};
-      line_data <= {224'd0, 2'b10, 6'd0, link_next, 4'd0};
+      line_slot <= link_slot;
+      line_data <= {224'd0, link_header};
     end else begin
-      line_slot <= fifo_out[23:0];
+      line_slot <= (fifo_out[31:30] == 2'b10) ? fifo_out[55:32] : fifo_out[23:0];
       line_data <= {fifo_out[255:32] & {224{fifo_out[256]}}, fifo_out[31:0]};
     end
   end
@@ -614,7 +626,7 @@ module tile_bank #(
       assert (port_credits <= PORT_LINE_SLOTS);
       assert (save_credits <= SAVE_SLOTS);
       assert (!(update_cycle && !state_update));
-      assert (!(check_wait == 2'd2 && !read_start && fifo_space && link_free && state_update && !op_start));
+      assert (!(check_wait == 2'd2 && !read_start && read_room && state_update && !op_start));
     end
   end
 
