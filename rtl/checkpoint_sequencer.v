@@ -220,7 +220,7 @@ module checkpoint_sequencer #(
 
   // PROGRESS CONDITIONS
   wire all_done = &done_flags;
-  wire all_idle = ingress_idle_in & expansion_idle_in & (&bank_idle_in) & builder_idle_in & port_idle_in;
+  wire all_idle = ingress_idle_in & expansion_idle_in & (&bank_idle_in);
   wire writes_done = port_idle_in & outstanding_zero_in;
   wire quiet_condition = ((state == S_DRAIN) & all_idle) |
                          ((state == S_SETTLE) & writes_done & builder_idle_in) |
@@ -233,6 +233,9 @@ module checkpoint_sequencer #(
   wire table_error = read_error & (state == S_READ);
   wire load_complete;
   wire finish = state == S_FINISH;
+  wire flush_start = (state == S_DRAIN) & quiet_reached;
+  wire save_start = (state == S_SETTLE) & quiet_reached & command_active[2];
+  wire op_launch = take_init | flush_start | save_start | header_valid;
 
   // STATE MACHINE
   always @(posedge clk) begin
@@ -339,12 +342,12 @@ module checkpoint_sequencer #(
       end else if (~quiet_condition) begin
         quiet <= 3'd0;
       end
-      if (op_start) begin
+      if (op_launch) begin
         done_flags <= {BANKS{1'b0}};
       end else begin
         done_flags <= done_flags | op_done_in;
       end
-      if (close_start) begin
+      if (flush_start) begin
         closed <= 1'b0;
       end else if (close_done_in) begin
         closed <= 1'b1;
@@ -477,7 +480,6 @@ module checkpoint_sequencer #(
   // HEADER FIELDS
   // The same registers carry the header out at a checkpoint and back in at
   // a resume, where they restore the builder and the banks.
-  wire save_start = (state == S_SETTLE) & quiet_reached & command_active[2];
   wire header_clk;
 
   clock_gate u_header_gate (

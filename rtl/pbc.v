@@ -90,7 +90,7 @@ module pbc #(
   localparam LB = 11 - $clog2(BANKS);
   localparam PM = 8 / BANKS;
   localparam PORT_LINE_SLOTS = 2;
-  localparam SAVE_SLOTS = 2;
+  localparam SAVE_SLOTS = 5;
 
   // CLOCKS
   wire core_clock;
