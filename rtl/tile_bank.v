@@ -62,8 +62,6 @@ module tile_bank #(
   reg  [SCW-1:0] save_credits;
 
   reg  [2:0]     queue_count;
-  reg  [1:0]     queue_head;
-  reg  [1:0]     queue_tail;
 
   reg            read_phase;                      // the closing edge may take a read
   reg            update_cycle;                    // macro data of the head update are out
@@ -74,7 +72,7 @@ module tile_bank #(
   reg            pending_pointer_valid;
   reg            pending_line_valid;
   reg  [LB-1:0]  pending_local;
-  reg  [56:0]    pending_pointer;                 // count, overflowed, tail
+  reg  [56:0]    pending_pointer;                 // count before the update, overflowed, tail
   reg  [255:0]   pending_line;
 
   reg  [2:0]     fifo_count;
@@ -198,46 +196,47 @@ module tile_bank #(
   end
 
   // UPDATE QUEUE
-  wire [4*QW-1:0] queue_flat;
+  // The queue shifts towards slot 0, so the head comes straight from flops.
+  wire          queue_pop = update_cycle | (discard & (queue_count != 3'd0));
+  wire [2:0]    queue_fill = queue_count - {2'd0, queue_pop};
+  wire [5*QW-1:0] queue_flat;
+  wire          read_start;
+
+  assign queue_flat[4*QW +: QW] = {QW{1'b0}};
 
   genvar q;
   generate
     for (q = 0; q < 4; q = q + 1) begin : gen_queue
       reg  [QW-1:0] slot;
       wire          slot_clk;
+      wire          shift = queue_pop & (q + 1 < queue_count);
+      wire          fill = update_valid & (queue_fill == q);
 
       clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (update_valid & (queue_tail == q)),
+        .enable      (shift | fill),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
       always @(posedge slot_clk) begin
-        slot <= {update_local, update_entry};
+        slot <= shift ? queue_flat[(q+1)*QW +: QW] : {update_local, update_entry};
       end
 
       assign queue_flat[q*QW +: QW] = slot;
     end
   endgenerate
 
-  wire [QW-1:0] head = queue_flat[queue_head*QW +: QW];
-  wire [LB-1:0] head_local = head[QW-1:32];
-  wire [31:0]   head_entry = head[31:0];
+  wire [LB-1:0] head_local = queue_flat[QW-1:32];
+  wire [31:0]   head_entry = queue_flat[31:0];
   wire [PB-1:0] head_macro = head_local[LB-1 -: PB];
-  wire          queue_pop = update_cycle | (discard & (queue_count != 3'd0));
-  wire          read_start;
 
   always @(posedge clk) begin
     if (reset) begin
       queue_count <= 3'd0;
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
       update_credit <= 1'b0;
     end else begin
-      queue_count <= queue_count + {2'd0, update_valid} - {2'd0, queue_pop};
-      queue_head <= queue_head + {1'b0, queue_pop};
-      queue_tail <= queue_tail + {1'b0, update_valid};
+      queue_count <= queue_fill + {2'd0, update_valid};
       update_credit <= read_start | (discard & (queue_count != 3'd0));
     end
   end
@@ -276,7 +275,9 @@ module tile_bank #(
 
   // READ CYCLE
   wire [63:0]  pointer_read = pointer_rdata[read_macro];
-  wire [31:0]  list_count = forward_pointer ? pending_pointer[56:25] : pointer_read[63:32];
+  // The count is incremented from the pending register, off the macro path.
+  wire [31:0]  pending_count = pending_pointer[56:25] + 32'd1;
+  wire [31:0]  list_count = forward_pointer ? pending_count : pointer_read[63:32];
   wire [24:0]  list_tail = forward_pointer ? pending_pointer[24:0] : pointer_read[24:0];
   wire [255:0] line_in = forward_line ? pending_line : line_rdata;
 
@@ -357,7 +358,7 @@ module tile_bank #(
 
   always @(posedge pending_clk) begin
     pending_local <= head_local;
-    pending_pointer <= {list_count + 32'd1, overflowed | list_overflow, tail_next};
+    pending_pointer <= {list_count, overflowed | list_overflow, tail_next};
     pending_line <= merged_line;
   end
 
@@ -428,7 +429,7 @@ module tile_bank #(
   wire         fifo_write = update_cycle | (line_step & (state == STATE_LINES)) | terminator_cycle;
   assign       link_spill = link_held & ~fifo_write & fifo_space;
   wire         fifo_push = link_spill | (update_cycle & (evict | full)) | (line_step & (state == STATE_LINES) & old_valid) |
-                           (terminator_cycle & (list_count != 32'd0));
+                           (terminator_cycle & (pointer_read[63:32] != 32'd0));
 
   // A link line keeps its own slot in word 1, which the channel sends as 0.
   wire [31:0]  link_header = {2'b10, 6'd0, link_next, 4'd0};
@@ -536,7 +537,7 @@ module tile_bank #(
 
   // POINTER MACROS
   wire [7:0]  pointer_addr = pointer_op ? scan_index[7:0] : (read_phase ? head_local[7:0] : pending_local[7:0]);
-  wire [63:0] pointer_source = (state == STATE_LOAD) ? load_entry : {pending_pointer[56:25], 7'd0, pending_pointer[24:0]};
+  wire [63:0] pointer_source = (state == STATE_LOAD) ? load_entry : {pending_count, 7'd0, pending_pointer[24:0]};
   wire        pointer_we = init_write | load_write | (~pointer_op & ~read_phase);
   wire [PB-1:0] pending_macro = pending_local[LB-1 -: PB];
 
