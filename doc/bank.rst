@@ -1,0 +1,295 @@
+Tile bank pipeline
+==================
+
+A tile bank owns the tiles whose bank index is its own, 512 of them at
+``BANKS`` = 4. It holds their pointer entries in two 256x64 macros
+(``u_pointer_sram[0]`` and ``[1]``, selected by bank-local index bit 8) and
+a direct-mapped combining cache of 64 lines in one 64x256 macro
+(``u_line_sram``, line index bits 5:0, tag bits 8:6). Each update reads the
+tile's pointer entry and its combining line together, merges the entry, and
+writes both back. Lines that leave the cache, link lines and terminators go
+to the memory port through a small write-out buffer.
+
+This note describes the tile path as built in ``tiler_ingress``,
+``tile_expansion`` and ``tile_bank``. The formats of lines, pointer entries
+and the list heap are those of the interface specification.
+
+Update path
+-----------
+
+An update moves one stage a cycle from the record's handshake at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where the update is
+   * - 0
+     - handshake at the ingress pins, the record is written into the pin
+       register
+   * - 1
+     - the expansion computes tiles, banks and local indices from the pin
+       register and registers them
+   * - 2
+     - the stage register drives the wire to the bank, the transport register
+       beside the bank takes the update
+   * - 3
+     - the transport register writes the bank queue
+   * - 4
+     - the update is at the head of the queue, its address is at the macro
+       pins if this cycle closes with a read edge
+   * - 5
+     - otherwise its address is at the pins now
+
+So an update that finds its bank with nothing queued and nothing in progress
+reaches the pointer macro pins in cycle 4 or 5, within the bound of six
+cycles. Two assertions hold this. The expansion checks that a record's
+updates reach the transport registers exactly two cycles after acceptance,
+and the bank checks that such an update is read in its first or second
+cycle at the head unless the write-out buffer or the link register holds it
+back. In a simulation of ingress, expansion and four banks with records
+every two cycles the largest figure was 5.
+
+The queue holds four updates and shifts towards slot 0, so the head, which
+feeds the macro address and the read-cycle logic, comes straight from flops.
+
+Read and write schedule
+-----------------------
+
+A free-running phase bit splits the edges of each bank into read edges and
+write edges, one after the other. A read is taken only at a read edge and a
+write only at a write edge, so each macro sees at most one access an edge.
+
+.. list-table:: Two updates A and B of one bank, back to back
+   :header-rows: 1
+
+   * - cycle
+     - macro pins
+     - logic
+   * - c
+     - read address of A
+     - compare A's index with the pending write
+   * - c+1
+     - write of the update before A
+     - read cycle of A, merged line and pointer entry registered at the end
+   * - c+2
+     - read address of B
+     - compare B's index with A in the pending registers
+   * - c+3
+     - write of A
+     - read cycle of B, served from the pending registers if it matched
+
+The merged values are registered at the end of the read cycle, which is a
+write edge, and cannot be written at that same edge. They are written at the
+next write edge, which comes after the next read edge. B's read therefore
+sees the macros before A's write. An earlier version of the architecture
+held that alternating read and write edges need no bypass. That is true only
+if the merged line could be written at the edge that ends its read cycle,
+and a registered merge on a single-port macro cannot be. We keep a
+one-entry forward instead.
+
+- In the read edge's cycle the head's index is compared with the pending
+  index, the full index for the pointer entry and bits 5:0 for the combining
+  line, and the two results are registered.
+- In the read cycle these registered selects pick the pending registers in
+  place of the macro output, which adds one multiplexer level behind the
+  macro.
+- An update two places earlier has been written by the time of the read, so
+  one entry is enough.
+
+A bank starts at most one update every two cycles, which with four banks is
+two tile updates a cycle.
+
+Read cycle
+----------
+
+The combining line header is held in the macro with bit 30 as the valid bit.
+A hit is a valid line whose tag equals the update's tag (bits 8:6 of the
+index).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - combining line
+     - pointer entry
+     - write-out
+   * - hit, count below 6
+     - entry in word count+1, count+1
+     - count+1
+     - none
+   * - hit, count 6
+     - written back invalid
+     - count+1
+     - the full line with the entry in word 7
+   * - miss, list not overflowed
+     - new line: slot = tail, count 1, entry in word 1
+     - tail moves on, count+1
+     - the old line if it was valid
+   * - miss, list overflowed
+     - unchanged, not written
+     - count+1
+     - none
+
+When a new line takes a tail whose bits 3:0 are 14, the tail moves to the
+next block of the bank's heap share, block 2048 + ``BANKS`` * j + bank
+index for the j-th block taken, and the link line for slot tail+1 is held in
+the link register. If the share is used up, the list is marked overflowed,
+its tail moves to the link slot (bits 3:0 = 15), no link line is made and
+``overflow_event`` pulses. Otherwise the tail advances by one. A line held
+for a tile before its list overflowed goes on filling until it leaves.
+
+The primitive count is stored in the pending register as it was before the
+update and incremented on its way to the macro. A forwarded read takes the
+incremented value. The 32-bit increment is thus kept off the macro path.
+
+At two banks the tag has four bits. The fourth is kept in header bit 31
+while the line is in the macro and replaced by the data-line kind when the
+line leaves, since only valid data lines are ever held.
+
+Credits and write-out
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit loop
+     - count
+     - returned
+   * - expansion to bank queue
+     - 4 (queue depth), one count per bank in the expansion
+     - ``update_credit`` when the update's read starts, or when an
+       operation drops it
+   * - bank to memory port
+     - ``PORT_LINE_SLOTS`` (default 2)
+     - ``line_credit``
+   * - bank to sequencer, save stream
+     - ``SAVE_SLOTS`` (default 2)
+     - ``save_credit``
+
+The queue credit is returned at the start of the read and not at its end.
+The entry is still read in the next cycle and leaves the queue at the end of
+it, three edges before an update sent on that credit can arrive. This
+shortens the credit loop to five or six cycles, so four credits leave one in
+hand at one update every two cycles, and a bank that stalls once does not
+hold up the expansion.
+
+The write-out buffer has four entries of 256 bits and a flag. Every read
+cycle writes the entry at the buffer's tail, and the tail moves only when a
+line really leaves, so the clock gate of the entries is enabled early. A
+read starts only when the buffer will have a free entry after the read edge.
+The line channel (``line_valid``, ``line_slot``, ``line_data``) is
+registered in the bank, sends at most one line a cycle and only with a
+credit. The link register goes first because it holds up the next read. A
+link line that finds no credit moves into the buffer at the next read edge,
+with its own slot kept in word 1. A read therefore needs two free entries
+while a link line waits. The flag zeroes words 1 to 7 of link lines and
+terminators as they are sent.
+
+In a unit simulation with a credit loop of four cycles (a credit the cycle
+after the memory port takes the line), a bank took one update every two
+cycles with no stall, with every update evicting a line and with a mix of
+hits, full lines, evictions and block allocations. With ingress, expansion
+and four banks, records of four tiles every two cycles flowed at 2.0 tile
+updates a cycle with ``prim_ready`` held high, when the combining lines held
+the working set.
+
+The bank's ``idle`` output is registered and is high when no operation
+runs and the queue, the read cycle, the pending write, the write-out buffer
+and the link register are all empty.
+
+Ingress and expansion
+---------------------
+
+``tiler_ingress`` writes each stream into a two-entry skid buffer at the
+west pins. ``prim_ready`` and ``vtx_ready`` are flops, set when the skid
+entry will be free and ``accept_enable`` is high, so they fall one cycle
+after ``accept_enable`` falls and one cycle after the buffer fills. Only
+record bits 44:0 are kept.
+
+``tile_expansion`` takes a record when every bank of its rectangle has a
+queue credit. The check ignores the grid, so a tile that will be dropped can
+still hold up a record, but it needs no compare and keeps ``record_ready``
+short. Credits are taken only for the tiles that are kept. At two banks the
+rows of a tall record share a bank, and the expansion sends the lower row
+first and the upper row in a later cycle.
+
+Operations
+----------
+
+The sequencer starts an operation with ``op_start`` and ``op_code`` and the
+bank answers with a one-cycle ``op_done``. Flush and save start only with the
+bank idle. Init and load may start at any time: they drop the queue (with
+its credits), the pending write, the write-out buffer and the link register,
+since a new frame or a restored state replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - operation
+     - what the bank does
+     - cycles
+   * - 0
+     - init
+     - writes every pointer entry with tail = 16 * tile number, both macros
+       in parallel, clears the valid bit of every combining line, sets the
+       blocks taken to 0
+     - 258
+   * - 1
+     - flush
+     - reads each combining line, sends it if valid and clears it (two cycles
+       a line), then reads one pointer entry a cycle and sends a terminator
+       at the tail of every list whose count is not 0, then waits until the
+       buffer and the link register are empty
+     - 128 + 512 at least, otherwise set by the line channel
+   * - 2
+     - save
+     - reads the pointer entries in index order, one a cycle while it holds
+       a save credit, ``save_valid`` two cycles after each read
+     - 512 at least
+   * - 3
+     - load
+     - takes the blocks taken from ``restore_taken``, writes each
+       ``load_entry`` in the cycle it arrives, in index order from 0, and
+       clears the combining lines
+     - the arrival of the last entry
+
+The flush reads one pointer entry a cycle rather than both macros in
+parallel. The line channel of all banks together takes one line a cycle, so
+with every list open a bank gets a line out every four cycles, a quarter of
+the scan rate. Only a flush with few open lists waits for the scan, and then
+it is short.
+
+Timing of the read cycle
+------------------------
+
+The read cycle starts at the macro outputs, about 240 ps after the clock at
+the slow corner with the derate. Behind them sit the forward multiplexer, the
+3-bit tag compare, the hit decode and its fan-out to the 256-bit merge and
+to the write-out entry, then the register setup. The allocation path (tail
+bits 3:0 = 14, share left, next block number) uses the blocks-taken register
+and the heap share, which are known from the start of the cycle.
+
+We checked this with a generic mapping of one bank to the LVT cells at the
+slow corner, placed without macros in a block of 56 um with estimated wires
+and the macro outputs launched at 240 ps. This is an estimate only: it has
+no clock tree, no OCV and no macro Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+   * - line macro output to write-out entry (hit, full line, word 7)
+     - +104 ps
+   * - line macro output to pending line
+     - +148 ps
+   * - line macro output to blocks taken
+     - +187 ps
+   * - pointer macro output to pending pointer entry
+     - +294 ps
+
+The same mapping gives about 6,100 cells for one bank, 1,966 of them flops,
+besides its 13 clock gates and three macros. The write-out buffer and the
+line channel registers take about two thirds of the flops.
