@@ -424,8 +424,9 @@ module tile_bank #(
   end
 
   // WRITE-OUT BUFFER
-  // Every read cycle writes the tail entry, which a read only starts with
-  // free, and the tail moves only when a line really leaves.
+  // Every read cycle writes the tail entry, which is free whenever a read
+  // starts, and the tail moves only when a line leaves. This keeps the late
+  // hit decode off the clock gate enables.
   wire         fifo_write = update_cycle | (line_step & (state == STATE_LINES)) | terminator_cycle;
   assign       link_spill = link_held & ~fifo_write & fifo_space;
   wire         fifo_push = link_spill | (update_cycle & (evict | full)) | (line_step & (state == STATE_LINES) & old_valid) |
