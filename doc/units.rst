@@ -165,7 +165,8 @@ bank's update queue.
      - one tile update
    * - ``update_credit``
      - out
-     - one queue entry freed
+     - one queue entry will be free in the next cycle (returned when the
+       head update's read starts)
    * - ``heap_share[15:0]``
      - in
      - captured overflow blocks of each bank
@@ -230,7 +231,8 @@ events and the captured configuration, and drives ``accept_enable``,
 Configuration
 -------------
 
-``config_registers`` runs on ``cfg_clk`` with its own reset. Its outputs to
+``config_registers`` runs on ``cfg_clk`` with its own reset, and has
+``scan_en`` for the clock gate of its read data register. Its outputs to
 the core are registers: ``grid_width[6:0]``, ``grid_height[5:0]``,
 ``heap_base[39:12]``, ``heap_share[15:0]``, ``block_base[39:12]``,
 ``checkpoint_base[39:12]``, ``irq_enable[5:0]``, ``command_request[4:0]``
