@@ -1,0 +1,41 @@
+BUILD := ../build/model
+MODELS := checkpoint_protocol
+THREADS := 4
+TIME_LIMIT := 300
+
+RUMUR := rumur
+CC := cc
+CFLAGS := -std=c11 -O2 -mcx16 -pthread
+
+.PHONY: all tools clean $(MODELS)
+.PRECIOUS: $(BUILD)/%.c $(BUILD)/%
+
+all: $(MODELS)
+
+tools:
+	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found (apt-get install rumur)"; exit 1; }
+	@command -v $(CC) >/dev/null || { echo "model: $(CC) not found"; exit 1; }
+	@command -v timeout >/dev/null || { echo "model: timeout not found"; exit 1; }
+
+$(BUILD)/%.c: %.m | tools
+	@mkdir -p $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $<
+
+# The verifier exits non-zero on an error; timeout exits 124 when the run is cut.
+$(MODELS): %: $(BUILD)/% | tools
+	@cd $(BUILD) && status=0; \
+	timeout $(TIME_LIMIT) ./$@ > $@.log 2>&1 || status=$$?; \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' $@.log | tail -n 1); \
+	seconds=$$(sed -n 's/.* rules fired in \([0-9][0-9]*\)s\./\1/p' $@.log | tail -n 1); \
+	if [ $$status -eq 124 ]; then verdict="TIMEOUT after $(TIME_LIMIT) s"; \
+	elif [ $$status -ne 0 ]; then verdict="ERROR (exit $$status)"; \
+	elif grep -q '^[[:space:]]*No error found\.' $@.log && [ -n "$$states" ]; then verdict=PASS; \
+	else verdict="FAIL (no result in log)"; status=1; fi; \
+	echo "model $@: $${states:-?} states, $${seconds:-?} s, $$verdict"; \
+	if [ $$status -ne 0 ]; then grep -m 3 -E 'failed|error' $@.log; echo "see $(BUILD)/$@.log"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD)
