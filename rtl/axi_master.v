@@ -394,12 +394,26 @@ module axi_master #(
 
   always @(posedge aw_main_clk) begin
     aw_main_address <= aw_skid_valid ? aw_skid_address : aw_in_address;
-    aw_main_length <= aw_skid_valid ? aw_skid_length : aw_in_length;
   end
 
   always @(posedge aw_skid_clk) begin
     aw_skid_address <= aw_in_address;
-    aw_skid_length <= aw_in_length;
+  end
+
+  // The control fields have a reset, so that no AXI4 control output is
+  // unknown after a link reset.
+  always @(posedge clk) begin
+    if (link_reset) begin
+      aw_main_length <= 4'd0;
+      aw_skid_length <= 4'd0;
+    end else begin
+      if (aw_main_load) begin
+        aw_main_length <= aw_skid_valid ? aw_skid_length : aw_in_length;
+      end
+      if (aw_skid_load) begin
+        aw_skid_length <= aw_in_length;
+      end
+    end
   end
 
   assign m_axi_awid = 4'd0;
@@ -442,14 +456,28 @@ module axi_master #(
 
   always @(posedge w_main_clk) begin
     w_main_data <= w_skid_valid ? w_skid_data : w_in_data;
-    w_main_strobe <= w_skid_valid ? w_skid_strobe : ~reset;
-    w_main_last <= w_skid_valid ? w_skid_last : w_in_last;
   end
 
   always @(posedge w_skid_clk) begin
     w_skid_data <= w_in_data;
-    w_skid_strobe <= ~reset;
-    w_skid_last <= w_in_last;
+  end
+
+  always @(posedge clk) begin
+    if (link_reset) begin
+      w_main_strobe <= 1'b0;
+      w_main_last <= 1'b0;
+      w_skid_strobe <= 1'b0;
+      w_skid_last <= 1'b0;
+    end else begin
+      if (w_main_load) begin
+        w_main_strobe <= w_skid_valid ? w_skid_strobe : ~reset;
+        w_main_last <= w_skid_valid ? w_skid_last : w_in_last;
+      end
+      if (w_skid_load) begin
+        w_skid_strobe <= ~reset;
+        w_skid_last <= w_in_last;
+      end
+    end
   end
 
   assign m_axi_wdata = w_main_data;
@@ -478,7 +506,14 @@ module axi_master #(
 
   always @(posedge ar_clk) begin
     ar_address <= read_address;
-    ar_single <= read_single;
+  end
+
+  always @(posedge clk) begin
+    if (link_reset) begin
+      ar_single <= 1'b0;
+    end else if (read_request) begin
+      ar_single <= read_single;
+    end
   end
 
   assign read_request_ready = ~ar_valid;
