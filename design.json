@@ -30,11 +30,13 @@
   ],
   "bench": {
     "top": "pbc_tb",
-    "files": ["tb/pbc_tb.sv"],
-    "inc": [],
+    "files": ["tb/pbc_reference.sv", "tb/pbc_l2_model.sv", "tb/pbc_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=frame_end", "+test=checkpoint",
+                 "+test=preempt", "+test=core_reset", "+test=cfg_reset", "+test=link_reset",
+                 "+test=errors", "+test=registers", "+test=bist", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pbc_reference.sv",

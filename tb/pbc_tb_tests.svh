@@ -1,0 +1,740 @@
+  // SHARED STEPS
+
+  // A preempt while the state-valid flag is clear completes at once and
+  // writes nothing.
+  task automatic preempt_without_state(string what);
+    longint unsigned rises;
+    longint unsigned bursts;
+    rises = done_rises;
+    bursts = u_l2.burst_count;
+    u_l2.writes_allowed = 0;
+    sb_preempt = 1;
+    step(2);
+    sb_preempt = 0;
+    wait_done(what, rises, 16);
+    step(16);
+    if (u_l2.burst_count != bursts)
+      report_error($sformatf("%s: %0d write bursts", what, u_l2.burst_count - bursts));
+    expect_status(STATE_VALID, 0, what);
+    expect_events(6'b000001, 6'b000000, what);
+    clear_events();
+  endtask
+
+  task automatic print_workload_share(longint unsigned beats, longint unsigned cycles);
+    $display("write channel: %0.3f beats a cycle; model: %0d full lines, %0d evicted lines, %0d link lines",
+             real'(beats) / real'(cycles), model.full_lines, model.evicted_lines, model.link_lines);
+  endtask
+
+  // WORKLOAD
+  // Four-tile records every two cycles in a window of 32 columns by 4 rows,
+  // which maps onto distinct combining lines and moves right or left by two
+  // columns every 64 records, with a few stray records elsewhere on the
+  // grid. The strays and the tiles they displace make the evictions that
+  // fill the write channel beside the vertex stream and the full lines.
+  task automatic test_workload();
+    int unsigned     x_origin;
+    int              direction;
+    int unsigned     stray_percent;
+    longint unsigned window_start;
+    longint unsigned updates_start;
+    longint unsigned beats_start;
+    longint unsigned window_cycles;
+    real             updates_per_cycle;
+
+    reset_all();
+    set_link(32, 100);
+    configure(64, 32, region(1), 256, region(2), region(3));
+    frame_init();
+
+    x_origin = 0;
+    direction = 1;
+    stray_percent = 3;
+    for (int i = 0; i < 2800; i++) begin
+      if ($urandom % 100 < stray_percent)
+        record_queue.push_back(make_record($urandom % 63, $urandom % 31, 1, 1));
+      else
+        record_queue.push_back(make_record(x_origin + $urandom % 31, 12 + $urandom % 3, 1, 1));
+      if (i % 64 == 63) begin
+        x_origin += 2 * direction;
+        if (x_origin == 32)
+          direction = -1;
+        if (x_origin == 0)
+          direction = 1;
+      end
+    end
+    record_gap = 1;
+    words_to_send = 5800;
+
+    // warm-up, then the measured window
+    step(1200);
+    window_cycles = 4000;
+    window_start = cycle;
+    updates_start = model.tile_updates;
+    beats_start = u_l2.beat_count;
+    window_open = 1;
+    step(window_cycles);
+    window_open = 0;
+    updates_per_cycle = real'(model.tile_updates - updates_start) / real'(cycle - window_start);
+    print_workload_share(u_l2.beat_count - beats_start, cycle - window_start);
+
+    wait_tiler("workload", 4000);
+    frame_end();
+    $display("FIGURE tile_updates_per_cycle %0.3f", updates_per_cycle);
+  endtask
+
+  // RANDOM
+  // Two frames with their own configurations, each checkpointed, resumed
+  // and ended, under L2 latency and back-pressure.
+  task automatic test_random();
+    longint unsigned heap_a;
+    longint unsigned heap_b;
+    longint unsigned blocks_a;
+    longint unsigned buffer_a;
+    longint unsigned buffer_b;
+    int unsigned     width;
+    int unsigned     height;
+    int unsigned     x;
+    int unsigned     y;
+    longint unsigned cycles;
+
+    reset_all();
+    set_link(400, 75);
+    record_gap_random = 3;
+    word_gap_random = 2;
+
+    // frame A, with records that cross block boundaries in all banks at once
+    heap_a = region(1);
+    blocks_a = region(2);
+    buffer_a = region(3);
+    width = $urandom % 2 ? 64 : 24 + $urandom % 40;
+    height = $urandom % 2 ? 32 : 12 + $urandom % 20;
+    configure(width, height, heap_a, 48, blocks_a, buffer_a);
+    frame_init();
+    push_mixed_records(600);
+    x = $urandom % (width - 1);
+    y = $urandom % (height - 1);
+    for (int i = 0; i < 110; i++) begin
+      push_block_crossing(x, y, 1);
+      push_block_crossing((x + 2 + 2 * ($urandom % 8)) % (width - 1), y, 1);
+    end
+    push_mixed_records(400);
+    words_to_send = 1500;
+    wait_tiler("frame A", 60000);
+    expect_block_status();
+    checkpoint(cycles);
+
+    // frame B
+    heap_b = region(4);
+    buffer_b = region(6);
+    configure(16 + $urandom % 49, 8 + $urandom % 25, heap_b, 24, region(5), buffer_b);
+    frame_init();
+    traffic(500, 600, 40000);
+    checkpoint(cycles);
+
+    // back to frame A; the grid comes from the header, not the register
+    write_grid(1 + $urandom % 64, 1 + $urandom % 32);
+    write_heap(heap_a, 64);
+    write_block_base(blocks_a);
+    write_checkpoint_base(buffer_a);
+    resume(1);
+    traffic(600, 700, 40000);
+    frame_end();
+
+    // back to frame B, with new primitive blocks in another region
+    write_heap(heap_b, 24);
+    write_block_base(region(7));
+    write_checkpoint_base(buffer_b);
+    resume(1);
+    traffic(300, 400, 30000);
+    frame_end();
+  endtask
+
+  // FRAME END
+  task automatic test_frame_end();
+    longint unsigned bursts;
+
+    reset_all();
+    set_link(64, 90);
+    record_gap_random = 2;
+    word_gap_random = 1;
+    configure(20 + $urandom % 45, 10 + $urandom % 23, region(1), 16, region(2), region(3));
+    frame_init();
+    traffic(800, 1100, 30000);
+    expect_block_status();
+    frame_end();
+
+    // a frame with nothing in it writes nothing
+    bursts = u_l2.burst_count;
+    frame_init();
+    frame_end();
+    if (u_l2.burst_count != bursts)
+      report_error($sformatf("an empty frame wrote %0d bursts", u_l2.burst_count - bursts));
+
+    // vertex words alone, an odd count, so the last beat is half filled
+    frame_init();
+    words_to_send = 301;
+    wait_tiler("vertex words", 2000);
+    expect_block_status();
+    frame_end();
+  endtask
+
+  // CHECKPOINT
+  // Every list open, L2 latency 400 with no back-pressure. The figure leaves
+  // out the L2's response time at each of the two waits.
+  task automatic test_checkpoint();
+    int unsigned     origins [$];
+    longint unsigned cycles;
+    longint signed   figure;
+
+    reset_all();
+    set_link(400, 100);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    frame_init();
+    for (int i = 0; i < 512; i++)
+      origins.push_back(i);
+    origins.shuffle();
+    foreach (origins[i])
+      record_queue.push_back(make_record(2 * (origins[i] % 32), 2 * (origins[i] / 32), 1, 1));
+    push_random_records(700, 0, 63, 0, 31);
+    words_to_send = 900 + $urandom % 200;
+    wait_tiler("filling every list", 20000);
+    for (int t = 0; t < 2048; t++)
+      if (model.count[t] == 0)
+        report_error($sformatf("tile %0d has no entry before the checkpoint", t));
+
+    checkpoint(cycles);
+    figure = longint'(cycles) - 2 * longint'(u_l2.latency);
+    $display("checkpoint: %0d cycles from preempt to sb_done, L2 latency %0d", cycles, u_l2.latency);
+    $display("FIGURE checkpoint_cycles %0d", figure);
+
+    resume(1);
+    traffic(300, 400, 20000);
+    frame_end();
+  endtask
+
+  // PREEMPT
+  task automatic test_preempt();
+    longint unsigned cycles;
+    longint unsigned first_buffer;
+    longint unsigned start;
+
+    reset_all();
+    set_link(48, 85);
+    record_gap_random = 1;
+    configure(64, 32, region(1), 16, region(2), region(3));
+    first_buffer = checkpoint_base;
+
+    // during frame init: the checkpoint waits for the init to end
+    frame_count++;
+    model = new(frame_count);
+    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
+    u_l2.frame = frame_count;
+    u_l2.writes_allowed = 0;
+    issue_command(FRAME_INIT);
+    step(40);
+    if (!sb_busy)
+      report_error("frame init not busy after 40 cycles");
+    u_l2.writes_allowed = 1;
+    checkpoint(cycles);
+
+    // during resume: the checkpoint waits for the resume to end, and goes
+    // to the base that the register holds when it starts
+    u_l2.clear_reads();
+    u_l2.reads_allowed = 1;
+    u_l2.writes_allowed = 0;
+    model = new saved[first_buffer];
+    issue_command(RESUME);
+    write_checkpoint_base(region(4));
+    if (!sb_busy)
+      report_error("resume not busy after the register write");
+    u_l2.writes_allowed = 1;
+    model.resume(heap_base, heap_share, block_base);
+    checkpoint(cycles);
+    u_l2.reads_allowed = 0;
+    if (u_l2.read_beats.size() != 513)
+      report_error($sformatf("resume read %0d beats, expected 513", u_l2.read_beats.size()));
+
+    // during a checkpoint: a second preempt and a command are ignored
+    resume(1);
+    traffic(400, 500, 20000);
+    checkpoint(cycles, 1);
+
+    // during a frame end
+    resume(1);
+    traffic(300, 300, 20000);
+    frame_end(1);
+
+    // in the cycle of a record and a word handshake
+    frame_init();
+    push_random_records(600, 0, 62, 0, 30);
+    words_to_send = 800;
+    step(200);
+    start = cycle;
+    while (!(prim_valid && prim_ready && vtx_valid && vtx_ready) && cycle - start < 2000)
+      step();
+    if (!(prim_valid && prim_ready && vtx_valid && vtx_ready))
+      report_error("no cycle with both handshakes");
+    checkpoint(cycles);
+    if (tiler_idle())
+      report_error("the tiler ran dry before the checkpoint");
+    resume(1);
+    wait_tiler("after resume", 20000);
+    frame_end();
+
+    // with the state-valid flag clear
+    preempt_without_state("preempt with no state");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    longint unsigned start;
+    longint unsigned rises;
+    longint unsigned cycles;
+    logic [31:0]     value;
+    int unsigned     pending;
+
+    reset_all();
+    set_link(300, 70);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    frame_init();
+    write_register(COMMAND, 0);
+    push_mixed_records(3000);
+    words_to_send = 4000;
+    record_gap_random = 1;
+
+    // in mid-burst, with responses outstanding
+    start = cycle;
+    while (!(u_l2.burst_open() && u_l2.responses.size() > 0) && cycle - start < 5000)
+      step();
+    if (!u_l2.burst_open())
+      report_error("no open write burst to reset in");
+    $display("core reset at cycle %0d with %0d responses outstanding", cycle, u_l2.outstanding());
+    core_rst_n = 0;
+    u_l2.writes_allowed = 0;
+    u_l2.zero_strobe_allowed = 1;
+    record_queue.delete();
+    words_to_send = 0;
+    step(3);
+    ingress_closed = 1;
+    model = null;
+    record_queue.push_back(make_record(5, 6, 1, 1));
+    words_to_send = 1;
+
+    // commands and event clears are refused during the reset
+    write_register(COMMAND, 32'd1 << FRAME_INIT, SLVERR);
+    write_register(EVENTS, 32'h3F, SLVERR);
+    expect_status(CORE_RESET, 1, "during the core reset");
+    while (cycle - start < 40)
+      step();
+
+    // release with a preempt and a record in the first cycle after
+    rises = done_rises;
+    core_rst_n = 1;
+    sb_preempt = 1;
+    pending = u_l2.outstanding();
+    read_register(STATUS, value);
+    if (pending > 0 && !u_l2.idle() && !value[CORE_RESET])
+      report_error($sformatf("STATUS 0x%08h: core out of reset with the link busy", value));
+    wait_done("preempt after the core reset", rises, u_l2.latency + 1000);
+    sb_preempt = 0;
+    if (!u_l2.idle())
+      report_error($sformatf("sb_done with %0d link transfers still open", u_l2.outstanding()));
+    expect_status(CORE_RESET, 0, "after the core reset");
+    expect_status(STATE_VALID, 0, "after the core reset");
+    expect_events(6'b000001, 6'b111110, "after the core reset");
+    clear_events();
+    u_l2.zero_strobe_allowed = 0;
+
+    // normal traffic after a frame init, and an exact checkpoint
+    ingress_closed = 0;
+    record_gap_random = 0;
+    frame_init();
+    traffic(600, 800, 30000);
+    checkpoint(cycles);
+    resume(1);
+    traffic(300, 300, 20000);
+    frame_end();
+  endtask
+
+  // CONFIGURATION RESET
+  task automatic test_cfg_reset();
+    longint unsigned cycles;
+    logic [31:0]     value;
+
+    reset_all();
+    set_link(64, 90);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    write_register(IRQ_ENABLE, 32'h3F);
+    frame_init();
+    push_mixed_records(1500);
+    words_to_send = 2000;
+    record_gap_random = 1;
+    word_gap_random = 1;
+    step(500);
+
+    cfg_rst_n = 0;
+    step(4);
+    cfg_reset_checking = 1;
+    step(16);
+    cfg_reset_checking = 0;
+    cfg_rst_n = 1;
+
+    // an access in the first cycle after, then every register at reset
+    read_register(ID, value);
+    if (value != ID_VALUE)
+      report_error($sformatf("ID reads 0x%08h after the configuration reset", value));
+    expect_register(TILE_GRID, 32'h2040);
+    expect_register(HEAP_BASE_LO, 0);
+    expect_register(HEAP_BASE_HI, 0);
+    expect_register(HEAP_SHARE, 0);
+    expect_register(BLOCK_BASE_LO, 0);
+    expect_register(BLOCK_BASE_HI, 0);
+    expect_register(CHECKPOINT_BASE_LO, 0);
+    expect_register(CHECKPOINT_BASE_HI, 0);
+    expect_register(IRQ_ENABLE, 0);
+    expect_register(STATUS, 32'h1, 32'h1F, " (binning goes on, no command)");
+    if (tiler_idle())
+      report_error("the tiler ran dry during the configuration reset");
+
+    // binning went on with the configuration that frame init took
+    wait_tiler("after the configuration reset", 30000);
+    write_checkpoint_base(region(4));
+    checkpoint(cycles);
+    write_heap(heap_base, heap_share);
+    write_block_base(block_base);
+    resume(1);
+    traffic(400, 500, 20000);
+    frame_end();
+  endtask
+
+  // LINK RESET
+  task automatic test_link_reset();
+    longint unsigned start;
+    longint unsigned rises;
+    longint unsigned cycles;
+    logic [31:0]     value;
+
+    reset_all();
+    set_link(100, 80);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    frame_init();
+    push_mixed_records(3000);
+    words_to_send = 4000;
+    step(800);
+
+    start = cycle;
+    m_axi_aresetn = 0;
+    u_l2.writes_allowed = 0;
+    record_queue.delete();
+    words_to_send = 0;
+    step(3);
+    ingress_closed = 1;
+    model = null;
+    record_queue.push_back(make_record(9, 3, 1, 0));
+    words_to_send = 1;
+    expect_status(CORE_RESET, 1, "during the link reset");
+    write_register(COMMAND, 32'd1 << FRAME_INIT, SLVERR);
+    while (cycle - start < 30)
+      step();
+
+    // release with a preempt and a register read in the first cycle after
+    rises = done_rises;
+    m_axi_aresetn = 1;
+    sb_preempt = 1;
+    read_register(STATUS, value);
+    wait_done("preempt after the link reset", rises, 200);
+    sb_preempt = 0;
+    step(8);
+    expect_status(CORE_RESET, 0, "after the link reset");
+    expect_status(STATE_VALID, 0, "after the link reset");
+    expect_events(6'b000001, 6'b000000, "after the link reset");
+    clear_events();
+
+    ingress_closed = 0;
+    frame_init();
+    traffic(600, 800, 30000);
+    checkpoint(cycles);
+    resume(1);
+    traffic(300, 300, 20000);
+    frame_end();
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    longint unsigned cycles;
+
+    reset_all();
+    set_link(64, 90);
+    configure(64, 32, region(1), 1, region(2), region(3));
+    frame_init();
+
+    // Four lists, one in each bank, overflow a share of one block. Other
+    // records keep to columns 16 and up, off those lists' combining lines.
+    for (int i = 0; i < 250; i++) begin
+      record_queue.push_back(make_record(10, 8, 1, 1));
+      record_queue.push_back(make_record(16 + $urandom % 47, $urandom % 31, $urandom % 2, $urandom % 2));
+    end
+    words_to_send = 800;
+    wait_tiler("overflow traffic", 20000);
+    if (model.overflow_events != 4)
+      report_error($sformatf("model: %0d lists overflowed, expected 4", model.overflow_events));
+    expect_events(6'b001000, 6'b000110, "after heap exhaustion");
+
+    // a write error response during the checkpoint, which still completes
+    u_l2.write_error_at = u_l2.response_count + 20;
+    checkpoint(cycles, 0, 6'b001011);
+    step(8);
+    if (sb_error)
+      report_error("sb_error high after WRITE_ERROR was cleared");
+
+    // an error on a table beat during resume: no state, no ingress, no write
+    u_l2.read_error_at = u_l2.read_beat_count + 100;
+    resume(0);
+    if (!sb_error)
+      report_error("sb_error low after a read error");
+    ingress_closed = 1;
+    push_random_records(4, 0, 62, 0, 30);
+    words_to_send = 4;
+    step(200);
+    preempt_without_state("preempt after a read error");
+
+    // a wrong header word 0
+    u_l2.memory.poke_word(checkpoint_base + 16384, 0, 32'h0BADF00D);
+    resume(0);
+    clear_events();
+    u_l2.memory.poke_word(checkpoint_base + 16384, 0, ID_VALUE);
+
+    // a good resume; the overflowed lists go on counting
+    resume(1);
+    ingress_closed = 0;
+    for (int i = 0; i < 40; i++)
+      record_queue.push_back(make_record(10, 8, 1, 1));
+    traffic(200, 300, 20000);
+    frame_end();
+  endtask
+
+  // REGISTERS
+  task automatic check_read_write(logic [11:0] address, logic [31:0] mask);
+    logic [31:0] value;
+    logic [31:0] expected;
+    write_register(address, 32'hFFFFFFFF, OKAY, 4'hF, $urandom % 3);
+    expect_register(address, mask);
+    write_register(address, 32'h0, OKAY, 4'hF, $urandom % 3);
+    expect_register(address, 32'h0);
+    expected = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      value = {$urandom};
+      write_register(address | 12'(lane % 4), value, OKAY, 4'b1 << lane, $urandom % 3);
+      expected[8*lane +: 8] = value[8*lane +: 8];
+      expect_register(address | 12'(3 - lane), expected & mask);
+    end
+    write_register(address, 32'hFFFFFFFF, OKAY, 4'h0);
+    expect_register(address, expected & mask);
+    write_register(address, 32'h0);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0]     value;
+    logic [11:0]     unmapped [7];
+    longint unsigned start;
+
+    // scan shift: every register on scan_clk, with the resets held
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    m_axi_aresetn = 0;
+    u_l2.protocol_checks = 0;
+    test_mode = 1;
+    scan_en = 1;
+    scan_clock_on = 1;
+    step(140);
+    scan_clock_on = 0;
+    scan_en = 0;
+    test_mode = 0;
+    step(4);
+    u_l2.protocol_checks = 1;
+    reset_all();
+
+    // reset values
+    expect_register(ID, ID_VALUE);
+    expect_register(COMMAND, 0);
+    expect_register(STATUS, 0);
+    expect_register(EVENTS, 0);
+    expect_register(IRQ_ENABLE, 0);
+    expect_register(TILE_GRID, 32'h2040);
+    expect_register(HEAP_BASE_LO, 0);
+    expect_register(HEAP_BASE_HI, 0);
+    expect_register(HEAP_SHARE, 0);
+    expect_register(BLOCK_BASE_LO, 0);
+    expect_register(BLOCK_BASE_HI, 0);
+    expect_register(CHECKPOINT_BASE_LO, 0);
+    expect_register(CHECKPOINT_BASE_HI, 0);
+    expect_register(BIST_CONTROL, 0);
+    expect_register(BIST_STATUS, 0);
+
+    // read-write fields, byte strobes and address bits 1:0
+    check_read_write(IRQ_ENABLE, 32'h0000003F);
+    check_read_write(TILE_GRID, 32'h00003F7F);
+    check_read_write(HEAP_BASE_LO, 32'hFFFFF000);
+    check_read_write(HEAP_BASE_HI, 32'h000000FF);
+    check_read_write(HEAP_SHARE, 32'h0000FFFF);
+    check_read_write(BLOCK_BASE_LO, 32'hFFFFF000);
+    check_read_write(BLOCK_BASE_HI, 32'h000000FF);
+    check_read_write(CHECKPOINT_BASE_LO, 32'hFFFFF000);
+    check_read_write(CHECKPOINT_BASE_HI, 32'h000000FF);
+
+    // read-only and unmapped offsets
+    write_register(ID, 32'h0, SLVERR);
+    write_register(STATUS, 32'hFFFFFFFF, SLVERR);
+    write_register(BLOCK_STATUS, 32'hFFFFFFFF, SLVERR);
+    write_register(BIST_STATUS, 32'hFFFFFFFF, SLVERR);
+    expect_register(ID, ID_VALUE);
+    expect_register(STATUS, 0);
+    expect_register(BIST_STATUS, 0);
+    unmapped = '{12'h038, 12'h03C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], value, SLVERR);
+      if (value != 0)
+        report_error($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
+      write_register(unmapped[i], 32'hFFFFFFFF, SLVERR);
+    end
+    expect_register(STATUS, 0);
+    expect_register(EVENTS, 0);
+
+    // commands without exactly one bit are ignored
+    write_register(COMMAND, 0);
+    step(8);
+    if (sb_busy)
+      report_error("a command with no bit started");
+    expect_events(6'b010000, 6'b101111, "after a command with no bit");
+    write_register(EVENTS, 6'b101111);
+    expect_events(6'b010000, 6'b101111, "after clearing the other events");
+    write_register(EVENTS, 6'b010000);
+    expect_register(EVENTS, 0);
+    write_register(COMMAND, 32'h3);
+    step(8);
+    if (sb_busy)
+      report_error("a command with two bits started");
+    expect_events(6'b010000, 6'b101111, "after a command with two bits");
+
+    // interrupt
+    write_register(IRQ_ENABLE, 32'h10);
+    step(8);
+    if (!sb_irq)
+      report_error("sb_irq low with IGNORED set and enabled");
+    write_register(IRQ_ENABLE, 32'h2F);
+    step(8);
+    if (sb_irq)
+      report_error("sb_irq high with IGNORED disabled");
+    write_register(IRQ_ENABLE, 32'h10);
+    step(8);
+    if (!sb_irq)
+      report_error("sb_irq low after IGNORED was enabled again");
+    write_register(EVENTS, 32'h10);
+    step(8);
+    if (sb_irq)
+      report_error("sb_irq high after IGNORED was cleared");
+    if (sb_error)
+      report_error("sb_error high with no error");
+
+    // a frame: the grid written during the frame init does not reach it
+    write_register(IRQ_ENABLE, 32'h01);
+    configure(40, 20, region(1), 8, region(2), region(3));
+    frame_count++;
+    model = new(frame_count);
+    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
+    u_l2.frame = frame_count;
+    issue_command(FRAME_INIT);
+    write_grid(64, 32);
+    wait_command("frame init", 2000);
+    u_l2.writes_allowed = 1;
+    step(8);
+    if (!sb_irq)
+      report_error("sb_irq low with COMMAND_DONE set and enabled");
+    expect_events(6'b000001, 6'b111110, "after frame init");
+    expect_status(STATE_VALID, 1, "after frame init");
+    expect_register(BLOCK_STATUS, 0);
+    clear_events();
+    step(8);
+    if (sb_irq)
+      report_error("sb_irq high after COMMAND_DONE was cleared");
+    write_register(IRQ_ENABLE, 0);
+
+    words_to_send = 300;
+    push_random_records(200, 0, 63, 0, 31);
+    wait_tiler("register frame", 5000);
+    expect_register(BLOCK_STATUS, {8'd44, 24'd1});
+    expect_register(STATUS, 32'h1);
+    start = cycle;
+    frame_end();
+    expect_register(TILE_GRID, 32'h2040);
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [31:0]     value;
+    longint unsigned start;
+
+    reset_all();
+    set_link(32, 100);
+    configure(64, 32, region(1), 16, region(2), region(3));
+
+    // refused while mbist_mode is low
+    write_register(BIST_CONTROL, 1);
+    step(8);
+    expect_register(BIST_STATUS, 32'h8, 32'h3FFF000F, " (refused)");
+    if (sb_busy)
+      report_error("BIST started with mbist_mode low");
+
+    // a frame with lines held on chip, then BIST
+    frame_init();
+    traffic(300, 300, 10000);
+    mbist_mode = 1;
+    step(4);
+    write_register(BIST_CONTROL, 1);
+    step(4);
+    model = null;
+    ingress_closed = 1;
+    u_l2.writes_allowed = 0;
+    push_random_records(4, 0, 62, 0, 30);
+    words_to_send = 4;
+    if (!sb_busy)
+      report_error("sb_busy low while BIST runs");
+    expect_status(BIST_RUNNING, 1, "while BIST runs");
+    write_register(COMMAND, 32'd1 << FRAME_END);
+    start = cycle;
+    value = 0;
+    while (!value[1] && cycle - start < 8000)
+      read_register(BIST_STATUS, value);
+    $display("BIST ended after about %0d cycles", cycle - start);
+    if ((value & 32'h3FFF000F) != 32'h2)
+      report_error($sformatf("BIST_STATUS 0x%08h after BIST, expected DONE alone", value));
+    step(4);
+    if (sb_busy)
+      report_error("sb_busy high after BIST");
+    expect_status(STATE_VALID, 0, "after BIST");
+    expect_events(6'b110000, 6'b001110, "after BIST");
+    clear_events();
+    mbist_mode = 0;
+
+    // the state that BIST overwrote is never written out
+    preempt_without_state("preempt after BIST");
+
+    // refused while a command runs
+    mbist_mode = 1;
+    frame_count++;
+    model = new(frame_count);
+    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
+    u_l2.frame = frame_count;
+    issue_command(FRAME_INIT);
+    write_register(BIST_CONTROL, 1);
+    expect_register(BIST_STATUS, 32'h8, 32'h0000000D, " (refused during a command)");
+    wait_command("frame init", 2000);
+    mbist_mode = 0;
+    u_l2.writes_allowed = 1;
+    ingress_closed = 0;
+    expect_status(STATE_VALID, 1, "after frame init");
+    clear_events();
+
+    traffic(400, 500, 20000);
+    frame_end();
+  endtask
