@@ -1,5 +1,5 @@
 BUILD := ../build/model
-MODELS := checkpoint_protocol
+MODELS := checkpoint_protocol bank_pipeline
 THREADS := 4
 TIME_LIMIT := 300
 

@@ -112,7 +112,7 @@ var
   l2_read: read_beats_t;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function ingress_ready(): boolean;
 begin
