@@ -107,6 +107,7 @@ module checkpoint_sequencer #(
   reg  [3:0]   state;
   reg          pending;                // a checkpoint waits for init or resume
   reg  [1:0]   bist_wait;
+  reg          bist_draining;          // a BIST start waits for the drain
   reg  [2:0]   quiet;
   reg  [BANKS-1:0] done_flags;
   reg          closed;
@@ -201,8 +202,9 @@ module checkpoint_sequencer #(
   end
 
   // COMMAND ACCEPTANCE
-  // A BIST start holds commands off until the controller's running flag is
-  // seen, or for three cycles if it refused the start.
+  // A BIST start drains the core like a command, and then holds commands
+  // off until the controller's running flag is seen, or for three cycles if
+  // it refused the start.
   wire idle_state = state == S_IDLE;
   wire bist_busy = bist_running_in | (bist_wait != 2'd0);
   wire open_for_command = idle_state & ~bist_busy;
@@ -212,6 +214,7 @@ module checkpoint_sequencer #(
   wire take_end = open_for_command & ~want_init & ~want_resume & want_end;
   wire take_checkpoint = open_for_command & ~want_init & ~want_resume & ~want_end & (want_checkpoint | pending);
   wire take_any = take_init | take_resume | take_end | take_checkpoint;
+  wire take_bist = open_for_command & ~take_any & ~pending & want_bist;
 
   wire init_or_resume = command_active[0] | command_active[3] | take_init | take_resume;
   wire defer = want_checkpoint & ~bist_busy & init_or_resume;
@@ -233,9 +236,14 @@ module checkpoint_sequencer #(
   wire table_error = read_error & (state == S_READ);
   wire load_complete;
   wire finish = state == S_FINISH;
-  wire flush_start = (state == S_DRAIN) & quiet_reached;
-  wire save_start = (state == S_SETTLE) & quiet_reached & command_active[2];
-  wire op_launch = take_init | flush_start | save_start | header_valid;
+  wire flushing = command_active[1] | command_active[2];
+  wire flush_start = (state == S_DRAIN) & quiet_reached & flushing;
+  wire settle_end = (state == S_SETTLE) & quiet_reached;
+  wire init_start = settle_end & command_active[0];
+  wire save_start = settle_end & command_active[2];
+  wire resume_start = settle_end & command_active[3];
+  wire bist_launch = settle_end & bist_draining;
+  wire op_launch = init_start | flush_start | save_start | header_valid;
 
   // STATE MACHINE
   always @(posedge clk) begin
@@ -253,13 +261,8 @@ module checkpoint_sequencer #(
       restore_load <= 1'b0;
       case (state)
         S_IDLE: begin
-          if (take_init) begin
-            state <= S_INIT;
-            op_start <= 1'b1;
-            op_code <= 2'd0;
-            builder_init <= 1'b1;
-          end else if (take_resume) begin
-            state <= S_HEADER;
+          if (take_init | take_resume | take_bist) begin
+            state <= S_DRAIN;
           end else if (take_end | take_checkpoint) begin
             state <= state_valid ? S_DRAIN : S_FINISH;
           end
@@ -270,11 +273,13 @@ module checkpoint_sequencer #(
           end
         end
         S_DRAIN: begin
-          if (quiet_reached) begin
+          if (flush_start) begin
             state <= S_FLUSH;
             op_start <= 1'b1;
             op_code <= 2'd1;
             close_start <= 1'b1;
+          end else if (quiet_reached) begin
+            state <= S_SETTLE;
           end
         end
         S_FLUSH: begin
@@ -283,11 +288,20 @@ module checkpoint_sequencer #(
           end
         end
         S_SETTLE: begin
-          if (quiet_reached & command_active[2]) begin
+          if (init_start) begin
+            state <= S_INIT;
+            op_start <= 1'b1;
+            op_code <= 2'd0;
+            builder_init <= 1'b1;
+          end else if (save_start) begin
             state <= S_SAVE;
             op_start <= 1'b1;
             op_code <= 2'd2;
-          end else if (quiet_reached) begin
+          end else if (resume_start) begin
+            state <= S_HEADER;
+          end else if (bist_launch) begin
+            state <= S_IDLE;
+          end else if (settle_end) begin
             state <= S_FINISH;
           end
         end
@@ -325,6 +339,7 @@ module checkpoint_sequencer #(
     if (reset) begin
       pending <= 1'b0;
       bist_wait <= 2'd0;
+      bist_draining <= 1'b0;
       quiet <= 3'd0;
       done_flags <= {BANKS{1'b0}};
       closed <= 1'b0;
@@ -332,7 +347,12 @@ module checkpoint_sequencer #(
       command_active <= 4'd0;
     end else begin
       pending <= (pending & ~take_checkpoint) | defer;
-      if (want_bist) begin
+      if (take_bist) begin
+        bist_draining <= 1'b1;
+      end else if (bist_launch) begin
+        bist_draining <= 1'b0;
+      end
+      if ((want_bist & ~take_bist) | bist_launch) begin
         bist_wait <= 2'd3;
       end else if (bist_wait != 2'd0) begin
         bist_wait <= bist_wait - 2'd1;
@@ -376,7 +396,7 @@ module checkpoint_sequencer #(
       bist_start <= 1'b0;
       core_in_reset <= 1'b1;
     end else begin
-      if (take_init | take_resume | (bist_running_in & ~bist_running_last)) begin
+      if (init_start | resume_start | (bist_running_in & ~bist_running_last)) begin
         state_valid <= 1'b0;
       end else if (finish) begin
         state_valid <= command_active[0] | (command_active[3] & ~resume_error);
@@ -387,9 +407,9 @@ module checkpoint_sequencer #(
       end else if (finish & command_active[2]) begin
         sb_done <= 1'b1;
       end
-      accept_enable <= state_valid & idle_state & ~take_any & ~pending & ~bist_busy & ~want_bist;
-      command_idle <= idle_state & ~take_any & ~pending;
-      bist_start <= want_bist;
+      accept_enable <= state_valid & idle_state & ~take_any & ~take_bist & ~pending & ~bist_busy;
+      command_idle <= (command_active == 4'd0) & ~take_any & ~pending;
+      bist_start <= (want_bist & ~take_bist) | bist_launch;
       core_in_reset <= 1'b0;
     end
   end
@@ -418,13 +438,37 @@ module checkpoint_sequencer #(
   end
 
   // CAPTURED CONFIGURATION
+  // The registers are sampled when the command is taken, and the frame
+  // values replace the current ones only after the drain, because writes of
+  // the old state may still be in flight until then.
+  reg  [39:12] taken_heap_base;
+  reg  [15:0]  taken_heap_share;
+  reg  [39:12] taken_block_base;
+  reg  [6:0]   taken_grid_width;
+  reg  [5:0]   taken_grid_height;
+  wire taken_clk;
   wire frame_clk;
   wire base_clk;
   wire grid_clk;
 
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (take_init | take_resume),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always @(posedge taken_clk) begin
+    taken_heap_base <= register_heap_base;
+    taken_heap_share <= register_heap_share;
+    taken_block_base <= register_block_base;
+    taken_grid_width <= register_grid_width;
+    taken_grid_height <= register_grid_height;
+  end
+
   clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (reset | take_init | take_resume),
+    .enable      (reset | init_start | resume_start),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
@@ -442,9 +486,9 @@ module checkpoint_sequencer #(
       heap_share <= 16'd0;
       block_base <= 28'd0;
     end else begin
-      heap_base <= register_heap_base;
-      heap_share <= register_heap_share;
-      block_base <= register_block_base;
+      heap_base <= taken_heap_base;
+      heap_share <= taken_heap_share;
+      block_base <= taken_block_base;
     end
   end
 
@@ -459,7 +503,7 @@ module checkpoint_sequencer #(
   // A resume takes its grid from the header beat.
   clock_gate u_grid_gate (
     .clk         (clk),
-    .enable      (reset | take_init | header_valid),
+    .enable      (reset | init_start | header_valid),
     .test_enable (scan_en),
     .gated_clk   (grid_clk)
   );
@@ -468,9 +512,9 @@ module checkpoint_sequencer #(
     if (reset) begin
       grid_width <= 7'd0;
       grid_height <= 6'd0;
-    end else if (take_init) begin
-      grid_width <= register_grid_width;
-      grid_height <= register_grid_height;
+    end else if (init_start) begin
+      grid_width <= taken_grid_width;
+      grid_height <= taken_grid_height;
     end else begin
       grid_width <= read_data[230:224];
       grid_height <= read_data[237:232];
