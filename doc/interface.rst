@@ -252,8 +252,10 @@ Sideband and test
      - chip test controller: 1 allows memory BIST
 
 ``sb_busy``, ``sb_done``, ``sb_error`` and ``sb_irq`` come straight from
-registers. ``sb_preempt`` is registered at the pin, so an edge is seen when
-the input has been low for at least one cycle and then high.
+registers. ``sb_preempt`` is registered at the pin, and a request is a rising
+edge of the registered value. The pin register is held at 0 while the core is
+in reset, so an input that is high in the first cycle after the release is
+seen as a request.
 
 Registers
 ---------
@@ -362,11 +364,12 @@ cycle as its clear stays set. ``STATUS``, ``EVENTS`` and ``BLOCK_STATUS`` are
 read from core state, which can lag the core by up to three ``core_clk``
 cycles.
 
-The core takes the grid, the list heap base and share and the primitive block
-base when a frame init starts, and the checkpoint buffer base when a
-checkpoint or resume starts. A register write at any other time changes
-nothing in the core until the next such command, so writes during a command
-are safe and have no effect on it.
+The core takes the grid, the list heap base and share, the primitive block
+base and the checkpoint buffer base when it accepts a frame init, and the
+checkpoint buffer base, list heap base and share and primitive block base when
+it accepts a resume. A register write at any other time changes nothing in the
+core until the next such command, so writes during a command are safe, and a
+configuration reset in mid-frame cannot move the checkpoint buffer.
 
 Memory formats
 --------------
@@ -491,7 +494,10 @@ Commands
 
 A command starts from ``COMMAND`` or, for a checkpoint, from a rising edge of
 ``sb_preempt``. ``sb_busy`` is high from the cycle after the command is taken
-until it ends, and ``EVENTS.COMMAND_DONE`` is set when it ends.
+until it ends, and ``EVENTS.COMMAND_DONE`` is set when it ends. Every command
+begins with the drain of step 1 of a frame end, and a frame init, a resume and
+a BIST run also wait until every write of the old state has its response
+before they change any state, so no old update or write can land after them.
 
 Frame init
 ~~~~~~~~~~
@@ -537,7 +543,9 @@ Frame end
    tail does not move.
 4. The block waits until every write has its response.
 
-It then clears the state-valid flag. A frame end makes no read.
+It then clears the state-valid flag. A frame end makes no read. If the
+state-valid flag is clear when the frame end starts, it completes at once with
+no memory access.
 
 Checkpoint
 ~~~~~~~~~~
@@ -581,21 +589,25 @@ Meeting requests
      - the later one evicts the earlier one's line, which is written to its
        own slot; each list keeps its order
    * - a command while another command runs
-     - a checkpoint request during frame init or resume waits and starts when
-       that ends; any other command, and a checkpoint request during a
-       checkpoint or frame end, is ignored and sets ``IGNORED``
+     - a checkpoint request during frame init, resume, frame end or BIST waits
+       and starts when that ends (after a frame end or BIST the state-valid
+       flag is clear, so it completes at once); a checkpoint request during a
+       checkpoint is ignored and sets ``IGNORED``, and that checkpoint's
+       ``sb_done`` answers it; any other command while a command or BIST runs
+       is ignored and sets ``IGNORED``
    * - a preempt in the cycle of a record or vertex handshake
      - that record or word is taken; every record and word taken before
        ``prim_ready`` and ``vtx_ready`` fall is in the checkpoint
    * - AXI4-Lite writes during a command
      - take effect in the registers at once and in the core only at the next
-       frame init (configuration) or checkpoint or resume (checkpoint base)
+       frame init or resume
    * - a command write while the core is in reset
      - SLVERR, no effect
    * - BIST against functional traffic
      - ``BIST_CONTROL.START`` is taken only while ``mbist_mode`` is high and
        no command runs, else it sets ``BIST_STATUS.REFUSED``; while BIST runs,
-       ``prim_ready`` and ``vtx_ready`` are low and commands are ignored
+       ``prim_ready`` and ``vtx_ready`` are low and commands other than a
+       checkpoint request are ignored
    * - ``sb_preempt`` while the state-valid flag is clear
      - the checkpoint completes at once, with no write
 
@@ -609,8 +621,9 @@ Resets
      - what it does
    * - ``core_rst_n`` alone
      - clears the state-valid flag, the events, the command in progress and
-       the captured configuration; the AXI4 link tracker is not reset: an open
-       write burst is completed with ``WSTRB`` zero and every outstanding
+       the captured configuration; the AXI4 link tracker is not reset: every
+       write burst whose AW has been issued is completed with ``WSTRB`` zero
+       (beats already sent keep theirs), and every outstanding
        response is taken, and the core stays in reset, with ``prim_ready`` and
        ``vtx_ready`` low, until the link is idle; the registers keep their
        values; ``COMMAND`` and ``EVENTS`` writes get SLVERR
