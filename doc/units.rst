@@ -184,7 +184,8 @@ bank's update queue.
    * - ``op_done``
      - out
      - one-cycle pulse when the operation has ended; for a flush, once every
-       line has been sent
+       line has been sent and every line credit has come back, so that the
+       memory port has issued the last line's AW
    * - ``save_valid``, ``save_entry[63:0]``, ``save_credit``
      - out, out, in
      - pointer entries in index order, sent only with one of ``SAVE_SLOTS``
