@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PROJECT_ROOT := $(abspath .)
+BUILD := $(PROJECT_ROOT)/build/flow
+FLOW_VARIANT ?= base
+RESULTS := $(BUILD)/results/asap7/pbc/$(FLOW_VARIANT)
+NETLIST := $(RESULTS)/1_2_yosys.v
+OPENROAD := openroad -no_init -exit
+LOGS := $(BUILD)/logs
+
+export FLOW_HOME
+export SYNTH_NETLIST := $(NETLIST)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 has no scan twin, and RVT and SLVT are kept out of
+# mapping so that logic maps to LVT.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
+
+.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad picture
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) design.json flow/config.mk
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+	    FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(NETLIST)
+	grep -A3 "Chip area for top module" $(BUILD)/reports/asap7/pbc/$(FLOW_VARIANT)/synth_stat.txt
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl $(COMMON)
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	test -f $@ -a $@ -nt $(NETLIST)
+
+ir-floorplan: $(BUILD)/floorplan.odb flow/ir_floorplan.tcl flow/bumps.txt
+	$(OPENROAD) flow/ir_floorplan.tcl 2>&1 | tee $(LOGS)/ir_floorplan.log
+	grep -q "worst drop" $(BUILD)/reports/ir_floorplan.txt
+
+# The bump map and the sign-off feed points follow the die outline and the M9
+# straps. Rewrite them after either changes, and commit the result.
+bumps: $(BUILD)/floorplan.odb
+	$(OPENROAD) flow/bumps.tcl 2>&1 | tee $(LOGS)/bumps.log
+
+# PLACEMENT
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	test -f $@ -a $@ -nt $(BUILD)/floorplan.odb
+
+# CHECKS
+early: $(BUILD)/place.odb
+	signoff run signoff/pbc.toml --early $(BUILD)/place.odb --out $(BUILD)/early
+
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	grep -q "^FLOORPLAN CHECK PASS" $(LOGS)/check_floorplan.log
+
+# The check must fail on the placed database with the settings of the bad case.
+check-floorplan-bad: $(BUILD)/place.odb
+	! CHECK_SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) flow/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
+
+picture: $(BUILD)/place.odb
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place.png PICTURE_POWER=false \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl

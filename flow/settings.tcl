@@ -1,0 +1,70 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavours {L R SL}                    ;# LVT first, as synthesis maps
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram_256x128}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set threads 8
+
+# OUTLINE
+# The die is exactly 5:3 and the core sits five rows inside it. The outline
+# is derived in the floorplan note from the first synthesis and is fixed.
+set die_width 283.5
+set die_height 170.1
+set core_margin 1.35
+set target_utilization 53.0
+set utilization_tolerance 2.0
+
+# MACROS
+set macro_halo 2.0                          ;# rows are cut this far around every macro
+set bank_band_bottom 18.0                   ;# south strip below the bank band
+set bank_band_left 52.0                     ;# west column to the left of it
+set pointer_inset 3.0                       ;# tile edge to the first pointer macro
+set pointer_channel 10.0                    ;# between the two pointer macros of a tile
+set line_channel 15.0                       ;# west of each combining macro, at least
+set line_gap 5.0                            ;# pointer pair to combining macro
+set builder_inset 6.0                       ;# west core edge to the first block buffer
+set builder_channel 10.0
+set builder_top_margin 9.0                  ;# block buffers to the north core edge
+set mouth_depth 4.0                         ;# soft blockage at each channel mouth
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.32
+set m7_pitch 10.8
+set top_width 1.4                           ;# M8 and M9, interleaved VDD and VSS
+set top_spacing 1.0
+set top_pitch 4.8
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# BUMPS
+set bump_pitch 50.0
+set bump_pad 16.0
+set feed_step 4.0                           ;# feed points along each strap under a pad
+
+# PLACEMENT
+set tap_distance 25
+set place_density 0.62
+set routing_layers M2-M7                    ;# signals M1..M7, M8 and M9 carry power only
+set clock_routing_layers M4-M7
+set min_routing_layer M2
+set max_routing_layer M7
+set routing_adjustment 0.25
+
+# IR DROP
+set peak_power_mw 75.0                      ;# top of the typical-corner estimate
+set ir_power_scale 1.25
+set ir_limit_pct 3.0
