@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+started=$(date +%s)
+logs=build/flow/logs
+mkdir -p "$logs"
+
+# FLOW THROUGH PLACEMENT
+make -f flow/flow.mk synth floorplan place
+
+# CONSTRAINTS, MACROS AND SUPPLIES IN EVERY MODE
+for mode in func shift mbist; do
+    CHECK_MODE=$mode openroad -no_init -exit flow/ci_checks.tcl 2>&1 | tee "$logs/ci_checks_$mode.log"
+    grep -q "^CI CHECKS PASS" "$logs/ci_checks_$mode.log"
+done
+
+# SIGN-OFF, EARLY
+signoff run signoff/pbc.toml -j 8 --early build/flow/place.odb --out build/flow/early 2>&1 | tee "$logs/early.log"
+if grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" "$logs/early.log"; then
+    exit 1
+fi
+
+# FLOORPLAN AND SCAN TARGETS
+make -f flow/flow.mk check-floorplan
+make -f flow/flow.mk check-floorplan-bad
+
+echo "CI flow finished in $(( ($(date +%s) - started) / 60 )) minutes"
