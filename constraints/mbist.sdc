@@ -1,6 +1,6 @@
 # MODE
 set_case_analysis 0 [get_ports test_mode]   ;# functional clocks through the clock muxes
-set_case_analysis 0 [get_ports scan_en]     ;# no shift
+set_case_analysis 0 [get_ports scan_en]     ;# shift off, clock gates functional
 set_case_analysis 1 [get_ports mbist_mode]  ;# memory BIST allowed
 
 source [file join [file dirname [info script]] functional.tcl]
