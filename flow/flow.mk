@@ -68,6 +68,8 @@ check-floorplan-bad: $(BUILD)/place.odb
 	    > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 
+# The small picture needs ImageMagick's convert.
 picture: $(BUILD)/place.odb
-	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place.png PICTURE_POWER=false \
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place_large.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
+	convert $(BUILD)/reports/place_large.png -resize 900x -colors 64 $(BUILD)/reports/place.png

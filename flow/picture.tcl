@@ -1,16 +1,15 @@
 read_db $::env(PICTURE_DB)
 gui::fit
-gui::set_display_controls "*" visible false
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+
+# Standard cells are drawn only when a row is a few pixels high, so the
+# picture is taken large and scaled down afterwards.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 900 $::env(PICTURE_FILE)
+save_image -area $area -width 3000 $::env(PICTURE_FILE)
 exit

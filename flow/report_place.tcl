@@ -29,12 +29,10 @@ proc unit_of {pin} {
 set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100]
 set units [dict create]
 foreach end $ends {
-    set path [$end path]
-    set pins [$path pins]
-    set start [lindex $pins end]
-    set finish [$end pin]
+    set start [get_property $end startpoint]
+    set finish [get_property $end endpoint]
     set key "[unit_of $finish] <- [unit_of $start]"
-    set slack [$end slack]
+    set slack [get_property $end slack]
     if {![dict exists $units $key]} {
         dict set units $key [list 0 $slack [get_full_name $start] [get_full_name $finish]]
     }
@@ -56,7 +54,7 @@ set handle [open [file join $report_dir place_units.txt] w]
 puts $handle [format "%-52s %9s %10s  %s" "endpoint unit <- startpoint unit" "near" "worst ps" "worst path"]
 foreach row [lsort -real -index 2 $rows] {
     lassign $row key count worst from to
-    puts $handle [format "%-52s %9d %10.1f  %s -> %s" $key $count [sta::time_sta_ui $worst] $from $to]
+    puts $handle [format "%-52s %9d %10.1f  %s -> %s" $key $count $worst $from $to]
 }
 close $handle
 
@@ -71,7 +69,7 @@ foreach macro [get_cells -hierarchical *u_macro] {
     }
     set worst [find_timing_paths -path_delay max -from [get_pins -of_objects $macro -filter "direction == output"] -group_path_count 1]
     foreach end $worst {
-        puts $handle [format "%-60s %8.1f ps  to %s" $name [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+        puts $handle [format "%-60s %8.1f ps  to %s" $name [get_property $end slack] [get_full_name [get_property $end endpoint]]]
     }
 }
 close $handle
