@@ -217,7 +217,9 @@ module axi_master #(
 
   // W STREAMER
   // During a core reset the owed beats of an open burst go out with WSTRB
-  // low, since their source has been reset.
+  // low, since their source has been reset. A beat already waiting in the
+  // skid register loses its strobes too; the pin register keeps its beat,
+  // because it may not change while WVALID is high.
   reg  [255:0] w_in_data;
   reg          source_ready;
   integer      k;
@@ -476,6 +478,8 @@ module axi_master #(
       if (w_skid_load) begin
         w_skid_strobe <= ~reset;
         w_skid_last <= w_in_last;
+      end else if (reset) begin
+        w_skid_strobe <= 1'b0;
       end
     end
   end

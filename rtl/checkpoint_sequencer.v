@@ -81,7 +81,8 @@ module checkpoint_sequencer #(
 
   output reg                   bist_start,
   output reg                   command_idle,
-  input                        bist_running
+  input                        bist_running,
+  input                        mbist_mode
 );
 
   localparam integer LANES = 4 / BANKS;           // entries of one bank in a table beat
@@ -90,7 +91,7 @@ module checkpoint_sequencer #(
   localparam SCW = $clog2(SAVE_SLOTS + 1);
   localparam [SCW-1:0] LANE_COUNT = LANES[SCW-1:0];
   localparam [31:0] HEADER_MAGIC = 32'h50424331;
-  localparam [2:0] QUIET_CYCLES = 3'd7;
+  localparam [2:0] QUIET_CYCLES = 3'd3;
 
   localparam [3:0] S_IDLE = 4'd0;
   localparam [3:0] S_INIT = 4'd1;
@@ -125,7 +126,10 @@ module checkpoint_sequencer #(
 
   // REQUEST EDGES
   // These registers have no reset, so that neither domain's reset can make
-  // or replay a request.
+  // or replay a request. While the core is held in reset the last-value
+  // registers can only fall, so a request pulse that spans the release is
+  // still taken. The preempt pin register is held at 0 instead, so a preempt
+  // that is high when the hold ends is a request.
   reg  [4:0]   request_sample;
   reg  [4:0]   request_last;
   reg          invalid_sample;
@@ -137,12 +141,12 @@ module checkpoint_sequencer #(
 
   always @(posedge clk) begin
     request_sample <= command_request;
-    request_last <= request_sample;
+    request_last <= request_sample & (request_last | {5{~reset}});
     invalid_sample <= command_invalid;
-    invalid_last <= invalid_sample;
+    invalid_last <= invalid_sample & (invalid_last | ~reset);
     clear_sample <= events_clear;
-    clear_last <= clear_sample;
-    preempt_pin <= sb_preempt;
+    clear_last <= clear_sample & (clear_last | {6{~reset}});
+    preempt_pin <= sb_preempt & ~reset;
     preempt_last <= preempt_pin;
   end
 
@@ -202,9 +206,10 @@ module checkpoint_sequencer #(
   end
 
   // COMMAND ACCEPTANCE
-  // A BIST start drains the core like a command, and then holds commands
-  // off until the controller's running flag is seen, or for three cycles if
-  // it refused the start.
+  // A BIST start with mbist_mode high drains the core like a command before
+  // it reaches the controller; any other start goes there at once and is
+  // refused. Commands are then held off until the controller's running flag
+  // is seen, or for three cycles if it refused the start.
   wire idle_state = state == S_IDLE;
   wire bist_busy = bist_running_in | (bist_wait != 2'd0);
   wire open_for_command = idle_state & ~bist_busy;
@@ -214,10 +219,9 @@ module checkpoint_sequencer #(
   wire take_end = open_for_command & ~want_init & ~want_resume & want_end;
   wire take_checkpoint = open_for_command & ~want_init & ~want_resume & ~want_end & (want_checkpoint | pending);
   wire take_any = take_init | take_resume | take_end | take_checkpoint;
-  wire take_bist = open_for_command & ~take_any & ~pending & want_bist;
+  wire take_bist = open_for_command & ~take_any & ~pending & want_bist & mbist_mode;
 
-  wire init_or_resume = command_active[0] | command_active[3] | take_init | take_resume;
-  wire defer = want_checkpoint & ~bist_busy & init_or_resume;
+  wire defer = want_checkpoint & ~take_checkpoint & ~command_active[2];
   wire ignored = invalid_edge | (want_init & ~take_init) | (want_resume & ~take_resume) | (want_end & ~take_end) |
                  (want_checkpoint & ~take_checkpoint & ~defer);
 
@@ -225,8 +229,9 @@ module checkpoint_sequencer #(
   wire all_done = &done_flags;
   wire all_idle = ingress_idle_in & expansion_idle_in & (&bank_idle_in);
   wire writes_done = port_idle_in & outstanding_zero_in;
+  wire staged_done = port_idle_in & builder_idle_in & outstanding_zero_in;
   wire quiet_condition = ((state == S_DRAIN) & all_idle) |
-                         ((state == S_SETTLE) & writes_done & builder_idle_in) |
+                         ((state == S_SETTLE) & staged_done) |
                          ((state == S_FINAL) & writes_done);
   wire quiet_reached = quiet == QUIET_CYCLES;
 
@@ -359,7 +364,7 @@ module checkpoint_sequencer #(
       end
       if (quiet_condition & ~quiet_reached) begin
         quiet <= quiet + 3'd1;
-      end else if (~quiet_condition) begin
+      end else begin
         quiet <= 3'd0;
       end
       if (op_launch) begin
@@ -408,7 +413,7 @@ module checkpoint_sequencer #(
         sb_done <= 1'b1;
       end
       accept_enable <= state_valid & idle_state & ~take_any & ~take_bist & ~pending & ~bist_busy;
-      command_idle <= (command_active == 4'd0) & ~take_any & ~pending;
+      command_idle <= (command_active == 4'd0) & ~take_any;
       bist_start <= (want_bist & ~take_bist) | bist_launch;
       core_in_reset <= 1'b0;
     end
@@ -475,7 +480,7 @@ module checkpoint_sequencer #(
 
   clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (reset | take_checkpoint | take_resume),
+    .enable      (reset | take_init | take_resume),
     .test_enable (scan_en),
     .gated_clk   (base_clk)
   );

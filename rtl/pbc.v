@@ -545,7 +545,8 @@ module pbc #(
     .write_error              (write_error),
     .bist_start               (bist_start),
     .command_idle             (command_idle),
-    .bist_running             (bist_running)
+    .bist_running             (bist_running),
+    .mbist_mode               (mbist_mode)
   );
 
   // MEMORY BIST
