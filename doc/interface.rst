@@ -522,7 +522,7 @@ The write channel carries one beat a cycle. A vertex stream at one word a
 cycle takes half of it. Full lines take 2/7 of a beat a cycle at two tile
 updates a cycle, so evictions may take the remaining 3/14 of a beat a cycle,
 about one update in nine. A stream whose tiles stay in a window that maps
-onto distinct combining lines (32 columns by 8 rows, for example) and moves
+onto distinct combining lines (the full 64 columns by 4 rows, for example) and moves
 on slowly stays within that. Records spread at random over the whole grid
 evict on most updates, so ``prim_ready`` then falls for lack of write
 bandwidth, which is expected.

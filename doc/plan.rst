@@ -130,7 +130,7 @@ return in order and a 12-bit counter tracks outstanding writes.
    * - evictions and link lines, the rest
      - 3/14
 
-Records that keep to a window of 32 by 8 tiles map onto distinct combining
+Records that keep to a band of 64 by 4 tiles map onto distinct combining
 lines and evict only as the window moves, which is how binning of a mesh
 behaves. Records spread at random over the whole grid evict on most updates
 and are limited by the write channel.

@@ -605,8 +605,8 @@ module tile_bank #(
 
   // CHECKS
   // An update that enters an empty queue with no update in progress reaches
-  // the macro pins in its first or second cycle at the head, unless the
-  // write-out buffer or the link register is still occupied.
+  // the macro pins in its first or second cycle at the head. A cycle without
+  // room in the write-out buffer is contention and ends the check.
   reg [1:0] check_wait;
 
   always @(posedge clk) begin
@@ -614,7 +614,7 @@ module tile_bank #(
       check_wait <= 2'd0;
     end else if (update_valid & (queue_count == 3'd0) & ~update_cycle & state_update & ~op_start) begin
       check_wait <= 2'd1;
-    end else if ((check_wait != 2'd0) & ~read_start & state_update & ~op_start) begin
+    end else if ((check_wait != 2'd0) & ~read_start & read_room & state_update & ~op_start) begin
       check_wait <= check_wait + 2'd1;
     end else begin
       check_wait <= 2'd0;
