@@ -56,6 +56,9 @@ module pbc_l2_model
   bit zero_strobe_allowed = 0;           // set from a core reset until the next frame init
   bit table_armed = 0;
   bit protocol_checks = 1;               // off while scan shift clocks the block
+  bit held_address = 0;                  // an AW request held valid when the core reset came
+  bit held_beat = 0;                     // a W beat held valid when the core reset came
+  int unsigned reset_edges = 0;
   longint unsigned table_base = 0;
   int unsigned table_bursts = 0;
 
@@ -122,6 +125,17 @@ module pbc_l2_model
   function automatic bit burst_open();
     return (write_bursts.size() > 0 && write_bursts[0].done > 0) ||
            (write_bursts.size() == 0 && write_beats.size() > 0);
+  endfunction
+
+  // During a core reset every burst whose AW has been issued is closed with
+  // zero strobes. An AW request or a W beat held valid when the reset comes,
+  // or loaded at the first edge after it, is still taken as it is.
+  function automatic void core_reset_begin();
+    writes_allowed = 0;
+    zero_strobe_allowed = 1;
+    held_address = awvalid;
+    held_beat = wvalid;
+    reset_edges = 2;
   endfunction
 
   function automatic void clear_reads();
@@ -274,8 +288,9 @@ module pbc_l2_model
         if (aw_fire) begin
           burst_t burst;
           check_burst("AW", awid, awaddr, awlen, awsize, awburst);
-          if (!writes_allowed && !(zero_strobe_allowed && write_beats.size() > 0))
+          if (!writes_allowed && !(zero_strobe_allowed && (held_address || reset_edges > 0 || write_beats.size() > 0)))
             report_error($sformatf("L2: write burst at 0x%010h when the block must not write", awaddr));
+          held_address = 0;
           if (table_armed && awaddr == table_base && (write_bursts.size() > 0 || responses.size() > 0 || bvalid))
             report_error($sformatf("L2: pointer table written with %0d writes still unanswered",
                                    write_bursts.size() + responses.size()));
@@ -293,6 +308,9 @@ module pbc_l2_model
           beat_t beat;
           if (!writes_allowed && !zero_strobe_allowed)
             report_error("L2: W beat when the block must not write");
+          if (zero_strobe_allowed && !writes_allowed && wstrb != 0 && !held_beat && reset_edges == 0)
+            report_error($sformatf("L2: W beat with WSTRB 0x%08h during a core reset", wstrb));
+          held_beat = 0;
           beat.data = wdata;
           beat.strobe = wstrb;
           beat.last = wlast;
@@ -329,6 +347,14 @@ module pbc_l2_model
           if (reads[0].done > reads[0].length)
             void'(reads.pop_front());
         end
+      end
+
+      if (reset_edges > 0) begin
+        reset_edges--;
+        if (awvalid && !aw_fire)
+          held_address = 1;
+        if (wvalid && !w_fire)
+          held_beat = 1;
       end
 
       aw_waiting = aresetn && awvalid && !aw_fire;

@@ -6,7 +6,7 @@ package pbc_reference_pkg;
   function automatic void report_error(string message);
     error_count++;
     if (error_count <= 40)
-      $display("ERROR: %s", message);
+      $display("ERROR at %0t ps: %s", $time, message);
   endfunction
 
   // TILE GEOMETRY

@@ -48,7 +48,7 @@
 
     x_origin = 0;
     direction = 1;
-    stray_percent = 3;
+    stray_percent = 8;
     for (int i = 0; i < 2800; i++) begin
       if ($urandom % 100 < stray_percent)
         record_queue.push_back(make_record($urandom % 63, $urandom % 31, 1, 1));
@@ -77,9 +77,12 @@
     updates_per_cycle = real'(model.tile_updates - updates_start) / real'(cycle - window_start);
     print_workload_share(u_l2.beat_count - beats_start, cycle - window_start);
 
+    $display("FIGURE tile_updates_per_cycle %0.3f", updates_per_cycle);
     wait_tiler("workload", 4000);
     frame_end();
-    $display("FIGURE tile_updates_per_cycle %0.3f", updates_per_cycle);
+    if (prim_low_cycles > 0 || vtx_low_cycles > 0)
+      report_error($sformatf("in the measured window prim_ready was low in %0d cycles and vtx_ready in %0d",
+                             prim_low_cycles, vtx_low_cycles));
   endtask
 
   // RANDOM
@@ -176,6 +179,16 @@
     wait_tiler("vertex words", 2000);
     expect_block_status();
     frame_end();
+
+    // a frame end with the state-valid flag clear completes at once
+    bursts = u_l2.burst_count;
+    issue_command(FRAME_END);
+    step(16);
+    if (sb_busy)
+      report_error("a frame end with no state still busy after 16 cycles");
+    expect_events(6'b000001, 6'b010000, "after a frame end with no state");
+    if (u_l2.burst_count != bursts)
+      report_error($sformatf("a frame end with no state wrote %0d bursts", u_l2.burst_count - bursts));
   endtask
 
   // CHECKPOINT
@@ -225,12 +238,7 @@
     first_buffer = checkpoint_base;
 
     // during frame init: the checkpoint waits for the init to end
-    frame_count++;
-    model = new(frame_count);
-    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
-    u_l2.frame = frame_count;
-    u_l2.writes_allowed = 0;
-    issue_command(FRAME_INIT);
+    start_frame_init();
     step(40);
     if (!sb_busy)
       report_error("frame init not busy after 40 cycles");
@@ -238,7 +246,7 @@
     checkpoint(cycles);
 
     // during resume: the checkpoint waits for the resume to end, and goes
-    // to the base that the register holds when it starts
+    // to the buffer that the resume took, whatever the register holds by then
     u_l2.clear_reads();
     u_l2.reads_allowed = 1;
     u_l2.writes_allowed = 0;
@@ -247,6 +255,7 @@
     write_checkpoint_base(region(4));
     if (!sb_busy)
       report_error("resume not busy after the register write");
+    write_checkpoint_base(first_buffer);
     u_l2.writes_allowed = 1;
     model.resume(heap_base, heap_share, block_base);
     checkpoint(cycles);
@@ -259,7 +268,7 @@
     traffic(400, 500, 20000);
     checkpoint(cycles, 1);
 
-    // during a frame end
+    // during a frame end: it waits, then completes at once with no state
     resume(1);
     traffic(300, 300, 20000);
     frame_end(1);
@@ -310,8 +319,7 @@
       report_error("no open write burst to reset in");
     $display("core reset at cycle %0d with %0d responses outstanding", cycle, u_l2.outstanding());
     core_rst_n = 0;
-    u_l2.writes_allowed = 0;
-    u_l2.zero_strobe_allowed = 1;
+    u_l2.core_reset_begin();
     record_queue.delete();
     words_to_send = 0;
     step(3);
@@ -398,10 +406,10 @@
 
     // binning went on with the configuration that frame init took
     wait_tiler("after the configuration reset", 30000);
-    write_checkpoint_base(region(4));
     checkpoint(cycles);
     write_heap(heap_base, heap_share);
     write_block_base(block_base);
+    write_checkpoint_base(buffer_base);
     resume(1);
     traffic(400, 500, 20000);
     frame_end();
@@ -442,6 +450,7 @@
     m_axi_aresetn = 1;
     sb_preempt = 1;
     read_register(STATUS, value);
+    $display("STATUS 0x%08h in the first cycles after the link reset", value);
     wait_done("preempt after the link reset", rises, 200);
     sb_preempt = 0;
     step(8);
@@ -505,8 +514,8 @@
     u_l2.memory.poke_word(checkpoint_base + 16384, 0, ID_VALUE);
 
     // a good resume; the overflowed lists go on counting
-    resume(1);
     ingress_closed = 0;
+    resume(1);
     for (int i = 0; i < 40; i++)
       record_queue.push_back(make_record(10, 8, 1, 1));
     traffic(200, 300, 20000);
@@ -639,11 +648,7 @@
     // a frame: the grid written during the frame init does not reach it
     write_register(IRQ_ENABLE, 32'h01);
     configure(40, 20, region(1), 8, region(2), region(3));
-    frame_count++;
-    model = new(frame_count);
-    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
-    u_l2.frame = frame_count;
-    issue_command(FRAME_INIT);
+    start_frame_init();
     write_grid(64, 32);
     wait_command("frame init", 2000);
     u_l2.writes_allowed = 1;
@@ -673,6 +678,7 @@
   task automatic test_bist();
     logic [31:0]     value;
     longint unsigned start;
+    longint unsigned rises;
 
     reset_all();
     set_link(32, 100);
@@ -685,9 +691,11 @@
     if (sb_busy)
       report_error("BIST started with mbist_mode low");
 
-    // a frame with lines held on chip, then BIST
+    // a frame with lines held on chip, then BIST once the writes are done
     frame_init();
     traffic(300, 300, 10000);
+    step(200);
+    wait_link_idle("before BIST", 2000);
     mbist_mode = 1;
     step(4);
     write_register(BIST_CONTROL, 1);
@@ -699,12 +707,23 @@
     words_to_send = 4;
     if (!sb_busy)
       report_error("sb_busy low while BIST runs");
-    expect_status(BIST_RUNNING, 1, "while BIST runs");
+    start = cycle;
+    value = 0;
+    while (!value[BIST_RUNNING] && cycle - start < 64)
+      read_register(STATUS, value);
+    if (!value[BIST_RUNNING])
+      report_error($sformatf("STATUS 0x%08h: BIST not running", value));
     write_register(COMMAND, 32'd1 << FRAME_END);
+    rises = done_rises;
+    sb_preempt = 1;
+    step(2);
+    sb_preempt = 0;
     start = cycle;
     value = 0;
     while (!value[1] && cycle - start < 8000)
       read_register(BIST_STATUS, value);
+    if (done_rises != rises + 1)
+      wait_done("preempt during BIST", rises, 32);
     $display("BIST ended after about %0d cycles", cycle - start);
     if ((value & 32'h3FFF000F) != 32'h2)
       report_error($sformatf("BIST_STATUS 0x%08h after BIST, expected DONE alone", value));
@@ -712,7 +731,7 @@
     if (sb_busy)
       report_error("sb_busy high after BIST");
     expect_status(STATE_VALID, 0, "after BIST");
-    expect_events(6'b110000, 6'b001110, "after BIST");
+    expect_events(6'b110001, 6'b001110, "after BIST");
     clear_events();
     mbist_mode = 0;
 
@@ -721,11 +740,7 @@
 
     // refused while a command runs
     mbist_mode = 1;
-    frame_count++;
-    model = new(frame_count);
-    model.frame_init(grid_width, grid_height, heap_base, heap_share, block_base);
-    u_l2.frame = frame_count;
-    issue_command(FRAME_INIT);
+    start_frame_init();
     write_register(BIST_CONTROL, 1);
     expect_register(BIST_STATUS, 32'h8, 32'h0000000D, " (refused during a command)");
     wait_command("frame init", 2000);

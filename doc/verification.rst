@@ -1,0 +1,246 @@
+Verification of pbc
+===================
+
+The testbench (``pbc_tb``) drives ``pbc`` at its ports only and checks it
+against the interface specification. It holds three models of its own: a
+reference model of the memory image that the block must leave behind, an L2
+model that plays the AXI4 slave and checks the link rules, and drivers for
+the tiler streams, the configuration port and the sideband. Every run ends
+with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and a run stops 20
+cycles after its first error. The bench uses no DPI, writes no file, reaches
+into no instance of the design and overrides no parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/pbc_tb.sv``
+     - top ``pbc_tb``: clocks, resets, drivers, monitors, command tasks
+   * - ``tb/pbc_tb_tests.svh``
+     - the twelve runs
+   * - ``tb/pbc_reference.sv``
+     - package ``pbc_reference_pkg``: memory image and reference model
+   * - ``tb/pbc_l2_model.sv``
+     - AXI4 slave with sparse memory, latency, back-pressure and checks
+   * - ``tb/pending``
+     - runs that fail today, with their figure and cause
+
+Timing
+------
+
+``core_clk`` takes its period from ``+period_ns``, which the runner appends
+(0.937 ns). ``cfg_clk`` toggles at every rising edge of ``core_clk``, so its
+rising edges fall on every other one. ``scan_clk`` runs at 10 ns in the
+shift phase of the ``registers`` run. Every driver changes its outputs at the
+falling edge of ``core_clk`` and samples 0.1 ns later, and the test sequence
+acts 0.05 ns after the falling edge. A handshake is therefore decided from
+settled values and no input of the design moves at a rising edge. The
+configuration master drives in the first half of a ``cfg_clk`` cycle and
+samples in the second.
+
+Resets are asserted at those same points, so the asynchronous ones
+(``core_rst_n``, ``cfg_rst_n``) fall away from any edge, and
+``m_axi_aresetn`` is seen at the next rising edge. Every run starts with all
+three low for 16 cycles.
+
+Reference model
+---------------
+
+The model (class ``pbc_reference``) holds one frame: the configuration that
+frame init or resume took, the entries and primitive count of every tile, the
+combining lines of each bank, the overflow blocks taken by each bank, and the
+vertex words of every closed primitive block. The tiler driver passes it
+every record and word in the cycle of its handshake, so the model sees each
+bank's updates in acceptance order, as the block does.
+
+The specification fixes the line structure of every list, so the model
+predicts it exactly:
+
+- A combining line is direct-mapped by bank-local index bits 5:0. An entry
+  for its owner is appended, and the line is written when it holds seven.
+- An entry for another tile evicts the line, which is written as it is, and
+  opens a new line at that tile's tail.
+- Frame end and checkpoint write every held line, and resume starts with none.
+- Opening a line at data slot 14 of a block takes the bank's next overflow
+  block at once. When the share is used up the list is marked overflowed at
+  that moment, entries that still fit the open line are stored, and later
+  entries are only counted.
+- An overflowed tile that has no open line leaves the combining line to its
+  owner. The specification does not say this, so no run makes such a tile
+  meet another tile on one line.
+
+Which overflow block a list gets depends on the order in which lines open and
+close in the bank, so the model does not predict block numbers. The image
+check holds every link to the tile's own bank and below the share, allows
+each block once, and compares the header's per-bank counts with the model.
+
+Image check
+-----------
+
+After every frame end and checkpoint the bench compares the whole image that
+the frame wrote:
+
+- Every list with a non-zero count is walked from line 0 of block ``t``. Each
+  data line must carry its own slot, the owner's tag, the predicted count and
+  the predicted entries, with unused words zero. A link line must lead to a
+  fresh block of the bank's share, and the terminator must follow the last
+  data line (in the link slot for an overflowed list).
+- Every closed primitive block must hold its words in order, with a zero
+  upper half in a half-filled last beat.
+- After a checkpoint, all 2,048 pointer entries must equal the model: the tail
+  is the slot where the walk found the terminator (16 times the tile number
+  for an empty list), then the overflowed flag and the count. The header must
+  hold the identifier, the next block number, the words of the block that the
+  checkpoint closed, the four overflow counts and the grid, with every other
+  bit zero.
+- Every beat that the frame wrote must belong to a list, a block or one of the
+  frame's checkpoint buffers. The L2 model tags each beat with the frame that
+  wrote it last, so two frames in one run are checked apart.
+
+L2 model
+--------
+
+The L2 model keeps a sparse memory of 256-bit beats and is reset by
+``m_axi_aresetn`` alone. Its latency (cycles from a burst's last beat, or from
+an AR request, to the response) and the chance of ``AWREADY``, ``WREADY``,
+``ARREADY``, ``BVALID`` and ``RVALID`` in each cycle are set by each run. It
+can answer one chosen write response or read beat with SLVERR. On every
+transfer it checks:
+
+- ID 0, size 5, burst INCR, 32-byte alignment, no 4 KB crossing, and a length
+  of 1, 2, 3, 4 or 16 beats;
+- W beats paired with AW requests in order (a beat may come first), and
+  ``WLAST`` on exactly the last beat of each burst;
+- ``WSTRB`` all ones, except during a core reset;
+- valid held until ready, with a stable payload, on AW, W and AR;
+- ``AWVALID``, ``WVALID`` and ``ARVALID`` low after every rising edge at
+  which ``m_axi_aresetn`` is low;
+- no write while the bench expects none (frame init, resume, after a
+  checkpoint, frame end, read error or reset), and no read outside resume;
+- the first table burst of a checkpoint only once every earlier write has its
+  response, and the header only after all 32 table bursts.
+
+The bench also checks that every write has its response when ``sb_done``
+rises and when a frame end ends, and that a resume reads each of the 513
+buffer beats exactly once.
+
+During a core reset the block must close every burst it has begun. A beat
+that is valid when the reset is asserted, or that the W register loads at the
+first edge after it, may still carry data, because AXI4 forbids changing it.
+Every later beat must have ``WSTRB`` zero. An AW request that the address
+register loads at those edges is accepted, and its beats are held to the same
+rule.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it does and checks
+   * - ``workload``
+     - Peak workload: 2x2 records every two cycles in a window of 32 columns
+       by 4 rows that moves two columns every 64 records, with 8% of records
+       elsewhere on the grid, and one vertex word a cycle; the L2 takes every
+       write at once. Prints ``tile_updates_per_cycle`` over a window of 4,000
+       cycles and fails if ``prim_ready`` or ``vtx_ready`` is low in it. Frame
+       end and image check.
+   * - ``random``, seeds 1 and 2
+     - Two frames with random grids and bases under L2 latency 400 and
+       back-pressure on every channel: mixed records (whole grid, repeats of
+       one tile back to back, tiles sharing a line, a local window, tiles
+       outside the grid), one rectangle 110 times beside another so that all
+       four banks cross a block boundary at the same record, checkpoint of
+       each frame, resume of the first with another grid in the register,
+       resume of the second with a new primitive block base, frame ends.
+   * - ``frame_end``
+     - Frame end after traffic, an empty frame (no write at all), and a frame
+       of 301 vertex words alone.
+   * - ``checkpoint``
+     - Every one of the 2,048 lists open, partial and full lines, L2 latency
+       400, no back-pressure. Prints ``checkpoint_cycles``, then resume, more
+       traffic and frame end.
+   * - ``preempt``
+     - Preempt during frame init and during resume (the checkpoint waits),
+       during a checkpoint and during a frame end (ignored, ``IGNORED``), in
+       the cycle of a record and a word handshake, and with the state-valid
+       flag clear (``sb_done`` within 16 cycles, no write).
+   * - ``core_reset``
+     - Core reset in mid-burst with responses outstanding at latency 300;
+       ``COMMAND`` and ``EVENTS`` writes get SLVERR; release with a preempt
+       and a record in the first cycle after; ``sb_done`` with no write and
+       the record not taken; events cleared; then frame init, checkpoint,
+       resume and frame end.
+   * - ``cfg_reset``
+     - Configuration reset in mid-traffic: AXI4-Lite ready low during it, a
+       read in the first cycle after, every register at its reset value, no
+       command started, and an exact checkpoint of the frame.
+   * - ``link_reset``
+     - ``m_axi_aresetn`` in mid-traffic: valids low, core reset reported,
+       ``COMMAND`` refused; a preempt and a register read in the first cycle
+       after; state-valid clear; then a normal frame.
+   * - ``errors``
+     - Four lists overflow a share of one block (``OVERFLOW``); a write error
+       during the checkpoint (``WRITE_ERROR``, ``sb_error``, the checkpoint
+       completes); an SLVERR table beat on resume and a wrong header word
+       (``READ_ERROR``, state-valid clear, ingress closed, no write, a
+       preempt writes nothing); a good resume and frame end.
+   * - ``registers``
+     - Scan shift on ``scan_clk`` first. Reset values, every read-write field
+       with each byte strobe and address bits 1:0, address and data in either
+       order, SLVERR on read-only and unmapped offsets, ``COMMAND`` with no
+       bit or two bits, W1C, ``IRQ_ENABLE`` and ``sb_irq``, ``BLOCK_STATUS``,
+       and a grid written during frame init that does not reach the frame.
+   * - ``bist``
+     - ``START`` refused with ``mbist_mode`` low and during a command; BIST on
+       all 14 macros with a frame open (``BIST_STATUS`` done without fail,
+       ``BIST_DONE``, commands ignored, ingress closed, state-valid clear), a
+       preempt after it with no write, then a normal frame.
+
+Every run has a watchdog of 400,000 cycles and a limit on every wait. The
+twelve runs take about 1.5 s of CPU together in Verilator.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading that we
+expect an integrator to rely on:
+
+- A preempt with the state-valid flag clear sets ``COMMAND_DONE`` like any
+  other command.
+- A preempt raised in the first cycle after a reset and held high is served
+  once the core leaves reset.
+- ``COMMAND`` writes during a link reset get SLVERR, since the core is held in
+  reset.
+- ``BIST_RUNNING`` may appear up to 64 cycles after ``START``.
+- The example window of 32 columns by 8 rows in the specification does not map
+  onto distinct combining lines, because tiles (x, y) and (x, y+4) share one.
+  The workload uses 4 rows instead.
+
+Coverage and mutants
+--------------------
+
+All runs together must reach 90% of the RTL's lines and branches, and catch
+the mutants that sign-off draws (26 of 30 over all modules, 14 of 20 in
+control logic). A surviving mutant is answered with a better test, never a
+weaker check.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - bound
+   * - ``tile_updates_per_cycle``
+     - ``workload``
+     - at least 2.0
+   * - ``checkpoint_cycles``
+     - ``checkpoint``
+     - at most 4,000 (cycles from the preempt edge to ``sb_done``, less twice
+       the L2 latency)
