@@ -216,9 +216,6 @@ expect an integrator to rely on:
 - ``COMMAND`` writes during a link reset get SLVERR, since the core is held in
   reset.
 - ``BIST_RUNNING`` may appear up to 64 cycles after ``START``.
-- The example window of 32 columns by 8 rows in the specification does not map
-  onto distinct combining lines, because tiles (x, y) and (x, y+4) share one.
-  The workload uses 4 rows instead.
 
 Coverage and mutants
 --------------------
