@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage floorplan
 set block [ord::get_db_block]
 
-# The platform gives M8 and M9 no resistance, which stops the solver.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# The platform gives M8 and M9 no resistance, which stops the solver. The
+# value per micron of minimum width is 0.4 ohm a square, as sign-off takes it.
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
 
 # CURRENT SPREAD
 # The standard cells are not placed yet. A plain global placement in this
