@@ -1,4 +1,3 @@
-// Self-checking testbench of pbc against its interface specification.
 module pbc_tb;
   import pbc_reference_pkg::*;
 

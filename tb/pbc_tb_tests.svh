@@ -123,6 +123,18 @@
     push_mixed_records(400);
     words_to_send = 1500;
     wait_tiler("frame A", 60000);
+
+    // heavy back-pressure with records back to back, so that every queue fills
+    u_l2.aw_ready_percent = 20;
+    u_l2.w_ready_percent = 15;
+    record_gap_random = 0;
+    word_gap_random = 0;
+    push_mixed_records(300);
+    words_to_send = 300;
+    wait_tiler("frame A under back-pressure", 60000);
+    set_link(400, 75);
+    record_gap_random = 3;
+    word_gap_random = 2;
     expect_block_status();
     checkpoint(cycles);
 
@@ -132,7 +144,9 @@
     configure(16 + $urandom % 49, 8 + $urandom % 25, heap_b, 24, region(5), buffer_b);
     frame_init();
     traffic(500, 600, 40000);
+    u_l2.w_ready_percent = 20;
     checkpoint(cycles);
+    u_l2.w_ready_percent = 75;
 
     // back to frame A; the grid comes from the header, not the register
     write_grid(1 + $urandom % 64, 1 + $urandom % 32);
@@ -691,15 +705,27 @@
     if (sb_busy)
       report_error("BIST started with mbist_mode low");
 
-    // a frame with lines held on chip, then BIST once the writes are done
+    // a frame with lines held on chip and writes unanswered, then BIST, which
+    // starts only once every write has its response
     frame_init();
+    u_l2.latency = 300;
     traffic(300, 300, 10000);
-    step(200);
-    wait_link_idle("before BIST", 2000);
     mbist_mode = 1;
-    step(4);
     write_register(BIST_CONTROL, 1);
+    if (u_l2.outstanding() == 0)
+      report_error("no write outstanding when BIST was started");
     step(4);
+    if (!sb_busy)
+      report_error("sb_busy low after BIST was started");
+    start = cycle;
+    value = 0;
+    while (!value[BIST_RUNNING] && cycle - start < 3000)
+      read_register(STATUS, value);
+    if (!value[BIST_RUNNING])
+      report_error($sformatf("STATUS 0x%08h: BIST not running", value));
+    if (!u_l2.idle())
+      report_error($sformatf("BIST running with %0d writes unanswered", u_l2.outstanding()));
+    u_l2.latency = 32;
     model = null;
     ingress_closed = 1;
     u_l2.writes_allowed = 0;
@@ -707,12 +733,6 @@
     words_to_send = 4;
     if (!sb_busy)
       report_error("sb_busy low while BIST runs");
-    start = cycle;
-    value = 0;
-    while (!value[BIST_RUNNING] && cycle - start < 64)
-      read_register(STATUS, value);
-    if (!value[BIST_RUNNING])
-      report_error($sformatf("STATUS 0x%08h: BIST not running", value));
     write_register(COMMAND, 32'd1 << FRAME_END);
     rises = done_rises;
     sb_preempt = 1;
