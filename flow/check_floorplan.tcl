@@ -112,7 +112,12 @@ proc expected_edge {name} {
     return south
 }
 set misplaced 0
+set signal_pins 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_pins
     set name [$bterm getName]
     set pins [$bterm getBPins]
     if {[llength $pins] == 0} {
@@ -139,7 +144,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$misplaced == 0} {
-    pass "[llength [$block getBTerms]] pins on their interface edges"
+    pass "$signal_pins pins on their interface edges"
 }
 
 # SCAN
@@ -233,6 +238,9 @@ if {$min_routing_layer ne "M2" || $max_routing_layer ne "M7" || $routing_layers 
     pass "signal routing on $routing_layers, M8 and M9 for power only"
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getName] ni [list $pin_hor_layer $pin_ver_layer]} {

@@ -15,7 +15,11 @@ set mode_label "\[$mode\]"
 # Any warning while the mode's SDC is read is a name that matches nothing or a
 # command that did not apply.
 sta::redirect_string_begin
-set read_error [catch {read_sdc [file join $project_root constraints $mode.sdc]} message]
+set sdc_file [file join $project_root constraints $mode.sdc]
+if {[info exists ::env(CHECK_SDC)]} {
+    set sdc_file $::env(CHECK_SDC)
+}
+set read_error [catch {read_sdc $sdc_file} message]
 set warnings [sta::redirect_string_end]
 if {$read_error} {
     fail "the SDC stops: $message"

@@ -13,6 +13,7 @@ for mode in func shift mbist; do
     CHECK_MODE=$mode openroad -no_init -exit flow/ci_checks.tcl 2>&1 | tee "$logs/ci_checks_$mode.log"
     grep -q "^CI CHECKS PASS" "$logs/ci_checks_$mode.log"
 done
+make -f flow/flow.mk ci-checks-bad
 
 # SIGN-OFF, EARLY
 signoff run signoff/pbc.toml -j 8 --early build/flow/place.odb --out build/flow/early 2>&1 | tee "$logs/early.log"

@@ -20,7 +20,7 @@ RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('des
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad picture
+.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -69,6 +69,13 @@ check-floorplan-bad: $(BUILD)/place.odb
 	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 
 # The small picture needs ImageMagick's convert.
+# The constraint checks must fail on an SDC that names a missing port and
+# leaves every output and most inputs without a delay.
+ci-checks-bad: $(BUILD)/place.odb
+	! CHECK_MODE=func CHECK_SDC=tests/cases/bad_constraints.sdc $(OPENROAD) flow/ci_checks.tcl \
+	    > $(LOGS)/ci_checks_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/ci_checks_bad.log
+
 picture: $(BUILD)/place.odb
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place_large.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
