@@ -1,0 +1,361 @@
+Floorplan of pbc
+================
+
+``pbc`` is placed flat on a 283.5 x 170.1 um die, with the 14 macros in a
+west column and a bank band and the standard cells in the strips and channels
+around them. Power comes in only through bumps on M9, on a grid that runs from
+the M1 rails to fine M8 and M9 straps. This note derives the outline, places
+the macros and pins from the data flow, sizes the power grid, and gives the
+IR drop and timing that the flow reaches at placement. Each figure names the
+run in ``runs/`` that produced it.
+
+Outline
+-------
+
+The outline follows from the first synthesis of the full design. We count the
+standard cells after scan replacement, with the taps, and add the macros at
+their LEF size. Utilization is that area over the core, and the target is 53%.
+
+.. list-table:: Outline derivation (run ``synth-banks``, run ``place``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized instances, ``BANKS`` = 4
+     - 65,902, of which 5,867 are ABC buffers that the floorplan removes
+   * - flip-flops
+     - 16,666, all but the four reset synchronizer flops swapped to SDFH
+   * - standard cells and taps after scan replacement
+     - 10,100 um2
+   * - macros (8 x 16.72 x 42, 4 x 33.25 x 46.8, 2 x 16.72 x 84 um)
+     - 14,651 um2
+   * - core at 53%
+     - 46,700 um2
+   * - die, 5:3
+     - 283.5 x 170.1 um
+   * - core, five rows inside the die
+     - 280.8 x 167.4 um = 47,006 um2
+   * - utilization at the floorplan
+     - 52.7%
+   * - utilization at placement, with port and repair buffers
+     - 53.4%
+
+The die is exactly 5:3 and both sides are multiples of 0.54 um, so the core
+edges fall on the site and row grid. One step of 0.54 um smaller in the scale
+factor would give 53.7% at the floorplan, one step larger 51.7%. The flow reports
+the outline that 53% would need on every floorplan run, so a change of the RTL
+before freeze shows at once.
+
+``BANKS`` stays at 4. At 2 the design synthesizes to 42,966 instances (3,668
+ABC buffers), against 65,902 at 4, and the 50,000 of the specification lies
+between the two. Without the ABC buffers, which the floorplan removes, 4
+gives 60,035 and 2 gives 39,298, so 4 is the nearer. Two banks would also
+halve the tile updates a cycle, which the specification fixes at two.
+
+Floorplan
+---------
+
+Core coordinates run from the south-west corner of the core. The script
+finds every macro by its instance name and derives its place from the core
+size and the settings, so the plan moves with the outline.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - extent
+     - holds
+   * - west column
+     - x 0 to 52
+     - vertex ingress along the north half of the west edge, the two block
+       buffers, record ingress and tile expansion in the south-west
+   * - bank band
+     - x 52 to 280.8, y 18 to 112.4
+     - four bank tiles of 57.2 um, each with its pointer and combining macros
+       and the bank logic in its channels
+   * - north strip
+     - y 112.4 to 167.4
+     - memory port, staging FIFO and table beat assembly under the AXI4 pins
+   * - south strip
+     - y 0 to 18
+     - sequencer, configuration registers, BIST controller, clock muxes and
+       reset synchronizers above the south pins
+
+The regions guide the macro placement and the pins. No unit is fenced, and at
+placement the tile expansion settles between the banks in the north strip and
+the sequencer in the channels of the bank band (run ``place``).
+
+Every macro pin is on M4 at the macro's left edge, so only R0 (pins west)
+and MY (pins east) are used.
+
+.. list-table:: Macros (run ``place``)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um)
+   * - ``gen_bank[b]`` pointer macro 0
+     - MY
+     - 55.03 + 57.2 b, 18.09
+   * - ``gen_bank[b]`` pointer macro 1
+     - R0
+     - 81.70 + 57.2 b, 18.09
+   * - ``gen_bank[b]`` combining macro
+     - R0
+     - 73.93 + 57.2 b, 65.61
+   * - ``u_builder`` block buffer 0
+     - MY
+     - 5.99, 74.25
+   * - ``u_builder`` block buffer 1
+     - R0
+     - 32.72, 74.25
+
+The bank x positions step by 57.2 um to within one site. In each bank tile:
+
+- the two pointer macros sit at the bottom with their pin edges facing each
+  other across a 10 um channel, where the wrapper muxes and BIST collars go;
+- the combining macro sits 5 um above them and turns its pin edge west, to a
+  channel of 22 um that also holds the write-out buffer, the tag compare and
+  the merge;
+- the read cycle runs from both kinds of macro into that channel, so the
+  pointer channel and the combining channel meet at the tile's south-west.
+
+The two block buffers face each other across a 10 um channel, 6 um from the
+west core edge, which leaves a strip for the vertex ingress registers at the
+pins.
+
+Keep-outs:
+
+- Rows are cut 2 um around every macro, so no standard cell lies closer.
+- A soft placement blockage 4 um deep spans both mouths of every macro
+  channel, so that spreading logic does not fill the places where the
+  channel's wires enter.
+- Taps stand every 25 um in each row, and at both ends of every row segment.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``vtx_*``
+     - west, north half
+     - M4
+   * - ``prim_*``
+     - west, south half
+     - M4
+   * - ``m_axi_*``
+     - north
+     - M5
+   * - ``s_axil_*``, ``sb_*``, test, clocks and resets
+     - south
+     - M5
+
+The pins are placed once at the floorplan within their edges, and again after
+a first global placement, when the order along each edge follows the cells
+that use them.
+
+Power grid
+----------
+
+.. list-table:: Grid (run ``floorplan-ir``)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch of one net (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - also over the macros, where V4 takes them to the macros' M4 bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     -
+   * - M7
+     - vertical
+     - 0.544
+     - 0.32
+     - 10.8
+     -
+   * - M8
+     - horizontal
+     - 1.4
+     - 1.0
+     - 4.8
+     - fine interleaved straps
+   * - M9
+     - vertical
+     - 1.4
+     - 1.0
+     - 4.8
+     - fine interleaved straps, block pins
+
+Vias from M6 up are cut at a pitch of 0.078 um (V6, V7) and 0.114 um (V8),
+because the default arrays break the cut spacing rules of the deck.
+
+The M8 and M9 straps are sized from the bumps. A 16 um pad must land on
+straps of its own net wherever it falls across the pattern. With a strap
+pitch of 4.8 um for each net, a pad spans 16 - 1.4 = 14.6 um of strap
+centres, which always holds three of them. Straps of 1.4 um need 1.0 um of
+spacing, so VDD and VSS alternate at 2.4 um and each net has 29% of each
+layer. M8 and M9 carry no signals.
+
+Bumps
+~~~~~
+
+The bumps stand on a 50 um pitch over the block, as many as fit with the whole
+16 um pad on the die, centred, VDD and VSS in a checkerboard. That gives six
+columns and four rows, 12 bumps of each net, with the nearest bumps of one
+net 70.7 um apart. ``flow/bumps.txt`` is the bump map, written by
+``flow/bumps.tcl`` from the die outline. The same script writes the feed
+points of the sign-off configuration: for each bump, points every 4 um along
+each of its own net's M9 straps under the pad (144 points a net).
+
+IR drop at the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid was checked before placement with OpenROAD's solver, fed only at the
+bumps over the whole pad. The standard cells were spread by a global placement
+in the analysis session, which is not saved.
+
+The power is the peak-workload estimate of 75 mW at the typical corner, the
+top of the expected range, times 1.25. Each macro counts at the larger of its
+Liberty energy at the core clock (2.69 pJ a cycle, 2.87 mW) and the
+specification's estimate (1.4 and 2.3 mW), so the 14 macros take 50.2 mW of
+the 93.8 mW, and the standard cells share the rest by area. That is 134 mA,
+or 11 mA a bump.
+
+.. list-table:: Static IR drop at 1.25 times peak power, 0.70 V (run ``floorplan-ir``)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - limit
+   * - VDD
+     - 6.9 mV, 0.99%
+     - 3.0%
+   * - VSS
+     - 7.9 mV, 1.13%
+     - 3.0%
+
+The drop is taken at every standard cell and macro supply pin. M8 and M9
+count at 0.4 ohm a square, as sign-off takes them. These are estimates that
+rest on the estimated power and the macros' typical-only Liberty. Sign-off's
+ir check, with the power of the final netlist's workload and the same feed
+points, judges the grid (2.4% at 1.0 times). The grid keeps this size through
+routing.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 937 ps
+     - every register but the configuration registers, through
+       ``u_core_clock_mux``
+   * - ``cfg_clk``
+     - 1,874 ps
+     - the configuration registers, through ``u_cfg_clock_mux``
+   * - ``scan_clk``
+     - 10 ns
+     - every register in shift, through both muxes
+
+``cfg_clk`` is divided from ``core_clk`` outside the block and its edges are
+aligned at the pins, so the constraints time the two together and paths
+between them get one ``core_clk`` cycle. The two trees must be balanced to
+each other for that. The clock pins sit on the south edge, below the south
+strip, and the trees grow from there.
+
+Until the tree is built, placement estimates clock wires on M5, where the
+tree runs, in place of the platform's average. The macros' clock pins are to
+hang on leaves of the register tree, with the spread between macros and
+registers under 60 ps, so that the bank read cycle keeps its budget.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN, and the floorplan swaps each for the SDFH
+flop of the same drive and threshold, with SE on ``scan_en``. The
+synchronizer flops (``DFFASRHQNx1``) stay as they are. After the first global
+placement the flops are stitched by location into 16 chains from
+``scan_in[i]`` to ``scan_out[i]``: one chain holds the configuration registers
+(169 flops) and 15 hold the core (about 1,100 flops each), so no chain crosses
+between the two trees. SDFH has QN only, so each chain inverts at every flop.
+
+The flow times the functional mode with ``scan_en`` and ``mbist_mode`` free,
+so that repair buffers the scan enable, which reaches every flop. The scan
+enable is left out of setup repair at the core clock, since it is timed in
+shift at the scan clock.
+
+Placement
+---------
+
+Placement is timing-driven at the slow corner, with 5% OCV on cells and
+wires, 10% on the macros, 28 ps of setup uncertainty and the scan flops and
+clock gates in place, with ideal clocks.
+
+.. list-table:: Timing at placement (run ``place``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, TNS
+     - 0 ps, 0 ps (47 ps allowed at this stage)
+   * - hold, worst, ideal clocks
+     - +13.3 ps
+   * - slew, capacitance and fanout violations
+     - none
+   * - cells, with taps
+     - 71,852 standard cells and taps, 14 macros
+   * - threshold voltages
+     - 99.6% LVT, 0.4% RVT (mostly the clock gates and synchronizer flops that
+       the RTL instantiates), 0% SLVT
+
+The bank read cycle (macro to register through tag compare and merge, DR-13)
+has 98 ps to 227 ps of slack across the banks, the least in bank 1 from a
+pointer macro to the pending pointer register. The nearest paths are the
+record ingress clock gates at 0.8 ps, fed by ``prim_valid`` after its 610 ps
+outside, then the memory port's W data from the builder and the sequencer's
+table beat addresses at 20 to 36 ps. ``build/flow/reports/place_units.txt``
+lists the paths within 100 ps of failing by endpoint and startpoint unit.
+
+Checks
+------
+
+``make -f flow/flow.mk check-floorplan`` holds the placed database and the
+flow's settings to these targets:
+
+- the die as set and exactly 5:3;
+- utilization within 2 points of 53%;
+- 14 macros, fixed inside the core, R0 or MY, not overlapping;
+- no standard cell within 2 um of a macro;
+- every pin on its interface's edge, on M4 or M5;
+- every flop but the synchronizers a scan flop with SE on ``scan_en``, and
+  once stitched, 16 chains holding every scan flop once;
+- signal routing set to M2 to M7 (M1 for cell pins), M8 and M9 for power
+  only.
+
+``check-floorplan-bad`` runs the same check with the settings of
+``tests/cases/bad_floorplan_settings.tcl`` and passes only if the check fails.
