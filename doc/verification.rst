@@ -155,7 +155,10 @@ Runs
        outside the grid), one rectangle 110 times beside another so that all
        four banks cross a block boundary at the same record, checkpoint of
        each frame, resume of the first with another grid in the register,
-       resume of the second with a new primitive block base, frame ends.
+       resume of the second with a new primitive block base, frame ends. A
+       phase of records back to back under heavy back-pressure (``WREADY``
+       15%) fills every queue, and the second frame's checkpoint runs with
+       ``WREADY`` at 5%.
    * - ``frame_end``
      - Frame end after traffic, an empty frame (no write at all), and a frame
        of 301 vertex words alone.
@@ -194,14 +197,19 @@ Runs
        order, SLVERR on read-only and unmapped offsets, ``COMMAND`` with no
        bit or two bits, W1C, ``IRQ_ENABLE`` and ``sb_irq``, ``BLOCK_STATUS``,
        and a grid written during frame init that does not reach the frame.
+       ``BREADY`` and ``RREADY`` are random in half of the accesses, and the
+       responses must stay stable until taken.
    * - ``bist``
-     - ``START`` refused with ``mbist_mode`` low and during a command; BIST on
-       all 14 macros with a frame open (``BIST_STATUS`` done without fail,
-       ``BIST_DONE``, commands ignored, ingress closed, state-valid clear), a
-       preempt after it with no write, then a normal frame.
+     - ``START`` refused with ``mbist_mode`` low and during a command. BIST on
+       all 14 macros with a frame open and writes unanswered at L2 latency
+       300: it may run only once every response is back, then
+       ``BIST_STATUS`` done without fail, ``BIST_DONE``, ``FRAME_END``
+       ignored, a preempt held until BIST ends and then completed at once,
+       ingress closed, state-valid clear. A preempt after it with no write,
+       then a normal frame.
 
 Every run has a watchdog of 400,000 cycles and a limit on every wait. The
-twelve runs take about 1.5 s of CPU together in Verilator.
+twelve runs take about 2.5 s of CPU together in Verilator.
 
 Readings of the specification
 -----------------------------

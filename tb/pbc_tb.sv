@@ -361,6 +361,12 @@ module pbc_tb;
   bit          cfg_w_sent = 0;
   bit          cfg_reset_checking = 0;
   int unsigned cfg_delay = 0;
+  int unsigned cfg_ready_percent = 100;   // BREADY and RREADY
+  bit          cfg_b_waiting = 0;
+  bit          cfg_r_waiting = 0;
+  logic [1:0]  cfg_held_bresp = 0;
+  logic [1:0]  cfg_held_rresp = 0;
+  logic [31:0] cfg_held_rdata = 0;
 
   initial begin
     s_axil_awaddr = 0;
@@ -377,6 +383,8 @@ module pbc_tb;
 
       // first half of a cfg_clk cycle: drive
       if (cfg_clk) begin
+        s_axil_bready = cfg_ready_percent >= 100 || $urandom % 100 < cfg_ready_percent;
+        s_axil_rready = cfg_ready_percent >= 100 || $urandom % 100 < cfg_ready_percent;
         if (cfg_aw_fire)
           s_axil_awvalid = 0;
         if (cfg_w_fire)
@@ -424,6 +432,15 @@ module pbc_tb;
         cfg_ar_fire = s_axil_arvalid && s_axil_arready;
         if (cfg_reset_checking && (s_axil_awready || s_axil_wready || s_axil_arready))
           report_error("AXI4-Lite ready high during the configuration reset");
+        if (cfg_b_waiting && (!s_axil_bvalid || s_axil_bresp != cfg_held_bresp))
+          report_error("AXI4-Lite BVALID or BRESP changed before BREADY");
+        if (cfg_r_waiting && (!s_axil_rvalid || s_axil_rresp != cfg_held_rresp || s_axil_rdata != cfg_held_rdata))
+          report_error("AXI4-Lite RVALID or its payload changed before RREADY");
+        cfg_b_waiting = s_axil_bvalid && !s_axil_bready && cfg_rst_n;
+        cfg_r_waiting = s_axil_rvalid && !s_axil_rready && cfg_rst_n;
+        cfg_held_bresp = s_axil_bresp;
+        cfg_held_rresp = s_axil_rresp;
+        cfg_held_rdata = s_axil_rdata;
         if (s_axil_bvalid && s_axil_bready) begin
           if (!cfg_active || !cfg_write || s_axil_awvalid || s_axil_wvalid || !cfg_aw_sent || !cfg_w_sent)
             report_error("AXI4-Lite write response with no complete write outstanding");

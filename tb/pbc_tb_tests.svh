@@ -144,7 +144,7 @@
     configure(16 + $urandom % 49, 8 + $urandom % 25, heap_b, 24, region(5), buffer_b);
     frame_init();
     traffic(500, 600, 40000);
-    u_l2.w_ready_percent = 20;
+    u_l2.w_ready_percent = 5;
     checkpoint(cycles);
     u_l2.w_ready_percent = 75;
 
@@ -594,7 +594,9 @@
     expect_register(BIST_CONTROL, 0);
     expect_register(BIST_STATUS, 0);
 
-    // read-write fields, byte strobes and address bits 1:0
+    // read-write fields, byte strobes and address bits 1:0, with the
+    // responses back-pressured
+    cfg_ready_percent = 50;
     check_read_write(IRQ_ENABLE, 32'h0000003F);
     check_read_write(TILE_GRID, 32'h00003F7F);
     check_read_write(HEAP_BASE_LO, 32'hFFFFF000);
@@ -622,6 +624,7 @@
     end
     expect_register(STATUS, 0);
     expect_register(EVENTS, 0);
+    cfg_ready_percent = 100;
 
     // commands without exactly one bit are ignored
     write_register(COMMAND, 0);
