@@ -128,9 +128,9 @@ buffer beats exactly once.
 During a core reset the block must close every burst it has begun. A beat
 that is valid when the reset is asserted, or that the W register loads at the
 first edge after it, may still carry data, because AXI4 forbids changing it.
-Every later beat must have ``WSTRB`` zero. An AW request that the address
-register loads at those edges is accepted, and its beats are held to the same
-rule.
+Every later beat must have ``WSTRB`` zero. An AW request is accepted in the
+same way, and any later AW request during the reset is an error, unless W
+beats sent ahead of it wait for it.
 
 Runs
 ----
@@ -219,11 +219,11 @@ expect an integrator to rely on:
 
 - A preempt with the state-valid flag clear sets ``COMMAND_DONE`` like any
   other command.
-- A preempt raised in the first cycle after a reset and held high is served
-  once the core leaves reset.
 - ``COMMAND`` writes during a link reset get SLVERR, since the core is held in
   reset.
-- ``BIST_RUNNING`` may appear up to 64 cycles after ``START``.
+- ``BIST_RUNNING`` rises once every earlier write has its response, within
+  3,000 cycles of ``START`` at an L2 latency of 300.
+- The reserved bits of the checkpoint header are zero.
 
 Coverage and mutants
 --------------------
@@ -232,6 +232,16 @@ All runs together must reach 90% of the RTL's lines and branches, and catch
 the mutants that sign-off draws (26 of 30 over all modules, 14 of 20 in
 control logic). A surviving mutant is answered with a better test, never a
 weaker check.
+
+Sign-off judges both only when every run passes, and the ``workload`` run
+fails today (see the pending list). With the other eleven runs, coverage
+passes with seven items unreached, three of them the BIST compare-fail
+branches of the wrappers, which need a faulty macro. The same eleven runs
+catch 26 of 30 mutants over all modules and 19 of 20 in control logic. The
+survivors are a clock gate of the BIST result registers, the shift of the
+last entry of one bank queue, the wait of a BIST start for responses and one
+bit of a bank's save-credit test, none of which any run has shown to change an
+output.
 
 Figures
 -------
