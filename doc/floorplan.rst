@@ -46,10 +46,10 @@ factor would give 53.7% at the floorplan, one step larger 51.7%. The flow report
 the outline that 53% would need on every floorplan run, so a change of the RTL
 before freeze shows at once.
 
-``BANKS`` stays at 4. At 2 the design synthesizes to 42,966 instances (3,668
+``BANKS`` stays at 4. At 2 the design synthesizes to 43,163 instances (3,702
 ABC buffers), against 65,902 at 4, and the 50,000 of the specification lies
 between the two. Without the ABC buffers, which the floorplan removes, 4
-gives 60,035 and 2 gives 39,298, so 4 is the nearer. Two banks would also
+gives 60,035 and 2 gives 39,461, so 4 is the nearer. Two banks would also
 halve the tile updates a cycle, which the specification fixes at two.
 
 Floorplan
@@ -247,12 +247,15 @@ or 11 mA a bump.
 
    * - rail
      - worst drop
-     - limit
+     - at 1.0 times
+     - limit at 1.25 times
    * - VDD
      - 6.9 mV, 0.99%
+     - 0.79%
      - 3.0%
    * - VSS
      - 7.9 mV, 1.13%
+     - 0.90%
      - 3.0%
 
 The drop is taken at every standard cell and macro supply pin. M8 and M9
@@ -359,3 +362,11 @@ flow's settings to these targets:
 
 ``check-floorplan-bad`` runs the same check with the settings of
 ``tests/cases/bad_floorplan_settings.tcl`` and passes only if the check fails.
+
+``flow/ci_flow.sh`` runs synthesis and the flow through placement, then in
+each mode a check that the SDC reads without a warning, that ``check_setup``
+finds no unconstrained endpoint, unclocked register or loop, that every macro
+is legal and fixed in the core and that every supply pin is connected. Then
+come sign-off's early run on the placed database and the floorplan check,
+each with its bad case. From a fresh clone it took 18 minutes on 8 threads,
+about 7 of them in placement and 2.5 in the early run.

@@ -13,6 +13,7 @@ for mode in func shift mbist; do
     CHECK_MODE=$mode openroad -no_init -exit flow/ci_checks.tcl 2>&1 | tee "$logs/ci_checks_$mode.log"
     grep -q "^CI CHECKS PASS" "$logs/ci_checks_$mode.log"
 done
+echo "The constraint checks on a bad SDC, which must fail:"
 make -f flow/flow.mk ci-checks-bad
 
 # SIGN-OFF, EARLY
@@ -23,6 +24,7 @@ fi
 
 # FLOORPLAN AND SCAN TARGETS
 make -f flow/flow.mk check-floorplan
+echo "The floorplan check on bad settings, which must fail:"
 make -f flow/flow.mk check-floorplan-bad
 
 echo "CI flow finished in $(( ($(date +%s) - started) / 60 )) minutes"

@@ -22,17 +22,18 @@ and once at ``BANKS`` = 2 (top parameter set on the command line,
      - 16,666
      - 9,090 um2
    * - 2
-     - 42,966
-     - 3,668
-     - 39,298
-     - 10,447
-     - 5,818 um2
+     - 43,163
+     - 3,702
+     - 39,461
+     - 10,533
+     - 5,849 um2
 
 The specification estimates 50,000. Counted as the floorplan keeps them,
-without ABC's buffers, 4 banks are the nearer (10,035 over against 10,702
-under), and 4 is also the only value that gives two tile updates a cycle. The
-two-bank figures come from the RTL of the first synthesis, which had about
-100 fewer flip-flops at four banks than the one above.
+without ABC's buffers, 4 banks are the nearer (10,035 over against 10,539
+under). Counted with the buffers, 2 would be the nearer (15,902 over against
+6,837 under). We keep 4: the floorplan removes those buffers, and 4 is the
+only value that gives two tile updates a cycle, which the specification
+requires. At 2 banks the netlist holds 12 macros, not 14.
 
 Outline
 -------
