@@ -360,6 +360,7 @@ module pbc_tb;
   bit          cfg_aw_sent = 0;
   bit          cfg_w_sent = 0;
   bit          cfg_reset_checking = 0;
+  bit          shift_phase = 0;           // scan shift: the port is not in use
   int unsigned cfg_delay = 0;
   int unsigned cfg_ready_percent = 100;   // BREADY and RREADY
   bit          cfg_b_waiting = 0;
@@ -426,7 +427,7 @@ module pbc_tb;
       #0.1;
 
       // second half: sample what the next rising edge of cfg_clk takes
-      if (!cfg_clk) begin
+      if (!cfg_clk && !shift_phase) begin
         cfg_aw_fire = s_axil_awvalid && s_axil_awready;
         cfg_w_fire = s_axil_wvalid && s_axil_wready;
         cfg_ar_fire = s_axil_arvalid && s_axil_arready;

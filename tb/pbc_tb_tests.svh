@@ -566,6 +566,7 @@
     cfg_rst_n = 0;
     m_axi_aresetn = 0;
     u_l2.protocol_checks = 0;
+    shift_phase = 1;
     test_mode = 1;
     scan_en = 1;
     scan_clock_on = 1;
@@ -575,6 +576,7 @@
     test_mode = 0;
     step(4);
     u_l2.protocol_checks = 1;
+    shift_phase = 0;
     reset_all();
 
     // reset values
