@@ -279,7 +279,6 @@ module pbc_tb;
   int unsigned     word_wait = 0;
   bit              word_fire = 0;
   longint unsigned words_accepted = 0;
-  bit              tiler_enabled = 1;
   pbc_reference    model;
 
   function automatic int unsigned gap_length(int unsigned fixed, int unsigned random);
@@ -297,7 +296,7 @@ module pbc_tb;
         prim_valid = 0;
         record_wait = gap_length(record_gap, record_gap_random);
       end
-      if (!prim_valid && tiler_enabled) begin
+      if (!prim_valid) begin
         if (record_wait > 0)
           record_wait--;
         else if (record_queue.size() > 0) begin
@@ -309,7 +308,7 @@ module pbc_tb;
         vtx_valid = 0;
         word_wait = gap_length(word_gap, word_gap_random);
       end
-      if (!vtx_valid && tiler_enabled) begin
+      if (!vtx_valid) begin
         if (word_wait > 0)
           word_wait--;
         else if (words_to_send > 0) begin
@@ -626,7 +625,6 @@ module pbc_tb;
   // COMMANDS
   int              frame_count = 0;
   pbc_reference    saved [longint unsigned];
-  longint unsigned command_cycles = 0;
 
   task automatic issue_command(int command);
     write_register(COMMAND, 32'd1 << command);
@@ -646,7 +644,6 @@ module pbc_tb;
       step();
     if (sb_busy)
       report_error($sformatf("%s: still busy after %0d cycles", what, limit));
-    command_cycles = cycle - start;
   endtask
 
   task automatic wait_done(string what, longint unsigned rises, int unsigned limit);
@@ -887,8 +884,7 @@ module pbc_tb;
   endtask
 
   task automatic expect_block_status();
-    expect_register(BLOCK_STATUS, {model.open_words.size() == 0 ? 8'd0 : 8'(model.open_words.size()), 24'(model.block_number)},
-                    32'hFFFFFFFF, " (BLOCK_STATUS)");
+    expect_register(BLOCK_STATUS, {8'(model.open_words.size()), 24'(model.block_number)}, 32'hFFFFFFFF, " (BLOCK_STATUS)");
   endtask
 
   task automatic set_link(int unsigned latency, int unsigned ready_percent);

@@ -559,7 +559,6 @@
   task automatic test_registers();
     logic [31:0]     value;
     logic [11:0]     unmapped [7];
-    longint unsigned start;
 
     // scan shift: every register on scan_clk, with the resets held
     core_rst_n = 0;
@@ -688,7 +687,6 @@
     wait_tiler("register frame", 5000);
     expect_register(BLOCK_STATUS, {8'd44, 24'd1});
     expect_register(STATUS, 32'h1);
-    start = cycle;
     frame_end();
     expect_register(TILE_GRID, 32'h2040);
   endtask
