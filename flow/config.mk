@@ -3,7 +3,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = pbc
 export DESIGN_NICKNAME = pbc
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
-export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
 # MACROS

@@ -33,7 +33,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # MACROS
 # Core coordinates run from the south-west corner of the core. Macro x is kept
 # on the site grid and y on a multiple of 2.16 um, where the rows and the M4
-# tracks of the macro pins line up.
+# tracks of the macro pins line up. A macro whose side edge would fall under
+# an M5 strap pair moves east by sites, because V4 cannot reach the M4 supply
+# bars there.
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 
@@ -50,6 +52,22 @@ proc place_at {pattern x y orientation} {
     set inst [lindex $matches 0]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x [expr {round(($x + $::core_llx) / 0.054) * 0.054}]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set pair_low [expr {$::m5_offset - $::m5_width / 2.0 - 0.1}]
+    set pair_high [expr {$::m5_offset + 1.5 * $::m5_width + $::m5_spacing + 0.1}]
+    for {set step 0} {$step < 100} {incr step} {
+        set clear 1
+        foreach edge [list $x [expr {$x + $width}]] {
+            set phase [expr {fmod($edge - $::core_llx - $pair_low + 10 * $::m5_pitch, $::m5_pitch)}]
+            if {$phase < $pair_high - $pair_low} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            break
+        }
+        set x [expr {$x + 0.054}]
+    }
     set y [expr {round(($y + $::core_lly) / 2.16) * 2.16}]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

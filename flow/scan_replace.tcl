@@ -1,11 +1,10 @@
-# OpenROAD's scan_replace crashes on this platform, so every DFFHQN flop is
-# swapped for the SDFH flop of the same drive and threshold by hand. SDFH has
-# QN only, like DFFHQN, so the logic is unchanged. The DFFASRHQNx1 flops of the
-# reset synchronizers have no scan twin and stay as they are.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 
+# OpenROAD's scan_replace crashes on this platform, so each DFFHQN flop is
+# rebuilt here as the SDFH flop of the same drive and threshold. SDFH has QN
+# only, like DFFHQN. The synchronizers' DFFASRHQNx1 have no scan twin.
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {

@@ -1,8 +1,3 @@
-# Stitches the scan flops into 16 chains by location, once global placement
-# has given every flop a place. The configuration registers run on their own
-# tree and get chains of their own, so no chain crosses between the trees and
-# no lockup latch is needed. SDFH has QN only, so every chain inverts at each
-# flop, which the shift test allows for.
 set block [ord::get_db_block]
 set chain_count 16
 
@@ -57,9 +52,12 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
+# The configuration registers run on their own tree and get chains of their
+# own, so no chain crosses between the trees and no lockup latch is needed.
 # Each domain gets chains in proportion to its flops, at least one. A
 # domain's flops are cut into vertical bands of equal count, one chain a band,
-# and each chain runs south to north.
+# and each chain runs south to north. SDFH has QN only, so a chain inverts at
+# every flop.
 set core_count [llength [dict get $flops core]]
 set cfg_count [llength [dict get $flops cfg]]
 set cfg_chains [expr {max(1, round($chain_count * $cfg_count / double($core_count + $cfg_count)))}]
