@@ -38,7 +38,7 @@ their LEF size. Utilization is that area over the core, and the target is 53%.
    * - utilization at the floorplan
      - 52.7%
    * - utilization at placement, with port and repair buffers
-     - 53.4%
+     - 53.5%
 
 The die is exactly 5:3 and both sides are multiples of 0.54 um, so the core
 edges fall on the site and row grid. One step of 0.54 um smaller in the scale
@@ -88,34 +88,42 @@ the sequencer in the channels of the bank band (run ``place``).
 Every macro pin is on M4 at the macro's left edge, so only R0 (pins west)
 and MY (pins east) are used.
 
-.. list-table:: Macros (run ``place``)
+.. list-table:: Macros, lower-left corner in core coordinates (um, run ``place``)
    :header-rows: 1
 
-   * - macro
-     - orientation
-     - lower left (um)
-   * - ``gen_bank[b]`` pointer macro 0
-     - MY
-     - 55.03 + 57.2 b, 18.09
-   * - ``gen_bank[b]`` pointer macro 1
-     - R0
-     - 81.70 + 57.2 b, 18.09
-   * - ``gen_bank[b]`` combining macro
-     - R0
-     - 73.93 + 57.2 b, 65.61
-   * - ``u_builder`` block buffer 0
-     - MY
-     - 5.99, 74.25
-   * - ``u_builder`` block buffer 1
-     - R0
-     - 32.72, 74.25
+   * - group
+     - pointer macro 0 (MY)
+     - pointer macro 1 (R0)
+     - combining macro (R0)
+   * - ``gen_bank[0]``
+     - 55.03, 18.09
+     - 81.70, 18.09
+     - 73.93, 65.61
+   * - ``gen_bank[1]``
+     - 112.21, 18.09
+     - 138.94, 18.09
+     - 131.17, 65.61
+   * - ``gen_bank[2]``
+     - 169.40, 18.09
+     - 196.13, 18.09
+     - 188.84, 65.61
+   * - ``gen_bank[3]``
+     - 227.50, 18.09
+     - 253.31, 18.09
+     - 245.54, 65.61
 
-The bank x positions step by 57.2 um to within one site. In each bank tile:
+The block buffers of ``u_builder`` sit at 6.10, 74.25 (MY) and 33.10, 74.25
+(R0).
+
+The bank positions step by 57.2 um. A macro whose side edge would fall under
+an M5 strap pair moves east by a few sites, since V4 cannot reach its M4
+supply bars there (bank 2's combining macro, bank 3's first pointer macro
+and both block buffers, by 0.4 to 0.9 um). In each bank tile:
 
 - the two pointer macros sit at the bottom with their pin edges facing each
   other across a 10 um channel, where the wrapper muxes and BIST collars go;
-- the combining macro sits 5 um above them and turns its pin edge west, to a
-  channel of 22 um that also holds the write-out buffer, the tag compare and
+- the combining macro sits 5.5 um above them and turns its pin edge west, to
+  a channel of about 22 um that also holds the write-out buffer, the tag compare and
   the merge;
 - the read cycle runs from both kinds of macro into that channel, so the
   pointer channel and the combining channel meet at the tile's south-west.
@@ -250,12 +258,12 @@ or 11 mA a bump.
      - at 1.0 times
      - limit at 1.25 times
    * - VDD
-     - 6.9 mV, 0.99%
-     - 0.79%
+     - 7.4 mV, 1.06%
+     - 0.85%
      - 3.0%
    * - VSS
-     - 7.9 mV, 1.13%
-     - 0.90%
+     - 7.3 mV, 1.05%
+     - 0.84%
      - 3.0%
 
 The drop is taken at every standard cell and macro supply pin. M8 and M9
@@ -324,25 +332,30 @@ clock gates in place, with ideal clocks.
 
    * - figure
      - value
-   * - setup WNS, TNS
-     - 0 ps, 0 ps (47 ps allowed at this stage)
+   * - setup WNS, TNS before setup repair
+     - -25.2 ps, -908 ps over 116 endpoints (-47 ps allowed at this stage)
+   * - setup WNS, TNS after it
+     - 0 ps, 0 ps
    * - hold, worst, ideal clocks
-     - +13.3 ps
+     - +13.2 ps
    * - slew, capacitance and fanout violations
      - none
    * - cells, with taps
-     - 71,852 standard cells and taps, 14 macros
+     - 71,843 standard cells and taps, 14 macros
    * - threshold voltages
      - 99.6% LVT, 0.4% RVT (mostly the clock gates and synchronizer flops that
-       the RTL instantiates), 0% SLVT
+       the RTL instantiates), 6 SLVT cells
 
-The bank read cycle (macro to register through tag compare and merge, DR-13)
-has 98 ps to 227 ps of slack across the banks, the least in bank 1 from a
-pointer macro to the pending pointer register. The nearest paths are the
-record ingress clock gates at 0.8 ps, fed by ``prim_valid`` after its 610 ps
-outside, then the memory port's W data from the builder and the sequencer's
-table beat addresses at 20 to 36 ps. ``build/flow/reports/place_units.txt``
-lists the paths within 100 ps of failing by endpoint and startpoint unit.
+Setup repair met every endpoint by moving six cells to SLVT and removing one
+buffer. The bank read cycle (macro to register through tag compare and merge,
+DR-13) has 143 ps to 220 ps of slack across the banks, the least in bank 2
+from a pointer macro to its queue count. The nearest paths are the
+sequencer's table beat counts into the memory port's AW address and into its
+own save entries, at 2.6 and 4.4 ps, then the record ingress clock gate
+enable fed by ``prim_valid`` after its 610 ps outside, at 14.9 ps, and the
+memory port's W data from the builder at 23.7 ps.
+``build/flow/reports/place_units.txt`` lists the paths within 100 ps of
+failing by endpoint and startpoint unit.
 
 Checks
 ------

@@ -17,8 +17,8 @@ Report::
 
     power 93.8 mW (1.25 times 75.0 mW): macros 50.2 mW, standard cells 43.5 mW
     supply 0.70 V, limit 3.0 % at 1.25 times
-    VDD  worst drop   6.94 mV   0.99 %  at PHY_EDGE_ROW_270_4_Left_1215/VDD (110.5920, 74.5200)
-    VSS  worst drop   7.91 mV   1.13 %  at gen_bank\[2\].u_bank/_11552_/VSS (168.3180, 56.4300)
+    VDD  worst drop   7.40 mV   1.06 %  at u_builder/pop_beat\[1\]$_SDFFE_PP0P_/VDD (57.7530, 97.7400)
+    VSS  worst drop   7.33 mV   1.05 %  at u_memory_port/gen_landing\[1\].gen_entry\[1\].data\[57\]$_DFF_P_/VSS (111.5910, 108.8100)
 
 Both rails stay at about a third of the 3% limit, so the grid was kept as
 derived and goes to routing at this size.
@@ -30,8 +30,12 @@ Two things decided the method:
   same session put every cell on its rails.
 - With M8 and M9 given the platform's estimate of 8.4e-3 and 8.9e-3 ohm per
   micron (0.34 and 0.36 ohm a square), the drop read 1.01% and 1.03%. We
-  moved to sign-off's 0.01 ohm per micron (0.4 ohm a square), which gives
-  the figures above.
+  moved to sign-off's 0.01 ohm per micron (0.4 ohm a square).
+- One M5 strap pair fell on the east edge of a pointer macro, where V4 could
+  not reach the macro's M4 supply bars (55 ``PDN-0110`` warnings). The
+  floorplan now moves a macro east by sites until neither side edge lies
+  under a strap pair. The drop with the earlier macro places was 0.99% and
+  1.13%; the figures above are from the final places.
 
 Not checked here: the drop with the measured power of the final netlist and
 the kit's resistances on every layer, which sign-off's ir check judges after

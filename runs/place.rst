@@ -12,57 +12,66 @@ Summary::
 
     tns max 0.00
     wns max 0.00
-    worst slack min 13.33
-    LVT  71575 cells  99.6 %
-    RVT    277 cells   0.4 %
-    SLVT      0 cells   0.0 %
+    worst slack min 13.20
+    LVT  71577 cells  99.6 %
+    RVT    260 cells   0.4 %
+    SLVT      6 cells   0.0 %
 
-After timing-driven placement and the slew repair no endpoint failed, so
-setup repair had nothing to do and no SLVT cell was needed. (An earlier run of
-the same netlist, before the scan enable was buffered, showed 570 endpoints
-failing by up to 45 ps before repair, and met after 17 resizes.) No slew,
-capacitance or fanout limit is broken.
+Before setup repair, after the slew repair, 116 endpoints failed::
+
+    0* | ... | -25.218 | -58309.6 | -907.5 | 116 | u_memory_port/aw_main_address\[23\]$_DFF_P_/D
+
+Repair moved six cells to SLVT and removed one buffer, and met every
+endpoint. No slew, capacitance or fanout limit is broken. (A first run of the
+same netlist, before the scan enable was buffered, showed 570 endpoints
+failing by up to 45 ps before repair.)
 
 Paths within 100 ps of failing, by endpoint and startpoint unit
 (``build/flow/reports/place_units.txt``)::
 
-    u_ingress <- ports               28    0.8  prim_valid -> u_ingress/u_record_skid_gate/u_icg/ENA
-    u_memory_port <- u_builder      191   19.9  u_builder/pop_beat[1] -> u_memory_port/w_main_data[130]
-    u_sequencer <- u_sequencer      618   26.3  u_sequencer/gen_save[3].count[1] -> u_sequencer/burst_address[22]
-    u_memory_port <- u_sequencer     69   30.4  u_sequencer/gen_save[3].count[1] -> u_memory_port/aw_main_address[35]
-    u_memory_port <- u_memory_port  110   36.1  u_memory_port/w_source[2] -> u_memory_port/w_main_data[115]
-    ports <- u_ingress                1   53.4  u_ingress/record_ready_q -> prim_ready
-    gen_bank[1].u_bank <- macro       1   98.5  pointer macro rd_out[1] -> gen_bank[1].u_bank/pending_pointer[14]
+    u_memory_port <- u_sequencer      75    2.6  u_sequencer/gen_save[3].count[1] -> u_memory_port/aw_main_address[23]
+    u_sequencer <- u_sequencer      1021    4.4  u_sequencer/gen_save[3].count[1] -> u_sequencer/gen_save[2].gen_entry[3].entry[34]
+    u_ingress <- ports                22   14.9  prim_valid -> u_ingress/u_record_skid_gate/u_icg/ENA
+    u_memory_port <- u_builder       235   23.7  u_builder/pop_beat[0] -> u_memory_port/w_main_data[52]
+    ports <- u_ingress                 1   60.0  u_ingress/record_ready_q -> prim_ready
+    u_bist <- ports                    1   89.1  mbist_mode -> u_bist/u_result_gate/u_icg/ENA
+    u_memory_port <- u_memory_port    11   94.5  u_memory_port/w_source[2] -> u_memory_port/w_main_data[65]
 
 For the RTL owners:
 
+- ``u_sequencer``: the save-slot count of bank 3 fans out to the table beat
+  address and to every save entry, over a thousand endpoints within 100 ps.
+  A copy of the count for the address, or the address from a register, would
+  take it off the critical list before the clock tree adds its spread.
 - ``u_ingress``: ``prim_valid`` feeds the enable of the record skid clock
-  gate directly. With 610 ps outside it has 0.8 ps left, and the clock tree
-  will take more (the gate's enable is checked against the gate's own clock).
-  A registered enable would remove the path.
-- ``u_sequencer`` and ``u_memory_port``: the table beat address and the W
-  data select are the deepest core logic, at 20 to 36 ps.
+  gate directly. With 610 ps outside it has 15 ps left, and the gate's enable
+  is checked against its own clock, which the tree will move. A registered
+  enable would remove the path.
+- ``u_memory_port``: the W data select from the builder's staging FIFO is at
+  24 ps.
 
 Bank read cycle (DR-13), worst path from each macro
 (``build/flow/reports/place_bank_read.txt``)::
 
-    gen_bank[0] pointer 0   207.0 ps  to taken_blocks[11]
-    gen_bank[0] pointer 1   226.5 ps  to taken_blocks[11]
-    gen_bank[0] combining   188.9 ps  to gen_writeout[0].entry[231]
-    gen_bank[1] pointer 0    98.5 ps  to pending_pointer[14]
-    gen_bank[1] pointer 1   115.2 ps  to pending_pointer[14]
-    gen_bank[1] combining   189.9 ps  to gen_writeout[1].entry[246]
-    gen_bank[2] pointer 0   122.7 ps  to fifo_count[1]
-    gen_bank[2] combining   189.0 ps  to fifo_count[1]
-    gen_bank[3] pointer 0   158.3 ps  to fifo_count[1]
-    gen_bank[3] combining   177.1 ps  to pending_line[36]
+    gen_bank[0] pointer 0   182.7 ps  to taken_blocks[11]
+    gen_bank[0] pointer 1   205.6 ps  to taken_blocks[11]
+    gen_bank[0] combining   175.3 ps  to taken_blocks[11]
+    gen_bank[1] pointer 0   198.1 ps  to taken_blocks[9]
+    gen_bank[1] pointer 1   220.4 ps  to taken_blocks[9]
+    gen_bank[1] combining   193.7 ps  to gen_writeout[0].entry[224]
+    gen_bank[2] pointer 0   142.8 ps  to fifo_count[1]
+    gen_bank[2] pointer 1   167.9 ps  to fifo_count[1]
+    gen_bank[2] combining   155.3 ps  to gen_writeout[1].entry[240]
+    gen_bank[3] pointer 0   148.4 ps  to taken_blocks[1]
+    gen_bank[3] pointer 1   173.8 ps  to taken_blocks[1]
+    gen_bank[3] combining   160.9 ps  to pending_line[193]
 
-The read cycle has 100 to 230 ps in hand before the clock tree. The tree's
+The read cycle has 140 to 220 ps in hand before the clock tree. The tree's
 spread between macros and registers (under 60 ps planned) comes out of it.
 
 Placement and checks:
 
-- utilization 53.4% (standard cells, taps and macros over the core);
+- utilization 53.5% (standard cells, taps and macros over the core, 25,139 um2);
 - ``check-floorplan`` passes, and fails on the bad case as it should;
 - sign-off early: lock, placement (taps), exceptions, constrained and sdc
   pass, ``SIGNOFF PARTIAL``;

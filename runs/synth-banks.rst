@@ -47,7 +47,7 @@ The floorplan report of the four-bank netlist gave::
 
 A 5:3 die in steps of 0.54 um gives 52.7% at 283.5 x 170.1 um and 53.7% one
 step smaller. We took 283.5 x 170.1 um, since repair adds buffers at
-placement (53.4% there).
+placement (53.5% there).
 
 While the RTL was being edited, one synthesis of a working copy reached
 75,003 instances and 19,166 flops, and the outline was briefly set to
