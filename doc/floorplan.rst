@@ -4,10 +4,8 @@ Floorplan of pbc
 ``pbc`` is placed flat on a 283.5 x 170.1 um die, with the 14 macros in a
 west column and a bank band and the standard cells in the strips and channels
 around them. Power comes in only through bumps on M9, on a grid that runs from
-the M1 rails to fine M8 and M9 straps. This note derives the outline, places
-the macros and pins from the data flow, sizes the power grid, and gives the
-IR drop and timing that the flow reaches at placement. Each figure names the
-run in ``runs/`` that produced it.
+the M1 rails to fine M8 and M9 straps. Each figure below names the run in
+``runs/`` that produced it.
 
 Outline
 -------
@@ -30,7 +28,7 @@ their LEF size. Utilization is that area over the core, and the target is 53%.
    * - macros (8 x 16.72 x 42, 4 x 33.25 x 46.8, 2 x 16.72 x 84 um)
      - 14,651 um2
    * - core at 53%
-     - 46,700 um2
+     - 46,704 um2
    * - die, 5:3
      - 283.5 x 170.1 um
    * - core, five rows inside the die
@@ -123,10 +121,11 @@ and both block buffers, by 0.4 to 0.9 um). In each bank tile:
 - the two pointer macros sit at the bottom with their pin edges facing each
   other across a 10 um channel, where the wrapper muxes and BIST collars go;
 - the combining macro sits 5.5 um above them and turns its pin edge west, to
-  a channel of about 22 um that also holds the write-out buffer, the tag compare and
-  the merge;
-- the read cycle runs from both kinds of macro into that channel, so the
-  pointer channel and the combining channel meet at the tile's south-west.
+  a channel of about 22 um that also holds the write-out buffer, the tag
+  compare and the merge;
+- the two channels meet in the gap between the pointer pair and the
+  combining macro, so the read cycle's compare and merge sit within reach of
+  all three macros of the tile.
 
 The two block buffers face each other across a 10 um channel, 6 um from the
 west core edge, which leaves a strip for the vertex ingress registers at the
@@ -138,7 +137,8 @@ Keep-outs:
 - A soft placement blockage 4 um deep spans both mouths of every macro
   channel, so that spreading logic does not fill the places where the
   channel's wires enter.
-- Taps stand every 25 um in each row, and at both ends of every row segment.
+- Taps stand about 25 um apart along the rows, and at both ends of every row
+  segment.
 
 Pins
 ----
@@ -349,9 +349,9 @@ clock gates in place, with ideal clocks.
 Setup repair met every endpoint by moving six cells to SLVT and removing one
 buffer. The bank read cycle (macro to register through tag compare and merge,
 DR-13) has 143 ps to 220 ps of slack across the banks, the least in bank 2
-from a pointer macro to its queue count. The nearest paths are the
-sequencer's table beat counts into the memory port's AW address and into its
-own save entries, at 2.6 and 4.4 ps, then the record ingress clock gate
+from a pointer macro to its queue count. The nearest paths start at the
+sequencer's save-slot count of bank 3 and end in the memory port's AW address
+and in the sequencer's own save entries, at 2.6 and 4.4 ps, then the record ingress clock gate
 enable fed by ``prim_valid`` after its 610 ps outside, at 14.9 ps, and the
 memory port's W data from the builder at 23.7 ps.
 ``build/flow/reports/place_units.txt`` lists the paths within 100 ps of
