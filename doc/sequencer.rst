@@ -266,7 +266,11 @@ is free in the next cycle, so W beats leave in the AW order and never
 interleave. Priority is builder, then sequencer, then the banks round-robin.
 At a grant the AW goes into the AW stage at once and the W streamer starts
 with the next cycle. A new grant in the cycle of the last beat lets bursts
-follow each other with no gap on the W channel.
+follow each other with no gap on the W channel. When the AW has to wait in
+the AW skid register, its W beats wait too, so a W beat never reaches the pins
+before its AW. Under heavy ``AWREADY`` back-pressure this costs a little: in a
+unit simulation with ``AWREADY`` at 40% and ``WREADY`` at 60%, 2.5% fewer
+beats were sent, and at 70% on both channels 0.4% fewer.
 
 Each bank has ``PORT_LINE_SLOTS`` = 2 landing entries, written straight from
 the bank's line registers. The address (heap base plus 32 times the slot) is
@@ -312,17 +316,32 @@ Link tracker
    * - ``link_idle``
      - every stage empty, nothing owed, both counts zero
 
-These registers are reset only by the link reset. While the core units are
-in reset the streamer still sends the owed beats of the burst whose AW has
-been granted, with ``WSTRB`` zero, and ``bready`` and ``rready`` stay high,
-so the L2 gets every beat it is owed and every response is taken. A beat
-waiting in the W skid register loses its strobes as well. The beat in the W
-pin register keeps its strobes, because it may not change while ``WVALID``
-is high. An AW in the AW stage stays valid until the L2 takes it; its W
-beats have either entered the W stage already or are the owed beats. An assertion holds that
-``write_count`` never wraps and never underflows. The valid outputs are also
-cleared by the pin itself, so they are low from the first edge at which
-``m_axi_aresetn`` is low, and they stay low for one cycle after it rises.
+These registers are reset only by the link reset. The memory port sees a
+core reset at the first ``core_clk`` edge after ``core_rst_n`` falls, when
+the core hold register in ``pbc`` is set, and an AW or AR request loaded into
+a pin register at that edge counts as issued. The pin itself does not stop
+the arbiter, because it can fall anywhere in the cycle, and the registers
+that a grant loads could then disagree and leave an AW without its beats.
+From the next edge on, the arbiter grants nothing, and no AW or AR request
+is loaded into a pin register. Then:
+
+- An AW in the AW pin register is issued. It stays valid until the L2 takes
+  it, and its beats are sent.
+- An AW in the AW skid register has not been issued and is withdrawn, together
+  with the beats still owed for it. None of them has left the streamer, since
+  the beats of a burst wait while its AW is in the skid register.
+- The streamer sends the owed beats of the issued burst with ``WSTRB`` zero.
+  A beat waiting in the W skid register loses its strobes as well. The beat in
+  the W pin register keeps its strobes, because it may not change while
+  ``WVALID`` is high.
+- ``bready`` and ``rready`` stay high, so every response is taken.
+- The sequencer's read request can still be high in the first cycle of the
+  reset, and the AR stage ignores it.
+
+An assertion holds that ``write_count`` never wraps and never underflows.
+The valid outputs are also cleared by the pin itself, so they are low from
+the first edge at which ``m_axi_aresetn`` is low, and they stay low for one
+cycle after it rises.
 
 Resets
 ------

@@ -219,7 +219,9 @@ module axi_master #(
   // During a core reset the owed beats of an open burst go out with WSTRB
   // low, since their source has been reset. A beat already waiting in the
   // skid register loses its strobes too; the pin register keeps its beat,
-  // because it may not change while WVALID is high.
+  // because it may not change while WVALID is high. The beats of a burst
+  // wait while its AW is in the AW skid register, so that a core reset can
+  // still withdraw that burst whole.
   reg  [255:0] w_in_data;
   reg          source_ready;
   integer      k;
@@ -238,7 +240,7 @@ module axi_master #(
     end
   end
 
-  assign w_push = (w_owed != 5'd0) & ~w_skid_valid & (reset | source_ready);
+  assign w_push = (w_owed != 5'd0) & ~w_skid_valid & ~aw_skid_valid & (reset | source_ready);
 
   wire         beat_taken = w_push & ~reset;
   wire         w_in_last = w_owed == 5'd1;
@@ -246,11 +248,15 @@ module axi_master #(
   assign builder_beat_pop = beat_taken & (w_source == SOURCE_BUILDER);
   assign table_beat_pop = beat_taken & (w_source == SOURCE_TABLE);
 
+  wire         aw_withdraw = reset & aw_skid_valid;
+
   always @(posedge clk) begin
     if (link_reset) begin
       w_owed <= 5'd0;
     end else if (aw_push) begin
       w_owed <= {1'b0, aw_in_length} + 5'd1;
+    end else if (aw_withdraw) begin
+      w_owed <= 5'd0;
     end else if (w_push) begin
       w_owed <= w_owed - 5'd1;
     end
@@ -363,9 +369,12 @@ module axi_master #(
 
   // AW STAGE
   // A two-entry skid stage: awready only enables the pin register, and the
-  // arbiter sees the registered skid state.
+  // arbiter sees the registered skid state. A core reset withdraws the skid
+  // entry instead of moving it to the pins, since it has not been issued,
+  // and none of its W beats has left the streamer.
   wire aw_main_free = ~aw_main_valid | m_axi_awready;
-  wire aw_main_load = aw_main_free & (aw_push | aw_skid_valid);
+  wire aw_skid_move = aw_skid_valid & ~reset;
+  wire aw_main_load = aw_main_free & (aw_push | aw_skid_move);
   wire aw_skid_load = aw_push & ~aw_main_free;
   wire aw_main_clk;
   wire aw_skid_clk;
@@ -375,8 +384,8 @@ module axi_master #(
       aw_main_valid <= 1'b0;
       aw_skid_valid <= 1'b0;
     end else begin
-      aw_main_valid <= ~aw_main_free | aw_push | aw_skid_valid;
-      aw_skid_valid <= aw_skid_valid ? ~aw_main_free : aw_skid_load;
+      aw_main_valid <= ~aw_main_free | aw_push | aw_skid_move;
+      aw_skid_valid <= aw_skid_valid ? ~aw_main_free & ~reset : aw_skid_load;
     end
   end
 
@@ -490,20 +499,22 @@ module axi_master #(
   assign m_axi_wvalid = w_main_valid;
 
   // AR STAGE
-  // Reads are issued one request at a time, so a single register serves.
+  // Reads are issued one request at a time, so a single register serves. The
+  // sequencer's request can still be high in the first cycle of a core reset.
+  wire ar_load = read_request & ~reset;
   wire ar_clk;
 
   always @(posedge clk) begin
     if (link_down) begin
       ar_valid <= 1'b0;
     end else begin
-      ar_valid <= read_request | (ar_valid & ~m_axi_arready);
+      ar_valid <= ar_load | (ar_valid & ~m_axi_arready);
     end
   end
 
   clock_gate u_ar_gate (
     .clk         (clk),
-    .enable      (read_request),
+    .enable      (ar_load),
     .test_enable (scan_en),
     .gated_clk   (ar_clk)
   );
@@ -515,7 +526,7 @@ module axi_master #(
   always @(posedge clk) begin
     if (link_reset) begin
       ar_single <= 1'b0;
-    end else if (read_request) begin
+    end else if (ar_load) begin
       ar_single <= read_single;
     end
   end
