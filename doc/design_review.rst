@@ -164,3 +164,41 @@ today.
        edges through a register without reset; command writes during a core
        reset get SLVERR.
      - ``core_reset``, ``cfg_reset`` (access in the first cycle after)
+   * - DR-20
+     - A configuration reset in mid-frame and then a preempt wrote the
+       pointer table at address 0, because the checkpoint base was taken when
+       the checkpoint started (protocol model).
+     - serious
+     - The checkpoint base is taken when a frame init or resume is accepted,
+       like the rest of the configuration.
+     - ``cfg_reset``; checkpoint protocol model
+   * - DR-21
+     - A flush ended when its last terminator reached the memory port but
+       before its AW, so the table could overtake it (protocol model).
+     - serious
+     - A bank's flush ends only when its line credits have come back.
+     - ``checkpoint``; checkpoint protocol model
+   * - DR-22
+     - A preempt during a frame end or BIST was dropped, and the GPU waited
+       for ``sb_done`` for ever (protocol model).
+     - moderate
+     - A checkpoint request during frame init, resume, frame end or BIST
+       waits, and completes at once when the state-valid flag is clear.
+     - ``preempt``, ``bist``; checkpoint protocol model
+   * - DR-23
+     - A core reset finished only the open burst, leaving an issued AW
+       without its W beats, so the core stayed in reset (protocol model); an
+       AW waiting in the skid register at the reset was issued after it
+       (bench, ``core_reset`` with seed 18).
+     - serious
+     - Every burst whose AW has been issued is completed with ``WSTRB``
+       zero; a skid entry is withdrawn at the reset and W beats wait for
+       their AW.
+     - ``core_reset``; checkpoint protocol model
+   * - DR-24
+     - A bank runs exactly at the peak rate, so a read slot lost to a full
+       write-out buffer during an eviction burst is never made up; the peak
+       workload gives about 1.94 to 1.96 tile updates a cycle.
+     - serious
+     - Open: see the bench's pending list and the bank note.
+     - ``workload`` and the goal ``bench_tile_updates_per_cycle``
