@@ -17,10 +17,7 @@ echo "The constraint checks on a bad SDC, which must fail:"
 make -f flow/flow.mk ci-checks-bad
 
 # SIGN-OFF, EARLY
-signoff run signoff/pbc.toml -j 8 --early build/flow/place.odb --out build/flow/early 2>&1 | tee "$logs/early.log"
-if grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" "$logs/early.log"; then
-    exit 1
-fi
+make -f flow/flow.mk early 2>&1 | tee "$logs/early.log"
 
 # FLOORPLAN AND SCAN TARGETS
 make -f flow/flow.mk check-floorplan

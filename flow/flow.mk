@@ -56,7 +56,7 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 
 # CHECKS
 early: $(BUILD)/place.odb
-	signoff run signoff/pbc.toml --early $(BUILD)/place.odb --out $(BUILD)/early
+	signoff run signoff/pbc.toml -j 8 --early $(BUILD)/place.odb --out $(BUILD)/early
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -68,7 +68,6 @@ check-floorplan-bad: $(BUILD)/place.odb
 	    > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 
-# The small picture needs ImageMagick's convert.
 # The constraint checks must fail on an SDC that names a missing port and
 # leaves every output and most inputs without a delay.
 ci-checks-bad: $(BUILD)/place.odb
@@ -76,6 +75,7 @@ ci-checks-bad: $(BUILD)/place.odb
 	    > $(LOGS)/ci_checks_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/ci_checks_bad.log
 
+# The small picture needs ImageMagick's convert.
 picture: $(BUILD)/place.odb
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place_large.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
