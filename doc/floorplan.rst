@@ -381,5 +381,5 @@ each mode a check that the SDC reads without a warning, that ``check_setup``
 finds no unconstrained endpoint, unclocked register or loop, that every macro
 is legal and fixed in the core and that every supply pin is connected. Then
 come sign-off's early run on the placed database and the floorplan check,
-each with its bad case. From a fresh clone it took 15 to 18 minutes on 8 threads,
-about 7 of them in placement and 2.5 in the early run.
+each with its bad case. From a fresh clone it took 15 to 18 minutes on 8
+threads, about 7 of them in placement and 2.5 in the early run.
