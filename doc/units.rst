@@ -49,7 +49,7 @@ Instances
      - ``memory_bist``
      - core
 
-Inside a bank the wrappers are ``u_pointer_sram[m]`` (``sram_256x64``, ``m``
+Inside a bank the wrappers are ``gen_pointer[m].u_pointer_sram`` (``sram_256x64``, ``m``
 from 0 to ``PM``-1, selected by the top bits of the bank-local index) and
 ``u_line_sram`` (``sram_64x256``). Inside the builder they are
 ``u_block_sram[0]`` and ``u_block_sram[1]`` (``sram_256x128``). Every wrapper
