@@ -174,7 +174,7 @@ shortens the credit loop to five or six cycles, so four credits leave one in
 hand at one update every two cycles, and a bank that stalls once does not
 hold up the expansion.
 
-The write-out buffer has four entries of 256 bits and a flag. Every read
+The write-out buffer has eight entries of 256 bits and a flag. Every read
 cycle writes the entry at the buffer's tail, and the tail moves only when a
 line really leaves, so the clock gate of the entries is enabled early. A
 read starts only when the buffer will have a free entry after the read edge.
@@ -197,6 +197,163 @@ the working set.
 The bank's ``idle`` output is registered and is high when no operation
 runs and the queue, the read cycle, the pending write, the write-out buffer
 and the link register are all empty.
+
+Write-out depth
+---------------
+
+A bank starts one read-modify-write every two cycles, which is exactly its
+share of the peak workload. A read slot that the bank loses while it has an
+update queued is therefore never made up as long as the tiler keeps sending.
+After two or three such losses the bank has no queue credit left when the
+next record arrives, the expansion holds the record for all four banks, and
+``prim_ready`` falls. Line writes are different: the write channel has a few
+percent to spare on average, so a backlog of lines drains again. The
+write-out buffer must hold that backlog, so that no read waits for room.
+
+In the bench's workload run the vertex stream takes half of the write channel
+and full lines, evictions and link lines about 0.44 of a beat a cycle, so the
+channel runs at 94% on average. The stray records come at random, and over
+stretches of a few hundred cycles the line writes exceed the free half of the
+channel, which then carries a beat in every cycle. A replay of the line
+traffic of the run against an ideal port (no latency, any bank's line in any
+free cycle) leaves a backlog of 21 lines across the banks, and 7 to 9 in one
+bank when the banks are served in turn.
+
+With four entries the buffer filled in every bank. We counted the read slots
+of the measured window of 4,000 cycles by what held them back:
+
+.. list-table:: Lost read slots in the measured window, four entries
+   :header-rows: 1
+
+   * - bank
+     - 0
+     - 1
+     - 2
+     - 3
+   * - write-out buffer full (all with both port credits out)
+     - 16
+     - 25
+     - 15
+     - 25
+   * - link register
+     - 0
+     - 0
+     - 0
+     - 0
+   * - queue empty while a record waits for another bank's credit
+     - 14
+     - 10
+     - 14
+     - 10
+
+Every bank made 1,942 or 1,943 reads out of 2,000 slots. The link register
+and the expansion's credit loop cost nothing of their own: the empty slots
+are those of the banks that wait for the one that is behind, and the
+expansion already lets a record go when each bank that it needs has a
+credit. The write channel was idle in 276 cycles, and in 230 of them a line
+waited in a bank or in the port's landing entries. That is the time lost to
+the port's credit loop of six cycles and its address stage, but shortening
+the loop helps less than one more entry does (see the table below).
+
+We compared the candidates on the workload of the bench's run with 40
+different random streams, counting the streams in which no bank falls behind
+in the measured window, and on the run itself:
+
+.. list-table:: Candidates (flops for four banks)
+   :header-rows: 1
+
+   * - change
+     - flops
+     - streams without a lag, of 40
+     - the run
+   * - none (four entries)
+     - 0
+     - 0
+     - 1.944, ``prim_ready`` low in 1,849 cycles
+   * - five, six, seven entries
+     - 1,028 a step
+     - 0, 1, 8
+     - fails at each
+   * - eight entries
+     - 4,112
+     - 14
+     - 2.000, ``prim_ready`` held high
+   * - eight entries, port candidate a cycle earlier (no address stage)
+     - about 3,870
+     - 17
+     - 2.000
+   * - the same, with the port credit returned at the grant (tried without
+       W back-pressure)
+     - about 3,870
+     - 18
+     - 2.000
+   * - eight entries, port preferring banks with both landing entries full
+     - 4,112
+     - 17
+     - 2.000
+   * - six entries, port serving the longest backlog first
+     - 2,056 and a backlog wire from each bank
+     - 15
+     - one update of lag
+   * - ten entries
+     - 6,168
+     - 29
+     - 2.000
+
+We also tried two changes inside the bank. A read that may start without a
+free entry when a shadow of each line's valid bit, tag and count (5 to 7
+bits a line) shows that the update cannot send a line costs 1,280 to 1,792
+flops for the four banks and a 64-way multiplexer in front of the read
+start. At four entries
+it gained little (1.962), because over a stretch in which lines exceed the
+channel the bank must slow down to the channel's rate whatever it reads. At
+eight entries it passed 8 of 12 streams against 4 of 12, at a cost close to
+that of two more entries. A deeper update queue, or a deeper record buffer at
+the ingress, only holds updates that the banks have already fallen behind
+on, so it postpones ``prim_ready`` falling without raising the banks' rate.
+
+We took eight entries, the smallest buffer that runs the bench's workload at
+2.0 tile updates a cycle with ``prim_ready`` held high, and left the memory
+port as it is.
+
+.. list-table:: The workload run before and after
+   :header-rows: 1
+
+   * - figure
+     - four entries
+     - eight entries
+   * - tile updates a cycle
+     - 1.944
+     - 2.000
+   * - cycles with ``prim_ready`` low, of 4,000
+     - 1,849
+     - 0
+   * - reads a bank, of 2,000 slots
+     - 1,943
+     - 2,000, 1,999 in bank 2
+   * - read slots lost to a full buffer
+     - 81
+     - 0
+   * - write channel, beats a cycle
+     - 0.931
+     - 0.942
+   * - checkpoint, cycles to ``sb_done``
+     - 2,898
+     - 2,909
+
+Bank 2 lost one slot to the link register in the window, and bank 1 five to
+a full buffer during the warm-up. The queue credits absorbed both, so the run
+has little margin. A workload whose line writes exceed the channel's free
+half by more than about eight lines a bank over a stretch lowers
+``prim_ready``, and with eight entries 26 of the 40 streams still do; some
+need a backlog of 60 lines across the banks even with the ideal port. A
+backlog signal from each bank to the memory port, which needs a wire at the
+top level, would let the port serve the longest backlog first and save about
+two entries a bank.
+
+The eight entries cost 1,028 flops and four clock gates a bank, 4,112 flops
+and 16 clock gates in all, which raises the block's flops from 16,666 by a
+quarter.
 
 Ingress and expansion
 ---------------------
@@ -290,6 +447,27 @@ no clock tree, no OCV and no macro Liberty.
    * - pointer macro output to pending pointer entry
      - +294 ps
 
-The same mapping gives about 6,100 cells for one bank, 1,966 of them flops,
-besides its 13 clock gates and three macros. The write-out buffer and the
-line channel registers take about two thirds of the flops.
+The same mapping gave about 6,100 cells for one bank with four write-out
+entries, 1,966 of them flops, besides its 13 clock gates and three macros.
+With eight entries a bank has 3,001 flops and 17 clock gates, and the
+write-out buffer and the line channel registers take three quarters of the
+flops.
+
+The doubled fan-out of the merged line onto eight entries and the wider
+read multiplexer behind the buffer head were checked with a placed estimate
+of our own (the same cells and corner, global placement and buffering in a
+block of 62 um and 70 um, the macro outputs taken as flops and moved to
+240 ps). Its absolute slacks are larger than those of the table above, so
+only the change is taken from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - change with eight entries
+   * - line macro output to write-out entry
+     - -10 ps
+   * - line macro output to pending line
+     - -5 ps
+   * - buffer head pointer to line channel register
+     - -6 ps
