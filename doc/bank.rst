@@ -174,7 +174,7 @@ shortens the credit loop to five or six cycles, so four credits leave one in
 hand at one update every two cycles, and a bank that stalls once does not
 hold up the expansion.
 
-The write-out buffer has eight entries of 256 bits and a flag. Every read
+The write-out buffer has four entries of 256 bits and a flag. Every read
 cycle writes the entry at the buffer's tail, and the tail moves only when a
 line really leaves, so the clock gate of the entries is enabled early. A
 read starts only when the buffer will have a free entry after the read edge.
@@ -301,22 +301,24 @@ in the measured window, and on the run itself:
      - 2.000
 
 We also tried two changes inside the bank. A read that may start without a
-free entry when a shadow of each line's valid bit, tag and count (5 to 7
-bits a line) shows that the update cannot send a line costs 1,280 to 1,792
-flops for the four banks and a 64-way multiplexer in front of the read
-start. At four entries
-it gained little (1.962), because over a stretch in which lines exceed the
-channel the bank must slow down to the channel's rate whatever it reads. At
-eight entries it passed 8 of 12 streams against 4 of 12, at a cost close to
-that of two more entries. A deeper update queue, or a deeper record buffer at
-the ingress, only holds updates that the banks have already fallen behind
-on, so it postpones ``prim_ready`` falling without raising the banks' rate.
+free entry when a shadow of each line's valid bit, tag and count (5 to 7 bits
+a line) shows that the update cannot send a line costs 1,280 to 1,792 flops
+for the four banks and a 64-way multiplexer in front of the read start. At
+four entries it gained little (1.962), because over a stretch in which lines
+exceed the channel the bank must slow down to the channel's rate whatever it
+reads. At eight entries it passed 8 of 12 streams against 4 of 12, at a cost
+close to that of two more entries. A deeper update queue, or a deeper record
+buffer at the ingress, only holds updates that the banks have already fallen
+behind on, so it postpones ``prim_ready`` falling without raising the banks'
+rate.
 
-We took eight entries, the smallest buffer that runs the bench's workload at
-2.0 tile updates a cycle with ``prim_ready`` held high, and left the memory
-port as it is.
+Eight entries is the smallest buffer that runs the bench's workload at 2.0
+tile updates a cycle with ``prim_ready`` held high. At the present outline it
+raises the utilization at the floorplan from 52.7% to 57.4%, against the
+target of 53%, so the buffer stays at four entries until the outline grows
+to take it. The memory port needs no change for it.
 
-.. list-table:: The workload run before and after
+.. list-table:: The workload run with four and with eight entries
    :header-rows: 1
 
    * - figure
@@ -341,19 +343,19 @@ port as it is.
      - 2,898
      - 2,909
 
-Bank 2 lost one slot to the link register in the window, and bank 1 five to
-a full buffer during the warm-up. The queue credits absorbed both, so the run
-has little margin. A workload whose line writes exceed the channel's free
-half by more than about eight lines a bank over a stretch lowers
-``prim_ready``, and with eight entries 26 of the 40 streams still do; some
-need a backlog of 60 lines across the banks even with the ideal port. A
-backlog signal from each bank to the memory port, which needs a wire at the
-top level, would let the port serve the longest backlog first and save about
-two entries a bank.
+With eight entries bank 2 lost one slot to the link register in the window,
+and bank 1 five to a full buffer during the warm-up. The queue credits
+absorbed both, so the run has little margin. A workload whose line writes
+exceed the channel's free half by more than about eight lines a bank over a
+stretch lowers ``prim_ready``, and with eight entries 26 of the 40 streams
+still do; some need a backlog of 60 lines across the banks even with the ideal
+port. A backlog signal from each bank to the memory port, which needs a wire
+at the top level, would let the port serve the longest backlog first and save
+about two entries a bank.
 
 The eight entries cost 1,028 flops and four clock gates a bank, 4,112 flops
 and 16 clock gates in all, which raises the block's flops from 16,666 by a
-quarter.
+quarter. A bank would then have 3,001 flops and 17 clock gates.
 
 Ingress and expansion
 ---------------------
@@ -447,18 +449,16 @@ no clock tree, no OCV and no macro Liberty.
    * - pointer macro output to pending pointer entry
      - +294 ps
 
-The same mapping gave about 6,100 cells for one bank with four write-out
-entries, 1,966 of them flops, besides its 13 clock gates and three macros.
-With eight entries a bank has 3,001 flops and 17 clock gates, and the
-write-out buffer and the line channel registers take three quarters of the
-flops.
+The same mapping gives about 6,100 cells for one bank, 1,966 of them flops,
+besides its 13 clock gates and three macros. The write-out buffer and the
+line channel registers take about two thirds of the flops.
 
-The doubled fan-out of the merged line onto eight entries and the wider
-read multiplexer behind the buffer head were checked with a placed estimate
-of our own (the same cells and corner, global placement and buffering in a
-block of 62 um and 70 um, the macro outputs taken as flops and moved to
-240 ps). Its absolute slacks are larger than those of the table above, so
-only the change is taken from it.
+For eight write-out entries, the doubled fan-out of the merged line and the
+wider read multiplexer behind the buffer head were checked with a placed
+estimate of our own (the same cells and corner, global placement and buffering
+in a block of 62 um and 70 um, the macro outputs taken as flops and moved to
+240 ps). Its absolute slacks are larger than those of the table above, so only
+the change is taken from it.
 
 .. list-table::
    :header-rows: 1
