@@ -3,3 +3,4 @@ synth-banks,synthesis,,,,,,"9,090 standard cells at BANKS 4, 5,849 at BANKS 2",s
 place-scan-enable,placement,+1 with scan_en held; -278 with scan_en freed,"-918,225 with scan_en freed",,,,,place-scan-enable.rst
 floorplan-ir,floorplan,,,,,,"24,752 cells, taps and macros",floorplan-ir.rst
 place,detailed placement,0 (-25.2 before repair),0 (-908 before repair),+13.2 with ideal clocks,not routed,not routed,"25,139, 53.5% of the core",place.rst
+bank-writeout,floorplan,,,,,,"26,968 cells, taps and macros with eight write-out lines (57.4%); reverted",bank-writeout.rst
