@@ -29,7 +29,7 @@ landing, as CI runs them from a clean clone) unless a row says otherwise.
 | core clock | 0.937 ns | placed setup WNS 0 ps after repair (-25.2 ps before), TNS 0, slow corner, 5% OCV, 28 ps uncertainty, ideal clocks | `place` | met at placement; no clock tree yet |
 | placed WNS goal | no worse than -47 ps | 0 ps (worst slack +4.7 ps in the CI run) | `place`, CI at 40fffb8 | met |
 | hold | at FF | +13.2 ps with ideal clocks | `place` | not judged: no clock tree, no fast-corner run |
-| tile updates a cycle | 2.0 at the peak workload | 1.92 to 1.96 (12 seeds); `prim_ready` low in 1,400 to 2,100 of 4,000 cycles | bench `workload` | **open** (`tb/pending`, review row DR-24); an eight-line write-out buffer reached 2.0 on the bench's seed but raised utilization to 57.4%, so it waits for a larger outline (bank note) |
+| tile updates a cycle | 2.0 at the peak workload | 1.92 to 1.96 (12 seeds); `prim_ready` low in 1,400 to 2,100 of 4,000 cycles | bench `workload` | **open** (`tb/pending`, review row DR-24); an eight-line write-out buffer reached 2.0 on the bench's seed but raised utilization to 57.4%, so it waits for a larger outline (run `bank-writeout`) |
 | checkpoint cycles | at most 4,000 | 2,898 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
 | cells | about 50,000 | 65,962 synthesized (about 60,000 without ABC buffers), 16,666 flip-flops, `BANKS` = 4 | `synth-banks`, CI at 40fffb8 | `BANKS` = 4 is the nearer of 2 and 4 |
 | utilization | 53% | 52.7% at the floorplan, 53.5% at placement | `synth-banks`, `place` | met; outline not yet frozen |
