@@ -41,6 +41,10 @@ module tile_bank #(
   localparam QW = LB + 32;                        // queue entry
   localparam PCW = $clog2(PORT_LINE_SLOTS + 1);
   localparam SCW = $clog2(SAVE_SLOTS + 1);
+  localparam OUT_ENTRIES = 8;                     // write-out buffer, a power of two
+  localparam OW = $clog2(OUT_ENTRIES);
+  localparam [OW:0] OUT_FULL = OUT_ENTRIES[OW:0];
+  localparam [OW:0] OUT_LAST = OUT_FULL - 1'b1;
 
   localparam [2:0] STATE_UPDATE = 3'd0;
   localparam [2:0] STATE_INIT = 3'd1;
@@ -75,9 +79,9 @@ module tile_bank #(
   reg  [56:0]    pending_pointer;                 // count before the update, overflowed, tail
   reg  [255:0]   pending_line;
 
-  reg  [2:0]     fifo_count;
-  reg  [1:0]     fifo_head;
-  reg  [1:0]     fifo_tail;
+  reg  [OW:0]    fifo_count;
+  reg  [OW-1:0]  fifo_head;
+  reg  [OW-1:0]  fifo_tail;
   reg  [PCW-1:0] port_credits;
   reg            link_valid;
   reg  [19:0]    link_block;                      // block whose link line is held
@@ -99,9 +103,9 @@ module tile_bank #(
   wire [PB-1:0] scan_macro = scan_index[LB-1 -: PB];
 
   wire fifo_pop;
-  wire terminator_room = ({1'b0, fifo_count} + {3'd0, terminator_cycle}) < 4'd4;
-  wire fifo_space = (fifo_count != 3'd4) | fifo_pop;
-  wire fifo_space_two = (fifo_count < 3'd3) | ((fifo_count == 3'd3) & fifo_pop);
+  wire terminator_room = terminator_cycle ? (fifo_count < OUT_LAST) : (fifo_count != OUT_FULL);
+  wire fifo_space = (fifo_count != OUT_FULL) | fifo_pop;
+  wire fifo_space_two = (fifo_count < OUT_LAST) | ((fifo_count == OUT_LAST) & fifo_pop);
 
   wire init_write = state == STATE_INIT;
   wire load_write = (state == STATE_LOAD) & load_valid;
@@ -113,7 +117,7 @@ module tile_bank #(
   wire flush_clear = (state == STATE_LINES) & line_step;
 
   wire settle_done = (state == STATE_SETTLE) & ~clear_active & (queue_count == 3'd0);
-  wire drain_done = (state == STATE_DRAIN) & ~terminator_cycle & ~save_cycle & (fifo_count == 3'd0) & ~link_valid;
+  wire drain_done = (state == STATE_DRAIN) & ~terminator_cycle & ~save_cycle & (fifo_count == {(OW+1){1'b0}}) & ~link_valid;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -439,10 +443,10 @@ module tile_bank #(
                             terminator_cycle ? {2'b11, 3'd0, terminator_tag, tail} :
                             {2'b01, full ? 3'd7 : old_count, old_header[26:0]};
   wire [223:0] out_words = {full ? head_entry : line_in[255:224], line_in[223:56], link_spill ? link_slot : line_in[55:32]};
-  wire [4*257-1:0] fifo_flat;
+  wire [OUT_ENTRIES*257-1:0] fifo_flat;
 
   generate
-    for (q = 0; q < 4; q = q + 1) begin : gen_writeout
+    for (q = 0; q < OUT_ENTRIES; q = q + 1) begin : gen_writeout
       reg  [256:0] entry;                          // data-line flag, line
       wire         entry_clk;
 
@@ -465,19 +469,19 @@ module tile_bank #(
   wire         can_send = port_credits != {PCW{1'b0}};
 
   assign link_send = can_send & link_valid;
-  assign fifo_pop = can_send & ~link_valid & (fifo_count != 3'd0);
+  assign fifo_pop = can_send & ~link_valid & (fifo_count != {(OW+1){1'b0}});
 
   wire send = link_send | fifo_pop;
 
   always @(posedge clk) begin
     if (reset | op_restart) begin
-      fifo_count <= 3'd0;
-      fifo_head <= 2'd0;
-      fifo_tail <= 2'd0;
+      fifo_count <= {(OW+1){1'b0}};
+      fifo_head <= {OW{1'b0}};
+      fifo_tail <= {OW{1'b0}};
     end else begin
-      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
-      fifo_head <= fifo_head + {1'b0, fifo_pop};
-      fifo_tail <= fifo_tail + {1'b0, fifo_push};
+      fifo_count <= fifo_count + {{OW{1'b0}}, fifo_push} - {{OW{1'b0}}, fifo_pop};
+      fifo_head <= fifo_head + {{(OW-1){1'b0}}, fifo_pop};
+      fifo_tail <= fifo_tail + {{(OW-1){1'b0}}, fifo_push};
     end
   end
 
@@ -599,7 +603,7 @@ module tile_bank #(
       idle <= 1'b0;
     end else begin
       idle <= state_update & (queue_count == 3'd0) & ~update_cycle & ~pending_pointer_valid &
-              (fifo_count == 3'd0) & ~link_valid;
+              (fifo_count == {(OW+1){1'b0}}) & ~link_valid;
     end
   end
 
@@ -624,7 +628,7 @@ module tile_bank #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(update_valid && queue_count == 3'd4));
-      assert (!(fifo_push && fifo_count == 3'd4 && !fifo_pop));
+      assert (!(fifo_push && fifo_count == OUT_FULL && !fifo_pop));
       assert (port_credits <= PORT_LINE_SLOTS);
       assert (save_credits <= SAVE_SLOTS);
       assert (!(update_cycle && !state_update));
