@@ -399,7 +399,7 @@ since a new frame or a restored state replaces them.
      - flush
      - reads each combining line, sends it if valid and clears it (two cycles
        a line), then reads one pointer entry a cycle and sends a terminator
-       at the tail of every list whose count is not 0, then waits until the
+       at the tail of every tile inside the grid, then waits until the
        buffer and the link register are empty
      - 128 + 512 at least, otherwise set by the line channel
    * - 2

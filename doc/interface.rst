@@ -31,12 +31,15 @@ Clocks and resets
        ``test_mode`` is high
    * - ``core_rst_n``
      - in
-     - core reset, active low, asserted asynchronously, released through a
-       synchronizer (two ``core_clk`` cycles)
+     - core reset, active low, asserted asynchronously; the core units are
+       in reset from the third or fourth ``core_clk`` edge after the pin
+       falls, and leave it at the fifth edge after the pin rises (later if
+       the AXI4 link is busy)
    * - ``cfg_rst_n``
      - in
-     - configuration reset, active low, asserted asynchronously, released
-       through a synchronizer (two ``cfg_clk`` cycles)
+     - configuration reset, active low, asserted asynchronously; the
+       registers are in reset from the second or third ``cfg_clk`` edge
+       after the pin falls until the fourth edge after it rises
    * - ``m_axi_aresetn``
      - in
      - AXI4 link reset, active low, synchronous to ``core_clk``; the GPU
@@ -419,8 +422,11 @@ and the words of link lines and terminators are 0.
 
 A tile's list starts at line 0 of its first block. A reader follows it line
 by line: a data line gives ``count`` entries, a link line moves to its
-``slot``, and a terminator ends the list. A list whose pointer entry has a
-primitive count of 0 is empty and has no terminator. A data line holds 1 to
+``slot``, and a terminator ends the list. Every tile of the grid has a list
+from frame init, and a frame end or checkpoint ends each of them with a
+terminator, so a tile with no primitive has a terminator in line 0 of its
+first block. A reader can therefore walk any tile of the grid without the
+pointer table, and never reads lines of an earlier frame. A data line holds 1 to
 7 entries. Lines are written when they are full, when another tile takes
 their combining line, and at frame end or checkpoint, so a list can hold data
 lines with fewer than 7 entries. Every entry accepted for a tile appears in
@@ -539,8 +545,9 @@ Frame end
 2. The open primitive block, if it has any words, is written with its words
    (a half-filled last beat carries a zero word in bits [255:128]).
 3. Every data line still held on chip is written, then a terminator is
-   written at the tail slot of every list whose primitive count is not 0. The
-   tail does not move.
+   written at the tail slot of the list of every tile in the grid, including
+   tiles with no primitive. The tail does not move. Tiles outside the grid
+   get no write.
 4. The block waits until every write has its response.
 
 It then clears the state-valid flag. A frame end makes no read. If the

@@ -187,7 +187,12 @@ neither make nor replay a request.
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a ``reset_synchronizer`` in each domain, whose flops are
 ``DFFASRHQNx1`` cells, kept off the scan chains and bypassed by
-``test_mode``. Every other register has a synchronous reset or none, because
+``test_mode``. Two plain flops follow the asynchronous pair in each
+synchronizer, and only their output reaches the rest of the domain. The
+asynchronous stage can fall at any moment in a cycle, and without them the
+registers of the domain would see the assertion in different cycles (a W beat
+counter and its data path, for example, could split mid-burst). The
+assertion therefore takes two or three edges and the release four. Every other register has a synchronous reset or none, because
 no ASAP7 scan flop has an asynchronous one. The AXI4 link tracker is reset
 only by ``m_axi_aresetn``: a core reset alone completes an open burst with
 ``WSTRB`` low, takes every outstanding response, and holds the other core

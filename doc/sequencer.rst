@@ -144,7 +144,7 @@ cycle. The builder first finishes a block that is still draining, then
 writes the open block's words (bursts of four beats, the last one 1 to 4
 beats), advances its block number and pulses ``close_done``. Each bank
 writes every valid combining line, then a terminator at the tail of every
-list whose count is not zero, and pulses ``op_done`` when its last line has
+tile inside the grid, and pulses ``op_done`` when its last line has
 been sent. The builder has priority at the arbiter, so the banks fill the
 write channel beside it. The order of these writes among themselves is free,
 since they go to distinct addresses. ``SETTLE`` then waits until every line
@@ -317,11 +317,12 @@ Link tracker
      - every stage empty, nothing owed, both counts zero
 
 These registers are reset only by the link reset. The memory port sees a
-core reset at the first ``core_clk`` edge after ``core_rst_n`` falls, when
-the core hold register in ``pbc`` is set, and an AW or AR request loaded into
-a pin register at that edge counts as issued. The pin itself does not stop
-the arbiter, because it can fall anywhere in the cycle, and the registers
-that a grant loads could then disagree and leave an AW without its beats.
+core reset at the edge at which the core hold register in ``pbc`` is set,
+three or four ``core_clk`` edges after ``core_rst_n`` falls, and an AW or AR
+request loaded into a pin register at that edge counts as issued. Neither the
+pin nor the synchronizer's asynchronous stage reaches the arbiter, because
+they can fall anywhere in the cycle, and the registers that a grant loads
+could then disagree and leave an AW without its beats.
 From the next edge on, the arbiter grants nothing, and no AW or AR request
 is loaded into a pin register. Then:
 

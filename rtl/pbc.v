@@ -342,6 +342,8 @@ module pbc #(
         .update_entry   (update_entry[b*32 +: 32]),
         .update_credit  (update_credit[b]),
         .heap_share     (heap_share),
+        .grid_width     (grid_width),
+        .grid_height    (grid_height),
         .line_valid     (line_valid[b]),
         .line_slot      (line_slot[b*24 +: 24]),
         .line_data      (line_data[b*256 +: 256]),

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted asynchronously, released after two clock edges.
+// Reset synchronizer: asserted within three clock edges, released after four.
 module reset_synchronizer (
   input clk,
   input reset_n_in,
@@ -8,6 +8,8 @@ module reset_synchronizer (
 
 wire stage1_reset;    // active high, from the inverted output
 wire stage2_reset_n;
+reg  stage3_reset_n;
+reg  stage4_reset_n;
 
 // SYNCHRONIZER FLOPS
 // Both outputs are inverted. The first stage is cleared and the second is
@@ -29,7 +31,16 @@ DFFASRHQNx1_ASAP7_75t_R u_stage2 (
   .CLK(clk)
 );
 
+// ASSERTION SYNCHRONIZER
+// The second stage falls at any moment in the cycle. Two plain flops sample
+// it on clock edges, so every synchronous reset in the domain sees the
+// assertion in the same cycle and no flop there samples a changing input.
+always @(posedge clk) begin
+  stage3_reset_n <= stage2_reset_n;
+  stage4_reset_n <= stage3_reset_n;
+end
+
 // TEST BYPASS
-assign reset_n_out = test_mode ? reset_n_in : stage2_reset_n;
+assign reset_n_out = test_mode ? reset_n_in : stage4_reset_n;
 
 endmodule

@@ -13,6 +13,8 @@ module tile_bank #(
   input  [31:0]                    update_entry,
   output reg                       update_credit,
   input  [15:0]                    heap_share,
+  input  [6:0]                     grid_width,
+  input  [5:0]                     grid_height,
   output reg                       line_valid,
   output reg [23:0]                line_slot,
   output reg [255:0]               line_data,
@@ -73,6 +75,7 @@ module tile_bank #(
   reg            forward_line;
   reg  [PB-1:0]  read_macro;
   reg  [2:0]     terminator_tag;
+  reg            terminator_in_grid;              // the scanned tile lies inside the grid
   reg            pending_pointer_valid;
   reg            pending_line_valid;
   reg  [LB-1:0]  pending_local;
@@ -272,9 +275,23 @@ module tile_bank #(
     end
   end
 
+  // Tile coordinates of the scanned entry. The bank fixes the low bit of the
+  // column, and at four banks also the low bit of the row.
+  wire [6:0] scan_x = {1'b0, scan_index[4:0], BANK_INDEX % 2 == 1};
+  wire [5:0] scan_y;
+
+  generate
+    if (BANKS == 4) begin : gen_scan_row_by_bank
+      assign scan_y = {1'b0, scan_index[LB-1:5], BANK_INDEX / 2 == 1};
+    end else begin : gen_scan_row_by_local
+      assign scan_y = {1'b0, scan_index[LB-1:5]};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     read_macro <= pointer_op ? scan_macro : head_macro;
     terminator_tag <= scan_index[8:6];
+    terminator_in_grid <= (scan_x < grid_width) & (scan_y < grid_height);
   end
 
   // READ CYCLE
@@ -434,7 +451,7 @@ module tile_bank #(
   wire         fifo_write = update_cycle | (line_step & (state == STATE_LINES)) | terminator_cycle;
   assign       link_spill = link_held & ~fifo_write & fifo_space;
   wire         fifo_push = link_spill | (update_cycle & (evict | full)) | (line_step & (state == STATE_LINES) & old_valid) |
-                           (terminator_cycle & (pointer_read[63:32] != 32'd0));
+                           (terminator_cycle & terminator_in_grid);
 
   // A link line keeps its own slot in word 1, which the channel sends as 0.
   wire [31:0]  link_header = {2'b10, 6'd0, link_next, 4'd0};
