@@ -124,302 +124,294 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 
 [power]
 sources.VDD = [
-    ["M9", 23.950, 4.050],
-    ["M9", 23.950, 8.050],
-    ["M9", 23.950, 12.050],
-    ["M9", 23.950, 16.050],
-    ["M9", 19.150, 4.050],
-    ["M9", 19.150, 8.050],
-    ["M9", 19.150, 12.050],
-    ["M9", 19.150, 16.050],
-    ["M9", 14.350, 4.050],
-    ["M9", 14.350, 8.050],
-    ["M9", 14.350, 12.050],
-    ["M9", 14.350, 16.050],
-    ["M9", 9.550, 4.050],
-    ["M9", 9.550, 8.050],
-    ["M9", 9.550, 12.050],
-    ["M9", 9.550, 16.050],
-    ["M9", 119.950, 4.050],
-    ["M9", 119.950, 8.050],
-    ["M9", 119.950, 12.050],
-    ["M9", 119.950, 16.050],
-    ["M9", 115.150, 4.050],
-    ["M9", 115.150, 8.050],
-    ["M9", 115.150, 12.050],
-    ["M9", 115.150, 16.050],
-    ["M9", 110.350, 4.050],
-    ["M9", 110.350, 8.050],
-    ["M9", 110.350, 12.050],
-    ["M9", 110.350, 16.050],
-    ["M9", 220.750, 4.050],
-    ["M9", 220.750, 8.050],
-    ["M9", 220.750, 12.050],
-    ["M9", 220.750, 16.050],
-    ["M9", 215.950, 4.050],
-    ["M9", 215.950, 8.050],
-    ["M9", 215.950, 12.050],
-    ["M9", 215.950, 16.050],
-    ["M9", 211.150, 4.050],
-    ["M9", 211.150, 8.050],
-    ["M9", 211.150, 12.050],
-    ["M9", 211.150, 16.050],
-    ["M9", 71.950, 54.050],
-    ["M9", 71.950, 58.050],
-    ["M9", 71.950, 62.050],
-    ["M9", 71.950, 66.050],
-    ["M9", 67.150, 54.050],
-    ["M9", 67.150, 58.050],
-    ["M9", 67.150, 62.050],
-    ["M9", 67.150, 66.050],
-    ["M9", 62.350, 54.050],
-    ["M9", 62.350, 58.050],
-    ["M9", 62.350, 62.050],
-    ["M9", 62.350, 66.050],
-    ["M9", 172.750, 54.050],
-    ["M9", 172.750, 58.050],
-    ["M9", 172.750, 62.050],
-    ["M9", 172.750, 66.050],
-    ["M9", 167.950, 54.050],
-    ["M9", 167.950, 58.050],
-    ["M9", 167.950, 62.050],
-    ["M9", 167.950, 66.050],
-    ["M9", 163.150, 54.050],
-    ["M9", 163.150, 58.050],
-    ["M9", 163.150, 62.050],
-    ["M9", 163.150, 66.050],
-    ["M9", 273.550, 54.050],
-    ["M9", 273.550, 58.050],
-    ["M9", 273.550, 62.050],
-    ["M9", 273.550, 66.050],
-    ["M9", 268.750, 54.050],
-    ["M9", 268.750, 58.050],
-    ["M9", 268.750, 62.050],
-    ["M9", 268.750, 66.050],
-    ["M9", 263.950, 54.050],
-    ["M9", 263.950, 58.050],
-    ["M9", 263.950, 62.050],
-    ["M9", 263.950, 66.050],
-    ["M9", 23.950, 104.050],
-    ["M9", 23.950, 108.050],
-    ["M9", 23.950, 112.050],
-    ["M9", 23.950, 116.050],
-    ["M9", 19.150, 104.050],
-    ["M9", 19.150, 108.050],
-    ["M9", 19.150, 112.050],
-    ["M9", 19.150, 116.050],
-    ["M9", 14.350, 104.050],
-    ["M9", 14.350, 108.050],
-    ["M9", 14.350, 112.050],
-    ["M9", 14.350, 116.050],
-    ["M9", 9.550, 104.050],
-    ["M9", 9.550, 108.050],
-    ["M9", 9.550, 112.050],
-    ["M9", 9.550, 116.050],
-    ["M9", 119.950, 104.050],
-    ["M9", 119.950, 108.050],
-    ["M9", 119.950, 112.050],
-    ["M9", 119.950, 116.050],
-    ["M9", 115.150, 104.050],
-    ["M9", 115.150, 108.050],
-    ["M9", 115.150, 112.050],
-    ["M9", 115.150, 116.050],
-    ["M9", 110.350, 104.050],
-    ["M9", 110.350, 108.050],
-    ["M9", 110.350, 112.050],
-    ["M9", 110.350, 116.050],
-    ["M9", 220.750, 104.050],
-    ["M9", 220.750, 108.050],
-    ["M9", 220.750, 112.050],
-    ["M9", 220.750, 116.050],
-    ["M9", 215.950, 104.050],
-    ["M9", 215.950, 108.050],
-    ["M9", 215.950, 112.050],
-    ["M9", 215.950, 116.050],
-    ["M9", 211.150, 104.050],
-    ["M9", 211.150, 108.050],
-    ["M9", 211.150, 112.050],
-    ["M9", 211.150, 116.050],
-    ["M9", 71.950, 154.050],
-    ["M9", 71.950, 158.050],
-    ["M9", 71.950, 162.050],
-    ["M9", 71.950, 166.050],
-    ["M9", 67.150, 154.050],
-    ["M9", 67.150, 158.050],
-    ["M9", 67.150, 162.050],
-    ["M9", 67.150, 166.050],
-    ["M9", 62.350, 154.050],
-    ["M9", 62.350, 158.050],
-    ["M9", 62.350, 162.050],
-    ["M9", 62.350, 166.050],
-    ["M9", 172.750, 154.050],
-    ["M9", 172.750, 158.050],
-    ["M9", 172.750, 162.050],
-    ["M9", 172.750, 166.050],
-    ["M9", 167.950, 154.050],
-    ["M9", 167.950, 158.050],
-    ["M9", 167.950, 162.050],
-    ["M9", 167.950, 166.050],
-    ["M9", 163.150, 154.050],
-    ["M9", 163.150, 158.050],
-    ["M9", 163.150, 162.050],
-    ["M9", 163.150, 166.050],
-    ["M9", 273.550, 154.050],
-    ["M9", 273.550, 158.050],
-    ["M9", 273.550, 162.050],
-    ["M9", 273.550, 166.050],
-    ["M9", 268.750, 154.050],
-    ["M9", 268.750, 158.050],
-    ["M9", 268.750, 162.050],
-    ["M9", 268.750, 166.050],
-    ["M9", 263.950, 154.050],
-    ["M9", 263.950, 158.050],
-    ["M9", 263.950, 162.050],
-    ["M9", 263.950, 166.050],
+    ["M9", 28.750, 7.290],
+    ["M9", 28.750, 11.290],
+    ["M9", 28.750, 15.290],
+    ["M9", 28.750, 19.290],
+    ["M9", 23.950, 7.290],
+    ["M9", 23.950, 11.290],
+    ["M9", 23.950, 15.290],
+    ["M9", 23.950, 19.290],
+    ["M9", 19.150, 7.290],
+    ["M9", 19.150, 11.290],
+    ["M9", 19.150, 15.290],
+    ["M9", 19.150, 19.290],
+    ["M9", 124.750, 7.290],
+    ["M9", 124.750, 11.290],
+    ["M9", 124.750, 15.290],
+    ["M9", 124.750, 19.290],
+    ["M9", 119.950, 7.290],
+    ["M9", 119.950, 11.290],
+    ["M9", 119.950, 15.290],
+    ["M9", 119.950, 19.290],
+    ["M9", 115.150, 7.290],
+    ["M9", 115.150, 11.290],
+    ["M9", 115.150, 15.290],
+    ["M9", 115.150, 19.290],
+    ["M9", 225.550, 7.290],
+    ["M9", 225.550, 11.290],
+    ["M9", 225.550, 15.290],
+    ["M9", 225.550, 19.290],
+    ["M9", 220.750, 7.290],
+    ["M9", 220.750, 11.290],
+    ["M9", 220.750, 15.290],
+    ["M9", 220.750, 19.290],
+    ["M9", 215.950, 7.290],
+    ["M9", 215.950, 11.290],
+    ["M9", 215.950, 15.290],
+    ["M9", 215.950, 19.290],
+    ["M9", 76.750, 57.290],
+    ["M9", 76.750, 61.290],
+    ["M9", 76.750, 65.290],
+    ["M9", 76.750, 69.290],
+    ["M9", 71.950, 57.290],
+    ["M9", 71.950, 61.290],
+    ["M9", 71.950, 65.290],
+    ["M9", 71.950, 69.290],
+    ["M9", 67.150, 57.290],
+    ["M9", 67.150, 61.290],
+    ["M9", 67.150, 65.290],
+    ["M9", 67.150, 69.290],
+    ["M9", 177.550, 57.290],
+    ["M9", 177.550, 61.290],
+    ["M9", 177.550, 65.290],
+    ["M9", 177.550, 69.290],
+    ["M9", 172.750, 57.290],
+    ["M9", 172.750, 61.290],
+    ["M9", 172.750, 65.290],
+    ["M9", 172.750, 69.290],
+    ["M9", 167.950, 57.290],
+    ["M9", 167.950, 61.290],
+    ["M9", 167.950, 65.290],
+    ["M9", 167.950, 69.290],
+    ["M9", 278.350, 57.290],
+    ["M9", 278.350, 61.290],
+    ["M9", 278.350, 65.290],
+    ["M9", 278.350, 69.290],
+    ["M9", 273.550, 57.290],
+    ["M9", 273.550, 61.290],
+    ["M9", 273.550, 65.290],
+    ["M9", 273.550, 69.290],
+    ["M9", 268.750, 57.290],
+    ["M9", 268.750, 61.290],
+    ["M9", 268.750, 65.290],
+    ["M9", 268.750, 69.290],
+    ["M9", 28.750, 107.290],
+    ["M9", 28.750, 111.290],
+    ["M9", 28.750, 115.290],
+    ["M9", 28.750, 119.290],
+    ["M9", 23.950, 107.290],
+    ["M9", 23.950, 111.290],
+    ["M9", 23.950, 115.290],
+    ["M9", 23.950, 119.290],
+    ["M9", 19.150, 107.290],
+    ["M9", 19.150, 111.290],
+    ["M9", 19.150, 115.290],
+    ["M9", 19.150, 119.290],
+    ["M9", 124.750, 107.290],
+    ["M9", 124.750, 111.290],
+    ["M9", 124.750, 115.290],
+    ["M9", 124.750, 119.290],
+    ["M9", 119.950, 107.290],
+    ["M9", 119.950, 111.290],
+    ["M9", 119.950, 115.290],
+    ["M9", 119.950, 119.290],
+    ["M9", 115.150, 107.290],
+    ["M9", 115.150, 111.290],
+    ["M9", 115.150, 115.290],
+    ["M9", 115.150, 119.290],
+    ["M9", 225.550, 107.290],
+    ["M9", 225.550, 111.290],
+    ["M9", 225.550, 115.290],
+    ["M9", 225.550, 119.290],
+    ["M9", 220.750, 107.290],
+    ["M9", 220.750, 111.290],
+    ["M9", 220.750, 115.290],
+    ["M9", 220.750, 119.290],
+    ["M9", 215.950, 107.290],
+    ["M9", 215.950, 111.290],
+    ["M9", 215.950, 115.290],
+    ["M9", 215.950, 119.290],
+    ["M9", 76.750, 157.290],
+    ["M9", 76.750, 161.290],
+    ["M9", 76.750, 165.290],
+    ["M9", 76.750, 169.290],
+    ["M9", 71.950, 157.290],
+    ["M9", 71.950, 161.290],
+    ["M9", 71.950, 165.290],
+    ["M9", 71.950, 169.290],
+    ["M9", 67.150, 157.290],
+    ["M9", 67.150, 161.290],
+    ["M9", 67.150, 165.290],
+    ["M9", 67.150, 169.290],
+    ["M9", 177.550, 157.290],
+    ["M9", 177.550, 161.290],
+    ["M9", 177.550, 165.290],
+    ["M9", 177.550, 169.290],
+    ["M9", 172.750, 157.290],
+    ["M9", 172.750, 161.290],
+    ["M9", 172.750, 165.290],
+    ["M9", 172.750, 169.290],
+    ["M9", 167.950, 157.290],
+    ["M9", 167.950, 161.290],
+    ["M9", 167.950, 165.290],
+    ["M9", 167.950, 169.290],
+    ["M9", 278.350, 157.290],
+    ["M9", 278.350, 161.290],
+    ["M9", 278.350, 165.290],
+    ["M9", 278.350, 169.290],
+    ["M9", 273.550, 157.290],
+    ["M9", 273.550, 161.290],
+    ["M9", 273.550, 165.290],
+    ["M9", 273.550, 169.290],
+    ["M9", 268.750, 157.290],
+    ["M9", 268.750, 161.290],
+    ["M9", 268.750, 165.290],
+    ["M9", 268.750, 169.290],
 ]
 sources.VSS = [
-    ["M9", 69.550, 4.050],
-    ["M9", 69.550, 8.050],
-    ["M9", 69.550, 12.050],
-    ["M9", 69.550, 16.050],
-    ["M9", 64.750, 4.050],
-    ["M9", 64.750, 8.050],
-    ["M9", 64.750, 12.050],
-    ["M9", 64.750, 16.050],
-    ["M9", 59.950, 4.050],
-    ["M9", 59.950, 8.050],
-    ["M9", 59.950, 12.050],
-    ["M9", 59.950, 16.050],
-    ["M9", 170.350, 4.050],
-    ["M9", 170.350, 8.050],
-    ["M9", 170.350, 12.050],
-    ["M9", 170.350, 16.050],
-    ["M9", 165.550, 4.050],
-    ["M9", 165.550, 8.050],
-    ["M9", 165.550, 12.050],
-    ["M9", 165.550, 16.050],
-    ["M9", 160.750, 4.050],
-    ["M9", 160.750, 8.050],
-    ["M9", 160.750, 12.050],
-    ["M9", 160.750, 16.050],
-    ["M9", 271.150, 4.050],
-    ["M9", 271.150, 8.050],
-    ["M9", 271.150, 12.050],
-    ["M9", 271.150, 16.050],
-    ["M9", 266.350, 4.050],
-    ["M9", 266.350, 8.050],
-    ["M9", 266.350, 12.050],
-    ["M9", 266.350, 16.050],
-    ["M9", 261.550, 4.050],
-    ["M9", 261.550, 8.050],
-    ["M9", 261.550, 12.050],
-    ["M9", 261.550, 16.050],
-    ["M9", 21.550, 54.050],
-    ["M9", 21.550, 58.050],
-    ["M9", 21.550, 62.050],
-    ["M9", 21.550, 66.050],
-    ["M9", 16.750, 54.050],
-    ["M9", 16.750, 58.050],
-    ["M9", 16.750, 62.050],
-    ["M9", 16.750, 66.050],
-    ["M9", 11.950, 54.050],
-    ["M9", 11.950, 58.050],
-    ["M9", 11.950, 62.050],
-    ["M9", 11.950, 66.050],
-    ["M9", 122.350, 54.050],
-    ["M9", 122.350, 58.050],
-    ["M9", 122.350, 62.050],
-    ["M9", 122.350, 66.050],
-    ["M9", 117.550, 54.050],
-    ["M9", 117.550, 58.050],
-    ["M9", 117.550, 62.050],
-    ["M9", 117.550, 66.050],
-    ["M9", 112.750, 54.050],
-    ["M9", 112.750, 58.050],
-    ["M9", 112.750, 62.050],
-    ["M9", 112.750, 66.050],
-    ["M9", 223.150, 54.050],
-    ["M9", 223.150, 58.050],
-    ["M9", 223.150, 62.050],
-    ["M9", 223.150, 66.050],
-    ["M9", 218.350, 54.050],
-    ["M9", 218.350, 58.050],
-    ["M9", 218.350, 62.050],
-    ["M9", 218.350, 66.050],
-    ["M9", 213.550, 54.050],
-    ["M9", 213.550, 58.050],
-    ["M9", 213.550, 62.050],
-    ["M9", 213.550, 66.050],
-    ["M9", 69.550, 104.050],
-    ["M9", 69.550, 108.050],
-    ["M9", 69.550, 112.050],
-    ["M9", 69.550, 116.050],
-    ["M9", 64.750, 104.050],
-    ["M9", 64.750, 108.050],
-    ["M9", 64.750, 112.050],
-    ["M9", 64.750, 116.050],
-    ["M9", 59.950, 104.050],
-    ["M9", 59.950, 108.050],
-    ["M9", 59.950, 112.050],
-    ["M9", 59.950, 116.050],
-    ["M9", 170.350, 104.050],
-    ["M9", 170.350, 108.050],
-    ["M9", 170.350, 112.050],
-    ["M9", 170.350, 116.050],
-    ["M9", 165.550, 104.050],
-    ["M9", 165.550, 108.050],
-    ["M9", 165.550, 112.050],
-    ["M9", 165.550, 116.050],
-    ["M9", 160.750, 104.050],
-    ["M9", 160.750, 108.050],
-    ["M9", 160.750, 112.050],
-    ["M9", 160.750, 116.050],
-    ["M9", 271.150, 104.050],
-    ["M9", 271.150, 108.050],
-    ["M9", 271.150, 112.050],
-    ["M9", 271.150, 116.050],
-    ["M9", 266.350, 104.050],
-    ["M9", 266.350, 108.050],
-    ["M9", 266.350, 112.050],
-    ["M9", 266.350, 116.050],
-    ["M9", 261.550, 104.050],
-    ["M9", 261.550, 108.050],
-    ["M9", 261.550, 112.050],
-    ["M9", 261.550, 116.050],
-    ["M9", 21.550, 154.050],
-    ["M9", 21.550, 158.050],
-    ["M9", 21.550, 162.050],
-    ["M9", 21.550, 166.050],
-    ["M9", 16.750, 154.050],
-    ["M9", 16.750, 158.050],
-    ["M9", 16.750, 162.050],
-    ["M9", 16.750, 166.050],
-    ["M9", 11.950, 154.050],
-    ["M9", 11.950, 158.050],
-    ["M9", 11.950, 162.050],
-    ["M9", 11.950, 166.050],
-    ["M9", 122.350, 154.050],
-    ["M9", 122.350, 158.050],
-    ["M9", 122.350, 162.050],
-    ["M9", 122.350, 166.050],
-    ["M9", 117.550, 154.050],
-    ["M9", 117.550, 158.050],
-    ["M9", 117.550, 162.050],
-    ["M9", 117.550, 166.050],
-    ["M9", 112.750, 154.050],
-    ["M9", 112.750, 158.050],
-    ["M9", 112.750, 162.050],
-    ["M9", 112.750, 166.050],
-    ["M9", 223.150, 154.050],
-    ["M9", 223.150, 158.050],
-    ["M9", 223.150, 162.050],
-    ["M9", 223.150, 166.050],
-    ["M9", 218.350, 154.050],
-    ["M9", 218.350, 158.050],
-    ["M9", 218.350, 162.050],
-    ["M9", 218.350, 166.050],
-    ["M9", 213.550, 154.050],
-    ["M9", 213.550, 158.050],
-    ["M9", 213.550, 162.050],
-    ["M9", 213.550, 166.050],
+    ["M9", 79.150, 7.290],
+    ["M9", 79.150, 11.290],
+    ["M9", 79.150, 15.290],
+    ["M9", 79.150, 19.290],
+    ["M9", 74.350, 7.290],
+    ["M9", 74.350, 11.290],
+    ["M9", 74.350, 15.290],
+    ["M9", 74.350, 19.290],
+    ["M9", 69.550, 7.290],
+    ["M9", 69.550, 11.290],
+    ["M9", 69.550, 15.290],
+    ["M9", 69.550, 19.290],
+    ["M9", 175.150, 7.290],
+    ["M9", 175.150, 11.290],
+    ["M9", 175.150, 15.290],
+    ["M9", 175.150, 19.290],
+    ["M9", 170.350, 7.290],
+    ["M9", 170.350, 11.290],
+    ["M9", 170.350, 15.290],
+    ["M9", 170.350, 19.290],
+    ["M9", 165.550, 7.290],
+    ["M9", 165.550, 11.290],
+    ["M9", 165.550, 15.290],
+    ["M9", 165.550, 19.290],
+    ["M9", 275.950, 7.290],
+    ["M9", 275.950, 11.290],
+    ["M9", 275.950, 15.290],
+    ["M9", 275.950, 19.290],
+    ["M9", 271.150, 7.290],
+    ["M9", 271.150, 11.290],
+    ["M9", 271.150, 15.290],
+    ["M9", 271.150, 19.290],
+    ["M9", 266.350, 7.290],
+    ["M9", 266.350, 11.290],
+    ["M9", 266.350, 15.290],
+    ["M9", 266.350, 19.290],
+    ["M9", 26.350, 57.290],
+    ["M9", 26.350, 61.290],
+    ["M9", 26.350, 65.290],
+    ["M9", 26.350, 69.290],
+    ["M9", 21.550, 57.290],
+    ["M9", 21.550, 61.290],
+    ["M9", 21.550, 65.290],
+    ["M9", 21.550, 69.290],
+    ["M9", 16.750, 57.290],
+    ["M9", 16.750, 61.290],
+    ["M9", 16.750, 65.290],
+    ["M9", 16.750, 69.290],
+    ["M9", 127.150, 57.290],
+    ["M9", 127.150, 61.290],
+    ["M9", 127.150, 65.290],
+    ["M9", 127.150, 69.290],
+    ["M9", 122.350, 57.290],
+    ["M9", 122.350, 61.290],
+    ["M9", 122.350, 65.290],
+    ["M9", 122.350, 69.290],
+    ["M9", 117.550, 57.290],
+    ["M9", 117.550, 61.290],
+    ["M9", 117.550, 65.290],
+    ["M9", 117.550, 69.290],
+    ["M9", 227.950, 57.290],
+    ["M9", 227.950, 61.290],
+    ["M9", 227.950, 65.290],
+    ["M9", 227.950, 69.290],
+    ["M9", 223.150, 57.290],
+    ["M9", 223.150, 61.290],
+    ["M9", 223.150, 65.290],
+    ["M9", 223.150, 69.290],
+    ["M9", 218.350, 57.290],
+    ["M9", 218.350, 61.290],
+    ["M9", 218.350, 65.290],
+    ["M9", 218.350, 69.290],
+    ["M9", 79.150, 107.290],
+    ["M9", 79.150, 111.290],
+    ["M9", 79.150, 115.290],
+    ["M9", 79.150, 119.290],
+    ["M9", 74.350, 107.290],
+    ["M9", 74.350, 111.290],
+    ["M9", 74.350, 115.290],
+    ["M9", 74.350, 119.290],
+    ["M9", 69.550, 107.290],
+    ["M9", 69.550, 111.290],
+    ["M9", 69.550, 115.290],
+    ["M9", 69.550, 119.290],
+    ["M9", 175.150, 107.290],
+    ["M9", 175.150, 111.290],
+    ["M9", 175.150, 115.290],
+    ["M9", 175.150, 119.290],
+    ["M9", 170.350, 107.290],
+    ["M9", 170.350, 111.290],
+    ["M9", 170.350, 115.290],
+    ["M9", 170.350, 119.290],
+    ["M9", 165.550, 107.290],
+    ["M9", 165.550, 111.290],
+    ["M9", 165.550, 115.290],
+    ["M9", 165.550, 119.290],
+    ["M9", 275.950, 107.290],
+    ["M9", 275.950, 111.290],
+    ["M9", 275.950, 115.290],
+    ["M9", 275.950, 119.290],
+    ["M9", 271.150, 107.290],
+    ["M9", 271.150, 111.290],
+    ["M9", 271.150, 115.290],
+    ["M9", 271.150, 119.290],
+    ["M9", 266.350, 107.290],
+    ["M9", 266.350, 111.290],
+    ["M9", 266.350, 115.290],
+    ["M9", 266.350, 119.290],
+    ["M9", 26.350, 157.290],
+    ["M9", 26.350, 161.290],
+    ["M9", 26.350, 165.290],
+    ["M9", 26.350, 169.290],
+    ["M9", 21.550, 157.290],
+    ["M9", 21.550, 161.290],
+    ["M9", 21.550, 165.290],
+    ["M9", 21.550, 169.290],
+    ["M9", 16.750, 157.290],
+    ["M9", 16.750, 161.290],
+    ["M9", 16.750, 165.290],
+    ["M9", 16.750, 169.290],
+    ["M9", 127.150, 157.290],
+    ["M9", 127.150, 161.290],
+    ["M9", 127.150, 165.290],
+    ["M9", 127.150, 169.290],
+    ["M9", 122.350, 157.290],
+    ["M9", 122.350, 161.290],
+    ["M9", 122.350, 165.290],
+    ["M9", 122.350, 169.290],
+    ["M9", 117.550, 157.290],
+    ["M9", 117.550, 161.290],
+    ["M9", 117.550, 165.290],
+    ["M9", 117.550, 169.290],
+    ["M9", 227.950, 157.290],
+    ["M9", 227.950, 161.290],
+    ["M9", 227.950, 165.290],
+    ["M9", 227.950, 169.290],
+    ["M9", 223.150, 157.290],
+    ["M9", 223.150, 161.290],
+    ["M9", 223.150, 165.290],
+    ["M9", 223.150, 169.290],
+    ["M9", 218.350, 157.290],
+    ["M9", 218.350, 161.290],
+    ["M9", 218.350, 165.290],
+    ["M9", 218.350, 169.290],
 ]
