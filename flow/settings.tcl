@@ -6,10 +6,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set threads 8
 
 # OUTLINE
-# The die is exactly 5:3 and the core sits five rows inside it. The outline
-# is derived in the floorplan note from the first synthesis and is fixed.
-set die_width 283.5
-set die_height 170.1
+# The die is exactly 5:3 and the core sits five rows inside it. Both sides
+# are multiples of 0.54 um times 5 and 3, so rows and sites fit the core
+# exactly. The outline is derived in the floorplan note from the synthesis
+# with eight write-out lines a bank, at 53% utilization.
+set die_width 294.3
+set die_height 176.58
 set core_margin 1.35
 set target_utilization 53.0
 set utilization_tolerance 2.0
