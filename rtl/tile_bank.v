@@ -642,8 +642,33 @@ module tile_bank #(
     end
   end
 
+  // A merged line is owed to the line macro from the end of its read cycle
+  // until the macro's write pins take it. A read of that line meanwhile must
+  // merge the forwarded line, since the macro still holds the old one.
+  reg          check_line_owed;
+  reg  [5:0]   check_line_index;
+  reg          check_line_stale;
+  wire         check_line_written = line_ce & line_we & (line_addr == check_line_index);
+
+  always @(posedge clk) begin
+    if (reset | op_restart) begin
+      check_line_owed <= 1'b0;
+      check_line_stale <= 1'b0;
+    end else begin
+      if (update_cycle & line_write) begin
+        check_line_owed <= 1'b1;
+        check_line_index <= head_local[5:0];
+      end else if (check_line_written) begin
+        check_line_owed <= 1'b0;
+      end
+      check_line_stale <= read_start & check_line_owed & ~check_line_written & (head_local[5:0] == check_line_index);
+    end
+  end
+
   always @(posedge clk) begin
     if (!reset) begin
+      assert (!(update_cycle && check_line_stale && !forward_line));
+      assert (!(update_cycle && line_write && check_line_owed && !check_line_written));
       assert (!(update_valid && queue_count == 3'd4));
       assert (!(fifo_push && fifo_count == OUT_FULL && !fifo_pop));
       assert (port_credits <= PORT_LINE_SLOTS);
