@@ -213,10 +213,14 @@ Builder, memory port and sequencer
 ----------------------------------
 
 ``primitive_block_builder`` takes ``word_valid``, ``word_data`` and
-``word_ready`` from the ingress, and offers staged bursts to the memory port.
-From the sequencer it takes ``init``, ``close_start`` and ``restore_load``
-with ``restore_block[23:0]``, and returns ``close_done``, ``idle``,
-``block_number[23:0]`` and ``block_words[7:0]``.
+``word_ready`` from the ingress, and offers staged bursts to the memory port
+(``burst_address[39:5]``, ``burst_length[1:0]``, and ``beat_data[255:0]``
+with ``beat_low_strobe``, which is low when the beat's lower word must not be
+written). From the sequencer it takes ``init``, ``close_start`` with
+``close_keep`` (high at a checkpoint, which leaves the block open) and
+``restore_load`` with ``restore_block[23:0]`` and ``restore_words[7:0]``, and
+returns ``close_done``, ``idle``, ``block_number[23:0]`` and
+``block_words[7:0]``.
 
 ``axi_master`` holds every AXI4 pin register and the link tracker, which is
 reset only by the registered ``m_axi_aresetn``. It takes the lines of every

@@ -41,9 +41,10 @@ module axi_master #(
   input  [39:12]           heap_base,
 
   input                    builder_burst_valid,
-  input  [39:7]            builder_burst_address,
+  input  [39:5]            builder_burst_address,
   input  [1:0]             builder_burst_length,  // beats less one
   input  [255:0]           builder_beat_data,
+  input                    builder_beat_low_strobe,
   output                   builder_burst_grant,
   output                   builder_beat_pop,
 
@@ -101,10 +102,10 @@ module axi_master #(
   reg          w_main_valid;
   reg          w_skid_valid;
   reg  [255:0] w_main_data;
-  reg          w_main_strobe;
+  reg  [1:0]   w_main_strobe;            // upper, lower 16 bytes
   reg          w_main_last;
   reg  [255:0] w_skid_data;
-  reg          w_skid_strobe;
+  reg  [1:0]   w_skid_strobe;
   reg          w_skid_last;
   reg  [4:0]   w_owed;                   // beats still owed for the granted burst
   reg  [SW-1:0] w_source;
@@ -187,7 +188,7 @@ module axi_master #(
 
   always @(*) begin
     if (builder_burst_valid) begin
-      aw_in_address = {builder_burst_address, 2'd0};
+      aw_in_address = builder_burst_address;
       aw_in_length = {2'd0, builder_burst_length};
       grant_source = SOURCE_BUILDER;
     end else if (table_burst_valid) begin
@@ -221,21 +222,25 @@ module axi_master #(
   // skid register loses its strobes too; the pin register keeps its beat,
   // because it may not change while WVALID is high. The beats of a burst
   // wait while its AW is in the AW skid register, so that a core reset can
-  // still withdraw that burst whole.
+  // still withdraw that burst whole. Only the builder clears a lower strobe.
   reg  [255:0] w_in_data;
+  reg          w_in_low;
   reg          source_ready;
   integer      k;
 
   always @(*) begin
     w_in_data = builder_beat_data;
+    w_in_low = builder_beat_low_strobe;
     source_ready = 1'b1;
     if (w_source == SOURCE_TABLE) begin
       w_in_data = table_beat_data;
+      w_in_low = 1'b1;
       source_ready = table_beat_valid;
     end
     for (k = 0; k < BANKS; k = k + 1) begin
       if (w_source == k[SW-1:0] + 2) begin
         w_in_data = bank_head_data[k*256 +: 256];
+        w_in_low = 1'b1;
       end
     end
   end
@@ -438,6 +443,7 @@ module axi_master #(
   wire w_main_free = ~w_main_valid | m_axi_wready;
   wire w_main_load = w_main_free & (w_push | w_skid_valid);
   wire w_skid_load = w_push & ~w_main_free;
+  wire [1:0] w_in_strobe = {~reset, ~reset & w_in_low};
   wire w_main_clk;
   wire w_skid_clk;
 
@@ -475,26 +481,26 @@ module axi_master #(
 
   always @(posedge clk) begin
     if (link_reset) begin
-      w_main_strobe <= 1'b0;
+      w_main_strobe <= 2'b00;
       w_main_last <= 1'b0;
-      w_skid_strobe <= 1'b0;
+      w_skid_strobe <= 2'b00;
       w_skid_last <= 1'b0;
     end else begin
       if (w_main_load) begin
-        w_main_strobe <= w_skid_valid ? w_skid_strobe : ~reset;
+        w_main_strobe <= w_skid_valid ? w_skid_strobe : w_in_strobe;
         w_main_last <= w_skid_valid ? w_skid_last : w_in_last;
       end
       if (w_skid_load) begin
-        w_skid_strobe <= ~reset;
+        w_skid_strobe <= w_in_strobe;
         w_skid_last <= w_in_last;
       end else if (reset) begin
-        w_skid_strobe <= 1'b0;
+        w_skid_strobe <= 2'b00;
       end
     end
   end
 
   assign m_axi_wdata = w_main_data;
-  assign m_axi_wstrb = {32{w_main_strobe}};
+  assign m_axi_wstrb = {{16{w_main_strobe[1]}}, {16{w_main_strobe[0]}}};
   assign m_axi_wlast = w_main_last;
   assign m_axi_wvalid = w_main_valid;
 

@@ -43,9 +43,11 @@ module checkpoint_sequencer #(
 
   output reg                   builder_init,
   output reg                   close_start,
+  output                       close_keep,
   input                        close_done,
   output reg                   restore_load,
   output [23:0]                restore_block,
+  output [7:0]                 restore_words,
   input  [23:0]                block_number,
   input  [7:0]                 block_words,
 
@@ -121,7 +123,7 @@ module checkpoint_sequencer #(
   reg  [39:9]  burst_address;
   reg  [39:12] checkpoint_base;
   reg  [23:0]  header_block;
-  reg  [8:0]   header_words;
+  reg  [7:0]   header_words;
   reg  [BANKS*16-1:0] header_taken;
 
   // REQUEST EDGES
@@ -528,7 +530,9 @@ module checkpoint_sequencer #(
 
   // HEADER FIELDS
   // The same registers carry the header out at a checkpoint and back in at
-  // a resume, where they restore the builder and the banks.
+  // a resume, where they restore the builder and the banks. A checkpoint
+  // keeps the open primitive block open, so the builder's block number and
+  // word count after the close are those of that block.
   wire header_clk;
 
   clock_gate u_header_gate (
@@ -541,8 +545,10 @@ module checkpoint_sequencer #(
   always @(posedge header_clk) begin
     if (header_valid) begin
       header_block <= read_data[55:32];
+      header_words <= read_data[71:64];
     end else begin
       header_block <= block_number;
+      header_words <= block_words;
     end
   end
 
@@ -559,13 +565,9 @@ module checkpoint_sequencer #(
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (close_start) begin
-      header_words <= {1'b0, block_words};
-    end
-  end
-
+  assign close_keep = command_active[2];
   assign restore_block = header_block;
+  assign restore_words = header_words;
   assign restore_taken = header_taken;
 
   wire [127:0] header_taken_words;
@@ -580,7 +582,7 @@ module checkpoint_sequencer #(
     end
   endgenerate
 
-  wire [255:0] header_beat = {18'd0, grid_height, 1'b0, grid_width, header_taken_words, 23'd0, header_words,
+  wire [255:0] header_beat = {18'd0, grid_height, 1'b0, grid_width, header_taken_words, 24'd0, header_words,
                               8'd0, header_block, HEADER_MAGIC};
 
   // BURST ADDRESSES

@@ -194,16 +194,19 @@ module pbc #(
 
   wire         builder_init;
   wire         close_start;
+  wire         close_keep;
   wire         close_done;
   wire         restore_load;
   wire [23:0]  restore_block;
+  wire [7:0]   restore_words;
   wire         builder_idle;
   wire [23:0]  block_number;
   wire [7:0]   block_words;
   wire         builder_burst_valid;
-  wire [39:7]  builder_burst_address;
+  wire [39:5]  builder_burst_address;
   wire [1:0]   builder_burst_length;
   wire [255:0] builder_beat_data;
+  wire         builder_beat_low_strobe;
   wire         builder_burst_grant;
   wire         builder_beat_pop;
 
@@ -389,8 +392,10 @@ module pbc #(
     .block_base    (block_base),
     .init          (builder_init),
     .close_start   (close_start),
+    .close_keep    (close_keep),
     .restore_load  (restore_load),
     .restore_block (restore_block),
+    .restore_words (restore_words),
     .close_done    (close_done),
     .idle          (builder_idle),
     .block_number  (block_number),
@@ -399,6 +404,7 @@ module pbc #(
     .burst_address (builder_burst_address),
     .burst_length  (builder_burst_length),
     .beat_data     (builder_beat_data),
+    .beat_low_strobe (builder_beat_low_strobe),
     .burst_grant   (builder_burst_grant),
     .beat_pop      (builder_beat_pop),
     .bist_control  (bist_control),
@@ -448,6 +454,7 @@ module pbc #(
     .builder_burst_address (builder_burst_address),
     .builder_burst_length  (builder_burst_length),
     .builder_beat_data     (builder_beat_data),
+    .builder_beat_low_strobe (builder_beat_low_strobe),
     .builder_burst_grant   (builder_burst_grant),
     .builder_beat_pop      (builder_beat_pop),
     .line_valid            (line_valid),
@@ -513,9 +520,11 @@ module pbc #(
     .port_idle                (port_idle),
     .builder_init             (builder_init),
     .close_start              (close_start),
+    .close_keep               (close_keep),
     .close_done               (close_done),
     .restore_load             (restore_load),
     .restore_block            (restore_block),
+    .restore_words            (restore_words),
     .block_number             (block_number),
     .block_words              (block_words),
     .op_start                 (op_start),

@@ -11,17 +11,20 @@ module primitive_block_builder (
   input  [39:12]     block_base,
   input              init,
   input              close_start,
+  input              close_keep,       // with close_start: the block stays open
   input              restore_load,
   input  [23:0]      restore_block,
+  input  [7:0]       restore_words,
   output reg         close_done,
   output reg         idle,
   output reg [23:0]  block_number,
   output reg [7:0]   block_words,
 
   output             burst_valid,
-  output [39:7]      burst_address,
+  output [39:5]      burst_address,
   output [1:0]       burst_length,     // beats less one
   output [255:0]     beat_data,
+  output             beat_low_strobe,  // 0: the beat's lower word is not written
   input              burst_grant,
   input              beat_pop,
 
@@ -35,6 +38,9 @@ module primitive_block_builder (
   reg          pending;                // a full buffer waits for the drain engine
   reg          close_wait;
   reg          closing;
+  reg          keep_block;
+  reg  [7:0]   first_word;             // first word of the open block that this context writes
+  reg          block_empty;            // no word since first_word
 
   reg          drain_active;
   reg          drain_buffer;
@@ -51,11 +57,13 @@ module primitive_block_builder (
   reg  [1:0]   staged;
   reg          fill_slot;
   reg  [2:0]   fill_word;
+  reg  [2:0]   fill_start;             // group offset of the burst's first word
   reg          grant_slot;
   reg          pop_slot;
   reg  [1:0]   pop_beat;
   wire [5:0]   slot_last;              // last word index of each staged burst
-  wire [65:0]  slot_address;
+  wire [69:0]  slot_address;
+  wire [1:0]   slot_low_off;
 
   wire [255:0] macro_rdata;
   wire [1:0]   pop_length;
@@ -63,7 +71,9 @@ module primitive_block_builder (
   // FILL AND SWAP
   // A buffer swaps as soon as its 256th word is written. The drain then
   // reads the full buffer once a cycle, which equals the fill rate, so the
-  // other buffer is free again by the time it fills.
+  // other buffer is free again by the time it fills. A block restored by a
+  // resume starts at its first word, and the words below it belong to the
+  // context that was saved, so they are never drained.
   wire word_fire = word_valid & word_ready;
   wire block_full = word_fire & (block_words == 8'd255);
 
@@ -73,9 +83,11 @@ module primitive_block_builder (
 
   wire staging_empty = ~read_valid & (staged == 2'b00);
   wire close_ready = close_wait & ~drain_active & ~pending & staging_empty;
-  wire close_empty = close_ready & (block_words == 8'd0);
-  wire close_drain = close_ready & (block_words != 8'd0);
+  wire close_empty = close_ready & block_empty;
+  wire close_drain = close_ready & ~block_empty;
   wire close_finish = closing & ~drain_active & staging_empty;
+  wire block_close = (close_empty | close_finish) & ~keep_block;
+  wire block_step = block_full | (block_close & (block_words != 8'd0));
 
   wire full_start = drain_free & (block_full | pending);
   wire drain_start = full_start | close_drain;
@@ -93,16 +105,22 @@ module primitive_block_builder (
       pending <= 1'b0;
       close_wait <= 1'b0;
       closing <= 1'b0;
+      keep_block <= 1'b0;
       close_done <= 1'b0;
       drain_active <= 1'b0;
       word_ready <= 1'b0;
       block_number <= 24'd0;
       block_words <= 8'd0;
+      first_word <= 8'd0;
+      block_empty <= 1'b1;
     end else begin
       open_buffer <= open_buffer_next;
       pending <= (block_full | pending) & ~drain_free & ~init & ~restore_load;
       close_wait <= close_wait_next;
       closing <= closing_next;
+      if (close_start) begin
+        keep_block <= close_keep;
+      end
       close_done <= close_empty | close_finish;
       drain_active <= drain_active_next;
       word_ready <= ~blocked_next;
@@ -110,24 +128,38 @@ module primitive_block_builder (
         block_number <= 24'd0;
       end else if (restore_load) begin
         block_number <= restore_block;
-      end else if (block_full | close_finish) begin
+      end else if (block_step) begin
         block_number <= block_number + 24'd1;
       end
-      if (init | restore_load | close_finish) begin
+      if (init | block_close) begin
         block_words <= 8'd0;
+      end else if (restore_load) begin
+        block_words <= restore_words;
       end else if (word_fire) begin
         block_words <= block_words + 8'd1;
+      end
+      if (init | block_full | block_close) begin
+        first_word <= 8'd0;
+      end else if (restore_load) begin
+        first_word <= restore_words;
+      end
+      if (init | restore_load | block_full | block_close) begin
+        block_empty <= 1'b1;
+      end else if (word_fire) begin
+        block_empty <= 1'b0;
       end
     end
   end
 
   // DRAIN ENGINE
   // A pending buffer was filled before the last block number step, so its
-  // block is one below the current one.
+  // block is one below the current one. Its first word is 0, since only the
+  // block restored by a resume starts higher and that one fills with the
+  // drain engine free, so first_word always holds the drained block's start.
   always @(posedge clk) begin
     if (drain_start) begin
       drain_buffer <= drain_buffer_next;
-      drain_index <= 8'd0;
+      drain_index <= first_word;
       drain_last <= close_drain ? block_words - 8'd1 : 8'd255;
     end else if (read_fire) begin
       drain_index <= drain_index + 8'd1;
@@ -140,9 +172,12 @@ module primitive_block_builder (
   end
 
   // STAGING FIFO
-  // Two bursts of four beats. A burst is offered once its last word is in,
-  // and the last burst of a closed block may be short.
-  wire burst_final = read_fire & ((fill_word == 3'd7) | drain_end);
+  // Two bursts of four beats, each within one aligned group of eight words.
+  // A burst is offered once its last word is in. The first burst of a drain
+  // starts at the beat that holds the first word, which sits in the upper
+  // half of that beat when its index is odd, and the last burst of a closed
+  // block may be short.
+  wire burst_final = read_fire & ((drain_index[2:0] == 3'd7) | drain_end);
   wire [39:12] block_high = block_base + {4'd0, drain_block};
 
   always @(posedge clk) begin
@@ -151,6 +186,7 @@ module primitive_block_builder (
       staged <= 2'b00;
       fill_slot <= 1'b0;
       fill_word <= 3'd0;
+      fill_start <= 3'd0;
       grant_slot <= 1'b0;
       pop_slot <= 1'b0;
       pop_beat <= 2'd0;
@@ -168,7 +204,13 @@ module primitive_block_builder (
       end
       if (burst_final) begin
         fill_slot <= ~fill_slot;
+      end
+      if (drain_start) begin
+        fill_word <= {2'd0, first_word[0]};
+        fill_start <= first_word[2:0];
+      end else if (burst_final) begin
         fill_word <= 3'd0;
+        fill_start <= 3'd0;
       end else if (read_fire) begin
         fill_word <= fill_word + 3'd1;
       end
@@ -189,7 +231,8 @@ module primitive_block_builder (
   generate
     for (s = 0; s < 2; s = s + 1) begin : gen_slot
       reg  [2:0]  last;
-      reg  [39:7] address;
+      reg  [39:5] address;
+      reg         low_off;
       wire        tag_clk;
 
       clock_gate u_tag_gate (
@@ -201,11 +244,13 @@ module primitive_block_builder (
 
       always @(posedge tag_clk) begin
         last <= fill_word;
-        address <= {block_high, drain_index[7:3]};
+        address <= {block_high, drain_index[7:3], fill_start[2:1]};
+        low_off <= fill_start[0];
       end
 
       assign slot_last[s*3 +: 3] = last;
-      assign slot_address[s*33 +: 33] = address;
+      assign slot_address[s*35 +: 35] = address;
+      assign slot_low_off[s] = low_off;
     end
   endgenerate
 
@@ -234,7 +279,8 @@ module primitive_block_builder (
   endgenerate
 
   // BURST OFFER
-  // A half-filled last beat carries zero in its upper word.
+  // A half-filled last beat carries zero in its upper word. A first beat that
+  // starts on an odd word has its lower strobes off.
   wire [2:0]   pop_last = slot_last[pop_slot*3 +: 3];
   assign pop_length = pop_last[2:1];
   wire [3:0]   low_index = {pop_slot, pop_beat, 1'b0};
@@ -244,9 +290,10 @@ module primitive_block_builder (
   wire         high_valid = (pop_beat != pop_length) | pop_last[0];
 
   assign burst_valid = staged[grant_slot];
-  assign burst_address = slot_address[grant_slot*33 +: 33];
+  assign burst_address = slot_address[grant_slot*35 +: 35];
   assign burst_length = slot_last[grant_slot*3+1 +: 2];
   assign beat_data = {beat_high & {128{high_valid}}, beat_low};
+  assign beat_low_strobe = ~(slot_low_off[pop_slot] & (pop_beat == 2'd0));
 
   // BUFFER MACROS
   wire [1:0]  buffer_write;
@@ -291,6 +338,8 @@ module primitive_block_builder (
     if (!reset) begin
       assert (!(word_fire && drain_active && drain_buffer == open_buffer));
       assert (!(block_full && pending));
+      assert (!(block_full && !drain_free && first_word != 8'd0));
+      assert (!(word_fire && block_words < first_word));
       assert (!(burst_grant && !burst_valid));
     end
   end
