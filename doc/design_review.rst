@@ -202,3 +202,15 @@ today.
      - serious
      - Open: see the bench's pending list and the bank note.
      - ``workload`` and the goal ``bench_tile_updates_per_cycle``
+   * - DR-25
+     - A checkpoint closed the open primitive block early and a resume went on
+       at word 0 of the next block, while the tiler's records went on naming
+       the old block and counting from its last word, so the lists pointed at
+       the wrong vertices.
+     - serious
+     - A checkpoint writes the open block's words but keeps the block open,
+       and the header holds its number and word count; a resume restores
+       both, and the restored block is written only from that word on (lower
+       strobes off when the word is odd).
+     - ``checkpoint`` (a preempt in mid-block, then another context, then the
+       resume)

@@ -121,9 +121,26 @@ Vertex words
 
 Vertex words are opaque 128-bit values. The block stores them in order into
 primitive blocks of 256 words: word ``i`` of block ``n`` lies at the primitive
-block base plus ``4096*n + 16*i``. Frame init sets the current block to 0.
-When a block holds 256 words it is written out and the next block opens, so
-the word stream fills blocks 0, 1, 2 and so on without gaps.
+block base plus ``4096*n + 16*i``. Frame init sets the current block to 0
+with no words. When a block holds 256 words it is written out and the next
+block opens, so the word stream fills blocks 0, 1, 2 and so on without gaps.
+The tiler counts the ``block`` and ``index`` fields of its records the same
+way.
+
+The stream continues without a gap across a checkpoint and resume. A
+checkpoint writes the words of the open block but does not end it, and the
+checkpoint header holds the block's number ``N`` and word count ``W``. A
+resume restores both, so the next vertex word goes to word ``W`` of block
+``N``. The block restored by a resume therefore has a first word ``S`` =
+``W``, and every block opened after it has ``S`` = 0. Words below ``S`` were
+written by the checkpoint and are never written again:
+
+- When the block fills, words ``S`` to 255 are written. A later checkpoint or
+  frame end writes words ``S`` to ``count - 1``, and nothing if no word came
+  after the resume.
+- When ``S`` is odd, the beat that holds words ``S - 1`` and ``S`` carries
+  word ``S`` in bits [255:128] and is written with the lower half of
+  ``WSTRB`` zero (see Memory port).
 
 Memory port (AXI4 master)
 -------------------------
@@ -166,17 +183,23 @@ The block follows the AXI4 rules. In particular:
 - W beats are sent in the order of their AW requests, with ``WLAST`` on the
   last beat of each burst and never interleaved between bursts. A W beat may
   be sent before its AW request.
-- ``WSTRB`` is all ones, except for the beats that close a burst during a core
-  reset (see Resets), whose ``WSTRB`` is zero.
+- ``WSTRB`` is all ones, with two exceptions. The first beat of a primitive
+  block write that starts at an odd first word ``S`` has ``WSTRB[15:0]`` zero
+  and ``WSTRB[31:16]`` ones, so that it writes word ``S`` alone (see Vertex
+  words). The beats that close a burst during a core reset (see Resets) have
+  ``WSTRB`` zero.
 - Responses return in order, since one ID is used.
 - ``BRESP`` or ``RRESP`` other than OKAY is an error (see Errors).
 - While ``m_axi_aresetn`` is low, ``m_axi_awvalid``, ``m_axi_wvalid`` and
   ``m_axi_arvalid`` are low.
 
 Burst lengths are 1 beat (a list line, link line or terminator, and the
-checkpoint header), 4 beats (a primitive block write, except the last burst
-of a closed block, which has 1 to 4 beats) and 16 beats (the pointer table,
-written and read).
+checkpoint header), 4 beats (a primitive block write) and 16 beats (the
+pointer table, written and read). Every primitive block burst lies within
+one aligned group of eight words (128 bytes), so two of them have 1 to 4
+beats: the first burst of a block restored by a resume, which starts at the
+beat that holds word ``S``, and the last burst written by a frame end or
+checkpoint.
 
 Configuration port (AXI4-Lite slave)
 ------------------------------------
@@ -486,10 +509,11 @@ is the header:
    * - 0
      - 0x50424331
    * - 1
-     - [23:0] primitive block number that the next vertex word goes to
+     - [23:0] current primitive block number ``N``, the block that the next
+       vertex word goes to
    * - 2
-     - [8:0] words in the last block closed by this checkpoint, 0 if none was
-       open
+     - [7:0] words in block ``N``, 0 to 255 (the index of the next vertex
+       word)
    * - 3 to 6
      - [15:0] overflow blocks taken by bank 0 to 3
    * - 7
@@ -542,8 +566,11 @@ Frame end
 
 1. ``prim_ready`` and ``vtx_ready`` fall, and every accepted record and word
    is processed.
-2. The open primitive block, if it has any words, is written with its words
-   (a half-filled last beat carries a zero word in bits [255:128]).
+2. The open primitive block is written from its first word ``S`` to its last
+   word, if any word came after ``S`` (a half-filled last beat carries a zero
+   word in bits [255:128]). A frame end then ends the block: if it holds any
+   words, the current block number advances by one and its word count
+   returns to 0.
 3. Every data line still held on chip is written, then a terminator is
    written at the tail slot of the list of every tile in the grid, including
    tiles with no primitive. The tail does not move. Tiles outside the grid
@@ -557,12 +584,14 @@ no memory access.
 Checkpoint
 ~~~~~~~~~~
 
-Steps 1 to 4 as for frame end, then the pointer table in 32 bursts of 16
-beats and the header in one beat, in that order, then a wait for their
-responses. ``sb_done`` then rises and the state-valid flag is cleared. With
-every list open and no L2 back-pressure, a checkpoint takes at most 4,000
-cycles from the preempt to ``sb_done``, not counting the two waits for
-responses.
+Steps 1 to 4 as for frame end, except that the open primitive block is not
+ended: its words are written, but the current block number and word count
+stay as they are and go into header words 1 and 2. Then the pointer table in
+32 bursts of 16 beats and the header in one beat, in that order, then a wait
+for their responses. ``sb_done`` then rises and the state-valid flag is
+cleared. With every list open and no L2 back-pressure, a checkpoint takes at
+most 4,000 cycles from the preempt to ``sb_done``, not counting the two waits
+for responses.
 
 If the state-valid flag is clear when the checkpoint starts, it completes at
 once with no memory access: ``sb_done`` rises within a few cycles.
@@ -572,9 +601,11 @@ Resume
 
 Reads the pointer table and the header from the checkpoint buffer, writes
 every pointer entry, clears every combining line, restores the current
-primitive block (header word 1, with no words), the overflow counts and the
-grid, takes the list heap base and share and the primitive block base from
-the registers, and sets the state-valid flag. The first line that a tile
+primitive block and its word count (header words 1 and 2), the overflow
+counts and the grid, takes the list heap base and share and the primitive
+block base from the registers, and sets the state-valid flag. The next vertex
+word goes to word ``W`` of block ``N``, and the words of block ``N`` below
+``W`` are not written again (see Vertex words). The first line that a tile
 writes after a resume goes to its tail slot and replaces the terminator
 there. A resume makes no write. If any read returns an error or the header's
 word 0 is wrong, the state-valid flag stays clear and ``READ_ERROR`` is set.

@@ -141,8 +141,11 @@ Flush order
 
 After the drain the builder close and the bank flush start in the same
 cycle. The builder first finishes a block that is still draining, then
-writes the open block's words (bursts of four beats, the last one 1 to 4
-beats), advances its block number and pulses ``close_done``. Each bank
+writes the open block's words from its first word (bursts of four beats,
+the first and the last one 1 to 4 beats) and pulses ``close_done``. At a
+frame end it also ends the block and advances its block number. At a
+checkpoint ``close_keep`` is high with ``close_start``, and the block stays
+open with its number and word count, which go into the header. Each bank
 writes every valid combining line, then a terminator at the tail of every
 tile inside the grid, and pulses ``op_done`` when its last line has
 been sent. The builder has priority at the arbiter, so the banks fill the
@@ -186,11 +189,11 @@ The header fields are captured in registers that serve both directions:
      - 0x50424331
      - compared; a mismatch is a read error
    * - 1
-     - builder block number after the close
+     - builder block number, the block that the close keeps open
      - ``restore_block`` of the builder
    * - 2
-     - builder word count when the close starts
-     - not used
+     - builder word count of that block
+     - ``restore_words`` of the builder
    * - 3 to 6
      - ``taken_blocks`` of banks 0 to 3 after the flush
      - ``restore_taken`` of banks 0 to 3
@@ -202,12 +205,15 @@ Resume
 ------
 
 The resume reads the header first. The header beat arrives before any table
-read is issued, so ``restore_taken`` and ``restore_block`` are in their
-registers in the cycle in which the bank load operation and the builder's
-``restore_load`` start. The 32 table reads of 16 beats follow one request at
-a time. Each read beat is registered at the pins and again in the load
-registers, which give every bank one entry in the next cycle; the bank's load
-port never refuses an entry, so ``rready`` stays high.
+read is issued, so ``restore_taken``, ``restore_block`` and
+``restore_words`` are in their registers in the cycle in which the bank load
+operation and the builder's ``restore_load`` start. The builder takes the
+word count as its block's word count and as the block's first word, so the
+vertex stream goes on at the word after the last one saved. The 32 table
+reads of 16 beats follow one request at a time. Each read beat is registered
+at the pins and again in the load registers, which give every bank one entry
+in the next cycle; the bank's load port never refuses an entry, so
+``rready`` stays high.
 
 The header is checked and every table beat is read and loaded even when the
 header is bad or a beat returns an error, so every resume makes the same 513
@@ -258,19 +264,20 @@ Memory port
 Write arbiter
 ~~~~~~~~~~~~~
 
-Three kinds of requester offer whole bursts: the builder (4 beats, the last
-burst of a close 1 to 4), the sequencer (16-beat table bursts and the header)
-and the banks (one beat each, at the heap base plus 32 times the slot). A
-burst is granted only when its AW fits into the AW stage and the W streamer
-is free in the next cycle, so W beats leave in the AW order and never
-interleave. Priority is builder, then sequencer, then the banks round-robin.
-At a grant the AW goes into the AW stage at once and the W streamer starts
-with the next cycle. A new grant in the cycle of the last beat lets bursts
-follow each other with no gap on the W channel. When the AW has to wait in
-the AW skid register, its W beats wait too, so a W beat never reaches the pins
-before its AW. Under heavy ``AWREADY`` back-pressure this costs a little: in a
-unit simulation with ``AWREADY`` at 40% and ``WREADY`` at 60%, 2.5% fewer
-beats were sent, and at 70% on both channels 0.4% fewer.
+Three kinds of requester offer whole bursts: the builder (4 beats, the first
+burst of a restored block and the last burst of a close 1 to 4), the
+sequencer (16-beat table bursts and the header) and the banks (one beat
+each, at the heap base plus 32 times the slot). A burst is granted only when
+its AW fits into the AW stage and the W streamer is free in the next cycle,
+so W beats leave in the AW order and never interleave. Priority is builder,
+then sequencer, then the banks round-robin. At a grant the AW goes into the
+AW stage at once and the W streamer starts with the next cycle. A new grant
+in the cycle of the last beat lets bursts follow each other with no gap on
+the W channel. When the AW has to wait in the AW skid register, its W beats
+wait too, so a W beat never reaches the pins before its AW. Under heavy
+``AWREADY`` back-pressure this costs a little: in a unit simulation with
+``AWREADY`` at 40% and ``WREADY`` at 60%, 2.5% fewer beats were sent, and at
+70% on both channels 0.4% fewer.
 
 Each bank has ``PORT_LINE_SLOTS`` = 2 landing entries, written straight from
 the bank's line registers. The address (heap base plus 32 times the slot) is
@@ -282,6 +289,17 @@ The builder's staging FIFO holds two bursts of four beats as 16 words of 128
 bits. A drain read fills one word a cycle from the macro output, and a burst
 is offered once its last word is in. The half-filled last beat of a close
 has zero in its upper word.
+
+Every builder burst lies in one aligned group of eight words. A drain starts
+at the block's first word, which is above 0 only for the block restored by a
+resume. Its first burst starts at the beat that holds that word, and when the
+word is odd it sits in the upper half of the first beat, whose
+``beat_low_strobe`` is low. The memory port takes that flag into the lower
+bit of its two strobe bits, so ``WSTRB[15:0]`` is zero on that beat. The
+first word, the group offset and the lower-strobe flag are registers, set
+when the drain starts and captured into the staged burst's tag with its
+address and length. The AW path therefore sees only registers, and the
+strobe select is a gate on the tag and the beat counter.
 
 Pin stages
 ~~~~~~~~~~
