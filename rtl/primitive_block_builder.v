@@ -72,8 +72,8 @@ module primitive_block_builder (
   // A buffer swaps as soon as its 256th word is written. The drain then
   // reads the full buffer once a cycle, which equals the fill rate, so the
   // other buffer is free again by the time it fills. A block restored by a
-  // resume starts at its first word, and the words below it belong to the
-  // context that was saved, so they are never drained.
+  // resume starts at its first word. The checkpoint has written the words
+  // below it, and the buffer no longer holds them, so they are never drained.
   wire word_fire = word_valid & word_ready;
   wire block_full = word_fire & (block_words == 8'd255);
 
@@ -153,9 +153,10 @@ module primitive_block_builder (
 
   // DRAIN ENGINE
   // A pending buffer was filled before the last block number step, so its
-  // block is one below the current one. Its first word is 0, since only the
-  // block restored by a resume starts higher and that one fills with the
-  // drain engine free, so first_word always holds the drained block's start.
+  // block is one below the current one. Its first word is 0, because only
+  // the block restored by a resume starts higher, and that one fills while
+  // the drain engine is free. first_word therefore holds the start of every
+  // block that a drain begins.
   always @(posedge clk) begin
     if (drain_start) begin
       drain_buffer <= drain_buffer_next;
