@@ -58,6 +58,7 @@ module pbc_l2_model
   bit protocol_checks = 1;               // off while scan shift clocks the block
   bit held_address = 0;                  // an AW request held valid when the core reset came
   bit held_beat = 0;                     // a W beat held valid when the core reset came
+  longint half_beat = -1;                // beat of a resumed block written on its upper half alone
   int unsigned reset_edges = 0;
   longint unsigned table_base = 0;
   int unsigned table_bursts = 0;
@@ -128,14 +129,15 @@ module pbc_l2_model
   endfunction
 
   // During a core reset every burst whose AW has been issued is closed with
-  // zero strobes. An AW request or a W beat held valid when the reset comes,
-  // or loaded at the first edge after it, is still taken as it is.
+  // zero strobes. The core units enter reset at the third or fourth edge
+  // after the pin falls, so an AW request or a W beat taken up to the fifth
+  // edge, or held valid then, is still taken as it is.
   function automatic void core_reset_begin();
     writes_allowed = 0;
     zero_strobe_allowed = 1;
     held_address = awvalid;
     held_beat = wvalid;
-    reset_edges = 2;
+    reset_edges = 5;
   endfunction
 
   function automatic void clear_reads();
@@ -161,6 +163,9 @@ module pbc_l2_model
       report_error($sformatf("L2: %s burst at 0x%010h of %0d beats crosses 4 KB", channel, address, length + 1));
     if (!(length inside {0, 1, 2, 3, 15}))
       report_error($sformatf("L2: %s burst length %0d beats is not one the block uses", channel, length + 1));
+    if (length inside {1, 2, 3} && address[6:5] + length > 3)
+      report_error($sformatf("L2: %s burst at 0x%010h of %0d beats leaves its 128-byte group", channel, address,
+                             length + 1));
   endfunction
 
   // Pairs W beats with AW requests in order. A beat may come before its AW.
@@ -173,8 +178,10 @@ module pbc_l2_model
       if (beat.last != (write_bursts[0].done == write_bursts[0].length))
         report_error($sformatf("L2: WLAST %0d on beat %0d of a %0d-beat burst at 0x%010h", beat.last,
                                write_bursts[0].done, write_bursts[0].length + 1, write_bursts[0].address));
-      if (beat.strobe != '1 && !(beat.strobe == 0 && zero_strobe_allowed))
-        report_error($sformatf("L2: WSTRB 0x%08h at 0x%010h", beat.strobe, address));
+      if (beat.strobe != ((address >> 5) == half_beat ? 32'hFFFF0000 : 32'hFFFFFFFF) &&
+          !(beat.strobe == 0 && zero_strobe_allowed))
+        report_error($sformatf("L2: WSTRB 0x%08h at 0x%010h%s", beat.strobe, address,
+                               (address >> 5) == half_beat ? ", expected the upper half alone" : ""));
       if (beat.strobe == 0)
         zero_burst = 1;
       else if (zero_burst)

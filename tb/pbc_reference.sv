@@ -82,11 +82,16 @@ package pbc_reference_pkg;
     int unsigned taken [4];
 
     // primitive blocks
+    // The open block keeps every word it has taken. Words below first_word
+    // were written before a checkpoint, and no later write may touch them.
+    // block_beats holds the beats that the frame must have written, with
+    // the halves of each beat that its writes defined.
     int unsigned block_number;
+    int unsigned first_word;
     bit [127:0] open_words [$];
-    bit [127:0] closed_words [int unsigned][$];
-    longint unsigned closed_base [int unsigned];
-    int unsigned last_closed_words;
+    int unsigned blocks_closed;
+    bit [255:0] block_beats [longint unsigned];
+    bit [1:0] block_halves [longint unsigned];
 
     // checkpoint buffers written in this frame
     longint unsigned buffer_bases [$];
@@ -124,10 +129,11 @@ package pbc_reference_pkg;
           line_owner[b][l] = -1;
       end
       block_number = 0;
+      first_word = 0;
       open_words.delete();
-      closed_words.delete();
-      closed_base.delete();
-      last_closed_words = 0;
+      blocks_closed = 0;
+      block_beats.delete();
+      block_halves.delete();
       buffer_bases.delete();
       records = 0;
       tile_updates = 0;
@@ -204,10 +210,38 @@ package pbc_reference_pkg;
     endfunction
 
     // VERTEX WORDS
+    // Writes words first_word to the last taken of the open block. A beat
+    // whose lower word lies below first_word is written on its upper half
+    // alone, and a half-filled last beat carries a zero upper word.
+    function void write_open_words();
+      int unsigned size;
+      size = open_words.size();
+      if (size <= first_word)
+        return;
+      for (int i = first_word / 2; i < (size + 1) / 2; i++) begin
+        longint unsigned key;
+        bit [255:0] beat;
+        bit [1:0] halves;
+        key = (block_base + 4096 * longint'(block_number) + 32 * i) >> 5;
+        beat = block_beats.exists(key) ? block_beats[key] : '0;
+        halves = block_halves.exists(key) ? block_halves[key] : 2'b00;
+        if (2 * i >= first_word) begin
+          beat[127:0] = open_words[2 * i];
+          halves[0] = 1;
+        end
+        beat[255:128] = 2 * i + 1 < size ? open_words[2 * i + 1] : 128'd0;
+        halves[1] = 1;
+        block_beats[key] = beat;
+        block_halves[key] = halves;
+      end
+      first_word = size;
+    endfunction
+
     function void close_block();
-      closed_words[block_number] = open_words;
-      closed_base[block_number] = block_base;
+      write_open_words();
       open_words.delete();
+      first_word = 0;
+      blocks_closed++;
       block_number++;
     endfunction
 
@@ -218,25 +252,41 @@ package pbc_reference_pkg;
         close_block();
     endfunction
 
-    // FRAME END AND CHECKPOINT
-    // Both write every held line and close the open block.
-    function void flush();
+    function void release_lines();
       for (int b = 0; b < 4; b++)
         for (int l = 0; l < 64; l++)
           line_owner[b][l] = -1;
-      last_closed_words = open_words.size();
+    endfunction
+
+    // FRAME END AND CHECKPOINT
+    // Both write every held line. A frame end closes the open block, and a
+    // checkpoint writes its words but keeps it open for the resume.
+    function void frame_end();
+      release_lines();
       if (open_words.size() > 0)
         close_block();
     endfunction
 
+    function void checkpoint();
+      release_lines();
+      write_open_words();
+    endfunction
+
+    // The resumed block goes on at the word after the last one saved, in
+    // the primitive block base that the resume took.
     function void resume(longint unsigned heap, int unsigned share, longint unsigned blocks);
       heap_base = heap;
       heap_share = share;
       block_base = blocks;
-      for (int b = 0; b < 4; b++)
-        for (int l = 0; l < 64; l++)
-          line_owner[b][l] = -1;
-      open_words.delete();
+      release_lines();
+      first_word = open_words.size();
+    endfunction
+
+    // Beat of the resumed block whose lower word was saved before, or -1.
+    function longint resumed_half_beat();
+      if (first_word % 2 == 0)
+        return -1;
+      return (block_base + 4096 * longint'(block_number) + 32 * (first_word / 2)) >> 5;
     endfunction
 
     function int unsigned stored_entries();
@@ -247,17 +297,22 @@ package pbc_reference_pkg;
     endfunction
 
     // LIST CHECK
-    // Walks every list with entries from line 0 of its first block and
-    // returns the slot of its terminator, which the pointer table must hold.
+    // Walks the list of every tile of the grid from line 0 of its first
+    // block, and returns the slot of its terminator, which the pointer table
+    // must hold. A tile with no entry must have a terminator in line 0.
     function int unsigned check_lists(memory_image memory, ref bit claimed [longint unsigned],
                                       ref int unsigned tail [2048]);
       int unsigned failures = 0;
       bit used [int unsigned];
       for (int t = 0; t < 2048; t++) begin
         tail[t] = 16 * t;
-        if (count[t] != 0)
+        if (t % 64 < grid_width && t / 64 < grid_height) begin
           if (!walk_list(memory, t, claimed, used, tail[t]))
             failures++;
+        end else if (count[t] != 0) begin
+          failures++;
+          report_error($sformatf("frame %0d tile %0d outside the grid has %0d entries", frame, t, count[t]));
+        end
       end
       return failures;
     endfunction
@@ -287,7 +342,10 @@ package pbc_reference_pkg;
         kind = beat[31:30];
         where = $sformatf("frame %0d tile %0d (x %0d, y %0d) slot 0x%0h", frame, tile, tile % 64, tile / 64, slot);
         if (!memory.written_by(key, frame)) begin
-          report_error($sformatf("%s: line %0d of the list was never written", where, line));
+          if (line_size[tile].size() == 0)
+            report_error($sformatf("%s: no terminator in line 0 of a tile with no entry", where));
+          else
+            report_error($sformatf("%s: line %0d of the list was never written", where, line));
           return 0;
         end
         claimed[key] = 1;
@@ -355,23 +413,20 @@ package pbc_reference_pkg;
     // PRIMITIVE BLOCK CHECK
     function int unsigned check_blocks(memory_image memory, ref bit claimed [longint unsigned]);
       int unsigned failures = 0;
-      foreach (closed_words[n]) begin
-        int unsigned size;
-        size = closed_words[n].size();
-        for (int i = 0; i < (size + 1) / 2; i++) begin
-          longint unsigned address;
-          bit [255:0] expected;
-          bit [255:0] found;
-          address = closed_base[n] + 4096 * longint'(n) + 32 * i;
-          expected[127:0] = closed_words[n][2 * i];
-          expected[255:128] = 2 * i + 1 < size ? closed_words[n][2 * i + 1] : 128'd0;
-          found = memory.read(address >> 5);
-          claimed[address >> 5] = 1;
-          if (!memory.written_by(address >> 5, frame) || found != expected) begin
-            failures++;
-            report_error($sformatf("frame %0d primitive block %0d beat %0d at 0x%010h: %s", frame, n, i, address,
-                                   memory.written_by(address >> 5, frame) ? "wrong words" : "never written"));
-          end
+      foreach (block_beats[key]) begin
+        bit [255:0] found;
+        bit [255:0] mask;
+        found = memory.read(key);
+        mask = {{128{block_halves[key][1]}}, {128{block_halves[key][0]}}};
+        claimed[key] = 1;
+        if (!memory.written_by(key, frame) || (found & mask) != (block_beats[key] & mask)) begin
+          failures++;
+          if (failures <= 8)
+            report_error($sformatf("frame %0d primitive block beat at 0x%010h: %s%s", frame, key << 5,
+                                   !memory.written_by(key, frame) ? "never written" :
+                                   (found[127:0] & mask[127:0]) != (block_beats[key][127:0] & mask[127:0]) ?
+                                   "wrong lower word" : "wrong upper word",
+                                   block_halves[key] == 2'b10 ? " (upper half written alone)" : ""));
         end
       end
       return failures;
@@ -403,7 +458,7 @@ package pbc_reference_pkg;
       expected = '0;
       expected[31:0] = 32'h50424331;
       expected[63:32] = block_number;
-      expected[95:64] = last_closed_words;
+      expected[95:64] = open_words.size();
       for (int b = 0; b < 4; b++)
         expected[32 * (3 + b) +: 32] = taken[b];
       expected[255:224] = {18'd0, grid_height[5:0], 1'b0, grid_width[6:0]};

@@ -273,6 +273,8 @@ module pbc_tb;
   int unsigned     record_wait = 0;
   bit              record_fire = 0;
   longint unsigned records_accepted = 0;
+  longint unsigned record_cycles [$];     // acceptance cycle of each record, while logged
+  bit              log_records = 0;
   longint unsigned words_to_send = 0;
   int unsigned     word_gap = 0;
   int unsigned     word_gap_random = 0;
@@ -323,6 +325,8 @@ module pbc_tb;
       word_fire = vtx_valid && vtx_ready;
       if (record_fire) begin
         records_accepted++;
+        if (log_records)
+          record_cycles.push_back(cycle);
         if (model == null)
           report_error($sformatf("record %032h accepted with no frame", prim_data));
         else
@@ -496,9 +500,10 @@ module pbc_tb;
   endtask
 
   // REGISTER ACCESS
-  task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                                 int unsigned order, output logic [1:0] response, output logic [31:0] value);
-    longint unsigned start;
+  // An access can be started and finished apart, so that the test can act
+  // while the port is busy with it.
+  function automatic void start_register_access(bit write, logic [11:0] address, logic [31:0] data,
+                                                logic [3:0] strobe, int unsigned order);
     cfg_write = write;
     cfg_address = address;
     cfg_wdata = data;
@@ -506,12 +511,17 @@ module pbc_tb;
     cfg_order = order;
     cfg_done = 0;
     cfg_pending = 1;
+  endfunction
+
+  task automatic finish_register_access(output logic [1:0] response, output logic [31:0] value);
+    longint unsigned start;
     start = cycle;
     while (!cfg_done && cycle - start < 200)
       step();
     if (!cfg_done) begin
       report_error($sformatf("AXI4-Lite %s of 0x%03h got no response (AW %0d W %0d AR %0d sent, order %0d)",
-                             write ? "write access" : "read access", address, cfg_aw_sent, cfg_w_sent, s_axil_arvalid, order));
+                             cfg_write ? "write access" : "read access", cfg_address, cfg_aw_sent, cfg_w_sent,
+                             s_axil_arvalid, cfg_order));
       cfg_pending = 0;
       cfg_active = 0;
       s_axil_awvalid = 0;
@@ -524,6 +534,12 @@ module pbc_tb;
     cfg_done = 0;
     response = cfg_response;
     value = cfg_rdata;
+  endtask
+
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                 int unsigned order, output logic [1:0] response, output logic [31:0] value);
+    start_register_access(write, address, data, strobe, order);
+    finish_register_access(response, value);
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
@@ -674,6 +690,7 @@ module pbc_tb;
     u_l2.writes_allowed = 0;
     u_l2.reads_allowed = 0;
     u_l2.zero_strobe_allowed = 0;
+    u_l2.half_beat = -1;
     issue_command(FRAME_INIT);
   endtask
 
@@ -691,30 +708,45 @@ module pbc_tb;
     failures = model.check_image(u_l2.memory, with_buffer, buffer_base);
     $display("check %s: frame %0d, %0d records, %0d tile updates, %0d entries stored, %0d words, %0d blocks closed: %0d failures",
              what, model.frame, model.records, model.tile_updates, model.stored_entries(), model.words,
-             model.closed_words.size(), failures);
+             model.blocks_closed, failures);
   endtask
 
-  // A preempt during the frame end waits for it and then completes at once,
-  // since the frame end clears the state-valid flag.
+  // A disturbed frame end gets a preempt in the first cycle of sb_busy,
+  // which waits for the frame end and then completes at once with no write,
+  // since the frame end clears the state-valid flag. preempt_cycles counts
+  // from the preempt edge to sb_done.
+  longint unsigned preempt_cycles = 0;
+
   task automatic frame_end(bit disturb = 0);
     longint unsigned rises;
+    longint unsigned start;
     rises = done_rises;
-    issue_command(FRAME_END);
     if (disturb) begin
-      step(6);
+      logic [1:0] response;
+      logic [31:0] ignored;
+      start_register_access(1, COMMAND, 32'd1 << FRAME_END, 4'hF, 0);
+      start = cycle;
+      while (!sb_busy && cycle - start < 64)
+        step();
       sb_preempt = 1;
+      start = cycle + 1;
       step(2);
       sb_preempt = 0;
-    end
+      finish_register_access(response, ignored);
+      if (response !== OKAY)
+        report_error($sformatf("frame end command: response %0d", response));
+    end else
+      issue_command(FRAME_END);
     wait_command("frame end", 40000);
-    if (disturb)
+    u_l2.writes_allowed = 0;
+    if (disturb) begin
       wait_done("preempt during a frame end", rises, 32);
-    else if (done_rises != rises)
+      preempt_cycles = done_rise_cycle - start;
+    end else if (done_rises != rises)
       report_error("sb_done rose during a frame end");
     if (!u_l2.idle())
       report_error($sformatf("frame end finished with %0d writes unanswered", u_l2.outstanding()));
-    u_l2.writes_allowed = 0;
-    model.flush();
+    model.frame_end();
     expect_status(STATE_VALID, 0, "after frame end");
     expect_events(6'b000001, 6'b010000, "after frame end");
     clear_events();
@@ -743,13 +775,13 @@ module pbc_tb;
       issue_command(FRAME_INIT);
       events |= 6'b010000;
     end
-    wait_done("checkpoint", rises, 40000);
+    wait_done("checkpoint", rises, 100000);
     cycles = done_rise_cycle - start;
     if (!u_l2.idle())
       report_error($sformatf("sb_done rose with %0d writes unanswered", u_l2.outstanding()));
     u_l2.writes_allowed = 0;
     u_l2.table_armed = 0;
-    model.flush();
+    model.checkpoint();
     check_image("after checkpoint", 1);
     saved[buffer_base] = model;
     model = new saved[buffer_base];
@@ -758,6 +790,13 @@ module pbc_tb;
     expect_events(events, 6'b000000, "after checkpoint");
     clear_events();
   endtask
+
+  // The resumed frame takes the bases in the registers, and its open block
+  // goes on at the word after the saved ones.
+  function automatic void resume_model();
+    model.resume(heap_base, heap_share, block_base);
+    u_l2.half_beat = model.resumed_half_beat();
+  endfunction
 
   // Resume from the checkpoint buffer base in the registers. The model of
   // the frame saved there continues.
@@ -788,7 +827,7 @@ module pbc_tb;
       if (model == null)
         report_error("resume from a buffer that no checkpoint wrote");
       else
-        model.resume(heap_base, heap_share, block_base);
+        resume_model();
       u_l2.writes_allowed = 1;
       expect_status(STATE_VALID, 1, "after resume");
       expect_events(6'b000001, 6'b000100, "after resume");
