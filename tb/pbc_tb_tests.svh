@@ -20,6 +20,84 @@
     clear_events();
   endtask
 
+  // One 2x2 rectangle on every origin of even column and row, so that every
+  // tile of the 64 x 32 grid has an entry.
+  function automatic void push_every_tile();
+    int unsigned origins [$];
+    for (int i = 0; i < 512; i++)
+      origins.push_back(i);
+    origins.shuffle();
+    foreach (origins[i])
+      record_queue.push_back(make_record(2 * (origins[i] % 32), 2 * (origins[i] / 32), 1, 1));
+  endfunction
+
+  function automatic bit covers(bit [127:0] record, int unsigned x, int unsigned y);
+    return (x == record[37:32] || (record[43] && x == record[37:32] + 1)) &&
+           (y == record[42:38] || (record[44] && y == record[42:38] + 1));
+  endfunction
+
+  // Records on one rectangle, one every two cycles. Each read-modify-write
+  // of a combining line must merge into the line that the one before it
+  // wrote, which has not reached the macro yet, or an entry is lost.
+  task automatic peak_rate_run(int unsigned x, int unsigned y, bit wide, bit tall, int unsigned count);
+    longint unsigned start;
+    record_gap = 1;
+    record_gap_random = 0;
+    record_cycles.delete();
+    log_records = 1;
+    repeat (count)
+      record_queue.push_back(make_record(x, y, wide, tall));
+    start = cycle;
+    while (record_cycles.size() < count && cycle - start < 4 * count + 100)
+      step();
+    log_records = 0;
+    record_gap = 0;
+    if (record_cycles.size() < count)
+      report_error($sformatf("peak rate on (%0d, %0d): %0d of %0d records taken", x, y, record_cycles.size(), count));
+    else if (record_cycles[count - 1] - record_cycles[0] != 2 * (count - 1))
+      report_error($sformatf("peak rate on (%0d, %0d): %0d records took %0d cycles, expected %0d", x, y, count,
+                             record_cycles[count - 1] - record_cycles[0], 2 * (count - 1)));
+    step(8);
+  endtask
+
+  // A core reset alone in mid-traffic. The tiler withdraws its offers once
+  // ingress is closed, and the frame is lost.
+  task automatic core_reset_alone(int unsigned length);
+    longint unsigned start;
+    logic [31:0]     value;
+    core_rst_n = 0;
+    u_l2.core_reset_begin();
+    record_queue.delete();
+    words_to_send = 0;
+    step(4);
+    ingress_closed = 1;
+    model = null;
+    prim_valid = 0;
+    vtx_valid = 0;
+    step(length);
+    core_rst_n = 1;
+    start = cycle;
+    value = 32'h1 << CORE_RESET;
+    while (value[CORE_RESET] && cycle - start < 4000)
+      read_register(STATUS, value);
+    if (value[CORE_RESET])
+      report_error($sformatf("STATUS 0x%08h: core still in reset %0d cycles after the release", value, cycle - start));
+    if (!u_l2.idle())
+      report_error($sformatf("core out of reset with %0d link transfers open", u_l2.outstanding()));
+    expect_status(STATE_VALID, 0, "after a core reset");
+    expect_events(6'b000000, 6'b111111, "after a core reset");
+    u_l2.zero_strobe_allowed = 0;
+  endtask
+
+  // Beats that a frame wrote in the 16 MB window of another context's base.
+  function automatic int unsigned writes_in_window(int frame, longint unsigned base);
+    int unsigned total = 0;
+    foreach (u_l2.memory.writer[key])
+      if (u_l2.memory.writer[key] == frame && (key << 5) >> 24 == base >> 24)
+        total++;
+    return total;
+  endfunction
+
   task automatic print_workload_share(longint unsigned beats, longint unsigned cycles);
     $display("write channel: %0.3f beats a cycle; model: %0d full lines, %0d evicted lines, %0d link lines",
              real'(beats) / real'(cycles), model.full_lines, model.evicted_lines, model.link_lines);
@@ -169,23 +247,65 @@
   // FRAME END
   task automatic test_frame_end();
     longint unsigned bursts;
+    int unsigned     hot_x;
+    int unsigned     hot_y;
+    int unsigned     stale;
+    bit [127:0]      kept [$];
+    pbc_reference    first;
 
     reset_all();
+    set_link(64, 100);
+    configure(64, 32, region(1), 16, region(2), region(3));
+    frame_init();
+
+    // one tile, then one 2x2 rectangle on it, at the peak rate
+    hot_x = $urandom % 20;
+    hot_y = $urandom % 10;
+    peak_rate_run(hot_x, hot_y, 0, 0, 24);
+    peak_rate_run(hot_x, hot_y, 1, 1, 24);
+    for (int i = 0; i < 12; i++) begin
+      record_queue.push_back(make_record(hot_x, hot_y, i % 2, i % 2));
+      record_queue.push_back(make_record(hot_x + 1, hot_y + 1, 0, 0));
+    end
+    wait_tiler("back to back on one tile", 2000);
+
     set_link(64, 90);
     record_gap_random = 2;
     word_gap_random = 1;
-    configure(20 + $urandom % 45, 10 + $urandom % 23, region(1), 16, region(2), region(3));
-    frame_init();
     traffic(800, 1100, 30000);
     expect_block_status();
     frame_end();
+    first = model;
 
-    // a frame with nothing in it writes nothing
+    // Stale lists: the next frame on the same heap, with a smaller grid and
+    // no primitive on the hot tile, must end every list of its grid and
+    // write nothing outside it.
+    write_grid(20 + $urandom % 40, 10 + $urandom % 20);
+    frame_init();
+    push_mixed_records(600);
+    foreach (record_queue[i])
+      if (!covers(record_queue[i], hot_x, hot_y))
+        kept.push_back(record_queue[i]);
+    record_queue = kept;
+    words_to_send = 200;
+    wait_tiler("frame over stale lists", 30000);
+    frame_end();
+    stale = 0;
+    for (int t = 0; t < 2048; t++)
+      if (t % 64 < grid_width && t / 64 < grid_height && model.count[t] == 0 && first.count[t] != 0)
+        stale++;
+    $display("stale lists: %0d tiles of the %0d x %0d grid had a list in the frame before and no entry now",
+             stale, grid_width, grid_height);
+    if (model.count[64 * hot_y + hot_x] != 0 || stale == 0)
+      report_error("the frame over stale lists has an entry on the hot tile or no stale list");
+
+    // an empty frame writes one terminator for each tile of its grid
     bursts = u_l2.burst_count;
     frame_init();
     frame_end();
-    if (u_l2.burst_count != bursts)
-      report_error($sformatf("an empty frame wrote %0d bursts", u_l2.burst_count - bursts));
+    if (u_l2.burst_count - bursts != grid_width * grid_height)
+      report_error($sformatf("an empty frame of %0d x %0d tiles wrote %0d bursts", grid_width, grid_height,
+                             u_l2.burst_count - bursts));
 
     // vertex words alone, an odd count, so the last beat is half filled
     frame_init();
@@ -207,36 +327,84 @@
 
   // CHECKPOINT
   // Every list open, L2 latency 400 with no back-pressure. The figure leaves
-  // out the L2's response time at each of the two waits.
+  // out the L2's response time at each of the two waits. Context A is
+  // preempted in the middle of a primitive block and resumed after another
+  // context has run with its own bases, once after that context's frame end
+  // and once after a core reset.
   task automatic test_checkpoint();
-    int unsigned     origins [$];
     longint unsigned cycles;
     longint signed   figure;
+    longint unsigned heap_a;
+    longint unsigned blocks_a;
+    longint unsigned buffer_a;
+    longint unsigned heap_b;
+    longint unsigned blocks_b;
+    longint unsigned buffer_b;
+    longint unsigned regions_b [3];
+    int              frame_a;
 
     reset_all();
     set_link(400, 100);
-    configure(64, 32, region(1), 32, region(2), region(3));
+    heap_a = region(1);
+    blocks_a = region(2);
+    buffer_a = region(3);
+    heap_b = region(4);
+    blocks_b = region(5);
+    buffer_b = region(6);
+    configure(64, 32, heap_a, 32, blocks_a, buffer_a);
     frame_init();
-    for (int i = 0; i < 512; i++)
-      origins.push_back(i);
-    origins.shuffle();
-    foreach (origins[i])
-      record_queue.push_back(make_record(2 * (origins[i] % 32), 2 * (origins[i] / 32), 1, 1));
+    frame_a = model.frame;
+    push_every_tile();
     push_random_records(700, 0, 63, 0, 31);
-    words_to_send = 900 + $urandom % 200;
+    words_to_send = 2 * 256 + 101;
     wait_tiler("filling every list", 20000);
     for (int t = 0; t < 2048; t++)
       if (model.count[t] == 0)
         report_error($sformatf("tile %0d has no entry before the checkpoint", t));
+    expect_block_status();
 
     checkpoint(cycles);
     figure = longint'(cycles) - 2 * longint'(u_l2.latency);
     $display("checkpoint: %0d cycles from preempt to sb_done, L2 latency %0d", cycles, u_l2.latency);
     $display("FIGURE checkpoint_cycles %0d", figure);
 
-    resume(1);
-    traffic(300, 400, 20000);
+    // context B, whose vertex words pass through the buffers that held block 2
+    configure(24 + $urandom % 40, 8 + $urandom % 24, heap_b, 16, blocks_b, buffer_b);
+    frame_init();
+    traffic(400, 600, 20000);
     frame_end();
+
+    // A again from its own bases: block 2 goes on at word 101
+    write_grid(1 + $urandom % 64, 1 + $urandom % 32);
+    write_heap(heap_a, 32);
+    write_block_base(blocks_a);
+    write_checkpoint_base(buffer_a);
+    resume(1);
+    expect_block_status();
+    traffic(300, 155 + 256 + 63, 20000);
+    expect_block_status();
+    checkpoint(cycles);
+
+    // context B again, cut short by a core reset; A resumes at word 63 of block 4
+    configure(16 + $urandom % 48, 8 + $urandom % 24, heap_b, 16, blocks_b, buffer_b);
+    frame_init();
+    push_mixed_records(2000);
+    words_to_send = 2000;
+    step(1500);
+    core_reset_alone(40);
+    write_heap(heap_a, 32);
+    write_block_base(blocks_a);
+    write_checkpoint_base(buffer_a);
+    ingress_closed = 0;
+    resume(1);
+    expect_block_status();
+    traffic(300, 101, 20000);
+    frame_end();
+    regions_b = '{heap_b, blocks_b, buffer_b};
+    foreach (regions_b[i])
+      if (writes_in_window(frame_a, regions_b[i]) != 0)
+        report_error($sformatf("context A wrote %0d beats in the window of context B's base 0x%010h",
+                               writes_in_window(frame_a, regions_b[i]), regions_b[i]));
   endtask
 
   // PREEMPT
@@ -271,7 +439,7 @@
       report_error("resume not busy after the register write");
     write_checkpoint_base(first_buffer);
     u_l2.writes_allowed = 1;
-    model.resume(heap_base, heap_share, block_base);
+    resume_model();
     checkpoint(cycles);
     u_l2.reads_allowed = 0;
     if (u_l2.read_beats.size() != 513)
@@ -282,10 +450,21 @@
     traffic(400, 500, 20000);
     checkpoint(cycles, 1);
 
-    // during a frame end: it waits, then completes at once with no state
+    // In the cycle after a frame end is taken, with every list of the grid
+    // open: the checkpoint waits for the frame end and then completes at
+    // once. The count leaves out the L2's response time at the frame end's
+    // wait.
     resume(1);
+    push_every_tile();
     traffic(300, 300, 20000);
+    set_link(400, 100);
     frame_end(1);
+    $display("preempt during a frame end: %0d cycles from the preempt to sb_done, %0d less the L2 latency of %0d",
+             preempt_cycles, longint'(preempt_cycles) - longint'(u_l2.latency), u_l2.latency);
+    if (longint'(preempt_cycles) - longint'(u_l2.latency) > 4000)
+      report_error($sformatf("preempt during a frame end took %0d cycles beside the L2 latency, more than 4000",
+                             longint'(preempt_cycles) - longint'(u_l2.latency)));
+    set_link(48, 85);
 
     // in the cycle of a record and a word handshake
     frame_init();
@@ -336,7 +515,7 @@
     u_l2.core_reset_begin();
     record_queue.delete();
     words_to_send = 0;
-    step(3);
+    step(4);
     ingress_closed = 1;
     model = null;
     record_queue.push_back(make_record(5, 6, 1, 1));
@@ -395,7 +574,7 @@
     step(500);
 
     cfg_rst_n = 0;
-    step(4);
+    step(6);
     cfg_reset_checking = 1;
     step(16);
     cfg_reset_checking = 0;
