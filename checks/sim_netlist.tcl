@@ -3,6 +3,11 @@ set output_dir $::env(CHECK_OUT)
 set chain_count 16
 set flop_delay_ns 0.05
 
+proc stop {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
 set_thread_count 2
 file mkdir $output_dir
 read_db $database
@@ -16,10 +21,6 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # CHAINS
 # Each chain is followed back from scan_out[i] to scan_in[i] through buffers,
 # inverters and scan flops. Every SDFH flop and every inverter inverts.
-proc stop {message} {
-    puts "FAIL: $message"
-    exit 1
-}
 
 set chain_lines {}
 set on_chain 0
@@ -85,9 +86,11 @@ close $chain_file
 # NETLIST
 # The physical-only cells have no function and are left out.
 set physical {}
-foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-        lappend physical [$master getName]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
     }
 }
 set raw [file join $output_dir netlist_raw.v]
@@ -96,8 +99,8 @@ write_verilog -remove_cells $physical $raw
 # SIMULATION COPY
 # The kit has Verilog models for the RVT cells alone, so LVT and SLVT cells
 # take the RVT model of the same function. Every flop output gets a small
-# delay, because the cells have none and a zero-delay clock tree would let a
-# flop behind more buffers sample its neighbour's new value.
+# delay, because the cells have none. Without it a flop deeper in the clock
+# tree samples its neighbor's new value, and chains lose bits.
 set handle [open $raw]
 set text [read $handle]
 close $handle
