@@ -50,7 +50,7 @@ Reference model
 The model (class ``pbc_reference``) holds one frame: the configuration that
 frame init or resume took, the entries and primitive count of every tile, the
 combining lines of each bank, the overflow blocks taken by each bank, and the
-vertex words of every closed primitive block. The tiler driver passes it
+primitive block beats that the frame must have written. The tiler driver passes it
 every record and word in the cycle of its handshake, so the model sees each
 bank's updates in acceptance order, as the block does.
 
@@ -61,7 +61,9 @@ predicts it exactly:
   for its owner is appended, and the line is written when it holds seven.
 - An entry for another tile evicts the line, which is written as it is, and
   opens a new line at that tile's tail.
-- Frame end and checkpoint write every held line, and resume starts with none.
+- Frame end and checkpoint write every held line and end the list of every
+  tile of the grid with a terminator, also a tile with no entry. Resume
+  starts with no held line.
 - Opening a line at data slot 14 of a block takes the bank's next overflow
   block at once. When the share is used up the list is marked overflowed at
   that moment, entries that still fit the open line are stored, and later
@@ -69,6 +71,15 @@ predicts it exactly:
 - An overflowed tile that has no open line leaves the combining line to its
   owner. The specification does not say this, so no run makes such a tile
   meet another tile on one line.
+
+The model keeps every word of the open primitive block and the first word
+``S`` from which the block may still be written (0, or the word count that a
+resume restored). Filling the block, a checkpoint and a frame end each write
+words ``S`` to the last one taken into an image of expected beats, a beat at
+an odd ``S`` on its upper half alone and a half-filled last beat with a zero
+upper word. A checkpoint keeps the block open and a frame end ends it, so a
+block of a resumed frame can be written in two or three pieces, and in two
+block bases when the resume took a new one.
 
 Which overflow block a list gets depends on the order in which lines open and
 close in the bank, so the model does not predict block numbers. The image
@@ -81,19 +92,20 @@ Image check
 After every frame end and checkpoint the bench compares the whole image that
 the frame wrote:
 
-- Every list with a non-zero count is walked from line 0 of block ``t``. Each
-  data line must carry its own slot, the owner's tag, the predicted count and
-  the predicted entries, with unused words zero. A link line must lead to a
-  fresh block of the bank's share, and the terminator must follow the last
-  data line (in the link slot for an overflowed list).
-- Every closed primitive block must hold its words in order, with a zero
-  upper half in a half-filled last beat.
+- The list of every tile of the grid is walked from line 0 of block ``t``.
+  Each data line must carry its own slot, the owner's tag, the predicted
+  count and the predicted entries, with unused words zero. A link line must
+  lead to a fresh block of the bank's share, and the terminator must follow
+  the last data line (in the link slot for an overflowed list). A tile with
+  no entry must have a terminator in line 0 that this frame wrote, so a list
+  left by an earlier frame on the same heap fails.
+- Every primitive block beat that the frame wrote must match the model's
+  expected beats on the halves that its writes defined.
 - After a checkpoint, all 2,048 pointer entries must equal the model: the tail
   is the slot where the walk found the terminator (16 times the tile number
   for an empty list), then the overflowed flag and the count. The header must
-  hold the identifier, the next block number, the words of the block that the
-  checkpoint closed, the four overflow counts and the grid, with every other
-  bit zero.
+  hold the identifier, the current block number and its word count, the four
+  overflow counts and the grid, with every other bit zero.
 - Every beat that the frame wrote must belong to a list, a block or one of the
   frame's checkpoint buffers. The L2 model tags each beat with the frame that
   wrote it last, so two frames in one run are checked apart.
@@ -108,11 +120,14 @@ an AR request, to the response) and the chance of ``AWREADY``, ``WREADY``,
 can answer one chosen write response or read beat with SLVERR. On every
 transfer it checks:
 
-- ID 0, size 5, burst INCR, 32-byte alignment, no 4 KB crossing, and a length
-  of 1, 2, 3, 4 or 16 beats;
+- ID 0, size 5, burst INCR, 32-byte alignment, no 4 KB crossing, a length
+  of 1, 2, 3, 4 or 16 beats, and a burst of 2 to 4 beats inside one aligned
+  128-byte group;
 - W beats paired with AW requests in order (a beat may come first), and
   ``WLAST`` on exactly the last beat of each burst;
-- ``WSTRB`` all ones, except during a core reset;
+- ``WSTRB`` all ones, except during a core reset and on the beat that holds
+  the first word of a resumed block at an odd word, where it must be
+  0xFFFF0000;
 - valid held until ready, with a stable payload, on AW, W and AR;
 - ``AWVALID``, ``WVALID`` and ``ARVALID`` low after every rising edge at
   which ``m_axi_aresetn`` is low;
@@ -125,10 +140,10 @@ The bench also checks that every write has its response when ``sb_done``
 rises and when a frame end ends, and that a resume reads each of the 513
 buffer beats exactly once.
 
-During a core reset the block must close every burst it has begun. A beat
-that is valid when the reset is asserted, or that the W register loads at the
-first edge after it, may still carry data, because AXI4 forbids changing it.
-Every later beat must have ``WSTRB`` zero. An AW request is accepted in the
+During a core reset the block must close every burst it has begun. The core
+units enter reset at the third or fourth edge after the pin falls, so a beat
+taken up to the fifth edge, or valid then, may still carry data, because AXI4
+forbids changing it. Every later beat must have ``WSTRB`` zero. An AW request is accepted in the
 same way, and any later AW request during the reset is an error, unless W
 beats sent ahead of it wait for it.
 
@@ -155,22 +170,35 @@ Runs
        outside the grid), one rectangle 110 times beside another so that all
        four banks cross a block boundary at the same record, checkpoint of
        each frame, resume of the first with another grid in the register,
-       resume of the second with a new primitive block base, frame ends. A
+       resume of the second with a new primitive block base (its open block
+       goes on there from the saved word), frame ends. A
        phase of records back to back under heavy back-pressure (``WREADY``
        15%) fills every queue, and the second frame's checkpoint runs with
        ``WREADY`` at 5%.
    * - ``frame_end``
-     - Frame end after traffic, an empty frame (no write at all), and a frame
-       of 301 vertex words alone.
+     - 24 records on one tile and 24 of a 2x2 rectangle on it, each run taken
+       at one record every two cycles (checked from the handshakes), then
+       mixed traffic and frame end. A second frame on the same heap with a
+       smaller grid and no record on that tile, so that its lists and many
+       others are stale. An empty frame (one terminator for each tile of the
+       grid and nothing else), and a frame of 301 vertex words alone.
    * - ``checkpoint``
-     - Every one of the 2,048 lists open, partial and full lines, L2 latency
-       400, no back-pressure. Prints ``checkpoint_cycles``, then resume, more
-       traffic and frame end.
+     - Context A with every one of the 2,048 lists open, partial and full
+       lines and block 2 at 101 words, L2 latency 400, no back-pressure.
+       Prints ``checkpoint_cycles``. Context B with its own bases and grid,
+       vertex words and frame end. A's bases written back and A resumed at
+       word 101 (``BLOCK_STATUS``), traffic and a second checkpoint at word 63
+       of block 4. B again, cut by a core reset in mid-traffic, then A's bases
+       and resume at word 63, traffic and frame end. A must write nothing in
+       B's address windows.
    * - ``preempt``
      - Preempt during frame init and during resume (the checkpoint waits),
-       during a checkpoint and during a frame end (ignored, ``IGNORED``), in
-       the cycle of a record and a word handshake, and with the state-valid
-       flag clear (``sb_done`` within 16 cycles, no write).
+       during a checkpoint (ignored, ``IGNORED``), in the cycle of a record and
+       a word handshake, and with the state-valid flag clear (``sb_done``
+       within 16 cycles, no write). A preempt in the first busy cycle of a
+       frame end with every list of the 64 x 32 grid open waits for it and
+       completes with no write; it must take at most 4,000 cycles to
+       ``sb_done`` beside the L2 latency of 400 (printed, not a figure).
    * - ``core_reset``
      - Core reset in mid-burst with responses outstanding at latency 300;
        ``COMMAND`` and ``EVENTS`` writes get SLVERR; release with a preempt
@@ -209,7 +237,7 @@ Runs
        then a normal frame.
 
 Every run has a watchdog of 400,000 cycles and a limit on every wait. The
-twelve runs take about 2.5 s of CPU together in Verilator.
+twelve runs take about 4 s of CPU together in Verilator.
 
 Readings of the specification
 -----------------------------
@@ -224,6 +252,12 @@ expect an integrator to rely on:
 - ``BIST_RUNNING`` rises once every earlier write has its response, within
   3,000 cycles of ``START`` at an L2 latency of 300.
 - The reserved bits of the checkpoint header are zero.
+- The ports show no sign of a command before ``sb_busy`` rises, so a preempt
+  "one cycle after a frame end is taken" is raised in the first cycle in
+  which ``sb_busy`` is high.
+- After ``core_rst_n`` falls, ``prim_ready`` and ``vtx_ready`` must be low from
+  the fourth edge on, and the AXI4-Lite ready outputs from the third
+  ``cfg_clk`` edge after ``cfg_rst_n`` falls.
 
 Coverage and mutants
 --------------------
@@ -233,15 +267,23 @@ the mutants that sign-off draws (26 of 30 over all modules, 14 of 20 in
 control logic). A surviving mutant is answered with a better test, never a
 weaker check.
 
-Sign-off judges both only when every run passes, and the ``workload`` run
-fails today (see the pending list). With the other eleven runs, coverage
-passes with seven items unreached, three of them the BIST compare-fail
-branches of the wrappers, which need a faulty macro. The same eleven runs
-catch 26 of 30 mutants over all modules and 19 of 20 in control logic. The
-survivors are a clock gate of the BIST result registers, the shift of the
-last entry of one bank queue, the wait of a BIST start for responses and one
-bit of a bank's save-credit test, none of which any run has shown to change an
-output.
+The twelve runs catch 26 of 30 mutants over all modules and 19 of 20 in
+control logic. The survivors are a clock gate of the BIST result registers,
+the shift of the last entry of one bank queue, the wait of a BIST start for
+responses, one bit of a bank's save-credit test and the reset value of the
+BIST flag in one combining-line wrapper, none of which any run has shown to
+change an output.
+
+Coverage is judged only when every run passes in the coverage build, and the
+``workload`` run fails there (see the pending list). The instrumented build
+draws another record stream, which gives 1.967 tile updates a cycle with
+``prim_ready`` low in 329 of the 4,000 measured cycles. The plain build passes
+at seed 1 only, and seeds 2 to 6 give 1.955 to 2.000 with ``prim_ready`` low
+in 337 to 1,855 cycles, so the throughput goal is not yet held with margin.
+With the other eleven runs, coverage reaches 99.3% of lines and 99.0% of
+branches. Among the items unreached are the BIST compare-fail branches of the
+three wrappers, which need a faulty macro, and the withdrawal of an AW
+request at a core reset.
 
 Figures
 -------
