@@ -200,7 +200,9 @@ today.
        write-out buffer during an eviction burst is never made up; the peak
        workload gives about 1.94 to 1.96 tile updates a cycle.
      - serious
-     - Open: see the bench's pending list and the bank note.
+     - The write-out buffer holds eight lines, which rides out the eviction
+       bursts of the peak workload (2.0 tile updates a cycle with
+       ``prim_ready`` high); the outline was derived again for its area.
      - ``workload`` and the goal ``bench_tile_updates_per_cycle``
    * - DR-25
      - A checkpoint closed the open primitive block early and a resume went on
@@ -214,3 +216,52 @@ today.
        strobes off when the word is odd).
      - ``checkpoint`` (a preempt in mid-block, then another context, then the
        resume)
+   * - DR-26
+     - A read and the merged write of a combining line both need the
+       macro's one port. If the write waits for a free edge, the next read
+       of the same line returns the old contents, and two records in a row on
+       one tile lose the first entry and its count.
+     - serious
+     - Held by the read-write-read-write schedule: the merged line is
+       written at the edge after its read, and a read of the same line in
+       that cycle takes the one-entry forward, not the macro output.
+     - RTL assertion in ``tile_bank`` (the forward is taken whenever a line
+       is owed to the macro); ``frame_end`` (a run of records on one tile
+       and on one 2x2 rectangle at the peak rate)
+   * - DR-27
+     - The reset synchronizer's second stage falls at any moment of the
+       cycle and fed the synchronous resets directly, so some registers could
+       take a core reset one cycle before others (a W data path and its beat
+       counter could split mid-burst and hang the L2).
+     - serious
+     - Two plain flops resample the assertion in each synchronizer, and
+       only their output reaches the domain.
+     - reset structure check on the synthesized and the final netlist
+       (``make signoff``), which fails on the synchronizer without them
+   * - DR-28
+     - Resume could use the bases of the last frame init rather than those
+       of the resumed context, for instance after another context ran a
+       frame init, or after a core reset.
+     - moderate
+     - Already met: a resume takes the heap, block and checkpoint bases from
+       the registers when it is accepted, and the grid from the header.
+       Firmware writes the context's bases before it issues the resume.
+     - ``checkpoint`` (checkpoint, another context's frame, resume with the
+       first bases written back; and a resume after a core reset)
+   * - DR-29
+     - A tile with no primitive in a frame got no terminator, so a reader
+       walking it from its fixed first block found an earlier frame's lines.
+     - serious
+     - Frame end and checkpoint write a terminator at the tail of every
+       tile inside the grid, empty tiles included.
+     - ``frame_end`` (a second frame on the same heap without a primitive
+       in tiles that the first frame filled)
+   * - DR-30
+     - A preempt one cycle after a frame-end command with every list open
+       was feared to run the whole sweep a second time, about 5,100 cycles.
+     - moderate
+     - Already met: the preempt waits for the frame end, which clears the
+       state-valid flag, so the checkpoint then completes at once with no
+       write.
+     - ``preempt`` (preempt one cycle after a frame end on a 64 x 32 grid,
+       cycles to ``sb_done`` checked against 4,000)
