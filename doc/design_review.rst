@@ -200,9 +200,9 @@ today.
        write-out buffer during an eviction burst is never made up; the peak
        workload gives about 1.94 to 1.96 tile updates a cycle.
      - serious
-     - The write-out buffer holds eight lines, which rides out the eviction
-       bursts of the peak workload (2.0 tile updates a cycle with
-       ``prim_ready`` high); the outline was derived again for its area.
+     - Open. The write-out buffer holds eight lines (the outline was
+       derived again for their area), which gives 2.0 at the bench's seed 1
+       but 1.955 to 2.000 at seeds 2 to 6 and 1.967 in the coverage build.
      - ``workload`` and the goal ``bench_tile_updates_per_cycle``
    * - DR-25
      - A checkpoint closed the open primitive block early and a resume went on
