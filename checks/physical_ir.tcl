@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] physical_setup.tcl]
 read_libraries TT
 read_db [final_database]
 set block [ord::get_db_block]
+require_clock_tree
 read_functional_constraints
 puts "parasitics [load_parasitics]"
 set activity [apply_activity]

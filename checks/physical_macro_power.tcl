@@ -3,13 +3,7 @@ source [file join [file dirname [info script]] physical_setup.tcl]
 read_libraries TT
 read_db [final_database]
 set block [ord::get_db_block]
-
-# Without the tree one net carries each clock to every sink, with a slew of
-# nanoseconds, and the power analysis caps the clock activity accordingly.
-set fanout [largest_clock_fanout $block]
-if {$fanout > $tree_fanout_limit} {
-    stop "no clock tree: one net drives $fanout clock pins"
-}
+require_clock_tree
 read_functional_constraints
 puts "parasitics [load_parasitics]"
 set activity [apply_activity]

@@ -131,6 +131,16 @@ proc clock_tree_built {} {
     return [expr {[largest_clock_fanout [ord::get_db_block]] <= $::tree_fanout_limit}]
 }
 
+# Clock arrivals and power need the tree. Without it one net carries each
+# clock to every sink with a slew of nanoseconds, the power analysis caps the
+# clock activity on it, and its driver takes the whole net's power.
+proc require_clock_tree {} {
+    set fanout [largest_clock_fanout [ord::get_db_block]]
+    if {$fanout > $::tree_fanout_limit} {
+        stop "no clock tree: one net drives $fanout clock pins"
+    }
+}
+
 # CONSTRAINTS AND PARASITICS
 # The functional mode, with propagated clocks once the tree is built.
 proc read_functional_constraints {} {

@@ -4,21 +4,13 @@ read_libraries SS
 read_db [final_database]
 set block [ord::get_db_block]
 
-# Within one interface the registers that capture or launch its ports may
-# differ in clock arrival by at most this much. The tiler ports leave about
-# 280 ps inside the block at the slow corner, and the pin-to-register path
-# (input buffer, a gate and setup) takes about 90 ps of it. A spread of 60 ps
-# costs at most that much on one side of the interface, as the clock spread
-# between macros and registers in the bank read cycle does, and keeps more
-# than 100 ps of margin on the tightest port. The same bound serves the other
-# interfaces, whose budgets leave more inside.
+# Registers of one interface may differ in clock arrival by at most the 60 ps
+# that the bank read cycle allows between macros and registers. On the tiler
+# ports, which leave about 280 ps inside at the slow corner, that keeps over
+# 100 ps beside the pin-to-register path of about 90 ps.
 set spread_limit_ps 60.0
 
-# TREE
-set fanout [largest_clock_fanout $block]
-if {$fanout > $tree_fanout_limit} {
-    stop "no clock tree: one net drives $fanout clock pins"
-}
+require_clock_tree
 read_functional_constraints
 puts "parasitics [load_parasitics]"
 
