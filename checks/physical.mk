@@ -3,9 +3,10 @@
 # routed database. The including Makefile keeps its own default goal.
 PHYSICAL_GOAL := $(.DEFAULT_GOAL)
 
-PHYSICAL_DB ?= build/flow/results/asap7/pbc/base/6_final.odb
-PHYSICAL_PLACED ?= build/flow/place.odb
-PHYSICAL_FLOORPLAN ?= build/flow/floorplan.odb
+PHYSICAL_FLOW ?= $(or $(FLOW_BUILD),build/flow)
+PHYSICAL_DB ?= $(PHYSICAL_FLOW)/results/asap7/pbc/base/6_final.odb
+PHYSICAL_PLACED ?= $(PHYSICAL_FLOW)/place.odb
+PHYSICAL_FLOORPLAN ?= $(PHYSICAL_FLOW)/floorplan.odb
 PHYSICAL_ACTIVITY ?=
 
 # The measured peak-workload power for the IR check is sign-off's power figure,

@@ -50,16 +50,21 @@ proc input_file {variable default} {
     return [file normalize $path]
 }
 
+set flow_build [file join $project_root build flow]
+if {[info exists ::env(FLOW_BUILD)]} {
+    set flow_build [file normalize $::env(FLOW_BUILD)]
+}
+
 proc final_database {} {
-    return [input_file PHYSICAL_DB [file join $::project_root build flow results asap7 pbc base 6_final.odb]]
+    return [input_file PHYSICAL_DB [file join $::flow_build results asap7 pbc base 6_final.odb]]
 }
 
 proc placed_database {} {
-    return [input_file PHYSICAL_PLACED [file join $::project_root build flow place.odb]]
+    return [input_file PHYSICAL_PLACED [file join $::flow_build place.odb]]
 }
 
 proc floorplan_database {} {
-    return [input_file PHYSICAL_FLOORPLAN [file join $::project_root build flow floorplan.odb]]
+    return [input_file PHYSICAL_FLOORPLAN [file join $::flow_build floorplan.odb]]
 }
 
 # A second database beside the one that the session works on
