@@ -85,9 +85,10 @@ foreach interface $interfaces {
     set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
     puts $report [format "%-10s %9d %9.1f %9.1f %9.1f  %s" $label [dict size $registers] \
         [lindex $earliest 0] [lindex $latest 0] $spread [lindex $latest 1]]
-    dict for {name inst} $gates {
-        puts $report [format "%-10s %9s %9.1f %9s %9s  %s" "" "gate" \
-            [get_property [clock_pin $inst] arrival_max_rise] "" "" $name]
+    if {[dict size $gates] > 0} {
+        set arrivals [lsort -real [lmap inst [dict values $gates] {get_property [clock_pin $inst] arrival_max_rise}]]
+        puts $report [format "%-10s %9s %9.1f %9.1f %9s  %d clock gates, not judged" "" "" \
+            [lindex $arrivals 0] [lindex $arrivals end] "" [llength $arrivals]]
     }
     if {$spread > $spread_limit_ps} {
         fail [format "%s: clock arrival spreads %.1f ps over %d registers, from %s to %s, at most %.0f ps" \
