@@ -1,10 +1,4 @@
 # NETLIST CHECKS
-# Scan shift through every chain and a four-state reset run, both in Icarus on
-# the netlist written from the final database, and the reset assertion
-# structure of the synthesized and the final netlist.
-# The including Makefile keeps its own default goal.
-CHECKS_SIM_GOAL := $(.DEFAULT_GOAL)
-
 CHECKS_SIM_DB ?= build/flow/results/asap7/pbc/base/6_final.odb
 CHECKS_SIM_SYNTH ?= build/flow/results/asap7/pbc/base/1_2_yosys.v
 CHECKS_SIM_BUILD := build/checks_sim
@@ -14,6 +8,9 @@ CHECKS_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
     asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 CHECKS_SIM_MACROS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v tb/macros/fakeram_256x128.v
+
+# The including Makefile keeps its own default goal.
+CHECKS_SIM_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: checks-sim check-scan check-reset-x check-reset-structure \
     check-scan-bad check-reset-x-bad check-reset-structure-bad
