@@ -112,8 +112,12 @@ always @(posedge clk) begin
   end
 end
 
+// The response codes are reset too, so that no AXI4-Lite output is unknown
+// after reset, even while its valid is low.
 always @(posedge clk) begin
-  if (write_fire) begin
+  if (reset) begin
+    write_error <= 1'b0;
+  end else if (write_fire) begin
     write_error <= write_refused;
   end
 end
@@ -272,7 +276,14 @@ clock_gate u_read_gate (
 
 always @(posedge read_clock) begin
   read_data <= read_value;
-  read_error <= ~read_mapped;
+end
+
+always @(posedge clk) begin
+  if (reset) begin
+    read_error <= 1'b0;
+  end else if (read_fire) begin
+    read_error <= ~read_mapped;
+  end
 end
 
 assign s_axil_arready = read_ready;
