@@ -65,3 +65,85 @@ two streams in three still let a bank fall behind, so the margin is thin.
 
 Not checked: timing of the eight-line netlist after placement, and the
 gate-level runs with it.
+
+Eight lines on other record streams
+-----------------------------------
+
+With eight lines the ``workload`` run passes at seed 1 but fails on most other
+record streams, and sign-off reseeds the bench. At commit 0cd1d23 we traced
+every bank's read slots, buffer and landing entries and the write channel in
+a copy of the bench, over seeds 1 to 40. No RTL was changed by this run.
+
+.. list-table:: ``workload``, eight lines, round-robin port (commit 0cd1d23)
+   :header-rows: 1
+
+   * - seeds
+     - pass
+     - lowest figure
+   * - 1 to 20
+     - 7
+     - 1.955 (seed 2)
+   * - 1 to 40
+     - 14
+     - 1.943 (seed 21)
+
+What we found:
+
+- A bank fills while the others still hold lines. At the first lost slot of
+  seed 2 the four buffers held 5, 8, 3 and 3 lines. The port serves the
+  banks in turn, one line each every eight cycles beside the builder's
+  bursts, so the bank that makes more lines in a stretch fills alone.
+- The port's latency is not the limit. The write channel was idle in about
+  210 of the 4,000 window cycles, with lines waiting in about 175 of them,
+  but in only 3 to 6 of them were four or more lines in the buffers.
+- Once the backlog is shared out, the channel itself is short. With 32
+  lines a bank and the fullest bank served first, every stream passes, and
+  the peak backlog (buffers, line registers and landing entries) is 19 to 61
+  lines over the four banks, 61 at seed 2.
+- A bank has a slack of about one read slot in the window. One or two lost
+  slots a bank already lower ``prim_ready`` at seeds 21 and 31.
+
+We then tried changes that fit in a few flops:
+
+.. list-table:: ``workload``, eight lines, streams that pass
+   :header-rows: 1
+
+   * - port and bank
+     - seeds 1 to 20
+     - seeds 1 to 40
+     - seed 2
+   * - round robin (the RTL)
+     - 7
+     - 14
+     - 1.955
+   * - fullest bank first, backlog registered in the bank and at the port
+     - 14
+     - 27
+     - 1.974
+   * - the same, with the bank's backlog seen combinationally
+     - 14
+     - 27
+     - 1.974
+   * - fullest first, and a full line kept in its combining line while the
+       buffer holds a line, to leave with the tile's next entry
+     - 19
+     - 37
+     - 1.985
+   * - the same, and a read starting without a free entry when it will send
+       no line (an ideal shadow of the line macro)
+     - 19
+     - 37
+     - 1.987
+
+Serving the fullest bank first takes about 35 flops; keeping full lines takes
+one flop a bank and leaves the image unchanged, but writes a full line later
+than the interface specification says. Together they hold every stream but
+2, 21 and 31 of 40, and the ideal shadow adds nothing. With full lines kept,
+seed 2 still needs 13 lines a bank at its peak, three more than the buffer,
+line register and landing entries hold. That is about 3,100 flops for the four
+banks, or some twelve more queue entries a bank to ride out the lost slots,
+both far above the flops the outline has room for. The RTL therefore stays as
+it was and the workload miss stays open.
+
+Not checked: the coverage build and the gate-level runs with these changes,
+and their timing.
