@@ -71,3 +71,31 @@ set routing_adjustment 0.25
 set peak_power_mw 75.0                      ;# top of the typical-corner estimate
 set ir_power_scale 1.25
 set ir_limit_pct 3.0
+
+# CLOCK TREE
+set gate_fanout 16                         ;# flops behind one clock gate copy
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# one for each macro clock pin (25 fF)
+set macro_clock_lead 20.0                   ;# ps, macros clocked ahead of their registers
+set macro_tap_reach 25.0                    ;# um from the macro clock pin to the tree net
+set balance_buffer BUFx2_ASAP7_75t_L        ;# delay steps ahead of the cfg_clk tree
+set balance_tolerance 8.0                   ;# ps between the two trees' mean latencies
+set setup_margin 5.0                        ;# ps
+set hold_margin 5.0                         ;# ps
+
+# ROUTING
+# Global-route capacity held back on each layer. M2 shares its tracks with the
+# rails and the cell pins' access, so it keeps most in hand.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set congestion_iterations 100
+set route_threads 8
+set route_end_iteration 64
+set antenna_rounds 3
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires around them.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set empty_macro_layouts {fakeram.*}         ;# the kit ships no layout for these

@@ -1,0 +1,317 @@
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir [file join $build_dir reports]
+source [file join $flow_dir report_timing.tcl]
+
+# PARASITICS
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, away from the
+# registers that they talk to. Their clock pins leave the net now and are hung
+# on the register tree once it is built. Their registers are found first,
+# while the macros are still timed.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_registers [$inst getName] [macro_registers [get_cells [$inst getName]]]
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    [$inst findITerm clk] disconnect
+}
+
+# CLOCK GATE SPLITTING
+# A gate that drives hundreds of flops sits at the top of its own subtree, so
+# its enable is checked a whole subtree earlier than the flops that launch it.
+# Each gate is cloned until every copy drives at most gate_fanout flops of one
+# compact group, and each copy is placed at its group's centre and sized up
+# to drive its group without a tree of its own. The tree then reaches the
+# copies as leaves, one gate delay ahead of the flops.
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set groups [split_by_location $loads $gate_fanout]
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    set index 0
+    foreach group $groups {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block "[$gated getName]_split_$index"]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr gate_copies
+        }
+        incr index
+    }
+}
+utl::report "Clock gates: $gate_copies copies added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# CLOCK TREES
+# Only the two roots after the clock muxes get a tree. The gate copies drive
+# their flops directly.
+set root_nets {}
+foreach mux {u_core_clock_mux/_4_ u_cfg_clock_mux/_4_} {
+    lappend root_nets [[[$block findInst $mux] findITerm Y] getNet]
+}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -clk_nets [lmap net $root_nets {$net getName}] -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# UNGATED TREE NETS
+# Every net of the core_clk tree above the clock gates: the root, the trunk and
+# the leaves of the registers that are not gated.
+proc ungated_tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc net_distance {net x y} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        if {$found} {
+            lappend xs $px
+            lappend ys $py
+        }
+    }
+    set dx [expr {max(0, max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]))}]
+    set dy [expr {max(0, max([tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys]))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc driver_latency {net} {
+    set driver [$net getFirstOutput]
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    return [sta::time_sta_ui [pin_latency $pin core_clk slow]]
+}
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own, fed from the ungated tree net near its
+# clock pin whose latency plus that buffer comes nearest the mean of the
+# macro's own registers, less a small lead. The lead gives the read cycle a
+# little time and the macro inputs' 50 ps hold some relief. A second pass
+# takes the buffer's measured delay and moves the taps that missed.
+proc tree_latencies {root} {
+    ::clock_arrival::measure core_clk
+    set latencies {}
+    foreach net [ungated_tree_nets $root] {
+        dict set latencies $net [driver_latency $net]
+    }
+    return $latencies
+}
+
+proc choose_tap {inst target delay latencies} {
+    global dbu macro_tap_reach
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set best ""
+    foreach reach [list $macro_tap_reach [expr {2 * $macro_tap_reach}] [expr {8 * $macro_tap_reach}]] {
+        dict for {net latency} $latencies {
+            if {[string match macro_clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
+                continue
+            }
+            if {[net_distance $net $pin_x $pin_y] > $reach * $dbu} {
+                continue
+            }
+            set error [expr {abs($latency + $delay - $target)}]
+            if {$best eq "" || $error < [lindex $best 1]} {
+                set best [list $net $error]
+            }
+        }
+        if {$best ne ""} {
+            return [lindex $best 0]
+        }
+    }
+}
+
+# A buffer between a tree net and some of its loads, placed at x y (um) and
+# legalized later.
+proc add_clock_buffer {name master net loads x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+set latencies [tree_latencies [lindex $root_nets 0]]
+set macro_targets {}
+set macro_index 0
+foreach inst $macros {
+    set times {}
+    foreach register [dict get $macro_registers [$inst getName]] {
+        set register_pin [get_pins -quiet -of_objects $register -filter "is_clock==1"]
+        if {$register_pin ne "" && [dict exists $register_pins $register_pin]} {
+            lappend times [sta::time_sta_ui [dict get $register_pins $register_pin slow]]
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $macro_clock_lead}]
+    set net [choose_tap $inst $target 25.0 $latencies]
+
+    # The buffer goes just outside the macro's pin edge.
+    set clock_iterm [$inst findITerm clk]
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {([$box xMin] - 3 * $dbu) / double($dbu)}]
+    } else {
+        set buffer_x [expr {([$box xMax] + 3 * $dbu) / double($dbu)}]
+    }
+    set buffer [add_clock_buffer macro_clkbuf_$macro_index $macro_clock_buffer $net [list $clock_iterm] \
+        $buffer_x [expr {$pin_y / double($dbu)}]]
+    dict set macro_targets $inst [list $target $buffer]
+    incr macro_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set latencies [tree_latencies [lindex $root_nets 0]]
+set moves {}
+dict for {inst value} $macro_targets {
+    lassign $value target buffer
+    set input [[$buffer findITerm A] getNet]
+    set actual [sta::time_sta_ui [pin_latency [get_pins [$inst getName]/clk] core_clk slow]]
+    set delay [expr {$actual - [dict get $latencies $input]}]
+    if {abs($actual - $target) > $balance_tolerance} {
+        lappend moves [list $buffer [choose_tap $inst $target $delay $latencies]]
+    }
+}
+foreach move $moves {
+    lassign $move buffer net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+}
+estimate_parasitics -placement
+::clock_arrival::measure core_clk
+dict for {inst value} $macro_targets {
+    lassign $value target buffer
+    set actual [sta::time_sta_ui [pin_latency [get_pins [$inst getName]/clk] core_clk slow]]
+    utl::report [format "%s: target %.1f ps, clocked at %.1f ps from %s" [$inst getName] $target $actual \
+        [[[$buffer findITerm A] getNet] getName]]
+}
+utl::report "Macro taps moved in the second pass: [llength $moves]"
+
+# CFG_CLK AGAINST CORE_CLK
+# The configuration tree is small and comes out far earlier than the core
+# tree. Buffers go in at its root, after the clock mux, until the two means
+# agree at the slow corner. That also balances them in shift, where scan_clk
+# reaches both muxes together.
+set cfg_root [lindex $root_nets 1]
+for {set step 0} {$step < 40} {incr step} {
+    set core_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
+    set cfg_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure cfg_clk] 2] slow]]
+    if {$core_mean - $cfg_mean < $balance_tolerance} {
+        break
+    }
+    lassign [[$cfg_root getFirstOutput] getAvgXY] found root_x root_y
+    set loads [lsearch -all -inline -not [$cfg_root getITerms] [$cfg_root getFirstOutput]]
+    add_clock_buffer cfg_balance_$step $balance_buffer $cfg_root $loads \
+        [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]
+    estimate_parasitics -placement
+}
+utl::report [format "cfg_clk balanced with %d buffers: core %.1f ps, cfg %.1f ps" $step $core_mean $cfg_mean]
+global_connect
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The SDC now takes the port budgets from the mean register arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_flow_constraints
+
+# REPAIR
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_pin_swap -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file [file join $report_dir cts_tree.txt]
+report_stage_timing cts
+
+save_stage cts
