@@ -3,12 +3,13 @@
 SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: test bench mutants model synth floorplan place early check-floorplan ir-floorplan ci ci-steps flow-ci clean
+.PHONY: test bench mutants model synth floorplan place cts grt route eco finish handoff early check-floorplan ir-floorplan \
+    signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -21,8 +22,31 @@ model:
 
 # FLOW
 
-synth floorplan place early check-floorplan ir-floorplan:
+synth floorplan place cts grt route eco finish handoff early check-floorplan ir-floorplan:
 	$(FLOW) $@
+
+# SIGN-OFF
+# The whole flow from a clean checkout, the sign-off run in every mode, and
+# the project's own checks on the final database, each with its bad case.
+# Every part runs even when an earlier one fails; the summary line counts them.
+signoff:
+	@passed=0; failed=0; \
+	for step in finish handoff signoff-run own-checks own-checks-bad; do \
+	  echo "=== sign-off step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== sign-off step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
+
+own-checks: check-physical checks-sim
+
+own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad
+
+include checks/checks.mk
+include checks/physical.mk
 
 # CI
 
