@@ -1,7 +1,7 @@
 Floorplan of pbc
 ================
 
-``pbc`` is placed flat on a 283.5 x 170.1 um die, with the 14 macros in a
+``pbc`` is placed flat on a 294.3 x 176.58 um die, with the 14 macros in a
 west column and a bank band and the standard cells in the strips and channels
 around them. Power comes in only through bumps on M9, on a grid that runs from
 the M1 rails to fine M8 and M9 straps. Each figure below names the run in
@@ -10,39 +10,44 @@ the M1 rails to fine M8 and M9 straps. Each figure below names the run in
 Outline
 -------
 
-The outline follows from the first synthesis of the full design. We count the
-standard cells after scan replacement, with the taps, and add the macros at
-their LEF size. Utilization is that area over the core, and the target is 53%.
+The outline follows from the synthesis of the frozen RTL (commit 88909bc).
+We count the standard cells after scan replacement, with the taps, and add
+the macros at their LEF size. Utilization is that area over the core, and the
+target is 53%.
 
-.. list-table:: Outline derivation (run ``synth-banks``, run ``place``)
+.. list-table:: Outline derivation (run ``outline-writeout``)
    :header-rows: 1
 
    * - item
      - value
    * - synthesized instances, ``BANKS`` = 4
-     - 65,902, of which 5,867 are ABC buffers that the floorplan removes
+     - 79,082, of which 6,573 are ABC buffers that the floorplan removes
    * - flip-flops
-     - 16,666, all but the four reset synchronizer flops swapped to SDFH
+     - 20,819, all but the four asynchronous reset synchronizer flops
+       swapped to SDFH
    * - standard cells and taps after scan replacement
-     - 10,100 um2
+     - 12,314 um2
    * - macros (8 x 16.72 x 42, 4 x 33.25 x 46.8, 2 x 16.72 x 84 um)
      - 14,651 um2
    * - core at 53%
-     - 46,704 um2
+     - 50,878 um2
    * - die, 5:3
-     - 283.5 x 170.1 um
+     - 294.3 x 176.58 um = 51,967 um2
    * - core, five rows inside the die
-     - 280.8 x 167.4 um = 47,006 um2
+     - 291.6 x 173.88 um = 50,703 um2
    * - utilization at the floorplan
-     - 52.7%
-   * - utilization at placement, with port and repair buffers
-     - 53.5%
+     - 53.2%
 
-The die is exactly 5:3 and both sides are multiples of 0.54 um, so the core
-edges fall on the site and row grid. One step of 0.54 um smaller in the scale
-factor would give 53.7% at the floorplan, one step larger 51.7%. The flow reports
-the outline that 53% would need on every floorplan run, so a change of the RTL
-before freeze shows at once.
+The die is exactly 5:3 and both sides are multiples of 0.54 um times 5 and 3,
+so the core edges fall on the site and row grid. One step of 0.54 um smaller
+in the scale factor would give 54.2% at the floorplan, one step larger 52.2%.
+The flow reports the outline that 53% would need on every floorplan run.
+
+The first outline, 283.5 x 170.1 um, was derived from the design with four
+write-out lines a bank (10,100 um2 of standard cells). Eight lines a bank
+(review row DR-24) and the later RTL changes added about 4,100 flops and
+raised utilization at that outline to 57.4%, so the outline was derived
+again.
 
 ``BANKS`` stays at 4. At 2 the design synthesizes to 43,163 instances (3,702
 ABC buffers), against 65,902 at 4, and the 50,000 of the specification lies
@@ -68,11 +73,11 @@ size and the settings, so the plan moves with the outline.
      - vertex ingress along the north half of the west edge, the two block
        buffers, record ingress and tile expansion in the south-west
    * - bank band
-     - x 52 to 280.8, y 18 to 112.4
-     - four bank tiles of 57.2 um, each with its pointer and combining macros
+     - x 52 to 291.6, y 18 to 112.4
+     - four bank tiles of 59.9 um, each with its pointer and combining macros
        and the bank logic in its channels
    * - north strip
-     - y 112.4 to 167.4
+     - y 112.4 to 173.9
      - memory port, staging FIFO and table beat assembly under the AXI4 pins
    * - south strip
      - y 0 to 18

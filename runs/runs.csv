@@ -4,3 +4,4 @@ place-scan-enable,placement,+1 with scan_en held; -278 with scan_en freed,"-918,
 floorplan-ir,floorplan,,,,,,"24,752 cells, taps and macros",floorplan-ir.rst
 place,detailed placement,0 (-25.2 before repair),0 (-908 before repair),+13.2 with ideal clocks,not routed,not routed,"25,139, 53.5% of the core",place.rst
 bank-writeout,floorplan,,,,,,"26,968 cells, taps and macros with eight write-out lines (57.4%); reverted",bank-writeout.rst
+outline-writeout,detailed placement,0 (worst slack +8.6),0,,not routed,not routed,"27,410, 54% of the core",outline-writeout.rst
