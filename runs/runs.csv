@@ -5,3 +5,4 @@ floorplan-ir,floorplan,,,,,,"24,752 cells, taps and macros",floorplan-ir.rst
 place,detailed placement,0 (-25.2 before repair),0 (-908 before repair),+13.2 with ideal clocks,not routed,not routed,"25,139, 53.5% of the core",place.rst
 bank-writeout,floorplan,,,,,,"26,968 cells, taps and macros with eight write-out lines (57.4%); reverted",bank-writeout.rst
 outline-writeout,detailed placement,0 (worst slack +8.6),0,,not routed,not routed,"27,410, 54% of the core",outline-writeout.rst
+cts-gates,clock tree,-57.6 (-162 before repair; stock tree -229),-380,met with 7984 hold buffers (stock tree stopped at 15319),,,"26,281, 56% of the core",cts-gates.rst
