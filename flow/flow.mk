@@ -1,7 +1,11 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 PROJECT_ROOT := $(abspath .)
-BUILD := $(PROJECT_ROOT)/build/flow
+# FLOW_BUILD moves every stage's database and reports (a trial beside the
+# main build); the Tcl stages read the same variable.
+FLOW_BUILD ?= build/flow
+BUILD := $(abspath $(FLOW_BUILD))
+export FLOW_BUILD
 FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/pbc/$(FLOW_VARIANT)
 NETLIST := $(RESULTS)/1_2_yosys.v
@@ -20,7 +24,8 @@ RTL := $(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture
+.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
+    cts grt route eco finish handoff check-gds-bad picture-route
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -54,6 +59,66 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	test -f $@ -a $@ -nt $(BUILD)/floorplan.odb
 
+# CLOCK TREE
+ROUTE_COMMON := $(COMMON) flow/report_timing.tcl
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(ROUTE_COMMON)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	test -f $@ -a $@ -nt $(BUILD)/place.odb
+
+# ROUTING
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/grt.tcl $(ROUTE_COMMON)
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+	test -f $@ -a $@ -nt $(BUILD)/cts.odb
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb flow/drt.tcl $(COMMON)
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
+	test -f $@ -a $@ -nt $(BUILD)/grt.odb
+
+# ECO
+# Runs on every build. With nothing to repair it saves the routed database
+# unchanged.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_COMMON)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	test -f $@ -a $@ -nt $(BUILD)/route.odb
+
+# FILL, FINAL DATABASE AND GDS
+FINAL := $(RESULTS)/6_final.odb
+finish: $(FINAL)
+
+$(FINAL): $(BUILD)/eco.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
+	mkdir -p $(RESULTS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+	grep -q "^GDS CHECK PASS" $(LOGS)/finish.log
+	test -f $@ -a $@ -nt $(BUILD)/eco.odb
+
+# The GDS check must fail against the DEF of the bad case, which names
+# another design and leaves out cells and vias.
+check-gds-bad: $(FINAL)
+	! $(or $(PYTHON_EXE),python3) flow/check_gds.py --def tests/cases/bad_final.def --gds $(RESULTS)/6_final.gds \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $(LOGS)/check_gds_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/check_gds_bad.log
+
+# HAND-OFF VIEWS
+# Netlist, abstract, SPEF and SDC in one session, then the timing model of
+# each corner in a session of its own.
+HANDOFF := $(BUILD)/handoff
+handoff: $(HANDOFF)/pbc_fast.lib
+
+$(HANDOFF)/pbc_fast.lib: $(FINAL) flow/views.tcl flow/timing_model.tcl $(COMMON)
+	mkdir -p $(HANDOFF)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_slow.log
+	VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_fast.log
+	ls -l $(HANDOFF)
+
 # CHECKS
 early: $(BUILD)/place.odb
 	signoff run signoff/pbc.toml -j 8 --early $(BUILD)/place.odb --out $(BUILD)/early
@@ -80,3 +145,8 @@ picture: $(BUILD)/place.odb
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_FILE=$(BUILD)/reports/place_large.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
 	convert $(BUILD)/reports/place_large.png -resize 900x -colors 64 $(BUILD)/reports/place.png
+
+picture-route: $(FINAL)
+	PICTURE_DB=$(FINAL) PICTURE_FILE=$(BUILD)/reports/route_large.png PICTURE_ROUTING=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
+	convert $(BUILD)/reports/route_large.png -resize 900x -colors 64 $(BUILD)/reports/route.png

@@ -7,6 +7,13 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 
+# The routed picture shows signal and clock wires. The supply straps stay
+# hidden, since M8 and M9 would cover everything else.
+if {[info exists ::env(PICTURE_ROUTING)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
+
 # Standard cells are drawn only when a row is a few pixels high, so the
 # picture is taken large and scaled down afterwards.
 set die [[ord::get_db_block] getDieArea]

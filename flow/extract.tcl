@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(EXTRACT_DB)
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners take the same
+# SPEF. This runs in a session of its own, because extraction drops the
+# router's patches from the database in memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
