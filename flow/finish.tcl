@@ -7,7 +7,13 @@ set results_dir [file join $build_dir results asap7 pbc base]
 file mkdir $results_dir
 
 # FILL
-filler_placement $fill_cells
+set fill_masters {}
+foreach vt $vt_flavours {
+    foreach cell $fill_cells {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 

@@ -96,6 +96,7 @@ set antenna_rounds 3
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires around them.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires around them. Each threshold flavour takes its own fillers, since
+# the rows carry the flavour's implant.
+set fill_cells {FILLER FILLERxp5}
 set empty_macro_layouts {fakeram.*}         ;# the kit ships no layout for these
