@@ -6,3 +6,4 @@ place,detailed placement,0 (-25.2 before repair),0 (-908 before repair),+13.2 wi
 bank-writeout,floorplan,,,,,,"26,968 cells, taps and macros with eight write-out lines (57.4%); reverted",bank-writeout.rst
 outline-writeout,detailed placement,0 (worst slack +8.6),0,,not routed,not routed,"27,410, 54% of the core",outline-writeout.rst
 cts-gates,clock tree,-57.6 (-162 before repair; stock tree -229),-380,met with 7984 hold buffers (stock tree stopped at 15319),,,"26,281, 56% of the core",cts-gates.rst
+route,detailed route,-28.3 extracted (-37.1 at global route),-114,-9.7 at FF (40 endpoints),0,0,"26,339, 56% of the core",route.rst
