@@ -78,8 +78,16 @@ Setup came out 9 ps better than at global route. The clock latencies fell
 with extraction (core mean 360 ps at the slow corner, was 403 at global
 route), and the configuration tree now reads 45 ps later than the core tree
 (405 ps), against 25 ps at global route. The balance is set with placement
-estimates, and the hold misses are on paths into the configuration
-registers.
+estimates. The hold misses are of three kinds:
+
+- ``m_axi_rdata`` into the memory port's read data registers (up to -9.7 ps
+  at the fast corner), which are clocked later than the mean arrival that the
+  input budget counts from;
+- sequencer status into the configuration read data (up to -6.7 ps at the
+  slow corner), where the late configuration tree adds to the hold
+  requirement;
+- ``scan_in[15]`` into the first flop of the configuration chain, and a few
+  single paths into pointer macro inputs and scan inputs, under 3 ps.
 
 Fill and GDS
 ------------
