@@ -84,6 +84,11 @@ reason = "a primitive record uses bits 44:0; bits 127:45 are reserved and ignore
 
 [[allow]]
 what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word at a word address, and the byte lanes of a write are chosen by WSTRB"
+
+[[allow]]
+what = "unread_input"
 names = ["m_axi_bid", "m_axi_rid", "m_axi_rlast"]
 reason = "every burst uses one ID and responses return in order, and the read beats are counted, so the IDs and RLAST carry nothing"
 
