@@ -5,7 +5,7 @@ read_db [final_database]
 set block [ord::get_db_block]
 require_clock_tree
 read_functional_constraints
-puts "parasitics [load_parasitics]"
+load_parasitics
 set activity [apply_activity]
 puts "activity $activity"
 set bumps_file [input_file PHYSICAL_BUMPS [file join $flow_dir bumps.txt]]

@@ -163,15 +163,51 @@ proc routed_nets {} {
     return $routed
 }
 
+# The extracted parasitics reach the timer only through a SPEF file.
 proc load_parasitics {} {
     source [file join $::platform_dir setRC.tcl]
     if {[routed_nets] > 0} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-        return "extracted from the routed wires"
+        set spef [file join $::report_dir [string map {" " _} [string tolower $::check_name]].spef]
+        write_spef $spef
+        read_spef $spef
+        set source "extracted from the routed wires"
+    } else {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        set source "estimated from placement"
     }
-    estimate_parasitics -placement
-    return "estimated from placement"
+
+    # Only drivers without a load (unread inputs, dummy clock loads) may be
+    # left without parasitics.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        stop "cannot read the parasitic annotation"
+    }
+    set loaded {}
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set driver [get_pins -quiet $name]
+        if {$driver ne ""} {
+            set net [get_nets -quiet -of_objects $driver]
+        } else {
+            set net [get_nets -quiet $name]
+        }
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded] > 0} {
+        stop "[llength $loaded] loaded nets have no parasitics, the first driven by [lindex $loaded 0]"
+    }
+    puts "parasitics $source, left off $unannotated drivers without a load"
+    return $source
 }
 
 # ACTIVITY

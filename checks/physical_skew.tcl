@@ -12,7 +12,7 @@ set spread_limit_ps 60.0
 
 require_clock_tree
 read_functional_constraints
-puts "parasitics [load_parasitics]"
+load_parasitics
 
 # PORT REGISTERS
 # interface, inputs, outputs
