@@ -43,12 +43,31 @@ if {$failing > 0} {
         }
     }
 
+    # Setup is repaired by sizing and threshold swaps alone: new buffers
+    # would need the global routes of their nets, which a routed database
+    # no longer holds (RSZ-0074). Hold buffers go in at the load pins.
     remove_fillers
     set_routing_layers -signal $routing_layers -clock $clock_routing_layers
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-        -skip_pin_swap -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    # Only new and resized cells may move: the others are locked while the
+    # placement is legalized, so that few routed nets lose their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     set touched [dict create]
@@ -84,8 +103,29 @@ if {$failing > 0} {
     global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
     global_connect
 
+    # The router can stop on a pin without an access point (DRT-1231) on a
+    # net that was not touched, next to a cell that moved. That net loses its
+    # wires too, and the route starts again.
     set drc_report [file join $report_dir eco_drc.rpt]
-    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {tee -variable ::route_output [list detailed_route -output_drc $drc_report \
+            -droute_end_iter $route_end_iteration -verbose 1]}]
+        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $::route_output]
+        if {!$failed} {
+            break
+        }
+        if {$attempt == 4 || [llength $blocked] == 0} {
+            save_stage eco_failed
+            utl::error FLW 61 "the ECO route stopped (attempt $attempt)"
+        }
+        foreach {match pin} $blocked {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                utl::report "ECO: wires of [[$iterm getNet] getName] removed for $pin"
+            }
+        }
+    }
     set handle [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle

@@ -1,0 +1,269 @@
+Clock tree and routing of pbc
+=============================
+
+``pbc`` has two functional clock trees, one below each clock mux, and a
+third clock that only borrows them: ``scan_clk`` enters both muxes and runs
+down the same trees in shift. The trees are built after placement by
+``flow/cts.tcl``, then the design is routed on M2 to M7 by ``flow/grt.tcl``
+and ``flow/drt.tcl``, filled and streamed by ``flow/finish.tcl``. Each figure
+below names the run in ``runs/`` that produced it.
+
+Clock gates
+-----------
+
+Synthesis leaves 134 clock gates (``ICGx1`` behind the ``clock_gate``
+wrapper), and nearly every flop sits behind one: 15,500 of the 16,500 core
+flops, up to 322 behind a single gate. With the tree builder's own handling,
+each gate got a subtree of four or five levels, so a gate's clock pin was
+some 170 ps ahead of the flops that launch its enable. The enables missed
+setup by up to 229 ps, and the spread of the register latencies made 12,956
+hold misses, mostly on the scan shift paths (run ``cts-gates``).
+
+The stage therefore splits every gate before the tree is built:
+
+- the flops of a gate are cut in halves along the longer side of their
+  bounding box until no group holds more than 16;
+- each group gets its own copy of the gate, with the same enable, test enable
+  and clock, placed at the group's centre;
+- every copy is ``ICGx4`` (LVT), strong enough to drive 16 flops without a
+  buffer.
+
+The tree builder is then given only the two root nets after the clock muxes
+(``-clk_nets``). The gate copies are leaves of the root tree, next to the
+flops that are not gated, and a gate's enable is checked only one gate delay
+ahead of its flops. The 134 gates became about 1,270.
+
+Trees
+-----
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), where the
+tree runs, in place of the platform's average. Buffers are LVT ``BUFx12``,
+``BUFx8`` and ``BUFx4``, with a ``BUFx12`` root.
+
+.. list-table:: Register clock latency, mean of early and late (ps, run ``cts-gates``)
+   :header-rows: 1
+
+   * - clock, corner
+     - min
+     - 5%
+     - mean
+     - 95%
+     - max
+   * - ``core_clk``, slow
+     - 342
+     - 367
+     - 403
+     - 427
+     - 460
+   * - ``core_clk``, fast
+     - 199
+     - 217
+     - 236
+     - 258
+     - 281
+   * - ``cfg_clk``, slow
+     - 411
+     - 412
+     - 428
+     - 434
+     - 435
+   * - ``cfg_clk``, fast
+     - 228
+     - 229
+     - 239
+     - 245
+     - 245
+
+The figures are from the global-route parasitics. The stock tree, with the
+gates at the top of their own subtrees, had a mean of 553 ps at the slow
+corner.
+
+``cfg_clk``
+~~~~~~~~~~~
+
+``cfg_clk`` is divided from ``core_clk`` outside the block and edge-aligned
+at the pins, and paths between the two domains are timed in one core cycle,
+so the two trees must end at the same latency. The configuration tree has 171
+flops and comes out about 300 ps earlier than the core tree. The stage adds
+``BUFx2`` cells at its root, right after ``u_cfg_clock_mux``, one at a time
+until the two means agree within 8 ps at the slow corner (15 cells). Because
+the cells sit after the mux, the two trees also stay balanced in shift. At
+global route the configuration tree read 25 ps later than the core tree.
+
+Macros
+~~~~~~
+
+The tree builder would put the 14 macros on a tree of their own. Their clock
+pins are disconnected before the tree is built and hung on the register tree
+afterwards:
+
+- the registers of each macro are the startpoints and endpoints of the worst
+  path through each of its pins, found while the macros are still timed;
+- each macro gets its own ``BUFx12`` (its clock pin is 25 fF), placed just
+  outside its pin edge and fed from the ungated tree net within 25 um whose
+  latency plus the buffer comes nearest the mean of those registers, less
+  20 ps;
+- a second pass measures each buffer's delay and moves the taps that missed
+  by more than 8 ps.
+
+The 20 ps lead gives the bank read cycle a little time and the macro inputs'
+50 ps hold requirement some relief. Every macro was clocked within 11 ps of
+its target, that is 11 to 30 ps ahead of the mean of its registers. Against
+single registers the spread is wider, from 54 ps after the macro to 77 ps
+before it at global route, because the register tree itself spreads 60 ps
+between its 5% and 95% points. The 60 ps budget of the bank read cycle holds
+for the mean, not for every register.
+
+Timing repair
+-------------
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+clocks are propagated and the port budgets count from the mean register
+arrival, then slew and setup and hold are repaired with the slow and fast
+corners loaded (5 ps margins).
+
+.. list-table:: Slack (ps) after each stage (runs ``cts-gates`` and ``route``)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow
+     - setup TNS
+     - hold WNS, fast
+     - hold buffers
+   * - tree, before repair
+     - -162
+     - -3,811
+     - -106
+     -
+   * - tree, after repair
+     - -57.6
+     - -380
+     - met
+     - 7,984
+   * - global route, after repair
+     - -37.1
+     - -184
+     - -0.7
+     - 125 more
+
+The eight endpoints that stay negative are the enables of the record and
+vertex skid clock gates in ``u_ingress``, which take ``prim_valid`` and
+``vtx_valid`` straight from the pins after the tiler's 610 ps. The gate's
+clock pin is one gate delay ahead of the mean register arrival that the
+budget counts from, and the enable logic does not fit in what is left. A
+registered enable in the RTL would remove the path.
+
+The hold buffers are mostly on the scan shift paths, where neighbouring
+flops of one chain sit on different gate copies.
+
+Routing
+-------
+
+Signals and clocks use M2 to M7, and cell pins on M1. M8 and M9 hold only the
+power grid, which is not touched after the floorplan. Global routing holds
+back part of each layer's capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - adjustment
+     - usage at global route (run ``route``)
+   * - M2
+     - 0.50
+     - 33.2%
+   * - M3
+     - 0.35
+     - 33.9%
+   * - M4
+     - 0.20
+     - 26.4%
+   * - M5
+     - 0.20
+     - 20.2%
+   * - M6
+     - 0.15
+     - 17.7%
+   * - M7
+     - 0.15
+     - 2.7%
+
+M2 shares its tracks with the rails and with the access to the cells' M1
+pins, so it keeps the most in hand. The global router found no overflow after
+one extra iteration. An overflow stops ``grt.tcl`` with the congestion map in
+``build/flow/reports/grt_congestion.rpt`` and the database saved as
+``grt_failed.odb``.
+
+Timing is repaired again with the global-route parasitics. The technology LEF
+of the kit has no antenna rules and no diode cell, so ``check_antennas``
+finds nothing; a violation would stop the stage.
+
+Detailed routing runs on 8 threads for at most 64 iterations. Router markers,
+antenna violations or open nets stop ``drt.tcl`` with the database saved as
+``route_failed.odb``.
+
+ECO
+---
+
+``flow/eco.tcl`` runs on every build. It extracts the routed database in a
+session of its own (extraction drops the router's patches from the database
+in memory), reads the SPEF at both corners and counts the failing endpoints.
+With nothing failing, the routed database is saved unchanged as ``eco.odb``.
+Otherwise a round runs:
+
+- setup is repaired by sizing and threshold swaps only, because a new buffer
+  needs the global route of its net, which the routed database no longer
+  holds (RSZ-0074); hold buffers go in at the load pins;
+- every cell that kept its master is locked while the placement is
+  legalized, so only new and resized cells move;
+- every net whose pins changed or moved loses its wires, and those nets are
+  routed again, globally and in detail;
+- when the router stops on a pin without an access point (DRT-1231), which
+  happens on untouched nets next to a moved cell, that pin's net loses its
+  wires as well and the route starts again, up to four times.
+
+Router markers or open nets stop the stage with ``eco_failed.odb``.
+
+Fill and GDS
+------------
+
+``flow/finish.tcl`` fills every row with ``FILLER`` cells (no decap, since
+decap cells placed after routing can break spacing to the wires), connects
+the supplies again and writes ``6_final.odb``, the netlist and the DEF. The
+GDS is streamed by ``flow/stream.py`` with KLayout: the kit's layer map,
+every LEF given by absolute path (the kit's ``.lyt`` names its technology
+LEF relative to the DEF, and a DEF streamed from elsewhere loses its vias
+with only a warning), and the standard cells' layouts merged in. The kit
+ships no layout for the fakeram macros, which stay empty cells.
+
+``flow/check_gds.py`` then holds the GDS to the DEF: one top cell named
+``pbc``, every component by master, every signal via by via name, the layout
+inside the die, and shapes on M1, M2, M4, M7, M9, V1, V6 and V8.
+``make -f flow/flow.mk check-gds-bad`` runs the same check against
+``tests/cases/bad_final.def`` and passes only when the check fails.
+
+Hand-off views
+--------------
+
+``make -f flow/flow.mk handoff`` writes into ``build/flow/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``pbc.v``
+     - netlist without fill and taps
+   * - ``pbc.lef``
+     - abstract
+   * - ``pbc.sdc``
+     - the functional mode, propagated clocks
+   * - ``pbc.spef``
+     - parasitics with the kit's extraction rules
+   * - ``pbc_slow.lib``, ``pbc_fast.lib``
+     - timing models
+
+Each timing model is written in a session with its corner alone, since with
+several corners loaded every view gets the slow clock-to-output. The model is
+written from the hand-off SDC without ``set_driving_cell``, because the
+writer would count the clock port's driving cell into every arc.
