@@ -87,8 +87,14 @@ so the two trees must end at the same latency. The configuration tree has 171
 flops and comes out about 300 ps earlier than the core tree. The stage adds
 ``BUFx2`` cells at its root, right after ``u_cfg_clock_mux``, one at a time
 until the two means agree within 8 ps at the slow corner (15 cells). Because
-the cells sit after the mux, the two trees also stay balanced in shift. At
-global route the configuration tree read 25 ps later than the core tree.
+the cells sit after the mux, the two trees also stay balanced in shift.
+
+The balance rests on estimated wires. The core tree's long wires come out
+faster once extracted, and after detailed routing the configuration tree read
+45 ps later than the core tree (405 against 360 ps, run ``route``). The ECO
+stage therefore measures both trees on the extracted database and takes out
+one delay cell next to the mux for every cell delay of that difference
+(three on run ``route``).
 
 Macros
 ~~~~~~
@@ -208,8 +214,10 @@ ECO
 ``flow/eco.tcl`` runs on every build. It extracts the routed database in a
 session of its own (extraction drops the router's patches from the database
 in memory), reads the SPEF at both corners and counts the failing endpoints.
-With nothing failing, the routed database is saved unchanged as ``eco.odb``.
-Otherwise a round runs:
+With nothing failing and the two trees balanced, the routed database is
+saved unchanged as ``eco.odb``. Otherwise a round runs:
+
+- the surplus delay cells of the ``cfg_clk`` root chain are removed;
 
 - setup is repaired by sizing and threshold swaps only, because a new buffer
   needs the global route of its net, which the routed database no longer

@@ -25,13 +25,37 @@ proc violations {} {
     return $failing
 }
 
+# CFG_CLK BALANCE
+# The clock tree stage balances the two trees on estimated wires, and the core
+# tree's long wires come out faster once extracted. Delay cells of the
+# configuration root chain are taken out here, one for every cell delay by
+# which the configuration tree is late.
+proc clock_means {} {
+    set core [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
+    set cfg [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure cfg_clk] 2] slow]]
+    return [list $core $cfg]
+}
+lassign [clock_means] core_mean cfg_mean
+set chain {}
+for {set index 0} {[$block findInst cfg_balance_$index] ne "NULL"} {incr index} {
+    lappend chain [$block findInst cfg_balance_$index]
+}
+set surplus 0
+if {[llength $chain] >= 2} {
+    set step [expr {[sta::time_sta_ui [pin_latency [get_pins cfg_balance_0/A] cfg_clk slow]]
+        - [sta::time_sta_ui [pin_latency [get_pins cfg_balance_1/A] cfg_clk slow]]}]
+    set surplus [expr {min([llength $chain] - 1, int(round(($cfg_mean - $core_mean) / $step)))}]
+}
+utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; %d delay cells to remove" \
+    $core_mean $cfg_mean [expr {max(0, $surplus)}]]
+
 # REPAIR ROUND
 # Every instance and net is noted before the repair, so that the nets whose
 # pins changed or moved lose their wires and are routed again. The rest of
 # the routing stays.
 set failing [violations]
 utl::report "Endpoints failing with extracted parasitics: $failing"
-if {$failing > 0} {
+if {$failing > 0 || $surplus > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -49,6 +73,22 @@ if {$failing > 0} {
     remove_fillers
     set_routing_layers -signal $routing_layers -clock $clock_routing_layers
     global_route -start_incremental
+
+    # The chain is numbered from the tree end, so its last cells sit next to
+    # the clock mux.
+    for {set index 0} {$index < $surplus} {incr index} {
+        set cell [lindex $chain end-$index]
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -133,12 +173,17 @@ if {$failing > 0} {
         save_stage eco_failed
         utl::error FLW 60 "the ECO route left $drc_count markers or open nets"
     }
-
-    # After a round, slack is estimated from the global routes, since the
-    # extraction no longer holds.
-    estimate_parasitics -global_routing
 }
+save_stage eco
 
 # REPORTS
+# After a round the new database is extracted again for the report.
+if {$failing > 0 || $surplus > 0} {
+    set spef [file join $build_dir eco.spef]
+    exec env EXTRACT_DB=[file join $build_dir eco.odb] EXTRACT_SPEF=$spef \
+        openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+}
 report_stage_timing eco
-save_stage eco
