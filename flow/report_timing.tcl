@@ -14,8 +14,13 @@ proc corner_slack {corner path_delay} {
         incr count
     }
     if {$count == 0} {
-        set end [lindex [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1] 0]
-        set worst [get_property $end slack]
+        set worst ""
+        foreach end [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
     }
     return [list $worst $total $count]
 }
