@@ -45,6 +45,8 @@ own-checks: check-physical checks-sim
 
 own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad
 
+PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
+
 include checks/checks.mk
 include checks/physical.mk
 
