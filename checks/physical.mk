@@ -61,6 +61,10 @@ define physical_fault
 	    || { cat $(PHYSICAL_BAD)/$(1)/fault.log; exit 1; }
 endef
 
+define physical_clean
+	rm -f $(PHYSICAL_BAD)/$(1)/fault.odb
+endef
+
 define physical_expect_fail
 	! $(PHYSICAL_INPUTS) $(2) PHYSICAL_REPORT_DIR=$(PHYSICAL_BAD)/$(1) \
 	    $(PHYSICAL_OPENROAD) checks/physical_$(subst -,_,$(1)).tcl > $(PHYSICAL_BAD)/$(1)/check.log 2>&1
@@ -72,12 +76,14 @@ physical-bad-outline:
 	$(call physical_fault,outline)
 	$(call physical_expect_fail,outline,PHYSICAL_DB=$(PHYSICAL_BAD)/outline/fault.odb)
 	grep -q "^FAIL die is .* not exactly 5:3" $(PHYSICAL_BAD)/outline/check.log
+	$(call physical_clean,outline)
 
 # vtx_valid sits on the south edge.
 physical-bad-pins:
 	$(call physical_fault,pins)
 	$(call physical_expect_fail,pins,PHYSICAL_DB=$(PHYSICAL_BAD)/pins/fault.odb)
 	grep -q "^FAIL vtx_valid (vertex) is on the south edge" $(PHYSICAL_BAD)/pins/check.log
+	$(call physical_clean,pins)
 
 # A pointer macro is turned R180, and an ingress flop sits in its halo.
 physical-bad-macros:
@@ -85,6 +91,7 @@ physical-bad-macros:
 	$(call physical_expect_fail,macros,PHYSICAL_DB=$(PHYSICAL_BAD)/macros/fault.odb)
 	grep -q "^FAIL gen_bank.1.\.u_bank/gen_pointer.1.\.u_pointer_sram/u_macro is R180" $(PHYSICAL_BAD)/macros/check.log
 	grep -q "^FAIL u_ingress/.* lies within 2.0 um of gen_bank.1." $(PHYSICAL_BAD)/macros/check.log
+	$(call physical_clean,macros)
 
 # An M7 VDD strap is gone, and prim_valid runs on M8 as a special wire.
 physical-bad-grid:
@@ -92,18 +99,21 @@ physical-bad-grid:
 	$(call physical_expect_fail,grid,PHYSICAL_DB=$(PHYSICAL_BAD)/grid/fault.odb)
 	grep -q "^FAIL VDD M7: .* 1 removed" $(PHYSICAL_BAD)/grid/check.log
 	grep -q "^FAIL M8 carries .*prim_valid" $(PHYSICAL_BAD)/grid/check.log
+	$(call physical_clean,grid)
 
 # Two cells in five are SLVT.
 physical-bad-vt:
 	$(call physical_fault,vt)
 	$(call physical_expect_fail,vt,PHYSICAL_DB=$(PHYSICAL_BAD)/vt/fault.odb)
 	grep -q "^FAIL SLVT is .* at most 32 % allowed" $(PHYSICAL_BAD)/vt/check.log
+	$(call physical_clean,vt)
 
 # The register behind prim_ready is clocked four hold buffers late.
 physical-bad-skew:
 	$(call physical_fault,skew)
 	$(call physical_expect_fail,skew,PHYSICAL_DB=$(PHYSICAL_BAD)/skew/fault.odb)
 	grep -q "^FAIL tiler: clock arrival spreads .* to u_ingress/record_ready" $(PHYSICAL_BAD)/skew/check.log
+	$(call physical_clean,skew)
 
 # The second block buffer is clocked one cycle in five.
 physical-bad-macro-power:

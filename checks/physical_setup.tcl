@@ -163,14 +163,20 @@ proc routed_nets {} {
     return $routed
 }
 
-# The extracted parasitics reach the timer only through a SPEF file.
+# The extracted parasitics reach the timer only through a SPEF file. It is
+# kept for each database and taken again while it is newer than the database.
 proc load_parasitics {} {
     source [file join $::platform_dir setRC.tcl]
     if {[routed_nets] > 0} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-        set spef [file join $::report_dir [string map {" " _} [string tolower $::check_name]].spef]
-        write_spef $spef
+        set database [final_database]
+        set spef [file join $::project_root build checks_phys parasitics [string map {/ _} $database].spef]
+        if {![file isfile $spef] || [file mtime $spef] <= [file mtime $database]} {
+            file mkdir [file dirname $spef]
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+            write_spef $spef.new
+            file rename -force $spef.new $spef
+        }
         read_spef $spef
         set source "extracted from the routed wires"
     } else {
