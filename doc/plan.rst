@@ -271,3 +271,26 @@ Sizes and margins
 The register and cell counts, the outline and the utilization come from the
 first synthesis and placement and are given, with their runs, in the floorplan
 note.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 88909bc. The outline that 53% utilization gives
+for it is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 294.3 x 176.58 um, 5:3, 51,967 um2
+   * - core
+     - 291.6 x 173.88 um, 50,703 um2
+   * - utilization at the floorplan
+     - 53.2% (12,314 um2 of standard cells and taps, 14,651 um2 of macros)
+
+These figures are read from the floorplan database of run
+``outline-writeout``. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it names that
+reason.
