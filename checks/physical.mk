@@ -8,6 +8,7 @@ PHYSICAL_DB ?= $(PHYSICAL_FLOW)/results/asap7/pbc/base/6_final.odb
 PHYSICAL_PLACED ?= $(PHYSICAL_FLOW)/place.odb
 PHYSICAL_FLOORPLAN ?= $(PHYSICAL_FLOW)/floorplan.odb
 PHYSICAL_ACTIVITY ?=
+PHYSICAL_BUMPS ?= flow/bumps.txt
 
 # The measured peak-workload power for the IR check is sign-off's power figure,
 # once a whole run has given one.
@@ -19,7 +20,7 @@ PHYSICAL_OPENROAD := openroad -no_init -exit -threads 2
 PHYSICAL_CHECKS := outline pins macros grid vt skew macro-power ir
 PHYSICAL_INPUTS = PHYSICAL_DB=$(PHYSICAL_DB) PHYSICAL_PLACED=$(PHYSICAL_PLACED) \
     PHYSICAL_FLOORPLAN=$(PHYSICAL_FLOORPLAN) PHYSICAL_ACTIVITY=$(PHYSICAL_ACTIVITY) \
-    PHYSICAL_PEAK_MW=$(PHYSICAL_PEAK_MW)
+    PHYSICAL_BUMPS=$(PHYSICAL_BUMPS) PHYSICAL_PEAK_MW=$(PHYSICAL_PEAK_MW)
 PHYSICAL_MAKE = $(MAKE) --no-print-directory -f checks/physical.mk $(PHYSICAL_INPUTS)
 
 .PHONY: check-physical check-physical-bad $(addprefix physical-,$(PHYSICAL_CHECKS)) \
