@@ -371,6 +371,11 @@ module pbc_tb;
   logic [1:0]  cfg_held_bresp = 0;
   logic [1:0]  cfg_held_rresp = 0;
   logic [31:0] cfg_held_rdata = 0;
+  // The configuration reset reaches the registers at the second or third
+  // cfg_clk edge after the pin falls. Until then, at power-up, the port's
+  // outputs are not yet defined and are not checked.
+  int unsigned cfg_reset_edges = 0;
+  bit          cfg_port_known = 0;
 
   initial begin
     s_axil_awaddr = 0;
@@ -430,7 +435,11 @@ module pbc_tb;
       #0.1;
 
       // second half: sample what the next rising edge of cfg_clk takes
-      if (!cfg_clk && !shift_phase) begin
+      if (!cfg_clk && !cfg_rst_n && !cfg_port_known) begin
+        cfg_reset_edges++;
+        cfg_port_known = cfg_reset_edges >= 4;
+      end
+      if (!cfg_clk && !shift_phase && cfg_port_known) begin
         cfg_aw_fire = s_axil_awvalid && s_axil_awready;
         cfg_w_fire = s_axil_wvalid && s_axil_wready;
         cfg_ar_fire = s_axil_arvalid && s_axil_arready;
