@@ -218,17 +218,22 @@ With nothing failing and the two trees balanced, the routed database is
 saved unchanged as ``eco.odb``. Otherwise a round runs:
 
 - the surplus delay cells of the ``cfg_clk`` root chain are removed;
-
 - setup is repaired by sizing and threshold swaps only, because a new buffer
   needs the global route of its net, which the routed database no longer
-  holds (RSZ-0074); hold buffers go in at the load pins;
+  holds (RSZ-0074);
+- hold is repaired at a margin of 1 ps, so that only real misses get a
+  buffer (the 5 ps of the earlier stages gave 470 buffers for 40 misses);
 - every cell that kept its master is locked while the placement is
-  legalized, so only new and resized cells move;
-- every net whose pins changed or moved loses its wires, and those nets are
-  routed again, globally and in detail;
-- when the router stops on a pin without an access point (DRT-1231), which
-  happens on untouched nets next to a moved cell, that pin's net loses its
-  wires as well and the route starts again, up to four times.
+  legalized, and each new cell keeps a free site on both sides;
+- the new and changed nets are routed globally, then every signal net loses
+  its wires and the design is routed again in detail on the guides.
+
+Rerouting only the touched nets, and the nets of their neighbours, did not
+work on run ``route``: the router stopped three times on scan pins without an
+access point (DRT-1231), each fixed by removing that net's wires, and then
+stayed at 318 markers for 64 iterations against the old wires (shorts and
+end-of-line spacing where rerouted scan enable nets crossed them). A full
+detailed route on the guides takes about as long as the first one.
 
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 

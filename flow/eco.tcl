@@ -50,21 +50,12 @@ utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; 
     $core_mean $cfg_mean [expr {max(0, $surplus)}]]
 
 # REPAIR ROUND
-# Every instance and net is noted before the repair, so that the nets whose
-# pins changed or moved lose their wires and are routed again. The rest of
-# the routing stays.
 set failing [violations]
 utl::report "Endpoints failing with extracted parasitics: $failing"
 if {$failing > 0 || $surplus > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-        }
     }
 
     # Setup is repaired by sizing and threshold swaps alone: new buffers
@@ -91,10 +82,21 @@ if {$failing > 0 || $surplus > 0} {
     }
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
     # Only new and resized cells may move: the others are locked while the
-    # placement is legalized, so that few routed nets lose their wires.
+    # placement is legalized, so that few routed nets lose their wires. A new
+    # cell keeps a site free on each side, so that it leaves its neighbours'
+    # pins reachable.
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_cells [get_cells [$inst getName]]
+        }
+    }
+    if {[llength $new_cells] > 0} {
+        set_placement_padding -instances $new_cells -left 1 -right 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -110,62 +112,29 @@ if {$failing > 0 || $surplus > 0} {
     }
     check_placement -verbose
 
-    set touched [dict create]
+    # Every signal net loses its wires and the whole design is routed again
+    # on the guides. Rerouting only the touched nets left the router stuck
+    # against the old wires (318 markers after 64 iterations) and stopped it
+    # on pins without an access point (DRT-1231).
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
+        if {![dict exists $before $name]
+                || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            incr changed
         }
     }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set touched $name $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    utl::report "ECO: [dict size $touched] nets to route again"
     global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "ECO: $changed cells changed, every signal net routed again"
     global_connect
 
-    # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that was not touched, next to a cell that moved. That net loses its
-    # wires too, and the route starts again.
     set drc_report [file join $report_dir eco_drc.rpt]
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {tee -variable ::route_output [list detailed_route -output_drc $drc_report \
-            -droute_end_iter $route_end_iteration -verbose 1]}]
-        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $::route_output]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 4 || [llength $blocked] == 0} {
-            save_stage eco_failed
-            utl::error FLW 61 "the ECO route stopped (attempt $attempt)"
-        }
-        foreach {match pin} $blocked {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                utl::report "ECO: wires of [[$iterm getNet] getName] removed for $pin"
-            }
-        }
-    }
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
     set handle [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
