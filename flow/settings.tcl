@@ -84,6 +84,7 @@ set balance_buffer BUFx2_ASAP7_75t_L        ;# delay steps ahead of the cfg_clk 
 set balance_tolerance 8.0                   ;# ps between the two trees' mean latencies
 set setup_margin 5.0                        ;# ps
 set hold_margin 5.0                         ;# ps
+set eco_hold_margin 1.0                     ;# ps, real misses only after routing
 
 # ROUTING
 # Global-route capacity held back on each layer. M2 shares its tracks with the
