@@ -301,3 +301,42 @@ Figures
      - ``checkpoint``
      - at most 4,000 (cycles from the preempt edge to ``sb_done``, less twice
        the L2 latency)
+
+Netlist and physical checks
+---------------------------
+
+Some targets are checked by the project's own scripts on the final database,
+because sign-off does not judge them. ``make own-checks`` runs them and
+``make own-checks-bad`` shows each failing on its bad input in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - run
+     - passes when
+   * - ``check-scan``
+     - Icarus on the netlist written from the database, ``test_mode`` and
+       ``scan_en`` high, ``scan_clk`` at 10 ns, random bits shifted 256
+       cycles past the longest chain
+     - every one of the 16 chains shows its traced length and polarity
+   * - ``check-reset-x``
+     - four-state Icarus run, every flop unknown, the three resets low for
+       16 core cycles with both clocks running
+     - the 20 control outputs are known from the last reset cycle on
+   * - ``check-reset-structure``
+     - synthesized netlist and final database
+     - every ``DFFASRHQNx1`` output reaches only the next asynchronous stage
+       and the plain flops of its own synchronizer (review row DR-27)
+   * - ``check-physical``
+     - OpenROAD on the final, placed and floorplan databases
+     - outline 5:3 and utilization, pin edges, macro orientation and
+       halos, supply grid unchanged, SLVT share, port-register clock spread
+       (60 ps an interface), each macro's power at or above its estimate,
+       IR drop at 1.25 times the peak power under 3%
+
+LVT and SLVT cells are simulated with the kit's RVT models, the only ones it
+has, and flop outputs get a 50 ps delay in the simulation copy, since a
+zero-delay clock tree drops bits. In run ``final`` every check passed except
+the AXI4 port-register spread (86.5 ps).

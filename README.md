@@ -53,7 +53,8 @@ clock trees and routing; the project's own netlist and physical checks in
 `make signoff`; CI.
 
 Open: the hold misses and the slews, which the scripted ECO stage was
-meant to repair but which was skipped in run `final` for time; the scan
+meant to repair but which was skipped in run `final` for time (on the
+trial database of run `eco` it met hold, after a full reroute of 60 minutes); the scan
 enable tree, which the flow does not buffer for shift; the clock slew behind
 the split clock gates; the peak throughput on record streams other than the
 bench's seed (DR-24), and with it coverage; the AXI4 port-register skew of
