@@ -871,6 +871,121 @@
   endtask
 
   // BIST
+  // BIST runs whose end moves by one core cycle from run to run, so that the
+  // BIST_STATUS reads meet the end of RUNNING at every phase of cfg_clk. Each
+  // start waits for one evicted line, whose response comes a cycle later in
+  // every run.
+  task automatic bist_end_phases(int unsigned runs);
+    logic [31:0]     value;
+    longint unsigned start;
+    longint unsigned bursts;
+    int unsigned     x;
+    int unsigned     y;
+
+    for (int i = 0; i < runs; i++) begin
+      frame_init();
+      u_l2.latency = 200 + i;
+      x = $urandom % 64;
+      y = $urandom % 28;
+      bursts = u_l2.burst_count;
+      record_queue.push_back(make_record(x, y, 0, 0));
+      record_queue.push_back(make_record(x, y + 4, 0, 0));
+      start = cycle;
+      while (u_l2.burst_count == bursts && cycle - start < 200)
+        step();
+      if (u_l2.burst_count == bursts)
+        report_error("no line evicted before BIST");
+
+      mbist_mode = 1;
+      write_register(BIST_CONTROL, 1);
+      if (u_l2.outstanding() == 0)
+        report_error("the evicted line was answered before BIST was started");
+      // DONE of the run before stays until this one starts
+      start = cycle;
+      value = 0;
+      while (!value[0] && cycle - start < 3000)
+        read_register(BIST_STATUS, value);
+      u_l2.writes_allowed = 0;
+      while (value[0] && cycle - start < 8000) begin
+        if (value[1])
+          report_error($sformatf("BIST_STATUS 0x%08h: RUNNING and DONE together", value));
+        read_register(BIST_STATUS, value);
+      end
+      if ((value & 32'h3FFF000F) != 32'h2)
+        report_error($sformatf("BIST_STATUS 0x%08h after BIST at L2 latency %0d, expected DONE alone", value,
+                               u_l2.latency));
+      model = null;
+      step(4);
+      if (sb_busy)
+        report_error("sb_busy high after BIST");
+      expect_events(6'b100000, 6'b001110, "after BIST");
+      clear_events();
+      mbist_mode = 0;
+    end
+    u_l2.latency = 32;
+  endtask
+
+  // mbist_mode and a preempt rise together, one cycle later in each round,
+  // around the arrival of a BIST start over a frame with nothing in flight.
+  // The block either refuses the start and the preempt checkpoints the frame,
+  // or runs BIST, which clears the state-valid flag before the held preempt
+  // completes, so that nothing is written.
+  task automatic bist_start_races(int unsigned offsets);
+    logic [31:0]     value;
+    logic [1:0]      response;
+    logic [31:0]     ignored;
+    longint unsigned rises;
+    longint unsigned bursts;
+    longint unsigned start;
+    int unsigned     refused = 0;
+
+    for (int offset = 0; offset < offsets; offset++) begin
+      frame_init();
+      u_l2.table_armed = 1;
+      u_l2.table_base = buffer_base;
+      u_l2.table_bursts = 0;
+      rises = done_rises;
+      bursts = u_l2.burst_count;
+
+      start_register_access(1, BIST_CONTROL, 1, 4'hF, 0);
+      step(offset);
+      mbist_mode = 1;
+      sb_preempt = 1;
+      step(2);
+      sb_preempt = 0;
+      finish_register_access(response, ignored);
+      if (response !== OKAY)
+        report_error($sformatf("BIST start: response %0d", response));
+      wait_done("preempt beside a BIST start", rises, 8000);
+      start = cycle;
+      while (sb_busy && cycle - start < 200)
+        step();
+      wait_link_idle("preempt beside a BIST start", 1000);
+      u_l2.writes_allowed = 0;
+      u_l2.table_armed = 0;
+
+      read_register(BIST_STATUS, value);
+      if (value[3]) begin
+        refused++;
+        model.checkpoint();
+        check_image("after a checkpoint beside a refused BIST start", 1);
+        expect_events(6'b000001, 6'b101110, "after a checkpoint beside a refused BIST start");
+      end else begin
+        if ((value & 32'h3FFF0007) != 32'h2)
+          report_error($sformatf("BIST_STATUS 0x%08h: a start neither refused nor run to the end", value));
+        if (u_l2.burst_count != bursts)
+          report_error($sformatf("mbist_mode %0d cycles into a BIST start: BIST ran and the preempt wrote %0d bursts",
+                                 offset, u_l2.burst_count - bursts));
+        expect_events(6'b100001, 6'b001110, "after a preempt held by BIST");
+        model = null;
+      end
+      expect_status(STATE_VALID, 0, "after a preempt beside a BIST start");
+      clear_events();
+      mbist_mode = 0;
+    end
+    $display("BIST start beside mbist_mode rising: %0d of %0d starts refused", refused, offsets);
+  endtask
+
   task automatic test_bist();
     logic [31:0]     value;
     longint unsigned start;
@@ -954,4 +1069,11 @@
 
     traffic(400, 500, 20000);
     frame_end();
+
+    // RUNNING and DONE as BIST ends, at every phase of cfg_clk
+    bist_end_phases(8);
+
+    // mbist_mode rising as a start arrives, with a preempt beside it
+    write_grid(4, 2);
+    bist_start_races(12);
   endtask
