@@ -22,16 +22,62 @@ hold misses, mostly on the scan shift paths (run ``cts-gates``).
 The stage therefore splits every gate before the tree is built:
 
 - the flops of a gate are cut in halves along the longer side of their
-  bounding box until no group holds more than 16;
+  bounding box until no group holds more than 16 flops or spans more than
+  25 um;
 - each group gets its own copy of the gate, with the same enable, test enable
   and clock, placed at the group's centre;
-- every copy is ``ICGx4`` (LVT), strong enough to drive 16 flops without a
-  buffer.
+- every copy is ``ICGx4`` (LVT), and after the tree a copy whose output slew
+  is over 50 ps at the slow corner is swapped for ``ICGx8DC``.
 
 The tree builder is then given only the two root nets after the clock muxes
 (``-clk_nets``). The gate copies are leaves of the root tree, next to the
 flops that are not gated, and a gate's enable is checked only one gate delay
-ahead of its flops. The 134 gates became about 1,270.
+ahead of its flops. The 134 gates became 2,387.
+
+Three things had to be bounded before the clock slew held:
+
+- With the count alone bounded, groups of gates whose flops lie across the
+  die (the memory port's landing entries, the sequencer's save entries)
+  spanned up to 110 um, and sign-off measured 119 ps of clock slew at 1,031
+  of 20,819 clock pins at the typical corner (run ``final``).
+- The tree builder counts the gate copies as macros and hangs them four to a
+  leaf buffer across up to 168 um. Some leaves then sat 130 um from their
+  driver, and the core tree reached 526 ps against a mean of 422 ps. The
+  stage now gives ``-macro_clustering_size 8`` and
+  ``-macro_clustering_max_diameter 25``, which brought the latest register
+  back to 453 ps.
+- With every copy an ``ICGx8DC``, whose clock pin loads the leaf nearly three
+  times as much as ``ICGx4``'s, 2,358 pins were over 60 ps at the slow
+  corner and 242 hold endpoints were left unrepaired. With ``ICGx4`` copies
+  alone, 471 pins behind 31 wide write-out groups were over 60 ps. Swapping
+  only the slow copies (330 of them) left 7 pins over 60 ps at the slow
+  corner, the worst at 60.5 ps (run ``closure``).
+
+Scan enable
+~~~~~~~~~~~
+
+Placement's repair buffers ``scan_en`` as chains of 40 and more buffers in a
+row, about 5 ns from the port to the last of 23,217 loads (the SE pins of the
+flops and the clock gate copies). Shift then missed setup at the scan clock
+by 578 ps (run ``final``). The clock tree stage takes those 437 buffers out
+and builds a tree by location: ``BUFx4`` leaves for groups of at most 24
+pins within 30 um, and ``BUFx8`` levels above them with at most 12 branches
+each, four levels in all. After the tree the flow bounds the path from
+``scan_en`` with a 4 ns path delay, since shift gives it half a scan clock
+period, and keeps its hold on the core clock.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers that capture or launch a ``core_clk`` port (961 found by the
+flow) must lie near their own mean clock arrival, because the port budgets
+count from it. An ungated register sits a clock gate's delay ahead of the
+gated ones, and in run ``final`` ``sb_done`` was 47.4 ps early against a
+bound of 46.9 ps. After the tree, each port register more than 25 ps ahead
+of the mean gets a ``BUFx2`` in front of its clock pin, one more in each pass
+while it stays early. Run ``closure`` took three passes, and the port
+registers then spread from 400 to 450 ps around a mean of 424 ps at the slow
+corner.
 
 Trees
 -----
@@ -126,7 +172,16 @@ Timing repair
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 clocks are propagated and the port budgets count from the mean register
 arrival, then slew and setup and hold are repaired with the slow and fast
-corners loaded (5 ps margins).
+corners loaded (5 ps margins). Slew and capacitance are repaired with 15% and
+10% in hand for the routed wires, since run ``final`` left clock gate enables
+and memory port pins up to 333 ps against 320 ps.
+
+The flow times the functional mode only. In shift every port is timed against
+``scan_clk``'s mean arrival over all registers, which the core tree sets, and
+run ``final`` missed shift hold by 27.5 ps on the AXI4-Lite write data into
+the configuration registers, whose tree ends later. The flow therefore holds
+the AXI4-Lite inputs at a minimum delay of 0 against ``core_clk``'s mean as
+well as against ``cfg_clk``'s.
 
 .. list-table:: Slack (ps) after each stage (runs ``cts-gates`` and ``route``)
    :header-rows: 1

@@ -31,22 +31,22 @@ foreach inst $macros {
 # CLOCK GATE SPLITTING
 # A gate that drives hundreds of flops sits at the top of its own subtree, so
 # its enable is checked a whole subtree earlier than the flops that launch it.
-# Each gate is cloned until every copy drives at most gate_fanout flops of one
-# compact group, and each copy is placed at its group's centre and sized up
-# to drive its group without a tree of its own. The tree then reaches the
+# Each gate is cloned until every copy drives at most gate_fanout flops within
+# gate_span, and each copy is placed at its group's centre and sized up to
+# drive its group without a tree of its own. The tree then reaches the
 # copies as leaves, one gate delay ahead of the flops.
-proc split_by_location {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+proc split_by_location {items limit span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && max($width, $height) <= $span)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 set gate_copies 0
@@ -62,7 +62,7 @@ foreach gate [$block getInsts] {
             lappend loads [list $iterm $x $y]
         }
     }
-    set groups [split_by_location $loads $gate_fanout]
+    set groups [split_by_location $loads $gate_fanout [expr {$gate_span * $dbu}]]
     $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
     set index 0
     foreach group $groups {
@@ -93,22 +93,124 @@ foreach gate [$block getInsts] {
     }
 }
 utl::report "Clock gates: $gate_copies copies added"
+
+# SCAN ENABLE TREE
+# Placement's repair buffers the scan enable as chains of 40 and more buffers
+# in a row, about 5 ns from the port to the last SE pin, which misses the
+# shift setup at the scan clock. The chain is taken out and the loads get a
+# tree built by location: leaf buffers for groups of at most
+# scan_enable_fanout pins within scan_enable_span, and above them levels of
+# at most scan_enable_branches buffers each, up to the port's input buffer.
+proc buffer_loads {net} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            lassign [buffer_loads [[$inst findITerm Y] getNet]] more_loads more_buffers
+            lappend loads {*}$more_loads
+            lappend buffers {*}$more_buffers
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    return [list $loads $buffers]
+}
+
+proc build_buffer_level {block items master prefix level} {
+    set drivers {}
+    set index 0
+    foreach group $items {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set name ${prefix}_${level}_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $output
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lassign [[$buffer findITerm A] getAvgXY] found ax ay
+        lappend drivers [list [$buffer findITerm A] $ax $ay]
+        incr index
+    }
+    return $drivers
+}
+
+# The root is the output of the port's input buffer.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+set input_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] != 1 || ![string match BUF* [[$input_buffer getMaster] getName]]} {
+    utl::error FLW 30 "scan_en has no single input buffer"
+}
+set scan_root [[$input_buffer findITerm Y] getNet]
+lassign [buffer_loads $scan_root] scan_loads scan_chain
+foreach buffer $scan_chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+set level 0
+set items [split_by_location $scan_loads $scan_enable_fanout [expr {$scan_enable_span * $dbu}]]
+set items [build_buffer_level $block $items $scan_enable_leaf_buffer scan_enable_tree $level]
+while {[llength $items] > $scan_enable_branches} {
+    incr level
+    set groups [split_by_location $items $scan_enable_branches [expr {4 * $level * $scan_enable_span * $dbu}]]
+    set items [build_buffer_level $block $groups $scan_enable_branch_buffer scan_enable_tree $level]
+}
+foreach item $items {
+    [lindex $item 0] connect $scan_root
+}
+utl::report "Scan enable: [llength $scan_chain] buffers replaced by a tree of [expr {$level + 1}] levels\
+    over [llength $scan_loads] loads"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # CLOCK TREES
 # Only the two roots after the clock muxes get a tree. The gate copies drive
-# their flops directly.
+# their flops directly. The tree builder counts the gates as macros, which it
+# would hang four to a leaf across up to 168 um, so their clusters are bounded
+# like the register clusters.
 set root_nets {}
 foreach mux {u_core_clock_mux/_4_ u_cfg_clock_mux/_4_} {
     lappend root_nets [[[$block findInst $mux] findITerm Y] getNet]
 }
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -clk_nets [lmap net $root_nets {$net getName}] -sink_clustering_enable -repair_clock_nets
+    -clk_nets [lmap net $root_nets {$net getName}] -sink_clustering_enable -repair_clock_nets \
+    -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter
 set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# STRONG CLOCK GATES
+# Wide groups of the write-out registers come out slow at the flops. A copy
+# whose output slew is over clock_gate_slew at the slow corner is swapped
+# for the stronger gate, which has nearly three times the clock pin load and
+# so is kept off the others.
+set strong_gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set slew [get_property [get_pins -of_objects $gate -filter "direction == output"] slew_max]
+    if {$slew > $clock_gate_slew} {
+        [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $strong_clock_gate_master]
+        incr strong_gates
+    }
+}
+utl::report "Clock gates over $clock_gate_slew ps: $strong_gates swapped for $strong_clock_gate_master"
 detailed_placement
 estimate_parasitics -placement
 
@@ -292,6 +394,57 @@ for {set step 0} {$step < 40} {incr step} {
     estimate_parasitics -placement
 }
 utl::report [format "cfg_clk balanced with %d buffers: core %.1f ps, cfg %.1f ps" $step $core_mean $cfg_mean]
+
+# PORT REGISTERS
+# The registers that capture or launch a core_clk port must lie near their
+# own mean clock arrival, since the port budgets are counted from it. An
+# ungated register sits a clock gate's delay ahead of the gated ones, so each
+# register that is early by more than port_skew_target gets a delay buffer in
+# front of its clock pin, one more in each pass while it stays early.
+set port_patterns {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_*}
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports -filter "direction == input" $port_patterns] -endpoints_only -flat] \
+        [get_fanin -to [get_ports -filter "direction == output" $port_patterns] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {^(ICG|fakeram)} [get_property $inst ref_name]]} {
+        continue
+    }
+    dict set port_registers [get_full_name $inst] $inst
+}
+proc port_register_latencies {registers} {
+    ::clock_arrival::measure core_clk
+    set latencies {}
+    dict for {name inst} $registers {
+        set pin [get_pins -of_objects $inst -filter "is_clock==1"]
+        dict set latencies $name [sta::time_sta_ui [pin_latency $pin core_clk slow]]
+    }
+    return $latencies
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set latencies [port_register_latencies $port_registers]
+    set values [dict values $latencies]
+    set port_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early [dict keys [dict filter $latencies script {name latency} {
+        expr {$latency < $port_mean - $port_skew_target}
+    }]]
+    utl::report [format "Port registers, pass %d: %d, mean %.1f ps, %.1f to %.1f ps, %d early" $pass \
+        [llength $values] $port_mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $early]]
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach name $early {
+        set iterm [[sta::sta_to_db_inst [dict get $port_registers $name]] findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        add_clock_buffer port_delay_${pass}_[incr port_delay_count] $port_delay_buffer [$iterm getNet] \
+            [list $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
 global_connect
 detailed_placement
 
@@ -302,7 +455,7 @@ estimate_parasitics -placement
 read_flow_constraints
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -skip_pin_swap -repair_tns 100 -verbose
 detailed_placement

@@ -22,6 +22,8 @@ proc violations {} {
             incr failing $count
         }
     }
+    incr failing [sta::max_slew_violation_count]
+    incr failing [sta::max_capacitance_violation_count]
     return $failing
 }
 
@@ -60,7 +62,8 @@ if {$failing > 0 || $surplus > 0} {
 
     # Setup is repaired by sizing and threshold swaps alone: new buffers
     # would need the global routes of their nets, which a routed database
-    # no longer holds (RSZ-0074). Hold buffers go in at the load pins.
+    # no longer holds (RSZ-0074). Slew repair and hold buffers go in at the
+    # load pins.
     remove_fillers
     set_routing_layers -signal $routing_layers -clock $clock_routing_layers
     global_route -start_incremental
@@ -80,6 +83,7 @@ if {$failing > 0 || $surplus > 0} {
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $output
     }
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose

@@ -29,7 +29,7 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir grt_congestion_design.rpt]

@@ -115,6 +115,28 @@ proc report_stage_timing {stage} {
         }
     }
 
+    # Sign-off bounds the slew at every register clock pin at the typical
+    # corner, which the flow does not load, so the worst of its corners is
+    # shown against that bound.
+    set slews {}
+    foreach pin [get_pins -hierarchical -filter "is_clock==1 && direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+            lappend slews $slew
+        }
+    }
+    set slews [lsort -real $slews]
+    set over 0
+    foreach slew $slews {
+        if {$slew > 60.0} {
+            incr over
+        }
+    }
+    puts $handle "\nCLOCK SLEW AT THE CLOCK PINS (ps, worst corner)"
+    puts $handle [format "%d pins, median %.1f, p99 %.1f, max %.1f, %d over 60" [llength $slews] \
+        [lindex $slews [expr {[llength $slews] / 2}]] [lindex $slews [expr {[llength $slews] * 99 / 100}]] \
+        [lindex $slews end] $over]
+
     puts $handle "\nMACROS AGAINST THEIR REGISTERS, SLOW CORNER (register minus macro, ps)"
     puts $handle [format "%-56s %8s %9s %8s %8s" macro latency registers least most]
     foreach row [macro_spread slow] {

@@ -74,7 +74,12 @@ set ir_limit_pct 3.0
 
 # CLOCK TREE
 set gate_fanout 16                         ;# flops behind one clock gate copy
+set gate_span 25.0                          ;# um, longest side of one copy's group
 set clock_gate_master ICGx4_ASAP7_75t_L
+set strong_clock_gate_master ICGx8DC_ASAP7_75t_L
+set clock_gate_slew 50.0                    ;# ps at the slow corner, against 60 at the typical one
+set gate_cluster_size 8                     ;# clock gate copies on one leaf buffer
+set gate_cluster_diameter 25.0              ;# um
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# one for each macro clock pin (25 fF)
@@ -82,6 +87,21 @@ set macro_clock_lead 20.0                   ;# ps, macros clocked ahead of their
 set macro_tap_reach 25.0                    ;# um from the macro clock pin to the tree net
 set balance_buffer BUFx2_ASAP7_75t_L        ;# delay steps ahead of the cfg_clk tree
 set balance_tolerance 8.0                   ;# ps between the two trees' mean latencies
+set port_skew_target 25.0                   ;# ps, port registers held this near their mean
+set port_delay_buffer BUFx2_ASAP7_75t_L     ;# delay steps ahead of an early port register
+
+# SCAN ENABLE
+set scan_enable_fanout 24                   ;# SE pins on one leaf buffer
+set scan_enable_span 30.0                   ;# um, longest side of a leaf group
+set scan_enable_branches 12                 ;# buffers on one buffer above the leaves
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
+
+# REPAIR
+# Slew and capacitance are repaired with room for the routed wires, which
+# come out longer than the placement's estimate.
+set slew_margin 15                          ;# percent
+set cap_margin 10                           ;# percent
 set setup_margin 5.0                        ;# ps
 set hold_margin 5.0                         ;# ps
 set eco_hold_margin 1.0                     ;# ps, real misses only after routing

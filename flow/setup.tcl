@@ -43,12 +43,22 @@ set_thread_count $threads
 
 # The flow times the functional mode with scan_en and mbist_mode left free,
 # so that repair buffers their nets and shift gets hold repair. The scan
-# enable tree needs no setup repair at the core clock, since it is timed in
-# shift at the scan clock.
+# enable is timed in shift against half a scan_clk period, not at the core
+# clock. Until the clock tree stage has built its tree its setup is left out;
+# after that a plain 4 ns path delay bounds it, and hold keeps the core clock.
 proc read_flow_constraints {} {
     read_sdc [file join $::project_root constraints func.sdc]
     unset_case_analysis [get_ports {scan_en mbist_mode}]
-    set_false_path -setup -from [get_ports scan_en]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_en]
+    } else {
+        set_false_path -setup -from [get_ports scan_en]
+    }
+    # In shift every port is timed against scan_clk's mean arrival over all
+    # registers, which the core tree sets, so the AXI4-Lite inputs are held
+    # against core_clk's mean as well as cfg_clk's.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay \
+        [get_ports -filter "direction == input" s_axil_*]
 }
 
 proc load_stage {name} {
