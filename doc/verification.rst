@@ -234,10 +234,19 @@ Runs
        ``BIST_STATUS`` done without fail, ``BIST_DONE``, ``FRAME_END``
        ignored, a preempt held until BIST ends and then completed at once,
        ingress closed, state-valid clear. A preempt after it with no write,
-       then a normal frame.
+       then a normal frame. Eight more runs, each started behind one evicted
+       line whose response comes a cycle later than in the run before, so
+       that the end of BIST falls on every phase of ``cfg_clk``:
+       ``BIST_STATUS`` is read throughout and must never show ``RUNNING``
+       with ``DONE``. Last, twelve starts over an open frame with
+       ``mbist_mode`` and a preempt rising together 0 to 11 cycles after the
+       write begins. A refused start must leave an exact checkpoint of the
+       frame, and a start that runs must hold the preempt until BIST ends,
+       with no write.
 
 Every run has a watchdog of 400,000 cycles and a limit on every wait. The
-twelve runs take about 4 s of CPU together in Verilator.
+twelve runs take about 7 s together in Verilator, of which the ``bist`` run
+takes 1.3 s.
 
 Readings of the specification
 -----------------------------
@@ -251,6 +260,12 @@ expect an integrator to rely on:
   reset.
 - ``BIST_RUNNING`` rises once every earlier write has its response, within
   3,000 cycles of ``START`` at an L2 latency of 300.
+- ``BIST_STATUS.DONE`` reports a run that has ended, and a start that is
+  taken clears it, so ``RUNNING`` and ``DONE`` are never read 1 together.
+- ``mbist_mode`` is judged when a start reaches the core, which can be a
+  cycle or two after its write response. A start whose ``mbist_mode`` rises
+  just after the response may therefore be taken or refused, and the bench
+  holds the block to whichever outcome ``BIST_STATUS`` reports.
 - The reserved bits of the checkpoint header are zero.
 - The ports show no sign of a command before ``sb_busy`` rises, so a preempt
   "one cycle after a frame end is taken" is raised in the first cycle in
@@ -267,12 +282,42 @@ the mutants that sign-off draws (26 of 30 over all modules, 14 of 20 in
 control logic). A surviving mutant is answered with a better test, never a
 weaker check.
 
-The twelve runs catch 26 of 30 mutants over all modules and 19 of 20 in
-control logic. The survivors are a clock gate of the BIST result registers,
-the shift of the last entry of one bank queue, the wait of a BIST start for
-responses, one bit of a bank's save-credit test and the reset value of the
-BIST flag in one combining-line wrapper, none of which any run has shown to
-change an output.
+The twelve runs catch 28 of 30 mutants over all modules and 19 of 20 in
+control logic. Two survivors of the earlier draw are now caught by the
+``bist`` run. The other three change nothing at the ports, or only a pace
+that the specification does not bound, so no check of the specification can
+catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - effect at the ports and answer
+   * - clock of the BIST result registers inverted
+     - ``DONE`` rises half a cycle early, so a ``BIST_STATUS`` read at the
+       edge where ``RUNNING`` falls shows both. Caught by the runs whose end
+       steps through every ``cfg_clk`` phase.
+   * - BIST wait after a start that the sequencer refuses, inverted
+     - When ``mbist_mode`` rises just as a start arrives, the controller
+       takes the start and a preempt beside it checkpoints the frame while
+       BIST runs. Caught by the ``mbist_mode`` sweep, which sees the writes.
+   * - shift into the last entry of a bank queue, stuck at 0
+     - None. That shift needs five queued updates, and the expansion holds
+       four credits a bank, so the queue never holds more than four (the
+       bank's own assertion on this holds in every run).
+   * - one bit of the save-credit test of bank 3, inverted
+     - The bank stops reading at two credits, so it keeps three pointer
+       entries in flight instead of five and the table is written at 0.6
+       beats a cycle. A checkpoint with every list open then takes 3,273
+       cycles instead of 2,933, inside the 4,000 that the specification
+       allows, and its image is exact.
+   * - reset value of the running flag in the BIST collar of combining
+       macro 1, inverted
+     - None. The collar then steps its own counters after every reset, but
+       its macro follows the functional inputs, since the collar's active
+       flag is reset, and the next BIST start restarts the counters and
+       clears its done and fail flags before the controller reads them.
 
 Coverage is judged only when every run passes in the coverage build, and the
 ``workload`` run fails there (see the pending list). The instrumented build
