@@ -265,3 +265,19 @@ today.
        write.
      - ``preempt`` (preempt one cycle after a frame end on a 64 x 32 grid,
        cycles to ``sb_done`` checked against 4,000)
+   * - DR-31
+     - A second ``BIST_CONTROL.START`` written while the first waited for its
+       writes to be answered went straight to the BIST controller, which saw
+       no command running and took it. BIST then ran with 170 writes
+       unanswered, against the rule that a start during a command is
+       refused and that BIST waits for every write response. Found by a
+       directed test written to kill a mutant, after the RTL freeze.
+     - serious
+     - The sequencer holds ``command_idle`` low while a BIST start drains,
+       as it does while a command runs, so the controller refuses the
+       second start. The routed database of run ``closure`` gets the same
+       logic by a functional ECO at the flop's D pin (an inverter and an AND
+       gate), applied by the ECO stage only where ``command_idle`` does not
+       yet depend on ``bist_draining``.
+     - ``bist`` (two starts back to back over unanswered writes; fails on the
+       RTL before the change)

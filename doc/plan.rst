@@ -294,3 +294,15 @@ These figures are read from the floorplan database of run
 ``outline-writeout``. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
 reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+     - layout
+   * - ``checkpoint_sequencer``: ``command_idle`` low while a BIST start
+       drains
+     - failing test in the ``bist`` run, review row DR-31
+     - functional ECO on the routed database of run ``closure``; the cells,
+       registers and outline are unchanged

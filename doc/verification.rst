@@ -230,7 +230,8 @@ Runs
    * - ``bist``
      - ``START`` refused with ``mbist_mode`` low and during a command. BIST on
        all 14 macros with a frame open and writes unanswered at L2 latency
-       300: it may run only once every response is back, then
+       300, started twice back to back: it may run only once every response
+       is back (the second start is refused, review row DR-31), then
        ``BIST_STATUS`` done without fail, ``BIST_DONE``, ``FRAME_END``
        ignored, a preempt held until BIST ends and then completed at once,
        ingress closed, state-valid clear. A preempt after it with no write,

@@ -51,10 +51,50 @@ if {[llength $chain] >= 2} {
 utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; %d delay cells to remove" \
     $core_mean $cfg_mean [expr {max(0, $surplus)}]]
 
+# FUNCTIONAL PATCH
+# The RTL change of review row DR-31 holds command_idle low while the next
+# value of bist_draining is high, so that a second BIST start is refused
+# while the first drains. A database synthesized before that change gets the
+# same logic as an inverter and an AND gate at the D pin of command_idle. One
+# whose command_idle already depends on bist_draining needs nothing.
+set idle_flop [get_cells {u_sequencer/command_idle$_SDFF_PP0_}]
+set draining_flop [get_cells {u_sequencer/bist_draining$_SDFFE_PP0P_}]
+set idle_sources {}
+foreach pin [get_fanin -to [get_pins -of_objects $idle_flop -filter "lib_pin_name == D"] -startpoints_only -flat] {
+    lappend idle_sources [get_full_name [get_cells -of_objects $pin]]
+}
+set patch_needed [expr {[get_full_name $draining_flop] ni $idle_sources}]
+
+proc patch_command_idle {idle_flop draining_flop} {
+    set block [ord::get_db_block]
+    set idle [sta::sta_to_db_inst $idle_flop]
+    set draining [sta::sta_to_db_inst $draining_flop]
+    set idle_input [$idle findITerm D]
+    set idle_next [$idle_input getNet]
+    set draining_next [[$draining findITerm D] getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] eco_idle_inv]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] eco_idle_and]
+    set inverted [odb::dbNet_create $block eco_idle_draining_n]
+    set patched [odb::dbNet_create $block eco_idle_next]
+    [$inverter findITerm A] connect $draining_next
+    [$inverter findITerm Y] connect $inverted
+    [$gate findITerm A] connect $idle_next
+    [$gate findITerm B] connect $inverted
+    [$gate findITerm Y] connect $patched
+    $idle_input disconnect
+    $idle_input connect $patched
+    lassign [$idle getLocation] x y
+    foreach inst [list $inverter $gate] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    utl::report "Functional patch: command_idle held low while bist_draining is next high"
+}
+
 # REPAIR ROUND
 set failing [violations]
-utl::report "Endpoints failing with extracted parasitics: $failing"
-if {$failing > 0 || $surplus > 0} {
+utl::report "Endpoints failing with extracted parasitics: $failing, functional patch needed: $patch_needed"
+if {$failing > 0 || $surplus > 0 || $patch_needed} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -82,6 +122,9 @@ if {$failing > 0 || $surplus > 0} {
         }
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $output
+    }
+    if {$patch_needed} {
+        patch_command_idle $idle_flop $draining_flop
     }
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
@@ -151,7 +194,7 @@ save_stage eco
 
 # REPORTS
 # After a round the new database is extracted again for the report.
-if {$failing > 0 || $surplus > 0} {
+if {$failing > 0 || $surplus > 0 || $patch_needed} {
     set spef [file join $build_dir eco.spef]
     exec env EXTRACT_DB=[file join $build_dir eco.odb] EXTRACT_SPEF=$spef \
         openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr

@@ -210,7 +210,8 @@ module checkpoint_sequencer #(
   // COMMAND ACCEPTANCE
   // A BIST start with mbist_mode high drains the core like a command before
   // it reaches the controller; any other start goes there at once and is
-  // refused. Commands are then held off until the controller's running flag
+  // refused, since command_idle is low while a command runs or a BIST start
+  // drains. Commands are then held off until the controller's running flag
   // is seen, or for three cycles if it refused the start.
   wire idle_state = state == S_IDLE;
   wire bist_busy = bist_running_in | (bist_wait != 2'd0);
@@ -250,6 +251,7 @@ module checkpoint_sequencer #(
   wire save_start = settle_end & command_active[2];
   wire resume_start = settle_end & command_active[3];
   wire bist_launch = settle_end & bist_draining;
+  wire bist_draining_next = take_bist | (bist_draining & ~bist_launch);
   wire op_launch = init_start | flush_start | save_start | header_valid;
 
   // STATE MACHINE
@@ -415,7 +417,7 @@ module checkpoint_sequencer #(
         sb_done <= 1'b1;
       end
       accept_enable <= state_valid & idle_state & ~take_any & ~take_bist & ~pending & ~bist_busy;
-      command_idle <= (command_active == 4'd0) & ~take_any;
+      command_idle <= (command_active == 4'd0) & ~take_any & ~bist_draining_next;
       bist_start <= (want_bist & ~take_bist) | bist_launch;
       core_in_reset <= 1'b0;
     end

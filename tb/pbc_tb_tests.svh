@@ -1003,11 +1003,13 @@
       report_error("BIST started with mbist_mode low");
 
     // a frame with lines held on chip and writes unanswered, then BIST, which
-    // starts only once every write has its response
+    // starts only once every write has its response, and a second start
+    // while the first waits, which is refused
     frame_init();
     u_l2.latency = 300;
     traffic(300, 300, 10000);
     mbist_mode = 1;
+    write_register(BIST_CONTROL, 1);
     write_register(BIST_CONTROL, 1);
     if (u_l2.outstanding() == 0)
       report_error("no write outstanding when BIST was started");
@@ -1077,3 +1079,4 @@
     write_grid(4, 2);
     bist_start_races(12);
   endtask
+
