@@ -2,11 +2,28 @@ set flow_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set report_dir [file join $build_dir reports]
-set spef [file join $build_dir route.spef]
-exec env EXTRACT_DB=[file join $build_dir route.odb] EXTRACT_SPEF=$spef \
+
+# MODE
+# The flow times the functional mode, so a first round repairs the routed
+# database in it and a second round, from the first one's result, repairs
+# hold in shift with the shift SDC alone. Shift paths have a 10 ns clock, so
+# its round cannot see the functional setup that a hold buffer eats into.
+set eco_mode func
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+    set eco_mode $::env(ECO_MODE)
+}
+lassign [dict get {func {route eco} shift {eco eco_shift}} $eco_mode] input_stage output_stage
+set spef [file join $build_dir $input_stage.spef]
+exec env EXTRACT_DB=[file join $build_dir $input_stage.odb] EXTRACT_SPEF=$spef \
     openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
 
-load_stage route
+if {$eco_mode eq "func"} {
+    load_stage $input_stage
+} else {
+    read_db [file join $build_dir $input_stage.odb]
+    read_sdc [file join $project_root constraints $eco_mode.sdc]
+    source [file join $platform_dir setRC.tcl]
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source [file join $flow_dir report_timing.tcl]
@@ -37,9 +54,13 @@ proc clock_means {} {
     set cfg [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure cfg_clk] 2] slow]]
     return [list $core $cfg]
 }
-lassign [clock_means] core_mean cfg_mean
 set chain {}
-for {set index 0} {[$block findInst cfg_balance_$index] ne "NULL"} {incr index} {
+set core_mean 0.0
+set cfg_mean 0.0
+if {$eco_mode eq "func"} {
+    lassign [clock_means] core_mean cfg_mean
+}
+for {set index 0} {$eco_mode eq "func" && [$block findInst cfg_balance_$index] ne "NULL"} {incr index} {
     lappend chain [$block findInst cfg_balance_$index]
 }
 set surplus 0
@@ -63,7 +84,7 @@ set idle_sources {}
 foreach pin [get_fanin -to [get_pins -of_objects $idle_flop -filter "lib_pin_name == D"] -startpoints_only -flat] {
     lappend idle_sources [get_full_name [get_cells -of_objects $pin]]
 }
-set patch_needed [expr {[get_full_name $draining_flop] ni $idle_sources}]
+set patch_needed [expr {$eco_mode eq "func" && [get_full_name $draining_flop] ni $idle_sources}]
 
 proc patch_command_idle {idle_flop draining_flop} {
     set block [ord::get_db_block]
@@ -126,7 +147,7 @@ if {$failing > 0 || $surplus > 0 || $patch_needed} {
     if {$patch_needed} {
         patch_command_idle $idle_flop $draining_flop
     }
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -171,7 +192,7 @@ if {$failing > 0 || $surplus > 0 || $patch_needed} {
             incr changed
         }
     }
-    global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
+    global_route -end_incremental -congestion_report_file [file join $report_dir ${output_stage}_congestion.rpt]
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -180,26 +201,26 @@ if {$failing > 0 || $surplus > 0 || $patch_needed} {
     utl::report "ECO: $changed cells changed, every signal net routed again"
     global_connect
 
-    set drc_report [file join $report_dir eco_drc.rpt]
+    set drc_report [file join $report_dir ${output_stage}_drc.rpt]
     detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
     set handle [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
     if {$drc_count > 0 || ![design_is_routed]} {
-        save_stage eco_failed
+        save_stage ${output_stage}_failed
         utl::error FLW 60 "the ECO route left $drc_count markers or open nets"
     }
 }
-save_stage eco
+save_stage $output_stage
 
 # REPORTS
 # After a round the new database is extracted again for the report.
 if {$failing > 0 || $surplus > 0 || $patch_needed} {
-    set spef [file join $build_dir eco.spef]
-    exec env EXTRACT_DB=[file join $build_dir eco.odb] EXTRACT_SPEF=$spef \
+    set spef [file join $build_dir $output_stage.spef]
+    exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
         openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
     foreach corner $flow_corners {
         read_spef -corner $corner $spef
     }
 }
-report_stage_timing eco
+report_stage_timing $output_stage

@@ -25,7 +25,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
-    cts grt route eco finish handoff check-gds-bad picture-route
+    cts grt route eco eco-shift finish handoff check-gds-bad picture-route
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -89,15 +89,22 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_COMMON)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
 
+# The second round repairs hold in shift, which the flow's SDC leaves out.
+eco-shift: $(BUILD)/eco_shift.odb
+
+$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl $(ROUTE_COMMON)
+	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+	test -f $@ -a $@ -nt $(BUILD)/eco.odb
+
 # FILL, FINAL DATABASE AND GDS
 FINAL := $(RESULTS)/6_final.odb
 finish: $(FINAL)
 
-$(FINAL): $(BUILD)/eco.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
+$(FINAL): $(BUILD)/eco_shift.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
 	mkdir -p $(RESULTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	grep -q "^GDS CHECK PASS" $(LOGS)/finish.log
-	test -f $@ -a $@ -nt $(BUILD)/eco.odb
+	test -f $@ -a $@ -nt $(BUILD)/eco_shift.odb
 
 # The GDS check must fail against the DEF of the bad case, which names
 # another design and leaves out cells and vias.

@@ -104,9 +104,12 @@ proc report_stage_timing {stage} {
             $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
     }
 
+    # The shift SDC has scan_clk alone, and the latency and macro sections
+    # are the functional clocks'.
+    set functional [expr {[get_clocks -quiet core_clk] ne ""}]
     puts $handle "\nCLOCK LATENCY AT THE REGISTERS (ps, mean of early and late)"
     puts $handle [format "%-8s %-6s %6s %7s %7s %7s %7s %7s" clock corner sinks min p5 mean p95 max]
-    foreach clock {core_clk cfg_clk} {
+    foreach clock [expr {$functional ? {core_clk cfg_clk} : {}}] {
         foreach row [clock_spread $clock] {
             lassign $row corner count low p5 mean p95 high
             puts $handle [format "%-8s %-6s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock $corner $count \
@@ -139,7 +142,7 @@ proc report_stage_timing {stage} {
 
     puts $handle "\nMACROS AGAINST THEIR REGISTERS, SLOW CORNER (register minus macro, ps)"
     puts $handle [format "%-56s %8s %9s %8s %8s" macro latency registers least most]
-    foreach row [macro_spread slow] {
+    foreach row [expr {$functional ? [macro_spread slow] : {}}] {
         lassign $row name latency count low high
         puts $handle [format "%-56s %8.1f %9d %8.1f %8.1f" $name $latency $count $low $high]
     }
