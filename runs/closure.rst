@@ -121,7 +121,19 @@ read data, which the functional SDC does not time as shift does. The ECO
 stage therefore got a second round in shift (``make eco-shift``), which
 inserted 68 hold buffers and 7 slew buffers and routed clean; its database
 left 4 hold endpoints at -1.3 ps at FF by the flow's own extraction and no
-slew violation. Its sign-off had not finished when this record was written.
+slew violation.
+
+Sign-off after the shift round::
+
+    SIGNOFF FAIL pbc (not signed off): 24 passed; failed: slack, clocks, electrical; open: coverage
+    figures: cell_area_um2=14469 power_mw=69.93 setup_slack_ns=0.004883 hold_slack_ns=-0.004453
+
+It read the pending list of run ``final``, so ``clocks`` and ``electrical``
+failed only on rows under which nothing fails (the pin slew is now met, and
+its row is removed). Setup and hold in func and mbist stay met. Shift hold
+is left at -4.5 ps (SS, 6 endpoints), -2.1 ps (TT) and -2.3 ps (FF, 14), all
+from ``m_axi_rdata`` into the memory port's read data registers: the round
+repaired at a 1 ps margin, and the reroute took a few ps back.
 
 Not checked on this run: the project's own netlist and physical checks.
 

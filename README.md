@@ -18,10 +18,10 @@ memory port in the north strip.
 ## Status
 
 The design is **not signed off**. The full sign-off of run `closure` ended in
-SIGNOFF FAIL with 24 checks passed: `slack` fails on shift hold (-5.7 ps),
-`electrical` on one FF pin slew (329.5 ps against 320) and `coverage` stays
-open on the peak throughput (DR-24); `clocks` and `slack` also flagged
-pending rows of run `final` that no longer fail, since removed. What stands
+SIGNOFF FAIL with 24 checks passed. After its second ECO round (in shift),
+`slack` fails only on shift hold (-4.5 ps, AXI4 read data) and `coverage`
+stays open on the peak throughput (DR-24); `clocks` and `electrical` failed
+only on pending rows of run `final` under which nothing fails, since removed. What stands
 open is listed in `tb/pending`, the project's one list of open sign-off items.
 
 The RTL was frozen at commit 88909bc; one change followed on a failing test
@@ -32,9 +32,9 @@ of commit f0d016d, ECO stage of b7bccf5) unless a row says otherwise.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | met in func, mbist and shift (+5.5 ps) | `closure` | met |
-| hold | SS, TT, FF, every mode | met in func and mbist; shift -5.7 ps (SS), -4.9 ps (FF, 58 endpoints) | `closure` | **open**: a second ECO round in shift (`make eco-shift`) routed clean; its sign-off is not recorded |
+| hold | SS, TT, FF, every mode | met in func and mbist; shift -4.5 ps (SS, 6 endpoints), -2.3 ps (FF, 14), `m_axi_rdata` into the read data registers, after the shift ECO round | `closure` | **open** |
 | clock slew, port skew | 60 ps at TT, 5% of the period | met | `closure` | met |
-| pin slew | 320 ps | 329.5 ps at FF, 19 pins of one net | `closure` | **open**, repaired in the shift round |
+| pin slew | 320 ps | met after the shift ECO round (329.5 ps at FF before it) | `closure` | met |
 | tile updates a cycle | 2.0 at the peak workload | 2.000 at the bench's seed; 1.943 to 2.000 over 40 record streams, 1.967 in the coverage build | bench `workload`, `bank-writeout` | met at the bench's seed; **open** under coverage (DR-24) |
 | checkpoint cycles | at most 4,000 | 2,933 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
 | cells | about 50,000 | 79,090 synthesized, 20,819 flip-flops, `BANKS` = 4 | `closure` | `BANKS` = 4 is the nearer of 2 and 4 |
@@ -53,8 +53,7 @@ three modes; the flow from synthesis to GDS with its floorplan, power grid,
 bump map, scan, clock trees, routing and two ECO rounds; the hand-off views;
 the project's own netlist and physical checks in `make signoff`; CI.
 
-Open: shift hold and one pin slew (the shift ECO round is built, its sign-off
-is not yet recorded); the peak throughput on record streams other than the
+Open: shift hold by a few ps on the AXI4 read data after the shift ECO round; the peak throughput on record streams other than the
 bench's seed (DR-24), and with it coverage; the own checks were last run on
 run `final`. A `make` from a clean checkout synthesizes the RTL of b7bccf5,
 which needs no patch; that layout has not been run.
