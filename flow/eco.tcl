@@ -54,23 +54,23 @@ proc clock_means {} {
     set cfg [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure cfg_clk] 2] slow]]
     return [list $core $cfg]
 }
+
+# Only the functional round measures the two trees: shift has scan_clk alone.
 set chain {}
-set core_mean 0.0
-set cfg_mean 0.0
+set surplus 0
 if {$eco_mode eq "func"} {
     lassign [clock_means] core_mean cfg_mean
+    for {set index 0} {[$block findInst cfg_balance_$index] ne "NULL"} {incr index} {
+        lappend chain [$block findInst cfg_balance_$index]
+    }
+    if {[llength $chain] >= 2} {
+        set step [expr {[sta::time_sta_ui [pin_latency [get_pins cfg_balance_0/A] cfg_clk slow]]
+            - [sta::time_sta_ui [pin_latency [get_pins cfg_balance_1/A] cfg_clk slow]]}]
+        set surplus [expr {min([llength $chain] - 1, int(round(($cfg_mean - $core_mean) / $step)))}]
+    }
+    utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; %d delay cells to remove" \
+        $core_mean $cfg_mean [expr {max(0, $surplus)}]]
 }
-for {set index 0} {$eco_mode eq "func" && [$block findInst cfg_balance_$index] ne "NULL"} {incr index} {
-    lappend chain [$block findInst cfg_balance_$index]
-}
-set surplus 0
-if {[llength $chain] >= 2} {
-    set step [expr {[sta::time_sta_ui [pin_latency [get_pins cfg_balance_0/A] cfg_clk slow]]
-        - [sta::time_sta_ui [pin_latency [get_pins cfg_balance_1/A] cfg_clk slow]]}]
-    set surplus [expr {min([llength $chain] - 1, int(round(($cfg_mean - $core_mean) / $step)))}]
-}
-utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; %d delay cells to remove" \
-    $core_mean $cfg_mean [expr {max(0, $surplus)}]]
 
 # FUNCTIONAL PATCH
 # The RTL change of review row DR-31 holds command_idle low while the next
@@ -78,13 +78,17 @@ utl::report [format "Extracted mean latency: core_clk %.1f ps, cfg_clk %.1f ps; 
 # while the first drains. A database synthesized before that change gets the
 # same logic as an inverter and an AND gate at the D pin of command_idle. One
 # whose command_idle already depends on bist_draining needs nothing.
+# The functional round applies it, so the shift round finds it in place.
 set idle_flop [get_cells {u_sequencer/command_idle$_SDFF_PP0_}]
 set draining_flop [get_cells {u_sequencer/bist_draining$_SDFFE_PP0P_}]
-set idle_sources {}
-foreach pin [get_fanin -to [get_pins -of_objects $idle_flop -filter "lib_pin_name == D"] -startpoints_only -flat] {
-    lappend idle_sources [get_full_name [get_cells -of_objects $pin]]
+set patch_needed 0
+if {$eco_mode eq "func"} {
+    set idle_sources {}
+    foreach pin [get_fanin -to [get_pins -of_objects $idle_flop -filter "lib_pin_name == D"] -startpoints_only -flat] {
+        lappend idle_sources [get_full_name [get_cells -of_objects $pin]]
+    }
+    set patch_needed [expr {[get_full_name $draining_flop] ni $idle_sources}]
 }
-set patch_needed [expr {$eco_mode eq "func" && [get_full_name $draining_flop] ni $idle_sources}]
 
 proc patch_command_idle {idle_flop draining_flop} {
     set block [ord::get_db_block]

@@ -4,7 +4,8 @@ Closure: clock gates, scan enable, port registers and a functional ECO
 Flow of commit f0d016d on the netlist synthesized from RTL 88909bc,
 ``build/flow``, 8 threads. The ECO stage of commit b7bccf5 added the
 functional patch of review row DR-31 (an inverter and an AND gate at the D
-pin of ``command_idle``) and its timing repair, and sign-off read the netlist
+pin of ``command_idle``) and its timing repair, the shift round of commit
+6853b77 followed it, and sign-off read the netlist
 synthesized from the RTL of b7bccf5 (``equiv`` and ``rtl`` pass). Floorplan
 and placement were rebuilt and matched run ``outline-writeout`` (worst slack
 +8.6 ps).

@@ -26,8 +26,9 @@ open is listed in `tb/pending`, the project's one list of open sign-off items.
 
 The RTL was frozen at commit 88909bc; one change followed on a failing test
 (DR-31, commit b7bccf5), applied to the routed database by a functional ECO
-(see the plan's RTL freeze section). Figures come from run `closure` (flow
-of commit f0d016d, ECO stage of b7bccf5) unless a row says otherwise.
+(see the plan's RTL freeze section). Figures come from run `closure` (clock tree
+and routing of commit f0d016d, functional ECO round of b7bccf5, shift ECO
+round of 6853b77) unless a row says otherwise.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
