@@ -17,18 +17,40 @@ set spef [file join $build_dir $input_stage.spef]
 exec env EXTRACT_DB=[file join $build_dir $input_stage.odb] EXTRACT_SPEF=$spef \
     openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
 
-if {$eco_mode eq "func"} {
-    load_stage $input_stage
-} else {
-    read_db [file join $build_dir $input_stage.odb]
-    read_sdc [file join $project_root constraints $eco_mode.sdc]
-    source [file join $platform_dir setRC.tcl]
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read. It is read after the extracted parasitics, as
+# sign-off reads it: read before them, it took a reference register 15 ps
+# later than the mean and hid that much of the ports' hold misses in shift.
+read_db [file join $build_dir $input_stage.odb]
+foreach corner $flow_corners {
+    read_spef -corner $corner $spef
 }
+if {$eco_mode eq "func"} {
+    read_flow_constraints
+} else {
+    read_sdc [file join $project_root constraints $eco_mode.sdc]
+}
+source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source [file join $flow_dir report_timing.tcl]
-foreach corner $flow_corners {
-    read_spef -corner $corner $spef
+
+# PORT HOLD MARGIN
+# A full reroute after the shift round took a few ps back from the port
+# paths' hold, so in that round the inputs' minimum delay is lowered by a
+# margin of their own, which only the port paths see. Their functional setup
+# has about 280 ps to spare.
+if {$eco_mode eq "shift"} {
+    set held_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni {core_rst_n cfg_rst_n}} {
+            lappend held_inputs $port
+        }
+    }
+    set scan_reference [at_mean_arrival scan_clk]
+    set_input_delay {*}$scan_reference -max 5000 $held_inputs
+    set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $held_inputs
+    report_checks -path_delay min -to [get_pins {u_memory_port/r_data[18]$_DFF_P_/D}]
 }
 
 proc violations {} {
@@ -218,13 +240,18 @@ if {$failing > 0 || $surplus > 0 || $patch_needed} {
 save_stage $output_stage
 
 # REPORTS
-# After a round the new database is extracted again for the report.
+# After a round the new database is extracted again for the report, and the
+# shift SDC is read again so that the report holds the ports to sign-off's
+# budgets, without the round's own margin.
 if {$failing > 0 || $surplus > 0 || $patch_needed} {
     set spef [file join $build_dir $output_stage.spef]
     exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
         openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
     foreach corner $flow_corners {
         read_spef -corner $corner $spef
+    }
+    if {$eco_mode eq "shift"} {
+        read_sdc [file join $project_root constraints $eco_mode.sdc]
     }
 }
 report_stage_timing $output_stage
