@@ -268,7 +268,12 @@ ECO
 
 ``flow/eco.tcl`` runs on every build. It extracts the routed database in a
 session of its own (extraction drops the router's patches from the database
-in memory), reads the SPEF at both corners and counts the failing endpoints.
+in memory), reads the SPEF at both corners, then the SDC, and counts the
+failing endpoints. The SDC must come after the SPEF because the port budgets
+count from the registers' mean clock arrival, which is measured when the SDC
+is read. Read the other way round, the reference register's latency was
+15 ps above the extracted mean at SS, which hid that much of the shift hold
+misses on the AXI4 read data.
 With nothing failing and the two trees balanced, the routed database is
 saved unchanged as ``eco.odb``. Otherwise a round runs:
 
@@ -289,6 +294,17 @@ access point (DRT-1231), each fixed by removing that net's wires, and then
 stayed at 318 markers for 64 iterations against the old wires (shorts and
 end-of-line spacing where rerouted scan enable nets crossed them). A full
 detailed route on the guides takes about as long as the first one.
+
+The stage runs twice. The first round (``make eco``) times the functional
+mode as the earlier stages do. The second (``make eco-shift``) starts from
+the first one's database and reads the shift SDC alone, so that the paths
+between the two trees and the ports, timed in shift against ``scan_clk``, get
+their hold repaired. Shift has a 10 ns clock, so this round cannot see the
+functional setup that a hold buffer uses up. The internal paths therefore
+keep the 1 ps margin, and only the inputs' minimum delay is lowered by a
+margin of 4 ps, because the reroute after the first shift round took a few
+ps back from the AXI4 read data. Those paths have about 280 ps of functional
+setup slack at SS.
 
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 

@@ -36,20 +36,17 @@ set block [ord::get_db_block]
 source [file join $flow_dir report_timing.tcl]
 
 # PORT HOLD MARGIN
-# A full reroute after the shift round took a few ps back from the port
-# paths' hold, so in that round the inputs' minimum delay is lowered by a
-# margin of their own, which only the port paths see. Their functional setup
-# has about 280 ps to spare.
+# A full reroute after the shift round took a few ps back from the AXI4 read
+# data's hold, so in that round its minimum input delay is lowered by a margin
+# of its own. These inputs have about 280 ps of functional setup slack. The
+# other inputs keep the common margin: a buffer that the same margin put on
+# vtx_valid cost 38 ps on its path to the ingress clock gates, which have
+# 20 ps of functional setup slack.
 if {$eco_mode eq "shift"} {
-    set held_inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_name $port] ni {core_rst_n cfg_rst_n}} {
-            lappend held_inputs $port
-        }
-    }
+    set read_data [get_ports m_axi_rdata*]
     set scan_reference [at_mean_arrival scan_clk]
-    set_input_delay {*}$scan_reference -max 5000 $held_inputs
-    set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $held_inputs
+    set_input_delay {*}$scan_reference -max 5000 $read_data
+    set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $read_data
     report_checks -path_delay min -to [get_pins {u_memory_port/r_data[18]$_DFF_P_/D}]
 }
 

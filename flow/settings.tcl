@@ -105,7 +105,7 @@ set cap_margin 10                           ;# percent
 set setup_margin 5.0                        ;# ps
 set hold_margin 5.0                         ;# ps
 set eco_hold_margin 1.0                     ;# ps, real misses only after routing
-set eco_port_hold_margin 4.0                ;# ps, shift round, input ports only
+set eco_port_hold_margin 4.0                ;# ps, shift round, AXI4 read data only
 
 # ROUTING
 # Global-route capacity held back on each layer. M2 shares its tracks with the
