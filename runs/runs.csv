@@ -10,3 +10,4 @@ route,detailed route,-28.3 extracted (-37.1 at global route),-114,-9.7 at FF (40
 final,GDS and sign-off,-578 in shift (func and mbist met),,-27.5 in shift; -10.8 in func,0,0,"28,933, 57% of the core",final.rst
 eco,ECO round and GDS,-26.9 extracted,-105,0.0 at FF (1 endpoint at 0),0,0,"26,350, 56% of the core",eco.rst
 closure,ECO round and sign-off,+5.5 (shift met),0,-5.7 in shift only (func and mbist met),0,0,"29,350, 58% of the core",closure.rst
+shift-hold,shift ECO rounds and sign-off,+4.7 (every mode met),0,-1.6 in shift at FF (13 endpoints; func and mbist met),0,0,"29,359, 58% of the core",shift-hold.rst

@@ -9,42 +9,43 @@ resume. It is one hardened block, flat in ASAP7 at 1.067 GHz (0.937 ns), with
 14 SRAM macros, an AXI4 256-bit master to the GPU L2 and an AXI4-Lite slave
 for configuration. The chip carries four copies.
 
-![routed pbc](runs/closure.png)
+![routed pbc](runs/shift-hold.png)
 
-The routed design (run `closure`): the block buffers in the west column, the
+The routed design (run `shift-hold`): the block buffers in the west column, the
 four bank tiles with two pointer macros below each combining macro, the
 memory port in the north strip.
 
 ## Status
 
-The design is **not signed off**. The full sign-off of run `closure` ended in
-SIGNOFF FAIL with 24 checks passed. After its second ECO round (in shift),
-`slack` fails only on shift hold (-4.5 ps, AXI4 read data) and `coverage`
-stays open on the peak throughput (DR-24); `clocks` and `electrical` failed
-only on pending rows of run `final` under which nothing fails, since removed. What stands
-open is listed in `tb/pending`, the project's one list of open sign-off items.
+The design is **not signed off**. The full sign-off of run `shift-hold`
+(round `s8b`) ended in SIGNOFF OPEN with 26 checks passed and none failed.
+`slack` stays open on shift hold at the fast corner (-1.6 ps, 13 endpoints
+from the configuration registers into the sequencer's copies), and
+`coverage` on the peak throughput (DR-24). Both
+are listed in `tb/pending`, the project's one list of open sign-off items,
+with the three attempts made at each.
 
 The RTL was frozen at commit 88909bc; one change followed on a failing test
 (DR-31, commit b7bccf5), applied to the routed database by a functional ECO
-(see the plan's RTL freeze section). Figures come from run `closure` (clock tree
-and routing of commit f0d016d, functional ECO round of b7bccf5, shift ECO
-round of 6853b77) unless a row says otherwise.
+(see the plan's RTL freeze section). Figures come from run `shift-hold`
+(clock tree and routing of commit f0d016d, functional ECO round of b7bccf5
+from run `closure`, shift ECO round of 8cb0aba) unless a row says otherwise.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | met in func, mbist and shift (+5.5 ps) | `closure` | met |
-| hold | SS, TT, FF, every mode | met in func and mbist; shift -4.5 ps (SS, 6 endpoints), -2.3 ps (FF, 14), `m_axi_rdata` into the read data registers, after the shift ECO round | `closure` | **open** |
-| clock slew, port skew | 60 ps at TT, 5% of the period | met | `closure` | met |
-| pin slew | 320 ps | met after the shift ECO round (329.5 ps at FF before it) | `closure` | met |
+| setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | met in func and mbist (+4.7 ps) and shift | `shift-hold` | met |
+| hold | SS, TT, FF, every mode | met in func and mbist (+1.0 ps at FF); shift met at SS and TT, -1.6 ps at FF (13 endpoints) | `shift-hold` | **open** |
+| clock slew, port skew | 60 ps at TT, 5% of the period | met | `shift-hold` | met |
+| pin slew | 320 ps | met | `shift-hold` | met |
 | tile updates a cycle | 2.0 at the peak workload | 2.000 at the bench's seed; 1.943 to 2.000 over 40 record streams, 1.967 in the coverage build | bench `workload`, `bank-writeout` | met at the bench's seed; **open** under coverage (DR-24) |
 | checkpoint cycles | at most 4,000 | 2,933 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
 | cells | about 50,000 | 79,090 synthesized, 20,819 flip-flops, `BANKS` = 4 | `closure` | `BANKS` = 4 is the nearer of 2 and 4 |
 | utilization, outline | 53%, 5:3, fixed at RTL freeze | 53.2% at the floorplan, 54.0% placed; die 294.3 x 176.58 um | `outline-writeout` | met within the 2-point tolerance |
-| SLVT share | at most 32% | 0.1% | `closure` | met |
-| IR drop | 3% at 1.25 times peak | sign-off `ir` passes at 69.9 mW; own check at 1.25 x 75 mW: 2.21% VDD, 2.56% VSS (run `final`) | `closure`, `final` | met |
-| gate-level runs | pass | 24 of 24 | `closure` | met |
-| DRC, LVS, routing, grid, equivalence, RTL proof | sign-off | pass; detailed route and both ECO reroutes 0 violations | `closure` | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `closure` | met |
+| SLVT share | at most 32% | 0.1% | `shift-hold` | met |
+| IR drop | 3% at 1.25 times peak | sign-off `ir` passes at 69.9 mW; own check at 1.25 x 69.9 mW (87.4 mW): 2.00% VDD, 2.35% VSS | `shift-hold` | met |
+| gate-level runs | pass | 24 of 24 | `shift-hold` | met |
+| DRC, LVS, routing, grid, equivalence, RTL proof | sign-off | pass; detailed route and every ECO reroute 0 violations | `shift-hold` | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `shift-hold` | met |
 | coverage | 90% of lines and branches | 99.3% and 99.0% with eleven runs; not judged while the workload fails in its build | bench | **open** |
 
 Closed: the specification, interface and review table (DR-1 to DR-31); the two
@@ -54,10 +55,10 @@ three modes; the flow from synthesis to GDS with its floorplan, power grid,
 bump map, scan, clock trees, routing and two ECO rounds; the hand-off views;
 the project's own netlist and physical checks in `make signoff`; CI.
 
-Open: shift hold by a few ps on the AXI4 read data after the shift ECO round; the peak throughput on record streams other than the
-bench's seed (DR-24), and with it coverage; the own checks were last run on
-run `final`. A `make` from a clean checkout synthesizes the RTL of b7bccf5,
-which needs no patch; that layout has not been run.
+Open: shift hold by 1.6 ps at FF on the paths between the two trees; the
+peak throughput on record streams other than the bench's seed (DR-24), and
+with it coverage. A `make` from a clean checkout synthesizes the RTL of
+b7bccf5, which needs no patch; that layout has not been run.
 
 ## Building and testing
 
