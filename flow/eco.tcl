@@ -47,7 +47,6 @@ if {$eco_mode eq "shift"} {
     set scan_reference [at_mean_arrival scan_clk]
     set_input_delay {*}$scan_reference -max 5000 $read_data
     set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $read_data
-    report_checks -path_delay min -to [get_pins {u_memory_port/r_data[18]$_DFF_P_/D}]
 }
 
 proc violations {} {

@@ -17,13 +17,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only [file join $handoff_dir pbc.v]
 write_abstract_lef -bloat_occupied_layers [file join $handoff_dir pbc.lef]
 
-# SDC
-# The functional mode as the flow closed it, with propagated clocks and the
-# port budgets counted from the mean register arrival.
-read_sdc [file join $project_root constraints func.sdc]
-write_sdc -no_timestamp [file join $handoff_dir pbc.sdc]
-
 # SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file join $handoff_dir pbc.spef]
+
+# SDC
+# The functional mode as the flow closed it, with propagated clocks and the
+# port budgets counted from the mean register arrival. The SDC chooses its
+# reference registers when it is read, so it is read after the extracted
+# parasitics, as sign-off reads it.
+read_spef [file join $handoff_dir pbc.spef]
+read_sdc [file join $project_root constraints func.sdc]
+write_sdc -no_timestamp [file join $handoff_dir pbc.sdc]
