@@ -49,6 +49,101 @@ if {$eco_mode eq "shift"} {
     set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $read_data
 }
 
+# CROSS-TREE HOLD MARGIN
+# In shift both trees run on scan_clk, so a path from a register of one tree
+# to a register of the other sees the difference of the two trees'
+# latencies, and the full reroute after the round moves the trees apart: in
+# run shift-hold it took up to 2.6 ps from such paths, repaired at the common
+# 1 ps margin. The round therefore repairs them again, after the common
+# repair, to a margin of their own, with every other net held by dont_touch.
+# Paths within one tree share its latency and keep the common margin. (A
+# hold uncertainty on the capturing clock pins would have served as well, but
+# OpenSTA's report_checks did not end within 15 minutes once one pin had it.)
+set eco_cross_tree_hold_margin 5.0          ;# ps, shift round, paths between the two trees
+
+# The registers, macros and clock gates that hang on one tree: every load
+# reached from the clock mux's output through buffers, inverters and gates.
+proc tree_sinks {mux} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+        utl::error FLW 61 "clock mux $mux not found"
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set seen [dict create]
+    set sinks {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend sinks [$load getName]
+                lappend nets [[$load findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
+                lappend nets [[$load findITerm Y] getNet]
+            } else {
+                lappend sinks [$load getName]
+            }
+        }
+    }
+    return $sinks
+}
+
+# The nets into the data pins of the registers, macros and clock gates that
+# capture, within the given hold slack, a path launched on the other tree.
+proc cross_tree_capture_nets {slack_max} {
+    set tree [dict create]
+    foreach {name mux} {core u_core_clock_mux/_4_ cfg u_cfg_clock_mux/_4_} {
+        foreach sink [tree_sinks $mux] {
+            if {[dict exists $tree $sink]} {
+                utl::error FLW 62 "$sink hangs on both clock trees"
+            }
+            dict set tree $sink $name
+        }
+    }
+    utl::report [format "Clock trees: %d loads on core_clk's, %d on cfg_clk's" \
+        [llength [lsearch -all [dict values $tree] core]] [llength [lsearch -all [dict values $tree] cfg]]]
+    set nets [dict create]
+    set paths 0
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -slack_max $slack_max -group_path_count 100000 \
+            -endpoint_path_count 16 -unique_paths_to_endpoint] {
+        set start [get_property $end startpoint]
+        set finish [get_property $end endpoint]
+        if {[get_property $start is_port] || [get_property $finish is_port]} {
+            continue
+        }
+        set launch [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+        set capture [[sta::sta_to_db_inst [get_cells -of_objects $finish]] getName]
+        foreach name [list $launch $capture] {
+            if {![dict exists $tree $name]} {
+                utl::error FLW 63 "$name: its clock pin hangs on neither tree"
+            }
+        }
+        if {[dict get $tree $launch] ne [dict get $tree $capture]} {
+            incr paths
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            set net [sta::sta_to_db_net [get_nets -of_objects $finish]]
+            dict set nets [$net getName] $net
+        }
+    }
+    utl::report [format "Cross-tree hold paths within %.1f ps: %d (worst %s ps), into %d nets" \
+        $slack_max $paths $worst [dict size $nets]]
+    return [dict values $nets]
+}
+
 proc violations {} {
     set failing 0
     foreach corner $::flow_corners {
@@ -137,7 +232,12 @@ proc patch_command_idle {idle_flop draining_flop} {
 # REPAIR ROUND
 set failing [violations]
 utl::report "Endpoints failing with extracted parasitics: $failing, functional patch needed: $patch_needed"
-if {$failing > 0 || $surplus > 0 || $patch_needed} {
+set cross_pending 0
+if {$eco_mode eq "shift"} {
+    set cross_pending [llength [cross_tree_capture_nets $eco_cross_tree_hold_margin]]
+}
+set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0}]
+if {$round_needed} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -173,6 +273,26 @@ if {$failing > 0 || $surplus > 0 || $patch_needed} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    if {$eco_mode eq "shift"} {
+        set cross_nets [cross_tree_capture_nets $eco_cross_tree_hold_margin]
+        if {[llength $cross_nets] > 0} {
+            set held {}
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && ![$net isDoNotTouch]} {
+                    $net setDoNotTouch 1
+                    lappend held $net
+                }
+            }
+            foreach net $cross_nets {
+                $net setDoNotTouch 0
+            }
+            repair_timing -hold -hold_margin $eco_cross_tree_hold_margin -verbose
+            foreach net $held {
+                $net setDoNotTouch 0
+            }
+            cross_tree_capture_nets $eco_cross_tree_hold_margin
+        }
+    }
 
     # Only new and resized cells may move: the others are locked while the
     # placement is legalized, so that few routed nets lose their wires. A new
@@ -239,7 +359,7 @@ save_stage $output_stage
 # After a round the new database is extracted again for the report, and the
 # shift SDC is read again so that the report holds the ports to sign-off's
 # budgets, without the round's own margin.
-if {$failing > 0 || $surplus > 0 || $patch_needed} {
+if {$round_needed} {
     set spef [file join $build_dir $output_stage.spef]
     exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
         openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr

@@ -90,11 +90,14 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_COMMON)
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
 
 # The second round repairs hold in shift, which the flow's SDC leaves out.
+# It cannot see functional setup, so its database is timed in func after it.
 eco-shift: $(BUILD)/eco_shift.odb
 
 $(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl $(ROUTE_COMMON)
 	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 	test -f $@ -a $@ -nt $(BUILD)/eco.odb
+	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
+	grep -q "^SLACK" $(BUILD)/reports/eco_shift_func_summary.txt
 
 # FILL, FINAL DATABASE AND GDS
 FINAL := $(RESULTS)/6_final.odb
