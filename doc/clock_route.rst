@@ -306,6 +306,21 @@ margin of 4 ps, because the reroute after the first shift round took a few
 ps back from the AXI4 read data. Those paths have about 280 ps of functional
 setup slack at SS.
 
+In shift both trees run on ``scan_clk``, so a path from a register of one
+tree to a register of the other (the configuration registers into the
+sequencer's ``taken`` copies, for one) sees the difference of the two
+trees' latencies. The full reroute moves the trees apart: in run
+``shift-hold`` it took up to 2.6 ps from such paths, repaired at 1 ps. After
+the common repair the shift round therefore finds, by tracing each clock mux's
+output through buffers and clock gates, the paths that cross between the
+trees within 5 ps of hold slack, holds every other net with dont_touch, and
+repairs hold again at a margin of 5 ps, so that only the nets into those
+paths' capture pins get buffers. A hold uncertainty on the capturing clock
+pins would have done the same, but OpenSTA's ``report_checks`` did not end
+within 15 minutes once one pin had it. Since the round cannot see functional
+setup, ``flow/report_mode.tcl`` then extracts its database again in a session
+of its own and times it in func (``eco_shift_func_summary.txt``).
+
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 
 Fill and GDS
