@@ -321,6 +321,15 @@ within 15 minutes once one pin had it. Since the round cannot see functional
 setup, ``flow/report_mode.tcl`` then extracts its database again in a session
 of its own and times it in func (``eco_shift_func_summary.txt``).
 
+In run ``rebuild`` the margin left the cross-tree paths at +7.3 ps (FF).
+That run also showed what the shift round still cannot see: its common
+repair put a 33 ps buffer on ``prim_valid`` for that input's shift hold and
+broke functional setup to the record skid's clock gates by 17.8 ps, as round
+``s8a`` had done on ``vtx_valid``. OpenROAD here has multi-mode timing
+(``define_scene -mode``, ``read_sdc -mode``); a round that times func and
+shift together would refuse such a buffer, and is the next change to this
+stage.
+
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 
 Fill and GDS

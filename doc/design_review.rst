@@ -278,6 +278,7 @@ today.
        second start. The routed database of run ``closure`` gets the same
        logic by a functional ECO at the flop's D pin (an inverter and an AND
        gate), applied by the ECO stage only where ``command_idle`` does not
-       yet depend on ``bist_draining``.
+       yet depend on ``bist_draining``. Run ``rebuild`` synthesized the
+       changed RTL, and its ECO stage found nothing to patch.
      - ``bist`` (two starts back to back over unanswered writes; fails on the
        RTL before the change)
