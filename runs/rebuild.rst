@@ -132,5 +132,12 @@ skew of the port registers, as sign-off's port skew does::
 
 Its IR drop at 1.25 times the measured 69.6 mW (87.0 mW) is 2.06% on VDD and
 2.01% on VSS. The hand-off views were written (``make handoff``).
+``make own-checks-bad`` ran every own check against its bad input on this
+database, and each failed as it must (outline, pins, macros, grid, Vt share,
+skew, macro power, IR, scan shift 15 of 16 chains, reset X 19 of 20, reset
+structure).
+
+CI dry run on a clean clone of commit fa45514 with an empty HOME: 2 steps of
+2 passed in 25 minutes.
 
 .. image:: rebuild.png
