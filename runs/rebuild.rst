@@ -70,7 +70,8 @@ early; on this layout the late ones already stood 52 ps above the mean there
 ``closure`` had them within 400 to 450 ps. The pending list now carries this
 row and the slack rows below, with their figures.
 
-Its timing agrees with the flow's to the tenth of a ps:
+Its timing agrees with the flow's to 0.2 ps (setup -17.8 against the flow's
+-18.0, hold -0.53 against -0.5):
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +99,13 @@ the memory port's landing register::
     gen_bank[0].u_bank/line_data[253]/QN -> u_memory_port/gen_landing[0].gen_entry[0].data[253]/D   -0.5 ps (FF)
 
 The functional round had left two other paths of this kind at -1.0 ps
-(``line_slot`` into the landing slots). A path within one tree has the same
-slack in shift as in func, so the shift round repaired them at its common
-1 ps margin; its full reroute then left this path at -0.5 ps, at least 1.5 ps
-below that margin. Repairs at 1 ps do not outlast a full reroute on this
-block, within one tree either.
+(``line_slot`` into the landing slots); they are not among sign-off's worst
+paths now. The shift round's common repair ended without RSZ-0064, so by the
+flow's extraction every shift hold path stood at 1 ps or more before its full
+reroute, and a path within one tree has the same slack in shift as in func.
+The reroute then left this path at -0.5 ps, at least 1.5 ps below that
+margin. Repairs at 1 ps do not outlast a full reroute on this block, within
+one tree either.
 
 The setup miss is the failure of round ``s8a`` on another input. The shift
 round's common repair put a 33 ps ``BUFx2`` on ``prim_valid`` for its hold

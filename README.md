@@ -44,7 +44,7 @@ run `rebuild` (commit 26a9de2) unless a row names another run.
 | setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | -17.8 ps in func and mbist (7 endpoints, `prim_valid` to the record skid's clock gates); shift met; run `shift-hold` met every mode (+4.7 ps) | `rebuild` | **open** |
 | hold | SS, TT, FF, every mode | -0.5 ps at FF in every mode (1 endpoint); SS and TT met | `rebuild` | **open** |
 | clock slew | 60 ps at TT | met | `rebuild` | met |
-| port skew | 5% of the period (46.85 ps) | 65.6 ps at SS (67 of 987 port registers); run `shift-hold` met it | `rebuild` | **open** |
+| port skew | 5% of the period (46.85 ps) | 65.6 ps at SS (67 of 987 port registers); the own port-register skew check reads 79.1 ps over the AXI4 registers against its 60; run `shift-hold` met both | `rebuild` | **open** |
 | pin slew | 320 ps | met | `rebuild` | met |
 | tile updates a cycle | 2.0 at the peak workload | 2.000 at the bench's seed; 1.943 to 2.000 over 40 record streams, 1.967 in the coverage build | bench `workload`, `bank-writeout` | met at the bench's seed; **open** under coverage (DR-24) |
 | checkpoint cycles | at most 4,000 | 2,933 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
@@ -65,7 +65,8 @@ bump map, scan, clock trees, routing and two ECO rounds; the hand-off views;
 the project's own netlist and physical checks in `make signoff`; CI.
 
 Open: functional and BIST setup (a shift-round hold buffer on an input),
-hold at FF by 0.5 ps on one path, port skew, and the peak throughput on
+hold at FF by 0.5 ps on one path, port skew (and with it the own
+port-register skew check), and the peak throughput on
 record streams other than the bench's seed (DR-24), and with it coverage.
 The next shift round is to time func and shift together (OpenROAD's
 `define_scene -mode`), so that no hold buffer can take functional setup.
@@ -93,7 +94,8 @@ and, for `make model`, Debian's `rumur`.
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A full `make signoff` takes about five hours on 8 threads (run
 `rebuild`: 1 h 47 min to the end of detailed routing, 67 and 64 minutes for
-the two ECO rounds with their full reroutes, 42 minutes for the sign-off run), most of it in detailed routing.
+the two ECO rounds with their full reroutes, 42 minutes for the sign-off run);
+over half of it is detailed routing and the two reroutes.
 
 ## Documents
 
