@@ -93,7 +93,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_COMMON)
 # It cannot see functional setup, so its database is timed in func after it.
 eco-shift: $(BUILD)/eco_shift.odb
 
-$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/report_mode.tcl $(ROUTE_COMMON)
 	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 	test -f $@ -a $@ -nt $(BUILD)/eco.odb
 	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
