@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir [file join $build_dir reports]
 source [file join $flow_dir report_timing.tcl]
+source [file join $flow_dir clock_tree.tcl]
 
 # PARASITICS
 set_wire_rc -clock -layer M5
@@ -214,108 +215,12 @@ utl::report "Clock gates over $clock_gate_slew ps: $strong_gates swapped for $st
 detailed_placement
 estimate_parasitics -placement
 
-# UNGATED TREE NETS
-# Every net of the core_clk tree above the clock gates: the root, the trunk and
-# the leaves of the registers that are not gated.
-proc ungated_tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc net_distance {net x y} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found px py
-        if {$found} {
-            lappend xs $px
-            lappend ys $py
-        }
-    }
-    set dx [expr {max(0, max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]))}]
-    set dy [expr {max(0, max([tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys]))}]
-    return [expr {hypot($dx, $dy)}]
-}
-
-proc driver_latency {net} {
-    set driver [$net getFirstOutput]
-    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    return [sta::time_sta_ui [pin_latency $pin core_clk slow]]
-}
-
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own, fed from the ungated tree net near its
 # clock pin whose latency plus that buffer comes nearest the mean of the
 # macro's own registers, less a small lead. The lead gives the read cycle a
 # little time and the macro inputs' 50 ps hold some relief. A second pass
 # takes the buffer's measured delay and moves the taps that missed.
-proc tree_latencies {root} {
-    ::clock_arrival::measure core_clk
-    set latencies {}
-    foreach net [ungated_tree_nets $root] {
-        dict set latencies $net [driver_latency $net]
-    }
-    return $latencies
-}
-
-proc choose_tap {inst target delay latencies} {
-    global dbu macro_tap_reach
-    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    set best ""
-    foreach reach [list $macro_tap_reach [expr {2 * $macro_tap_reach}] [expr {8 * $macro_tap_reach}]] {
-        dict for {net latency} $latencies {
-            if {[string match macro_clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
-                continue
-            }
-            if {[net_distance $net $pin_x $pin_y] > $reach * $dbu} {
-                continue
-            }
-            set error [expr {abs($latency + $delay - $target)}]
-            if {$best eq "" || $error < [lindex $best 1]} {
-                set best [list $net $error]
-            }
-        }
-        if {$best ne ""} {
-            return [lindex $best 0]
-        }
-    }
-}
-
-# A buffer between a tree net and some of its loads, placed at x y (um) and
-# legalized later.
-proc add_clock_buffer {name master net loads x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    return $buffer
-}
-
 lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
 set latencies [tree_latencies [lindex $root_nets 0]]
 set macro_targets {}
@@ -329,7 +234,7 @@ foreach inst $macros {
         }
     }
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $macro_clock_lead}]
-    set net [choose_tap $inst $target 25.0 $latencies]
+    set net [choose_tap [$inst findITerm clk] $target 25.0 $latencies]
 
     # The buffer goes just outside the macro's pin edge.
     set clock_iterm [$inst findITerm clk]
@@ -357,7 +262,7 @@ dict for {inst value} $macro_targets {
     set actual [sta::time_sta_ui [pin_latency [get_pins [$inst getName]/clk] core_clk slow]]
     set delay [expr {$actual - [dict get $latencies $input]}]
     if {abs($actual - $target) > $balance_tolerance} {
-        lappend moves [list $buffer [choose_tap $inst $target $delay $latencies]]
+        lappend moves [list $buffer [choose_tap [$inst findITerm clk] $target $delay $latencies]]
     }
 }
 foreach move $moves {
@@ -401,28 +306,7 @@ utl::report [format "cfg_clk balanced with %d buffers: core %.1f ps, cfg %.1f ps
 # ungated register sits a clock gate's delay ahead of the gated ones, so each
 # register that is early by more than port_skew_target gets a delay buffer in
 # front of its clock pin, one more in each pass while it stays early.
-set port_patterns {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_*}
-set port_registers {}
-foreach pin [concat [get_fanout -from [get_ports -filter "direction == input" $port_patterns] -endpoints_only -flat] \
-        [get_fanin -to [get_ports -filter "direction == output" $port_patterns] -startpoints_only -flat]] {
-    if {[get_property $pin is_port]} {
-        continue
-    }
-    set inst [get_cells -of_objects $pin]
-    if {[regexp {^(ICG|fakeram)} [get_property $inst ref_name]]} {
-        continue
-    }
-    dict set port_registers [get_full_name $inst] $inst
-}
-proc port_register_latencies {registers} {
-    ::clock_arrival::measure core_clk
-    set latencies {}
-    dict for {name inst} $registers {
-        set pin [get_pins -of_objects $inst -filter "is_clock==1"]
-        dict set latencies $name [sta::time_sta_ui [pin_latency $pin core_clk slow]]
-    }
-    return $latencies
-}
+set port_registers [core_port_registers {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_*}]
 for {set pass 0} {$pass < 4} {incr pass} {
     set latencies [port_register_latencies $port_registers]
     set values [dict values $latencies]

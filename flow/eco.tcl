@@ -34,6 +34,7 @@ source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source [file join $flow_dir report_timing.tcl]
+source [file join $flow_dir clock_tree.tcl]
 
 # PORT HOLD MARGIN
 # A full reroute after the shift round took a few ps back from the AXI4 read
@@ -229,6 +230,145 @@ proc patch_command_idle {idle_flop draining_flop} {
     utl::report "Functional patch: command_idle held low while bist_draining is next high"
 }
 
+# PORT REGISTER GATES
+# The port budgets count from the mean clock arrival over every register, and
+# a register behind a clock gate that hangs on a leaf near that mean comes a
+# gate's delay later: the memory port's registers stood up to 54 ps past it
+# in run rebuild, where the limit is 46.85 ps. Each clock gate with a port
+# register later than port_skew_target gets a buffer of its own from an
+# earlier tree net, so that its latest register lands port_gate_goal past the
+# mean. The scan chains' first and last registers count too, since scan_in
+# and scan_out are timed on core_clk in func. The functional round moves the
+# gates, and the shift round finds them moved.
+proc late_port_gates {} {
+    global port_skew_target
+    set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
+    set gates [dict create]
+    set ungated 0
+    set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
+    dict for {name latency} [port_register_latencies [core_port_registers $ports]] {
+        set lateness [expr {$latency - $mean}]
+        if {$lateness <= $port_skew_target} {
+            continue
+        }
+        set driver [[[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet] getFirstOutput]
+        set gate [$driver getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            incr ungated
+            continue
+        }
+        if {![dict exists $gates $gate] || $lateness > [dict get $gates $gate]} {
+            dict set gates $gate $lateness
+        }
+    }
+    utl::report [format "Port registers: mean of every register %.1f ps, %d clock gates with late port registers, %d late registers ungated" \
+        $mean [dict size $gates] $ungated]
+    return $gates
+}
+
+proc gate_clock_latency {gate} {
+    return [sta::time_sta_ui [pin_latency [get_pins [$gate getName]/CLK] core_clk slow]]
+}
+
+# A first pass takes an estimated buffer delay, a second the measured one.
+proc feed_late_gates {gates root} {
+    global gate_tap_buffer port_gate_goal balance_tolerance
+    set latencies [tree_latencies $root]
+    set taps [dict create]
+    set index 0
+    dict for {gate lateness} $gates {
+        set target [expr {[gate_clock_latency $gate] - $lateness + $port_gate_goal}]
+        set clock_iterm [$gate findITerm CLK]
+        set net [choose_tap $clock_iterm $target 20.0 $latencies]
+        lassign [$clock_iterm getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set buffer [add_clock_buffer gate_tap_$index $gate_tap_buffer $net [list $clock_iterm] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        dict set taps $gate [list $target $buffer]
+        incr index
+    }
+    set latencies [tree_latencies $root]
+    dict for {gate value} $taps {
+        lassign $value target buffer
+        set actual [gate_clock_latency $gate]
+        set delay [expr {$actual - [dict get $latencies [[$buffer findITerm A] getNet]]}]
+        if {abs($actual - $target) > $balance_tolerance} {
+            set net [choose_tap [$gate findITerm CLK] $target $delay $latencies]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+        }
+    }
+    ::clock_arrival::measure core_clk
+    dict for {gate value} $taps {
+        lassign $value target buffer
+        utl::report [format "%s: target %.1f ps, clocked at %.1f ps from %s" [$gate getName] $target \
+            [gate_clock_latency $gate] [[[$buffer findITerm A] getNet] getName]]
+    }
+}
+
+set late_gates {}
+if {$eco_mode eq "func"} {
+    set late_gates [late_port_gates]
+}
+
+# FUNCTIONAL SETUP GUARD
+# The shift round times shift alone, and its hold buffers could take setup
+# slack from functional paths: one on prim_valid cost the record skid's clock
+# gate enables 17.8 ps in run rebuild. The functional round lists the nets
+# whose driver has less than eco_setup_guard of functional setup slack, and
+# the shift round holds them with dont_touch.
+set guard_file [file join $build_dir eco_setup_guard.txt]
+set guarded {}
+if {$eco_mode eq "shift"} {
+    if {![file exists $guard_file]} {
+        utl::error FLW 64 "$guard_file is missing: run the functional round first"
+    }
+    set handle [open $guard_file]
+    foreach name [split [string trim [read $handle]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 65 "guarded net $name is not in the database"
+        }
+        if {![$net isDoNotTouch]} {
+            lappend guarded $net
+        }
+    }
+    close $handle
+    utl::report "Functional setup guard: [llength $guarded] nets held in the shift round"
+}
+
+proc write_setup_guard {file} {
+    global eco_setup_guard
+    set handle [open $file w]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        } else {
+            set pin {}
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set pin [get_ports [$bterm getName]]
+                }
+            }
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $eco_setup_guard} {
+            puts $handle [$net getName]
+            incr count
+        }
+    }
+    close $handle
+    utl::report "Functional setup guard: $count nets under $eco_setup_guard ps written to $file"
+}
+
 # REPAIR ROUND
 set failing [violations]
 utl::report "Endpoints failing with extracted parasitics: $failing, functional patch needed: $patch_needed"
@@ -236,7 +376,8 @@ set cross_pending 0
 if {$eco_mode eq "shift"} {
     set cross_pending [llength [cross_tree_capture_nets $eco_cross_tree_hold_margin]]
 }
-set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0}]
+set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0
+    || [dict size $late_gates] > 0}]
 if {$round_needed} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -269,6 +410,14 @@ if {$round_needed} {
     if {$patch_needed} {
         patch_command_idle $idle_flop $draining_flop
     }
+    if {[dict size $late_gates] > 0} {
+        set core_root [[[$block findInst u_core_clock_mux/_4_] findITerm Y] getNet]
+        feed_late_gates $late_gates $core_root
+        late_port_gates
+    }
+    foreach net $guarded {
+        $net setDoNotTouch 1
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
@@ -284,7 +433,9 @@ if {$round_needed} {
                 }
             }
             foreach net $cross_nets {
-                $net setDoNotTouch 0
+                if {$net ni $guarded} {
+                    $net setDoNotTouch 0
+                }
             }
             repair_timing -hold -hold_margin $eco_cross_tree_hold_margin -verbose
             foreach net $held {
@@ -292,6 +443,9 @@ if {$round_needed} {
             }
             cross_tree_capture_nets $eco_cross_tree_hold_margin
         }
+    }
+    foreach net $guarded {
+        $net setDoNotTouch 0
     }
 
     # Only new and resized cells may move: the others are locked while the
@@ -371,3 +525,6 @@ if {$round_needed} {
     }
 }
 report_stage_timing $output_stage
+if {$eco_mode eq "func"} {
+    write_setup_guard $guard_file
+}

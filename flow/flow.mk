@@ -63,7 +63,7 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 ROUTE_COMMON := $(COMMON) flow/report_timing.tcl
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(ROUTE_COMMON)
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	test -f $@ -a $@ -nt $(BUILD)/place.odb
 
@@ -85,15 +85,16 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/drt.tcl $(COMMON)
 # unchanged.
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
 
 # The second round repairs hold in shift, which the flow's SDC leaves out.
-# It cannot see functional setup, so its database is timed in func after it.
+# It cannot see functional setup: it leaves alone the nets that the first
+# round lists as short of it, and its database is timed in func after it.
 eco-shift: $(BUILD)/eco_shift.odb
 
-$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/report_mode.tcl $(ROUTE_COMMON)
+$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/clock_tree.tcl flow/report_mode.tcl $(ROUTE_COMMON)
 	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 	test -f $@ -a $@ -nt $(BUILD)/eco.odb
 	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
