@@ -117,12 +117,17 @@ proc core_port_registers {patterns} {
     return $registers
 }
 
+# Registers of the configuration tree, such as the ends of its scan chains,
+# are left out.
 proc port_register_latencies {registers} {
     ::clock_arrival::measure core_clk
     set latencies {}
     dict for {name inst} $registers {
         set pin [get_pins -of_objects $inst -filter "is_clock==1"]
-        dict set latencies $name [sta::time_sta_ui [pin_latency $pin core_clk slow]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times core_clk slow]} {
+            dict set latencies $name [sta::time_sta_ui [dict get $times core_clk slow]]
+        }
     }
     return $latencies
 }

@@ -246,7 +246,8 @@ proc late_port_gates {} {
     set gates [dict create]
     set ungated 0
     set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
-    dict for {name latency} [port_register_latencies [core_port_registers $ports]] {
+    set latencies [port_register_latencies [core_port_registers $ports]]
+    dict for {name latency} $latencies {
         set lateness [expr {$latency - $mean}]
         if {$lateness <= $port_skew_target} {
             continue
@@ -261,8 +262,10 @@ proc late_port_gates {} {
             dict set gates $gate $lateness
         }
     }
-    utl::report [format "Port registers: mean of every register %.1f ps, %d clock gates with late port registers, %d late registers ungated" \
-        $mean [dict size $gates] $ungated]
+    set values [dict values $latencies]
+    utl::report [format "Port registers: %d, %.1f to %.1f ps from the mean of every register (%.1f ps)" [llength $values] \
+        [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $mean]
+    utl::report "Clock gates with late port registers: [dict size $gates], late registers without a gate: $ungated"
     return $gates
 }
 
