@@ -53,7 +53,7 @@ proc tree_latencies {root} {
 }
 
 # The ungated tree net near a clock pin whose latency plus the delay of a
-# buffer comes nearest the target. Nets that feed one tap buffer alone are
+# buffer comes nearest the target. Nets that feed one macro buffer alone are
 # left out.
 proc choose_tap {iterm target delay latencies} {
     global macro_tap_reach
@@ -62,7 +62,7 @@ proc choose_tap {iterm target delay latencies} {
     set best ""
     foreach reach [list $macro_tap_reach [expr {2 * $macro_tap_reach}] [expr {8 * $macro_tap_reach}]] {
         dict for {net latency} $latencies {
-            if {[regexp {^(macro_clkbuf|gate_tap)_} [[[$net getFirstOutput] getInst] getName]]} {
+            if {[string match macro_clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
                 continue
             }
             if {[net_distance $net $pin_x $pin_y] > $reach * $dbu} {

@@ -230,88 +230,21 @@ proc patch_command_idle {idle_flop draining_flop} {
     utl::report "Functional patch: command_idle held low while bist_draining is next high"
 }
 
-# PORT REGISTER GATES
-# The port budgets count from the mean clock arrival over every register, and
-# a register behind a clock gate that hangs on a leaf near that mean comes a
-# gate's delay later: the memory port's registers stood up to 54 ps past it
-# in run rebuild, where the limit is 46.85 ps. Each clock gate with a port
-# register later than port_skew_target gets a buffer of its own from an
-# earlier tree net, so that its latest register lands port_gate_goal past the
-# mean. The scan chains' first and last registers count too, since scan_in
-# and scan_out are timed on core_clk in func. The functional round moves the
-# gates, and the shift round finds them moved.
-proc late_port_gates {} {
-    global port_skew_target
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 46.85 ps of the mean
+# clock arrival over all registers, the scan chains' ends included, since
+# scan_in and scan_out are timed on core_clk in func. The functional round
+# reports where they stand on the extracted database.
+proc report_port_spread {} {
     set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
-    set gates [dict create]
-    set ungated 0
     set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
-    set latencies [port_register_latencies [core_port_registers $ports]]
-    dict for {name latency} $latencies {
-        set lateness [expr {$latency - $mean}]
-        if {$lateness <= $port_skew_target} {
-            continue
-        }
-        set driver [[[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet] getFirstOutput]
-        set gate [$driver getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            incr ungated
-            continue
-        }
-        if {![dict exists $gates $gate] || $lateness > [dict get $gates $gate]} {
-            dict set gates $gate $lateness
-        }
-    }
-    set values [dict values $latencies]
+    set values [dict values [port_register_latencies [core_port_registers $ports]]]
     utl::report [format "Port registers: %d, %.1f to %.1f ps from the mean of every register (%.1f ps)" [llength $values] \
         [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $mean]
-    utl::report "Clock gates with late port registers: [dict size $gates], late registers without a gate: $ungated"
-    return $gates
 }
 
-proc gate_clock_latency {gate} {
-    return [sta::time_sta_ui [pin_latency [get_pins [$gate getName]/CLK] core_clk slow]]
-}
-
-# A first pass takes an estimated buffer delay, a second the measured one.
-proc feed_late_gates {gates root} {
-    global gate_tap_buffer port_gate_goal balance_tolerance
-    set latencies [tree_latencies $root]
-    set taps [dict create]
-    set index 0
-    dict for {gate lateness} $gates {
-        set target [expr {[gate_clock_latency $gate] - $lateness + $port_gate_goal}]
-        set clock_iterm [$gate findITerm CLK]
-        set net [choose_tap $clock_iterm $target 20.0 $latencies]
-        lassign [$clock_iterm getAvgXY] found x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set buffer [add_clock_buffer gate_tap_$index $gate_tap_buffer $net [list $clock_iterm] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        dict set taps $gate [list $target $buffer]
-        incr index
-    }
-    set latencies [tree_latencies $root]
-    dict for {gate value} $taps {
-        lassign $value target buffer
-        set actual [gate_clock_latency $gate]
-        set delay [expr {$actual - [dict get $latencies [[$buffer findITerm A] getNet]]}]
-        if {abs($actual - $target) > $balance_tolerance} {
-            set net [choose_tap [$gate findITerm CLK] $target $delay $latencies]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-        }
-    }
-    ::clock_arrival::measure core_clk
-    dict for {gate value} $taps {
-        lassign $value target buffer
-        utl::report [format "%s: target %.1f ps, clocked at %.1f ps from %s" [$gate getName] $target \
-            [gate_clock_latency $gate] [[[$buffer findITerm A] getNet] getName]]
-    }
-}
-
-set late_gates {}
 if {$eco_mode eq "func"} {
-    set late_gates [late_port_gates]
+    report_port_spread
 }
 
 # FUNCTIONAL SETUP GUARD
@@ -379,8 +312,7 @@ set cross_pending 0
 if {$eco_mode eq "shift"} {
     set cross_pending [llength [cross_tree_capture_nets $eco_cross_tree_hold_margin]]
 }
-set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0
-    || [dict size $late_gates] > 0}]
+set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0}]
 if {$round_needed} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -412,11 +344,6 @@ if {$round_needed} {
     }
     if {$patch_needed} {
         patch_command_idle $idle_flop $draining_flop
-    }
-    if {[dict size $late_gates] > 0} {
-        set core_root [[[$block findInst u_core_clock_mux/_4_] findITerm Y] getNet]
-        feed_late_gates $late_gates $core_root
-        late_port_gates
     }
     foreach net $guarded {
         $net setDoNotTouch 1

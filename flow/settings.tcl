@@ -106,8 +106,6 @@ set setup_margin 5.0                        ;# ps
 set hold_margin 5.0                         ;# ps
 set eco_hold_margin 3.0                     ;# ps, above the full reroute's drift of up to 2.6 ps
 set eco_setup_guard 50.0                    ;# ps, functional setup slack that the shift round leaves alone
-set gate_tap_buffer BUFx4_ASAP7_75t_L       ;# own clock feed for a clock gate of late port registers
-set port_gate_goal 5.0                      ;# ps past the mean, the latest register behind such a gate
 set eco_port_hold_margin 4.0                ;# ps, shift round, AXI4 read data only
 
 # ROUTING
