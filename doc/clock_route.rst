@@ -281,8 +281,9 @@ saved unchanged as ``eco.odb``. Otherwise a round runs:
 - setup is repaired by sizing and threshold swaps only, because a new buffer
   needs the global route of its net, which the routed database no longer
   holds (RSZ-0074);
-- hold is repaired at a margin of 1 ps, so that only real misses get a
-  buffer (the 5 ps of the earlier stages gave 470 buffers for 40 misses);
+- hold is repaired at a margin of 3 ps, above the drift of up to 2.6 ps that
+  the full reroute brings, and well below the 5 ps of the earlier stages
+  (which gave 470 buffers for 40 misses);
 - every cell that kept its master is locked while the placement is
   legalized, and each new cell keeps a free site on both sides;
 - the new and changed nets are routed globally, then every signal net loses
@@ -300,11 +301,14 @@ mode as the earlier stages do. The second (``make eco-shift``) starts from
 the first one's database and reads the shift SDC alone, so that the paths
 between the two trees and the ports, timed in shift against ``scan_clk``, get
 their hold repaired. Shift has a 10 ns clock, so this round cannot see the
-functional setup that a hold buffer uses up. The internal paths therefore
-keep the 1 ps margin, and only the inputs' minimum delay is lowered by a
-margin of 4 ps, because the reroute after the first shift round took a few
-ps back from the AXI4 read data. Those paths have about 280 ps of functional
-setup slack at SS.
+functional setup that a hold buffer uses up. The first round therefore
+writes, after its own reroute, every net whose driver has less than 50 ps of
+functional setup slack at SS (``eco_setup_guard.txt``, about 1,300 nets), and
+the shift round holds those nets with dont_touch while it repairs. A hold
+buffer costs up to about 35 ps. The AXI4 read data inputs get a minimum delay
+lowered by a further 4 ps in this round, because the reroute after the first
+shift round took a few ps back from them. Those paths have about 280 ps of
+functional setup slack at SS.
 
 In shift both trees run on ``scan_clk``, so a path from a register of one
 tree to a register of the other (the configuration registers into the
@@ -322,13 +326,40 @@ setup, ``flow/report_mode.tcl`` then extracts its database again in a session
 of its own and times it in func (``eco_shift_func_summary.txt``).
 
 In run ``rebuild`` the margin left the cross-tree paths at +7.3 ps (FF).
-That run also showed what the shift round still cannot see: its common
+That run also showed what the shift round could not see: its common
 repair put a 33 ps buffer on ``prim_valid`` for that input's shift hold and
 broke functional setup to the record skid's clock gates by 17.8 ps, as round
-``s8a`` had done on ``vtx_valid``. OpenROAD here has multi-mode timing
-(``define_scene -mode``, ``read_sdc -mode``); a round that times func and
-shift together would refuse such a buffer, and is the next change to this
-stage.
+``s8a`` had done on ``vtx_valid``. The setup guard above is the answer. A
+round that times func and shift together in one session (``define_scene
+-mode``, ``read_sdc -mode``) was tried first on run ``rebuild``'s database:
+OpenSTA crashed in its first timing update, in the seeding of input delays
+with a reference pin (``enqueueRefPinInputDelays``), which every port budget
+here uses.
+
+Late port registers
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path within 46.85 ps of the mean
+clock arrival over all registers. The scan chains' first and last registers
+count, because ``scan_in`` and ``scan_out`` are timed on ``core_clk`` in
+func (987 registers, against the 961 that the tree stage balances). A
+register behind a clock gate that hangs on a leaf near the mean comes a
+gate's delay (about 40 ps) later, and in run ``rebuild`` the memory port's
+read data, read address and write address registers and a landing register
+at a chain's head stood up to 65.6 ps past the mean. The tree stage only
+delays early port registers. The functional ECO round reports the spread it
+finds on the extracted database (-41.4 to +63.9 ps on run ``rebuild``'s
+routed database).
+
+Run ``gate-feed`` tried the repair in the functional ECO round: each of the
+16 clock gates with a port register more than 25 ps late got a ``BUFx4`` in
+front of its clock pin, fed from an earlier ungated tree net. The new nets
+had no parasitics in that session, and the taps that the search found only
+beyond 25 um came out at up to 80 ps once extracted, so the read address
+registers ended later than before and hold fell to -41.5 ps at FF. The move
+belongs in the tree stage, where every net is estimated alike, and should
+stay local: hang each such gate on the net that feeds its own leaf buffer,
+and give it a stronger gate where that is not enough.
 
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 

@@ -12,3 +12,4 @@ eco,ECO round and GDS,-26.9 extracted,-105,0.0 at FF (1 endpoint at 0),0,0,"26,3
 closure,ECO round and sign-off,+5.5 (shift met),0,-5.7 in shift only (func and mbist met),0,0,"29,350, 58% of the core",closure.rst
 shift-hold,shift ECO rounds and sign-off,+4.7 (every mode met),0,-1.6 in shift at FF (13 endpoints; func and mbist met),0,0,"29,359, 58% of the core",shift-hold.rst
 rebuild,GDS and sign-off from an empty build folder,-17.8 in func and mbist (shift met),-65.8,-0.5 at FF in every mode (1 endpoint),0,0,"29,448, 58% of the core",rebuild.rst
+gate-feed,functional ECO round (shift round stopped),+5.8,0,-41.5 at FF (129 endpoints),0,0,,gate-feed.rst
