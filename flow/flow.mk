@@ -88,6 +88,7 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
+	test $(BUILD)/eco_setup_guard.txt -nt $@
 
 # The second round repairs hold in shift, which the flow's SDC leaves out.
 # It cannot see functional setup: it leaves alone the nets that the first

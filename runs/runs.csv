@@ -13,4 +13,4 @@ closure,ECO round and sign-off,+5.5 (shift met),0,-5.7 in shift only (func and m
 shift-hold,shift ECO rounds and sign-off,+4.7 (every mode met),0,-1.6 in shift at FF (13 endpoints; func and mbist met),0,0,"29,359, 58% of the core",shift-hold.rst
 rebuild,GDS and sign-off from an empty build folder,-17.8 in func and mbist (shift met),-65.8,-0.5 at FF in every mode (1 endpoint),0,0,"29,448, 58% of the core",rebuild.rst
 gate-feed,functional ECO round (shift round stopped),+5.8,0,-41.5 at FF (129 endpoints),0,0,,gate-feed.rst
-eco-guard,ECO rounds with the setup guard and 3 ps margin, GDS and sign-off,+3.8 (every mode met),0,+0.65 in shift at FF (every mode met),0,0,"29,454, 58% of the core",eco-guard.rst
+eco-guard,"ECO rounds with the setup guard and 3 ps margin, GDS and sign-off",+3.8 (every mode met),0,+0.65 in shift at FF (every mode met),0,0,"29,454, 58% of the core",eco-guard.rst

@@ -57,11 +57,15 @@ Murphi models (`make model`); full-size RTL with scan ports, clock gating and
 BIST; the reference model and the twelve-run testbench; constraints of the
 three modes; the flow from synthesis to GDS with its floorplan, power grid,
 bump map, scan, clock trees, routing and two ECO rounds; the hand-off views;
-the project's own netlist and physical checks in `make signoff`; CI.
+the project's own netlist and physical checks in `make signoff`; CI; setup
+and hold in every mode at every corner (run `eco-guard`).
 
 Open: port skew (and with it the own port-register skew check), and the peak
 throughput on record streams other than the bench's seed (DR-24), and with
-it coverage. The late port registers sit behind clock gates on leaves near
+it coverage. The coverage build's workload differs from the plain build's
+at the same seed because the L2 model draws random numbers inside
+short-circuit terms, which the two Verilator builds evaluate differently; that
+testbench fault is listed with the coverage row and not yet mended. The late port registers sit behind clock gates on leaves near
 the mean; the next step is a local move in the tree stage (each such gate on
 the net that feeds its own leaf buffer, a stronger gate where needed), since
 the ECO-round feed of run `gate-feed` came out up to 80 ps slow once
