@@ -233,118 +233,18 @@ proc patch_command_idle {idle_flop draining_flop} {
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 46.85 ps of the mean
 # clock arrival over all registers, the scan chains' ends included, since
-# scan_in and scan_out are timed on core_clk in func. A clock gate hung on a
-# leaf near the mean puts its registers 40 to 64 ps past it (run eco-guard).
-# The functional round feeds each gate with a port register later than
-# eco_port_late through a delay cell of its own from the input net of the
-# gate's leaf buffer, which skips that buffer's 50 ps and the slow edge of its
-# crowded net. The cell stands beside the gate, within 11 um of the leaf, and
-# each master of eco_gate_feed_buffers is measured in place: the one that
-# brings the gate's latest port register nearest eco_port_target past the
-# mean is kept. The new pin on the annotated input net has no parasitics and
-# would see the driver's arrival, so its wire is given the leaf input's
-# measured wire delay at each corner until the round's reroute is extracted.
-# Run gate-feed took taps from remote tree nets without that, and its
-# stages came out up to 80 ps slow once extracted.
-set eco_port_late 30.0                      ;# ps past the mean, gates fed from their leaf's input
-set eco_port_target 18.0                    ;# ps past the mean, for the gate's latest port register
-set eco_gate_feed_buffers {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set port_patterns {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
-
-proc report_port_spread {registers} {
+# scan_in and scan_out are timed on core_clk in func. The functional round
+# reports where they stand on the extracted database.
+proc report_port_spread {} {
     set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
-    set latencies [port_register_latencies $registers]
-    set values [dict values $latencies]
+    set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
+    set values [dict values [port_register_latencies [core_port_registers $ports]]]
     utl::report [format "Port registers: %d, %.1f to %.1f ps from the mean of every register (%.1f ps)" [llength $values] \
         [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $mean]
-    return [list $mean $latencies]
 }
 
-# The clock gates of the late port registers, each with its latest one and
-# that one's lateness. A late register without a gate stops the round.
-proc late_port_gates {registers mean latencies limit} {
-    set gates {}
-    dict for {name latency} $latencies {
-        set late [expr {$latency - $mean}]
-        if {$late <= $limit} {
-            continue
-        }
-        set register [sta::sta_to_db_inst [dict get $registers $name]]
-        set gate [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            utl::error FLW 66 [format "%s is %.1f ps late and has no clock gate" $name $late]
-        }
-        set gate_name [$gate getName]
-        if {![dict exists $gates $gate_name] || $late > [lindex [dict get $gates $gate_name] 1]} {
-            dict set gates $gate_name [list [$register getName] $late]
-        }
-    }
-    return $gates
-}
-
-# Latencies are read only after the timing is brought up to date, since an
-# edit of the database leaves the arrivals stale.
-proc current_latency {pin {corner slow}} {
-    sta::worst_slack_cmd max
-    return [sta::time_sta_ui [pin_latency [get_pins $pin] core_clk $corner]]
-}
-
-proc feed_late_gates {gates} {
-    global eco_port_target eco_gate_feed_buffers
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set index 0
-    dict for {name latest} $gates {
-        lassign $latest register late
-        set gate [$block findInst $name]
-        set clock [$gate findITerm CLK]
-        set leaf [[[$clock getNet] getFirstOutput] getInst]
-        if {![string match BUF* [[$leaf getMaster] getName]]} {
-            utl::error FLW 67 "$name hangs on [$leaf getName], which is no buffer"
-        }
-        set feed [[$leaf findITerm A] getNet]
-        set driver [$feed getFirstOutput]
-        set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        set wire_delays {}
-        foreach corner $::flow_corners {
-            dict set wire_delays $corner [expr {[current_latency [$leaf getName]/A $corner]
-                - [current_latency $driver_pin $corner]}]
-        }
-        set leaf_latency [current_latency [$leaf getName]/Y]
-        set before [current_latency $register/CLK]
-        set enable_slack [get_property [get_pins $name/ENA] slack_max]
-        lassign [$clock getAvgXY] found x y
-        set buffer [add_clock_buffer gate_feed_$index [lindex $eco_gate_feed_buffers 0] $feed \
-            [list $clock] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        dict for {corner delay} $wire_delays {
-            set_assigned_delay -net -corner $corner -from [get_pins $driver_pin] -to [get_pins gate_feed_$index/A] $delay
-        }
-        set best ""
-        foreach master $eco_gate_feed_buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            set after [current_latency $register/CLK]
-            set predicted [expr {$late + $after - $before}]
-            set error [expr {abs($predicted - $eco_port_target)}]
-            if {$best eq "" || $error < [lindex $best 1]} {
-                set best [list $master $error $predicted]
-            }
-        }
-        lassign $best master error predicted
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        set leaf_after [current_latency [$leaf getName]/Y]
-        utl::report [format "Gate feed %d, %s: %.1f to %.1f ps past the mean with %s (wire %.1f ps),\
-            enable setup slack %.1f ps, leaf %s moved %.1f ps" $index $name $late $predicted $master \
-            [dict get $wire_delays slow] $enable_slack [$leaf getName] [expr {$leaf_after - $leaf_latency}]]
-        incr index
-    }
-}
-
-set late_gates {}
 if {$eco_mode eq "func"} {
-    set port_registers [core_port_registers $port_patterns]
-    lassign [report_port_spread $port_registers] port_mean port_latencies
-    set late_gates [late_port_gates $port_registers $port_mean $port_latencies $eco_port_late]
-    utl::report "Clock gates with port registers over $eco_port_late ps late: [dict size $late_gates]"
+    report_port_spread
 }
 
 # FUNCTIONAL SETUP GUARD
@@ -412,8 +312,7 @@ set cross_pending 0
 if {$eco_mode eq "shift"} {
     set cross_pending [llength [cross_tree_capture_nets $eco_cross_tree_hold_margin]]
 }
-set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0
-    || [dict size $late_gates] > 0}]
+set round_needed [expr {$failing > 0 || $surplus > 0 || $patch_needed || $cross_pending > 0}]
 if {$round_needed} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -445,10 +344,6 @@ if {$round_needed} {
     }
     if {$patch_needed} {
         patch_command_idle $idle_flop $draining_flop
-    }
-    if {[dict size $late_gates] > 0} {
-        feed_late_gates $late_gates
-        report_port_spread $port_registers
     }
     foreach net $guarded {
         $net setDoNotTouch 1
@@ -549,7 +444,6 @@ save_stage $output_stage
 # shift SDC is read again so that the report holds the ports to sign-off's
 # budgets, without the round's own margin.
 if {$round_needed} {
-    sta::remove_delay_slew_annotations
     set spef [file join $build_dir $output_stage.spef]
     exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
         openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
