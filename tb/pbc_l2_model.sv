@@ -106,6 +106,7 @@ module pbc_l2_model
   bit reset_seen = 1;                    // m_axi_aresetn as the last rising edge saw it
   bit aw_fire = 0, w_fire = 0, b_fire = 0, ar_fire = 0, r_fire = 0;
   bit aw_waiting = 0, w_waiting = 0, ar_waiting = 0;
+  bit b_offer = 0, r_offer = 0;          // BVALID or RVALID may rise this cycle
   logic [39:0]  held_awaddr;
   logic [7:0]   held_awlen;
   logic [255:0] held_wdata;
@@ -144,8 +145,12 @@ module pbc_l2_model
     read_beats.delete();
   endfunction
 
+  // Draws on every call, so that each build of the bench draws as often,
+  // whichever terms of a condition it evaluates.
   function automatic bit chance(int unsigned percent);
-    return percent >= 100 || ($urandom % 100) < percent;
+    int unsigned draw;
+    draw = $urandom % 100;
+    return draw < percent;
   endfunction
 
   // BURST CHECKS
@@ -243,11 +248,13 @@ module pbc_l2_model
         awready = chance(aw_ready_percent);
         wready = chance(w_ready_percent);
         arready = chance(ar_ready_percent);
-        if (!bvalid && responses.size() > 0 && responses[0].due <= cycle && chance(b_valid_percent)) begin
+        b_offer = chance(b_valid_percent);
+        r_offer = chance(r_valid_percent);
+        if (!bvalid && responses.size() > 0 && responses[0].due <= cycle && b_offer) begin
           bvalid = 1;
           bresp = response_count == write_error_at ? 2'd2 : 2'd0;
         end
-        if (!rvalid && reads.size() > 0 && reads[0].due <= cycle && chance(r_valid_percent)) begin
+        if (!rvalid && reads.size() > 0 && reads[0].due <= cycle && r_offer) begin
           longint unsigned address;
           address = reads[0].address + 32 * reads[0].done;
           rvalid = 1;
