@@ -283,8 +283,16 @@ module pbc_tb;
   longint unsigned words_accepted = 0;
   pbc_reference    model;
 
+  // Every $urandom of the bench stands in a statement of its own. Verilator
+  // may evaluate a draw inside &&, || or ?: eagerly or merge two alike, and
+  // the coverage build does neither, so a seed would give each build its
+  // own stimulus. The values for one call are drawn last argument first, the
+  // order in which Verilator took them, so that each seed keeps its stimulus.
   function automatic int unsigned gap_length(int unsigned fixed, int unsigned random);
-    return fixed + (random == 0 ? 0 : $urandom % (random + 1));
+    int unsigned extra = 0;
+    if (random > 0)
+      extra = $urandom % (random + 1);
+    return fixed + extra;
   endfunction
 
   initial begin
@@ -315,7 +323,8 @@ module pbc_tb;
           word_wait--;
         else if (words_to_send > 0) begin
           vtx_valid = 1;
-          vtx_data = {$urandom, $urandom, $urandom, $urandom};
+          for (int i = 0; i < 4; i++)
+            vtx_data[32*i +: 32] = $urandom;
           words_to_send--;
         end
       end
@@ -366,6 +375,7 @@ module pbc_tb;
   bit          shift_phase = 0;           // scan shift: the port is not in use
   int unsigned cfg_delay = 0;
   int unsigned cfg_ready_percent = 100;   // BREADY and RREADY
+  int unsigned cfg_draw = 0;
   bit          cfg_b_waiting = 0;
   bit          cfg_r_waiting = 0;
   logic [1:0]  cfg_held_bresp = 0;
@@ -392,8 +402,10 @@ module pbc_tb;
 
       // first half of a cfg_clk cycle: drive
       if (cfg_clk) begin
-        s_axil_bready = cfg_ready_percent >= 100 || $urandom % 100 < cfg_ready_percent;
-        s_axil_rready = cfg_ready_percent >= 100 || $urandom % 100 < cfg_ready_percent;
+        cfg_draw = $urandom % 100;
+        s_axil_bready = cfg_draw < cfg_ready_percent;
+        cfg_draw = $urandom % 100;
+        s_axil_rready = cfg_draw < cfg_ready_percent;
         if (cfg_aw_fire)
           s_axil_awvalid = 0;
         if (cfg_w_fire)
@@ -422,7 +434,9 @@ module pbc_tb;
             s_axil_wstrb = cfg_wstrb;
             cfg_aw_sent = cfg_order != 2;
             cfg_w_sent = cfg_order != 1;
-            cfg_delay = cfg_order == 0 ? 0 : 1 + $urandom % 3;
+            cfg_delay = 0;
+            if (cfg_order != 0)
+              cfg_delay = 1 + $urandom % 3;
             s_axil_awvalid = cfg_aw_sent;
             s_axil_wvalid = cfg_w_sent;
           end else begin
@@ -851,7 +865,8 @@ module pbc_tb;
   // TRAFFIC
   function automatic bit [127:0] make_record(int unsigned x, int unsigned y, bit wide, bit tall);
     bit [127:0] record;
-    record = {$urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 4; i++)
+      record[32*i +: 32] = $urandom;
     record[37:32] = x;
     record[42:38] = y;
     record[43] = wide;
@@ -861,9 +876,17 @@ module pbc_tb;
 
   function automatic void push_random_records(int unsigned count, int unsigned x_low, int unsigned x_high,
                                               int unsigned y_low, int unsigned y_high);
-    repeat (count)
-      record_queue.push_back(make_record(x_low + $urandom % (x_high - x_low + 1), y_low + $urandom % (y_high - y_low + 1),
-                                         $urandom % 2, $urandom % 2));
+    repeat (count) begin
+      int unsigned x;
+      int unsigned y;
+      bit          wide;
+      bit          tall;
+      tall = $urandom % 2;
+      wide = $urandom % 2;
+      y = y_low + $urandom % (y_high - y_low + 1);
+      x = x_low + $urandom % (x_high - x_low + 1);
+      record_queue.push_back(make_record(x, y, wide, tall));
+    end
   endfunction
 
   // Mixed records: whole-grid rectangles, repeats of one tile back to back,
@@ -876,6 +899,7 @@ module pbc_tb;
     while (count > 0) begin
       int unsigned kind;
       int unsigned length;
+      int unsigned move;
       kind = $urandom % 10;
       length = 1 + $urandom % 8;
       if (length > count)
@@ -885,8 +909,13 @@ module pbc_tb;
         0, 1, 2:
           push_random_records(length, 0, 63, 0, 31);
         3, 4:
-          repeat (length)
-            record_queue.push_back(make_record(hot_x, hot_y, $urandom % 4 == 0, $urandom % 4 == 0));
+          repeat (length) begin
+            bit wide;
+            bit tall;
+            tall = $urandom % 4 == 0;
+            wide = $urandom % 4 == 0;
+            record_queue.push_back(make_record(hot_x, hot_y, wide, tall));
+          end
         5, 6: begin
           int unsigned x;
           int unsigned y;
@@ -900,7 +929,8 @@ module pbc_tb;
         default:
           push_random_records(length, hot_x & 32, (hot_x & 32) + 31, hot_y & 28, (hot_y & 28) + 3);
       endcase
-      if ($urandom % 16 == 0) begin
+      move = $urandom % 16;
+      if (move == 0) begin
         hot_x = $urandom % 64;
         hot_y = $urandom % 32;
       end
