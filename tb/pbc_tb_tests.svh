@@ -128,10 +128,18 @@
     direction = 1;
     stray_percent = 8;
     for (int i = 0; i < 2800; i++) begin
-      if ($urandom % 100 < stray_percent)
-        record_queue.push_back(make_record($urandom % 63, $urandom % 31, 1, 1));
-      else
-        record_queue.push_back(make_record(x_origin + $urandom % 31, 12 + $urandom % 3, 1, 1));
+      int unsigned draw;
+      int unsigned x;
+      int unsigned y;
+      draw = $urandom % 100;
+      if (draw < stray_percent) begin
+        y = $urandom % 31;
+        x = $urandom % 63;
+      end else begin
+        y = 12 + $urandom % 3;
+        x = x_origin + $urandom % 31;
+      end
+      record_queue.push_back(make_record(x, y, 1, 1));
       if (i % 64 == 63) begin
         x_origin += 2 * direction;
         if (x_origin == 32)
@@ -172,6 +180,9 @@
     longint unsigned blocks_a;
     longint unsigned buffer_a;
     longint unsigned buffer_b;
+    longint unsigned blocks_b;
+    bit              full_width;
+    bit              full_height;
     int unsigned     width;
     int unsigned     height;
     int unsigned     x;
@@ -187,16 +198,24 @@
     heap_a = region(1);
     blocks_a = region(2);
     buffer_a = region(3);
-    width = $urandom % 2 ? 64 : 24 + $urandom % 40;
-    height = $urandom % 2 ? 32 : 12 + $urandom % 20;
+    full_width = $urandom % 2;
+    width = 24 + $urandom % 40;
+    if (full_width)
+      width = 64;
+    full_height = $urandom % 2;
+    height = 12 + $urandom % 20;
+    if (full_height)
+      height = 32;
     configure(width, height, heap_a, 48, blocks_a, buffer_a);
     frame_init();
     push_mixed_records(600);
     x = $urandom % (width - 1);
     y = $urandom % (height - 1);
     for (int i = 0; i < 110; i++) begin
+      int unsigned offset;
       push_block_crossing(x, y, 1);
-      push_block_crossing((x + 2 + 2 * ($urandom % 8)) % (width - 1), y, 1);
+      offset = 2 + 2 * ($urandom % 8);
+      push_block_crossing((x + offset) % (width - 1), y, 1);
     end
     push_mixed_records(400);
     words_to_send = 1500;
@@ -219,7 +238,10 @@
     // frame B
     heap_b = region(4);
     buffer_b = region(6);
-    configure(16 + $urandom % 49, 8 + $urandom % 25, heap_b, 24, region(5), buffer_b);
+    blocks_b = region(5);
+    height = 8 + $urandom % 25;
+    width = 16 + $urandom % 49;
+    configure(width, height, heap_b, 24, blocks_b, buffer_b);
     frame_init();
     traffic(500, 600, 40000);
     u_l2.w_ready_percent = 5;
@@ -227,7 +249,9 @@
     u_l2.w_ready_percent = 75;
 
     // back to frame A; the grid comes from the header, not the register
-    write_grid(1 + $urandom % 64, 1 + $urandom % 32);
+    height = 1 + $urandom % 32;
+    width = 1 + $urandom % 64;
+    write_grid(width, height);
     write_heap(heap_a, 64);
     write_block_base(blocks_a);
     write_checkpoint_base(buffer_a);
@@ -250,6 +274,8 @@
     int unsigned     hot_x;
     int unsigned     hot_y;
     int unsigned     stale;
+    int unsigned     width;
+    int unsigned     height;
     bit [127:0]      kept [$];
     pbc_reference    first;
 
@@ -280,7 +306,9 @@
     // Stale lists: the next frame on the same heap, with a smaller grid and
     // no primitive on the hot tile, must end every list of its grid and
     // write nothing outside it.
-    write_grid(20 + $urandom % 40, 10 + $urandom % 20);
+    height = 10 + $urandom % 20;
+    width = 20 + $urandom % 40;
+    write_grid(width, height);
     frame_init();
     push_mixed_records(600);
     foreach (record_queue[i])
@@ -342,6 +370,8 @@
     longint unsigned buffer_b;
     longint unsigned regions_b [3];
     int              frame_a;
+    int unsigned     width;
+    int unsigned     height;
 
     reset_all();
     set_link(400, 100);
@@ -369,13 +399,17 @@
     $display("FIGURE checkpoint_cycles %0d", figure);
 
     // context B, whose vertex words pass through the buffers that held block 2
-    configure(24 + $urandom % 40, 8 + $urandom % 24, heap_b, 16, blocks_b, buffer_b);
+    height = 8 + $urandom % 24;
+    width = 24 + $urandom % 40;
+    configure(width, height, heap_b, 16, blocks_b, buffer_b);
     frame_init();
     traffic(400, 600, 20000);
     frame_end();
 
     // A again from its own bases: block 2 goes on at word 101
-    write_grid(1 + $urandom % 64, 1 + $urandom % 32);
+    height = 1 + $urandom % 32;
+    width = 1 + $urandom % 64;
+    write_grid(width, height);
     write_heap(heap_a, 32);
     write_block_base(blocks_a);
     write_checkpoint_base(buffer_a);
@@ -386,7 +420,9 @@
     checkpoint(cycles);
 
     // context B again, cut short by a core reset; A resumes at word 63 of block 4
-    configure(16 + $urandom % 48, 8 + $urandom % 24, heap_b, 16, blocks_b, buffer_b);
+    height = 8 + $urandom % 24;
+    width = 16 + $urandom % 48;
+    configure(width, height, heap_b, 16, blocks_b, buffer_b);
     frame_init();
     push_mixed_records(2000);
     words_to_send = 2000;
@@ -673,8 +709,16 @@
     // Four lists, one in each bank, overflow a share of one block. Other
     // records keep to columns 16 and up, off those lists' combining lines.
     for (int i = 0; i < 250; i++) begin
+      int unsigned x;
+      int unsigned y;
+      bit          wide;
+      bit          tall;
       record_queue.push_back(make_record(10, 8, 1, 1));
-      record_queue.push_back(make_record(16 + $urandom % 47, $urandom % 31, $urandom % 2, $urandom % 2));
+      tall = $urandom % 2;
+      wide = $urandom % 2;
+      y = $urandom % 31;
+      x = 16 + $urandom % 47;
+      record_queue.push_back(make_record(x, y, wide, tall));
     end
     words_to_send = 800;
     wait_tiler("overflow traffic", 20000);
@@ -719,14 +763,18 @@
   task automatic check_read_write(logic [11:0] address, logic [31:0] mask);
     logic [31:0] value;
     logic [31:0] expected;
-    write_register(address, 32'hFFFFFFFF, OKAY, 4'hF, $urandom % 3);
+    int unsigned order;
+    order = $urandom % 3;
+    write_register(address, 32'hFFFFFFFF, OKAY, 4'hF, order);
     expect_register(address, mask);
-    write_register(address, 32'h0, OKAY, 4'hF, $urandom % 3);
+    order = $urandom % 3;
+    write_register(address, 32'h0, OKAY, 4'hF, order);
     expect_register(address, 32'h0);
     expected = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      value = {$urandom};
-      write_register(address | 12'(lane % 4), value, OKAY, 4'b1 << lane, $urandom % 3);
+      value = $urandom;
+      order = $urandom % 3;
+      write_register(address | 12'(lane % 4), value, OKAY, 4'b1 << lane, order);
       expected[8*lane +: 8] = value[8*lane +: 8];
       expect_register(address | 12'(3 - lane), expected & mask);
     end
