@@ -357,9 +357,19 @@ front of its clock pin, fed from an earlier ungated tree net. The new nets
 had no parasitics in that session, and the taps that the search found only
 beyond 25 um came out at up to 80 ps once extracted, so the read address
 registers ended later than before and hold fell to -41.5 ps at FF. The move
-belongs in the tree stage, where every net is estimated alike, and should
-stay local: hang each such gate on the net that feeds its own leaf buffer,
-and give it a stronger gate where that is not enough.
+belongs in the tree stage, where every net is estimated alike.
+
+Run ``port-feed`` tried the local form in the same round: each gate got a
+buffer of its own beside it, fed from the input net of its own leaf buffer,
+with the leaf input's wire delay assigned to the new pin until extraction.
+Ten of the 16 buffers landed on one upper tree net, whose leaves then came
+about 15 ps later at SS once extracted, and the buffers took that net's slow
+far-end edge (36 to 66 ps where about 30 had been chosen). The fed
+registers stood 24 to 60 ps past the mean and functional hold failed by
+13.8 ps at FF. An ECO round can't time a changed tree net before its hold
+repair, so the move belongs in the tree stage: the gates of late port
+registers hung higher on the tree there, spread over several upper nets,
+before the tree is balanced and routed.
 
 Router markers or open nets stop the stage with ``eco_failed.odb``.
 

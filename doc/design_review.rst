@@ -202,8 +202,14 @@ today.
      - serious
      - Open. The write-out buffer holds eight lines (the outline was
        derived again for their area), which gives 2.0 at the bench's seed 1
-       but 1.955 to 2.000 at seeds 2 to 6 and 1.967 in the coverage build.
-     - ``workload`` and the goal ``bench_tile_updates_per_cycle``
+       but at only 14 of seeds 1 to 40 (lowest 1.943 at seed 21), alike in
+       the plain and the coverage build. Over stretches of 170 to 1,400
+       cycles the workload's line writes need more of the write channel than
+       it carries. Parked lines with 14-line buffers held 2.0 on seeds 1 to 80
+       in the plain build for about 6,200 more flops (run
+       ``dr24-writeout``, not taken in).
+     - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
+       workload seed sweep
    * - DR-25
      - A checkpoint closed the open primitive block early and a resume went on
        at word 0 of the next block, while the tiler's records went on naming

@@ -14,3 +14,5 @@ shift-hold,shift ECO rounds and sign-off,+4.7 (every mode met),0,-1.6 in shift a
 rebuild,GDS and sign-off from an empty build folder,-17.8 in func and mbist (shift met),-65.8,-0.5 at FF in every mode (1 endpoint),0,0,"29,448, 58% of the core",rebuild.rst
 gate-feed,functional ECO round (shift round stopped),+5.8,0,-41.5 at FF (129 endpoints),0,0,,gate-feed.rst
 eco-guard,"ECO rounds with the setup guard and 3 ps margin, GDS and sign-off",+3.8 (every mode met),0,+0.65 in shift at FF (every mode met),0,0,"29,454, 58% of the core",eco-guard.rst
+port-feed,functional ECO round (shift round stopped),+5.5,0,-13.8 at FF (244 endpoints),0,0,,port-feed.rst
+dr24-writeout,synthesis (RTL on branch dr24-study only),,,,,,"28,398 with macros; 27,031 flops (+6,216)",dr24-writeout.rst
