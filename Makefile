@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: test bench mutants model synth floorplan place cts grt route eco eco-shift finish handoff early check-floorplan ir-floorplan \
+.PHONY: test bench mutants model synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan \
     signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
@@ -22,7 +22,7 @@ model:
 
 # FLOW
 
-synth floorplan place cts grt route eco eco-shift finish handoff early check-floorplan ir-floorplan:
+synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan:
 	$(FLOW) $@
 
 # SIGN-OFF

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage eco_shift
+load_stage swap_shift
 set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 set results_dir [file join $build_dir results asap7 pbc base]

@@ -25,7 +25,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
-    cts grt route eco eco-shift finish handoff check-gds-bad picture-route
+    cts grt route eco eco-shift swap finish handoff check-gds-bad picture-route
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -101,15 +101,34 @@ $(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/clock_tree.tcl flow/r
 	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
 	grep -q "^SLACK" $(BUILD)/reports/eco_shift_func_summary.txt
 
+# Threshold swaps on the routed database, which keep every wire: the late
+# port registers' clock cells, the hold they cost in func, then shift hold,
+# then the result timed in func again.
+swap: $(BUILD)/swap_shift.odb
+
+$(BUILD)/swap_clock.odb: $(BUILD)/eco_shift.odb flow/eco_swap.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
+	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/swap_clock.log
+	test -f $@ -a $@ -nt $(BUILD)/eco_shift.odb
+
+$(BUILD)/swap.odb: $(BUILD)/swap_clock.odb flow/eco_swap.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
+	SWAP_MODE=func $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/swap.log
+	test -f $@ -a $@ -nt $(BUILD)/swap_clock.odb
+
+$(BUILD)/swap_shift.odb: $(BUILD)/swap.odb flow/eco_swap.tcl flow/report_mode.tcl $(ROUTE_COMMON)
+	SWAP_MODE=shift $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/swap_shift.log
+	test -f $@ -a $@ -nt $(BUILD)/swap.odb
+	REPORT_STAGE=swap_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/swap_shift_func.log
+	grep -q "^SLACK" $(BUILD)/reports/swap_shift_func_summary.txt
+
 # FILL, FINAL DATABASE AND GDS
 FINAL := $(RESULTS)/6_final.odb
 finish: $(FINAL)
 
-$(FINAL): $(BUILD)/eco_shift.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
+$(FINAL): $(BUILD)/swap_shift.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
 	mkdir -p $(RESULTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	grep -q "^GDS CHECK PASS" $(LOGS)/finish.log
-	test -f $@ -a $@ -nt $(BUILD)/eco_shift.odb
+	test -f $@ -a $@ -nt $(BUILD)/swap_shift.odb
 
 # The GDS check must fail against the DEF of the bad case, which names
 # another design and leaves out cells and vias.

@@ -1,0 +1,245 @@
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+set report_dir [file join $build_dir reports]
+source [file join $flow_dir report_timing.tcl]
+source [file join $flow_dir clock_tree.tcl]
+
+# MODE
+# Threshold swaps keep every cell's outline and pins, so the routed wires
+# stay as they are and the shift round's extraction holds for every session.
+# The clock session moves the late port registers' clocks, the functional
+# session mends the functional hold that this costs, and the shift session
+# then mends shift hold, each in a session of its own.
+set swap_mode clock
+if {[info exists ::env(SWAP_MODE)] && $::env(SWAP_MODE) ne ""} {
+    set swap_mode $::env(SWAP_MODE)
+}
+lassign [dict get {clock {eco_shift swap_clock} func {swap_clock swap} shift {swap swap_shift}} $swap_mode] \
+    input_stage output_stage
+set spef [file join $build_dir eco_shift.spef]
+if {![file exists $spef] || [file mtime $spef] < [file mtime [file join $build_dir eco_shift.odb]]} {
+    utl::error FLW 80 "$spef is missing or older than eco_shift.odb"
+}
+read_db [file join $build_dir $input_stage.odb]
+foreach corner $flow_corners {
+    read_spef -corner $corner $spef
+}
+if {$swap_mode ne "shift"} {
+    read_flow_constraints
+} else {
+    read_sdc [file join $project_root constraints shift.sdc]
+}
+source [file join $platform_dir setRC.tcl]
+set block [ord::get_db_block]
+
+set swap_port_target 42.0                   ;# ps past the mean, at the slow and the fast corner
+set swap_clock_depth 5                      ;# clock cells above a register that may be swapped
+set swap_hold_margin 2.0                    ;# ps
+set swap_setup_guard 40.0                   ;# ps of setup slack a swapped data cell must keep
+
+proc threshold_variant {master direction} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set variant $stem[lindex $order $index]
+    if {[[ord::get_db] findMaster $variant] eq "NULL"} {
+        return ""
+    }
+    return $variant
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 46.85 ps of the mean
+# clock arrival over all registers at each corner. The memory port's
+# registers behind their clock gates stand up to 64 ps past it (run
+# eco-guard). Each register later than swap_port_target at the slow or the
+# fast corner gets one more cell of its clock path swapped to SLVT in each
+# pass, nearest the register first: its clock gate, the leaf buffer, then
+# the buffers above it.
+proc port_lateness {registers} {
+    set means [lindex [::clock_arrival::measure core_clk] 2]
+    set lateness {}
+    dict for {name inst} $registers {
+        set pin [get_pins -of_objects $inst -filter "is_clock==1"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times core_clk slow]} {
+            continue
+        }
+        foreach corner $::flow_corners {
+            dict set lateness $name $corner [sta::time_sta_ui \
+                [expr {[dict get $times core_clk $corner] - [dict get $means $corner]}]]
+        }
+    }
+    return $lateness
+}
+
+proc report_lateness {lateness label} {
+    foreach corner $::flow_corners {
+        set values {}
+        dict for {name corners} $lateness {
+            lappend values [dict get $corners $corner]
+        }
+        set over 0
+        foreach value $values {
+            if {abs($value) > 46.85} {
+                incr over
+            }
+        }
+        utl::report [format "Port registers %s, %s: %d, %.1f to %.1f ps from the mean, %d beyond 46.85 ps" $label $corner \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over]
+    }
+}
+
+# The clock cells above a register, nearest first, up to the clock mux.
+proc clock_path_cells {inst depth} {
+    set cells {}
+    set iterm [$inst findITerm CLK]
+    while {[llength $cells] < $depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$cell findITerm CLK]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set iterm [$cell findITerm A]
+        } else {
+            break
+        }
+        lappend cells $cell
+    }
+    return $cells
+}
+
+set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
+if {$swap_mode ne "shift"} {
+    set port_registers [core_port_registers $ports]
+}
+if {$swap_mode eq "clock"} {
+    set lateness [port_lateness $port_registers]
+    report_lateness $lateness before
+    set clock_swaps 0
+    for {set pass 0} {$pass < $swap_clock_depth} {incr pass} {
+        set cells [dict create]
+        dict for {name corners} $lateness {
+            if {max([dict get $corners slow], [dict get $corners fast]) <= $swap_port_target} {
+                continue
+            }
+            foreach cell [clock_path_cells [sta::sta_to_db_inst [dict get $port_registers $name]] $swap_clock_depth] {
+                if {[threshold_variant [[$cell getMaster] getName] -1] ne ""} {
+                    dict set cells [$cell getName] $cell
+                    break
+                }
+            }
+        }
+        if {[dict size $cells] == 0} {
+            break
+        }
+        dict for {name cell} $cells {
+            $cell swapMaster [[ord::get_db] findMaster [threshold_variant [[$cell getMaster] getName] -1]]
+        }
+        incr clock_swaps [dict size $cells]
+        set lateness [port_lateness $port_registers]
+        report_lateness $lateness "pass $pass, [dict size $cells] clock cells to SLVT"
+    }
+    utl::report "Clock cells swapped to SLVT: $clock_swaps"
+    save_stage $output_stage
+    exit
+}
+
+# HOLD
+# Each path under swap_hold_margin gets its launching register swapped to the
+# next slower threshold. The functional session times func as sign-off does,
+# with scan_en at 0, since scan paths are shift's. The shift session sees
+# only shift setup, so it leaves alone the registers that drive a net the
+# functional ECO round listed as short of functional setup.
+if {$swap_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+set guarded [dict create]
+if {$swap_mode eq "shift"} {
+    set guard_file [file join $build_dir eco_setup_guard.txt]
+    if {![file exists $guard_file]} {
+        utl::error FLW 81 "$guard_file is missing"
+    }
+    set handle [open $guard_file]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set guarded $name 1
+    }
+    close $handle
+}
+
+# The register that launches a path, if a slower flavour of it keeps every
+# one of its pins above swap_setup_guard of setup slack. A slower launch is
+# the only repair on a scan path, where one register's output feeds the next
+# one's scan input directly. (Listing a path's pins through OpenSTA's path
+# object, and walking it back pin by pin, stopped the session.)
+proc hold_candidate {end guarded} {
+    global swap_setup_guard
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port]} {
+        return ""
+    }
+    set cell [get_cells -of_objects $start]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || [threshold_variant $master 1] eq ""} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $guarded [$net getName]]} {
+            return ""
+        }
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $swap_setup_guard} {
+            return ""
+        }
+    }
+    return $inst
+}
+
+set hold_swaps 0
+set stuck 0
+for {set round 0} {$round < 30} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        break
+    }
+    set cells [dict create]
+    set stuck 0
+    foreach end $ends {
+        set inst [hold_candidate $end $guarded]
+        if {$inst eq ""} {
+            incr stuck
+        } else {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    utl::report [format "Hold round %d: %d paths under %.1f ps (worst %.2f ps), %d registers to swap, %d paths without one" \
+        $round [llength $ends] $swap_hold_margin [get_property [lindex $ends 0] slack] [dict size $cells] $stuck]
+    if {[dict size $cells] == 0} {
+        break
+    }
+    dict for {name inst} $cells {
+        $inst swapMaster [[ord::get_db] findMaster [threshold_variant [[$inst getMaster] getName] 1]]
+    }
+    incr hold_swaps [dict size $cells]
+}
+utl::report "Registers swapped to a slower threshold for hold: $hold_swaps"
+if {$swap_mode eq "func"} {
+    report_lateness [port_lateness $port_registers] after
+}
+
+save_stage $output_stage
+report_stage_timing $output_stage
