@@ -41,9 +41,9 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
 
-own-checks: check-physical checks-sim
+own-checks: check-physical checks-sim check-workload-seeds
 
-own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad
+own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad check-workload-seeds-bad
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
 

@@ -13,7 +13,8 @@ CHECKS_SIM_MACROS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_64x256.v tb/m
 CHECKS_SIM_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: checks-sim check-scan check-reset-x check-reset-structure \
-    check-scan-bad check-reset-x-bad check-reset-structure-bad
+    check-scan-bad check-reset-x-bad check-reset-structure-bad \
+    check-workload-seeds check-workload-seeds-bad
 
 checks-sim: check-scan check-reset-x check-reset-structure
 
@@ -84,6 +85,26 @@ check-reset-structure-bad: checks/reset_structure.tcl tests/cases/reset_sync_uns
 	    > $(CHECKS_SIM_BUILD)/reset_structure_bad.log 2>&1
 	grep -E "^(FAIL|RESET)" $(CHECKS_SIM_BUILD)/reset_structure_bad.log
 	grep -q "^RESET STRUCTURE FAIL" $(CHECKS_SIM_BUILD)/reset_structure_bad.log
+
+# WORKLOAD OVER SEEDS
+WORKLOAD_SEEDS_BUILD := build/checks/workload_seeds
+
+check-workload-seeds: checks/workload_seeds.sh
+	CHECK_OUT=$(WORKLOAD_SEEDS_BUILD) bash checks/workload_seeds.sh
+
+# A stand-in bench: seed 2 falls short of 2.0, seed 3 prints no figure, seed 4
+# fails, seed 5 crashes and seed 6 hangs past a 3 s time-out.
+check-workload-seeds-bad: checks/workload_seeds.sh tests/cases/workload_bad_bench.sh
+	mkdir -p $(WORKLOAD_SEEDS_BUILD)_bad
+	! CHECK_BENCH=tests/cases/workload_bad_bench.sh CHECK_SEEDS=7 CHECK_TIMEOUT=3 CHECK_OUT=$(WORKLOAD_SEEDS_BUILD)_bad \
+	    bash checks/workload_seeds.sh > $(WORKLOAD_SEEDS_BUILD)_bad/check.log 2>&1
+	grep -E "^(FAIL|WORKLOAD)" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^FAIL seed 2: 1.943 .* verdict PASS$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^FAIL seed 3: no FIGURE line" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^FAIL seed 4: .* verdict FAIL$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^FAIL seed 5: .* verdict exit 139$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^FAIL seed 6: .* verdict timeout$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+	grep -q "^WORKLOAD SEEDS FAIL: 2 of 7 " $(WORKLOAD_SEEDS_BUILD)_bad/check.log
 
 ifneq ($(CHECKS_SIM_GOAL),)
 .DEFAULT_GOAL := $(CHECKS_SIM_GOAL)
