@@ -177,15 +177,15 @@ if {$swap_mode eq "shift"} {
     close $handle
 }
 
-# The register that launches a path, if a slower flavour of it keeps every
-# one of its pins above swap_setup_guard of setup slack. A slower launch is
-# the only repair on a scan path, where one register's output feeds the next
-# one's scan input directly. (Listing a path's pins through OpenSTA's path
-# object, and walking it back pin by pin, stopped the session.)
-proc hold_candidate {end guarded} {
+# A path's launching register, if a slower flavour of it keeps every one of
+# its pins above swap_setup_guard of setup slack. A slower launch is the only
+# repair on a scan path, where one register's output feeds the next one's
+# scan input directly. The paths' start pins are taken out before any other
+# timing query, which frees the paths that find_timing_paths returned and
+# stopped the session when they were read afterwards.
+proc hold_candidate {start guarded} {
     global swap_setup_guard
-    set start [get_property $end startpoint]
-    if {[get_property $start is_port]} {
+    if {$start eq ""} {
         return ""
     }
     set cell [get_cells -of_objects $start]
@@ -200,8 +200,8 @@ proc hold_candidate {end guarded} {
             return ""
         }
     }
-    foreach pin [get_pins -of_objects $cell] {
-        set slack [get_property $pin slack_max]
+    foreach cell_pin [get_pins -of_objects $cell] {
+        set slack [get_property $cell_pin slack_max]
         if {$slack ne "" && $slack < $swap_setup_guard} {
             return ""
         }
@@ -216,10 +216,16 @@ for {set round 0} {$round < 30} {incr round} {
     if {[llength $ends] == 0} {
         break
     }
+    set worst [get_property [lindex $ends 0] slack]
+    set starts {}
+    foreach end $ends {
+        set start [get_property $end startpoint]
+        lappend starts [expr {[get_property $start is_port] ? "" : $start}]
+    }
     set cells [dict create]
     set stuck 0
-    foreach end $ends {
-        set inst [hold_candidate $end $guarded]
+    foreach start $starts {
+        set inst [hold_candidate $start $guarded]
         if {$inst eq ""} {
             incr stuck
         } else {
@@ -227,7 +233,7 @@ for {set round 0} {$round < 30} {incr round} {
         }
     }
     utl::report [format "Hold round %d: %d paths under %.1f ps (worst %.2f ps), %d registers to swap, %d paths without one" \
-        $round [llength $ends] $swap_hold_margin [get_property [lindex $ends 0] slack] [dict size $cells] $stuck]
+        $round [llength $starts] $swap_hold_margin $worst [dict size $cells] $stuck]
     if {[dict size $cells] == 0} {
         break
     }
