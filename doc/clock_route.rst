@@ -367,11 +367,42 @@ about 15 ps later at SS once extracted, and the buffers took that net's slow
 far-end edge (36 to 66 ps where about 30 had been chosen). The fed
 registers stood 24 to 60 ps past the mean and functional hold failed by
 13.8 ps at FF. An ECO round can't time a changed tree net before its hold
-repair, so the move belongs in the tree stage: the gates of late port
-registers hung higher on the tree there, spread over several upper nets,
-before the tree is balanced and routed.
+repair, so a move of the tree belongs in the tree stage: the gates of late
+port registers hung higher on the tree there, spread over several upper
+nets, before the tree is balanced and routed.
 
 Router markers or open nets stop the stage with ``eco_failed.odb``.
+
+Threshold swaps
+~~~~~~~~~~~~~~~
+
+``make swap`` (``flow/eco_swap.tcl``) runs between the shift ECO round and
+fill, and changes only cell flavours. An LVT, RVT and SLVT cell of one
+function share their outline and pins and differ only in the implant
+layers, so every wire stays as routed and the shift round's extraction
+serves all three sessions of the stage:
+
+- The clock session measures every port register against the mean clock
+  arrival at SS and FF, as sign-off does, and swaps the clock path of each
+  register more than 42 ps late to SLVT, one cell more in each pass and
+  nearest the register first: the clock gate, the leaf buffer, then the
+  buffers above it. Upper buffers move whole subtrees, and so the mean, a
+  little earlier too.
+- The functional session, with ``scan_en`` at 0 as sign-off times func,
+  mends hold below 2 ps. The only cell that can change on a scan path is
+  the launching register, so each failing path gets that register in the
+  next slower flavour, as long as each of its pins keeps 40 ps of setup
+  slack.
+- The shift session does the same for shift hold, leaving alone registers
+  that drive a net of the functional setup guard.
+
+The result is timed in func again (``swap_shift_func_summary.txt``). On run
+``eco-guard``'s database (run ``port-swap``) 17 clock cells went to SLVT,
+which moved the latest port register from 64.1 to 36.9 ps past the mean at
+SS and from 56.1 to 46.0 ps at FF, and 18 registers went to RVT for hold.
+OpenSTA freed the paths of ``find_timing_paths`` at the next slack query
+and stopped on an assertion when they were read afterwards, so the stage
+takes the start pins out before any other query.
 
 Fill and GDS
 ------------

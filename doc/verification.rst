@@ -320,15 +320,18 @@ catch them:
        flag is reset, and the next BIST start restarts the counters and
        clears its done and fail flags before the controller reads them.
 
-Coverage is judged only when every run passes in the coverage build, and the
-``workload`` run fails there (see the pending list). The instrumented build
-draws another record stream, which gives 1.967 tile updates a cycle with
-``prim_ready`` low in 329 of the 4,000 measured cycles. The plain build passes
-at seed 1 only, and seeds 2 to 6 give 1.955 to 2.000 with ``prim_ready`` low
-in 337 to 1,855 cycles, so the throughput goal is not yet held with margin.
-With the other eleven runs, coverage reaches 99.3% of lines and 99.0% of
-branches. Among the items unreached are the BIST compare-fail branches of the
-three wrappers, which need a faulty macro, and the withdrawal of an AW
+Every random draw of the bench stands in a statement of its own. Verilator
+may evaluate a draw inside ``&&``, ``||`` or ``?:`` eagerly, or merge two
+alike, in the plain build and not in the coverage build, which had given the
+coverage build's ``workload`` run another record stream (1.967 tile updates
+a cycle). Since then a seed gives the same stimulus in both builds. The
+workload passes at the bench's seed 1 in both, but at only 14 of seeds 1 to
+40 (``check-workload-seeds``), so the throughput goal is not held on every
+record stream.
+
+Coverage from all twelve runs reaches 99.5% of lines and 99.1% of branches
+(run ``port-swap``). Among the items unreached are the BIST compare-fail
+branches of the three wrappers, which need a faulty macro, and the withdrawal of an AW
 request at a core reset.
 
 Figures
@@ -381,8 +384,18 @@ because sign-off does not judge them. ``make own-checks`` runs them and
        halos, supply grid unchanged, SLVT share, port-register clock spread
        (60 ps an interface), each macro's power at or above its estimate,
        IR drop at 1.25 times the peak power under 3%
+   * - ``check-workload-seeds``
+     - the bench built once by Verilator as sign-off builds it, ``workload``
+       at seeds 1 to 40
+     - every seed ends with ``BENCH PASS`` at 2.0 tile updates a cycle
+
+The bench measures the peak throughput at one seed, and the seed sweep shows
+whether it holds over other record streams. Its bad case is a stand-in bench
+whose seeds fall short, print no figure, fail, crash and hang.
 
 LVT and SLVT cells are simulated with the kit's RVT models, the only ones it
 has, and flop outputs get a 50 ps delay in the simulation copy, since a
 zero-delay clock tree drops bits. In run ``final`` every check passed except
-the AXI4 port-register spread (86.5 ps).
+the AXI4 port-register spread (86.5 ps). In run ``port-swap`` that spread
+read 60.1 ps, and the seed sweep held 2.0 at 14 of 40 seeds (lowest 1.943 at
+seed 21, review row DR-24).

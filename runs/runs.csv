@@ -16,3 +16,4 @@ gate-feed,functional ECO round (shift round stopped),+5.8,0,-41.5 at FF (129 end
 eco-guard,"ECO rounds with the setup guard and 3 ps margin, GDS and sign-off",+3.8 (every mode met),0,+0.65 in shift at FF (every mode met),0,0,"29,454, 58% of the core",eco-guard.rst
 port-feed,functional ECO round (shift round stopped),+5.5,0,-13.8 at FF (244 endpoints),0,0,,port-feed.rst
 dr24-writeout,synthesis (RTL on branch dr24-study only),,,,,,"28,398 with macros; 27,031 flops (+6,216)",dr24-writeout.rst
+port-swap,"threshold swap stage, GDS and sign-off",+7.9 (every mode met),0,+2.0 at FF (every mode met),0,0,"29,454, 58% of the core",port-swap.rst
