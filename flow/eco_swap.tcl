@@ -36,7 +36,7 @@ set block [ord::get_db_block]
 set swap_port_target 42.0                   ;# ps past the mean, at the slow and the fast corner
 set swap_clock_depth 5                      ;# clock cells above a register that may be swapped
 set swap_hold_margin 2.0                    ;# ps
-set swap_setup_guard 40.0                   ;# ps of setup slack a swapped data cell must keep
+set swap_setup_guard 40.0                   ;# ps of setup slack each pin of a swapped register must keep
 
 proc threshold_variant {master direction} {
     set order {SL L R}
