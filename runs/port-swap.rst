@@ -76,6 +76,17 @@ The first sign-off run::
             fail pending/port_skew/*: nothing fails under the pending row pbc:clocks:port_skew/*: remove the row
     SIGNOFF FAIL pbc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the port skew row removed from the pending list, the second full run
+on the same database::
+
+    SIGNOFF PASS pbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks on the final database: ``checks-sim`` passes; ``check-physical``
+passes 7 of 8 and fails its AXI4 port-register spread at 60.1 ps against 60
+(79.2 ps in run ``eco-guard``), with IR drop at 2.07% (VDD) and 2.01% (VSS)
+at 87.1 mW; ``check-workload-seeds`` fails at 14 of 40 seeds; every bad case
+of ``own-checks-bad`` fails as it must.
+
 The largest port register offsets are now an early register
 (``u_sequencer/table_beats[5]``, 40.8 ps ahead at SS) and the landing
 register at a scan chain's head (``high[24]``, 46.0 ps late at FF), which
