@@ -77,8 +77,8 @@ stage; the hand-off views; the project's own netlist and physical checks in
 `make signoff`; CI; every item of the sign-off command (run `port-swap`).
 
 Open: the peak throughput on record streams other than the bench's seed
-(DR-24), and the own AXI4 register spread, 0.1 ps over its limit. Port skew holds at FF by 0.85 ps, and hold at FF by
-2.0 ps. Two ECO rounds that fed the late clock gates from earlier tree nets
+(DR-24), and the own AXI4 register spread, 0.1 ps over its limit. Port skew
+holds at FF by 0.85 ps, and hold at FF by 2.0 ps. Two ECO rounds that fed the late clock gates from earlier tree nets
 failed (runs `gate-feed` and `port-feed`); a move of those gates higher on
 the tree belongs in the tree stage and was not tried.
 
