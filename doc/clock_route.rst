@@ -388,11 +388,12 @@ serves all three sessions of the stage:
   nearest the register first: the clock gate, the leaf buffer, then the
   buffers above it. Upper buffers move whole subtrees, and so the mean, a
   little earlier too.
-- The functional session, with ``scan_en`` at 0 as sign-off times func,
-  mends hold below 2 ps. The only cell that can change on a scan path is
-  the launching register, so each failing path gets that register in the
-  next slower flavour, as long as each of its pins keeps 40 ps of setup
-  slack.
+- The functional session, with ``scan_en`` at 0, mends hold below 2 ps.
+  The scan inputs' hold checks stay timed, and on such a path (one
+  register's output straight into the next one's scan input) the only cell
+  that can change is the launching register. Each failing path therefore
+  gets its launching register in the next slower flavour, as long as each
+  of that register's pins keeps 40 ps of setup slack.
 - The shift session does the same for shift hold, leaving alone registers
   that drive a net of the functional setup guard.
 

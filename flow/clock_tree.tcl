@@ -99,6 +99,11 @@ proc add_clock_buffer {name master net loads x y} {
 }
 
 # PORT REGISTERS
+# The core_clk ports whose registers sign-off holds near the mean clock
+# arrival. The scan chains' ends count, since scan_in and scan_out are timed
+# on core_clk in func.
+set core_port_patterns {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
+
 # The registers that capture or launch one of the given core_clk ports, by
 # name, and their clock latency at the slow corner.
 proc core_port_registers {patterns} {

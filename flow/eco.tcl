@@ -236,9 +236,9 @@ proc patch_command_idle {idle_flop draining_flop} {
 # scan_in and scan_out are timed on core_clk in func. The functional round
 # reports where they stand on the extracted database.
 proc report_port_spread {} {
+    global core_port_patterns
     set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
-    set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
-    set values [dict values [port_register_latencies [core_port_registers $ports]]]
+    set values [dict values [port_register_latencies [core_port_registers $core_port_patterns]]]
     utl::report [format "Port registers: %d, %.1f to %.1f ps from the mean of every register (%.1f ps)" [llength $values] \
         [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $mean]
 }

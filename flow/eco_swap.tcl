@@ -119,9 +119,8 @@ proc clock_path_cells {inst depth} {
     return $cells
 }
 
-set ports {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready m_axi_* sb_* scan_in[*] scan_out[*]}
 if {$swap_mode ne "shift"} {
-    set port_registers [core_port_registers $ports]
+    set port_registers [core_port_registers $core_port_patterns]
 }
 if {$swap_mode eq "clock"} {
     set lateness [port_lateness $port_registers]
@@ -157,8 +156,9 @@ if {$swap_mode eq "clock"} {
 
 # HOLD
 # Each path under swap_hold_margin gets its launching register swapped to the
-# next slower threshold. The functional session times func as sign-off does,
-# with scan_en at 0, since scan paths are shift's. The shift session sees
+# next slower threshold. The functional session holds scan_en at 0, since
+# shift paths are the shift session's; the scan inputs' own hold checks stay
+# timed in both. The shift session sees
 # only shift setup, so it leaves alone the registers that drive a net the
 # functional ECO round listed as short of functional setup.
 if {$swap_mode eq "func"} {
