@@ -70,7 +70,11 @@ Result
      - 121
      - 138
 
-The first sign-off run::
+Before the stage, a full sign-off of run ``eco-guard``'s final database with
+the mended bench read ``SIGNOFF OPEN pbc (not signed off): 27 passed; open:
+clocks``, port skew being the one open item.
+
+The first sign-off run after the stage::
 
     FAIL  clocks       21 of 22 items passed, 2280 s
             fail pending/port_skew/*: nothing fails under the pending row pbc:clocks:port_skew/*: remove the row
