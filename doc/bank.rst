@@ -118,10 +118,14 @@ index).
      - entry in word count+1, count+1
      - count+1
      - none
-   * - hit, count 6
+   * - hit, count 6, write-out buffer and link register empty
      - written back invalid
      - count+1
      - the full line with the entry in word 7
+   * - hit, count 6, a line held for write-out
+     - entry in word 7, count 7, kept valid (parked)
+     - count+1
+     - none
    * - miss, list not overflowed
      - new line: slot = tail, count 1, entry in word 1
      - tail moves on, count+1
@@ -138,6 +142,11 @@ the link register. If the share is used up, the list is marked overflowed,
 its tail moves to the link slot (bits 3:0 = 15), no link line is made and
 ``overflow_event`` pulses. Otherwise the tail advances by one. A line held
 for a tile before its list overflowed goes on filling until it leaves.
+
+A parked line (count 7) is never a hit. The tile's next update treats it as
+a miss and evicts it, and another tile's update or the flush writes it like
+any valid line. Parking lets the line macro hold the full lines of an
+eviction burst, which the write-out buffer would otherwise have to take.
 
 The primitive count is stored in the pending register as it was before the
 update and incremented on its way to the macro. A forwarded read takes the
@@ -167,6 +176,11 @@ Credits and write-out
      - ``SAVE_SLOTS`` (default 2)
      - ``save_credit``
 
+Each bank sends its write-out count (``line_backlog``) to the memory port,
+which registers it again and grants the bank with the longest backlog first,
+in turn among equals. The count is two cycles old at the arbiter, which is
+enough to keep the backlog shared out.
+
 The queue credit is returned at the start of the read and not at its end.
 The entry is still read in the next cycle and leaves the queue at the end of
 it, three edges before an update sent on that credit can arrive. This
@@ -174,7 +188,7 @@ shortens the credit loop to five or six cycles, so four credits leave one in
 hand at one update every two cycles, and a bank that stalls once does not
 hold up the expansion.
 
-The write-out buffer has four entries of 256 bits and a flag. Every read
+The write-out buffer has 14 entries of 256 bits and a flag. Every read
 cycle writes the entry at the buffer's tail, and the tail moves only when a
 line really leaves, so the clock gate of the entries is enabled early. A
 read starts only when the buffer will have a free entry after the read edge.
@@ -356,6 +370,29 @@ about two entries a bank.
 The eight entries cost 1,028 flops and four clock gates a bank, 4,112 flops
 and 16 clock gates in all, which raises the block's flops from 16,666 by a
 quarter. A bank would then have 3,001 flops and 17 clock gates.
+
+Fourteen entries, parking and the longest backlog first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight entries held 14 of the 40 workload streams. The workload runs the
+write channel at 0.92 to 0.97 of a beat a cycle over the measured window,
+but over stretches of 170 to 1,400 cycles at 1.03 to 1.16. Replayed against
+an ideal port, the line writes of those stretches exceed the channel's free
+half by up to 58 lines at seeds 1 to 40, so the shortfall is the channel's
+and no arbitration removes it. It must be held until the channel has room.
+
+Three changes share that backlog out (run ``dr24-writeout``):
+
+- A full line is parked in the line macro while any line is held for
+  write-out, which holds about 18 lines across the banks for free.
+- The memory port serves the longest backlog first.
+- The write-out buffer holds 14 lines.
+
+With all three every stream of seeds 1 to 80 runs at 2.0 with
+``prim_ready`` held high. Twelve entries fail seed 2, and 14 entries without
+either of the other two changes fail one or two streams of 40. The
+backlog has a long tail, though: one stream of the coverage build (seed 19)
+needs 89 lines with the ideal port and still fails at 16 entries.
 
 Ingress and expansion
 ---------------------

@@ -200,14 +200,13 @@ today.
        write-out buffer during an eviction burst is never made up; the peak
        workload gives about 1.94 to 1.96 tile updates a cycle.
      - serious
-     - Open. The write-out buffer holds eight lines (the outline was
-       derived again for their area), which gives 2.0 at the bench's seed 1
-       but at only 14 of seeds 1 to 40 (lowest 1.943 at seed 21), alike in
-       the plain and the coverage build. Over stretches of 170 to 1,400
-       cycles the workload's line writes need more of the write channel than
-       it carries. Parked lines with 14-line buffers held 2.0 on seeds 1 to 80
-       in the plain build for about 6,200 more flops (run
-       ``dr24-writeout``, not taken in).
+     - Over stretches of 170 to 1,400 cycles the workload's line writes
+       need more of the write channel than it carries, so the backlog is held
+       on chip: a full line is parked in the line macro while lines wait, the
+       memory port serves the longest backlog first, and the write-out buffer
+       holds 14 lines. Seeds 1 to 40 all give 2.0 (14 of 40 with eight lines)
+       and so do seeds 41 to 80, for 6,216 more flops (run ``dr24-writeout``).
+       The outline was derived again for them (run ``dr24-flow``).
      - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
        workload seed sweep
    * - DR-25

@@ -452,7 +452,10 @@ first block. A reader can therefore walk any tile of the grid without the
 pointer table, and never reads lines of an earlier frame. A data line holds 1 to
 7 entries. Lines are written when they are full, when another tile takes
 their combining line, and at frame end or checkpoint, so a list can hold data
-lines with fewer than 7 entries. Every entry accepted for a tile appears in
+lines with fewer than 7 entries. A line that fills while the bank has other
+lines waiting to be written stays on chip and is written when its tile's
+next entry arrives, when another tile takes its combining line, or at frame
+end or checkpoint, whichever comes first. Every entry accepted for a tile appears in
 its list exactly once, in acceptance order, unless the list overflowed.
 
 Overflow

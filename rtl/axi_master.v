@@ -52,6 +52,7 @@ module axi_master #(
   input  [BANKS*24-1:0]    line_slot,
   input  [BANKS*256-1:0]   line_data,
   output [BANKS-1:0]       line_credit,
+  input  [BANKS*4-1:0]     line_backlog,
 
   input                    table_burst_valid,
   input  [39:9]            table_burst_address,
@@ -128,6 +129,7 @@ module axi_master #(
   reg          r_ready;
 
   reg  [BW-1:0] round_robin;
+  reg  [BANKS*4-1:0] backlog;             // each bank's write-out lines, two cycles old
 
   wire [BANKS-1:0]     bank_candidate;
   wire [BANKS*35-1:0]  bank_address;
@@ -148,6 +150,28 @@ module axi_master #(
 
   wire         bank_turn = grant_open & ~builder_burst_valid & ~table_burst_valid;
 
+  // Banks with the longest backlog go first, in turn among equals. In round
+  // robin alone one bank could fill while the others still had room.
+  always @(posedge clk) begin
+    if (reset) begin
+      backlog <= {(BANKS*4){1'b0}};
+    end else begin
+      backlog <= line_backlog;
+    end
+  end
+
+  reg  [3:0]   longest;
+  integer      n;
+
+  always @(*) begin
+    longest = 4'd0;
+    for (n = 0; n < BANKS; n = n + 1) begin
+      if (bank_candidate[n] & (backlog[n*4 +: 4] > longest)) begin
+        longest = backlog[n*4 +: 4];
+      end
+    end
+  end
+
   reg  [BANKS-1:0] bank_grant;
   reg              bank_found;
   reg  [BW-1:0]    bank_index;
@@ -158,7 +182,7 @@ module axi_master #(
     bank_found = 1'b0;
     for (i = 1; i <= BANKS; i = i + 1) begin
       bank_index = round_robin + i[BW-1:0];
-      if (~bank_found & bank_candidate[bank_index]) begin
+      if (~bank_found & bank_candidate[bank_index] & (backlog[bank_index*4 +: 4] == longest)) begin
         bank_grant[bank_index] = bank_turn;
         bank_found = 1'b1;
       end

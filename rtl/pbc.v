@@ -179,6 +179,7 @@ module pbc #(
   wire [BANKS*24-1:0]    line_slot;
   wire [BANKS*256-1:0]   line_data;
   wire [BANKS-1:0]       line_credit;
+  wire [BANKS*4-1:0]     line_backlog;
   wire                   op_start;
   wire [1:0]             op_code;
   wire [BANKS-1:0]       op_done;
@@ -351,6 +352,7 @@ module pbc #(
         .line_slot      (line_slot[b*24 +: 24]),
         .line_data      (line_data[b*256 +: 256]),
         .line_credit    (line_credit[b]),
+        .line_backlog   (line_backlog[b*4 +: 4]),
         .op_start       (op_start),
         .op_code        (op_code),
         .op_done        (op_done[b]),
@@ -461,6 +463,7 @@ module pbc #(
     .line_slot             (line_slot),
     .line_data             (line_data),
     .line_credit           (line_credit),
+    .line_backlog          (line_backlog),
     .table_burst_valid     (table_burst_valid),
     .table_burst_address   (table_burst_address),
     .table_burst_single    (table_burst_single),

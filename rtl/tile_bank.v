@@ -16,6 +16,7 @@ module tile_bank #(
   input  [6:0]                     grid_width,
   input  [5:0]                     grid_height,
   output reg                       line_valid,
+  output reg [3:0]                 line_backlog,             // write-out lines held
   output reg [23:0]                line_slot,
   output reg [255:0]               line_data,
   input                            line_credit,
@@ -43,7 +44,7 @@ module tile_bank #(
   localparam QW = LB + 32;                        // queue entry
   localparam PCW = $clog2(PORT_LINE_SLOTS + 1);
   localparam SCW = $clog2(SAVE_SLOTS + 1);
-  localparam OUT_ENTRIES = 8;                     // write-out buffer, a power of two
+  localparam OUT_ENTRIES = 14;                    // write-out buffer
   localparam OW = $clog2(OUT_ENTRIES);
   localparam [OW:0] OUT_FULL = OUT_ENTRIES[OW:0];
   localparam [OW:0] OUT_LAST = OUT_FULL - 1'b1;
@@ -85,6 +86,7 @@ module tile_bank #(
   reg  [OW:0]    fifo_count;
   reg  [OW-1:0]  fifo_head;
   reg  [OW-1:0]  fifo_tail;
+  reg            writeout_empty;                  // no line held in the buffer or the link register
   reg  [PCW-1:0] port_credits;
   reg            link_valid;
   reg  [19:0]    link_block;                      // block whose link line is held
@@ -323,8 +325,13 @@ module tile_bank #(
 
   wire [23:0]  tail = list_tail[23:0];
   wire         overflowed = list_tail[24];
-  wire         hit = old_valid & (old_tag == update_tag);
-  wire         full = update_cycle & hit & (old_count == 3'd6);
+  // A line that fills while the write-out buffer holds lines stays in the
+  // macro valid with seven entries, so the macro stores it during an eviction
+  // burst. It leaves like an evicted line, when the tile's next update or
+  // another tile takes the combining line, or at the flush.
+  wire         parked = old_count == 3'd7;
+  wire         hit = old_valid & (old_tag == update_tag) & ~parked;
+  wire         full = update_cycle & hit & (old_count == 3'd6) & writeout_empty;
   wire         allocate = ~hit & ~overflowed;
   wire         evict = allocate & old_valid;
   wire         line_write = hit | allocate;
@@ -497,8 +504,23 @@ module tile_bank #(
       fifo_tail <= {OW{1'b0}};
     end else begin
       fifo_count <= fifo_count + {{OW{1'b0}}, fifo_push} - {{OW{1'b0}}, fifo_pop};
-      fifo_head <= fifo_head + {{(OW-1){1'b0}}, fifo_pop};
-      fifo_tail <= fifo_tail + {{(OW-1){1'b0}}, fifo_push};
+      if (fifo_pop) begin
+        fifo_head <= (fifo_head == OUT_LAST[OW-1:0]) ? {OW{1'b0}} : fifo_head + 1'b1;
+      end
+      if (fifo_push) begin
+        fifo_tail <= (fifo_tail == OUT_LAST[OW-1:0]) ? {OW{1'b0}} : fifo_tail + 1'b1;
+      end
+    end
+  end
+
+  // Backlog for the memory port
+  always @(posedge clk) begin
+    if (reset) begin
+      writeout_empty <= 1'b1;
+      line_backlog <= 4'd0;
+    end else begin
+      writeout_empty <= (fifo_count == {(OW+1){1'b0}}) & ~link_valid;
+      line_backlog <= fifo_count[3:0];
     end
   end
 
