@@ -1,7 +1,7 @@
 Floorplan of pbc
 ================
 
-``pbc`` is placed flat on a 294.3 x 176.58 um die, with the 14 macros in a
+``pbc`` is placed flat on a 313.2 x 187.92 um die, with the 14 macros in a
 west column and a bank band and the standard cells in the strips and channels
 around them. Power comes in only through bumps on M9, on a grid that runs from
 the M1 rails to fine M8 and M9 straps. Each figure below names the run in
@@ -10,50 +10,56 @@ the M1 rails to fine M8 and M9 straps. Each figure below names the run in
 Outline
 -------
 
-The outline follows from the synthesis of the frozen RTL (commit 88909bc).
-We count the standard cells after scan replacement, with the taps, and add
+The outline follows from the synthesis of the RTL with 14 write-out lines a
+bank and parked lines (review row DR-24). We count the standard cells after scan replacement, with the taps, and add
 the macros at their LEF size. Utilization is that area over the core, and the
 target is 53%.
 
-.. list-table:: Outline derivation (run ``outline-writeout``)
+.. list-table:: Outline derivation (run ``dr24-flow``)
    :header-rows: 1
 
    * - item
      - value
    * - synthesized instances, ``BANKS`` = 4
-     - 79,082, of which 6,573 are ABC buffers that the floorplan removes
+     - 98,978, of which 8,101 are ABC buffers that the floorplan removes
    * - flip-flops
-     - 20,819, all but the four asynchronous reset synchronizer flops
+     - 27,035, all but the four asynchronous reset synchronizer flops
        swapped to SDFH
    * - standard cells and taps after scan replacement
-     - 12,314 um2
+     - 15,702 um2
    * - macros (8 x 16.72 x 42, 4 x 33.25 x 46.8, 2 x 16.72 x 84 um)
      - 14,651 um2
    * - core at 53%
-     - 50,878 um2
+     - 57,270 um2
    * - die, 5:3
-     - 294.3 x 176.58 um = 51,967 um2
+     - 313.2 x 187.92 um = 58,857 um2
    * - core, five rows inside the die
-     - 291.6 x 173.88 um = 50,703 um2
+     - 310.5 x 185.22 um = 57,511 um2
    * - utilization at the floorplan
-     - 53.2%
+     - 52.8%
 
 The die is exactly 5:3 and both sides are multiples of 0.54 um times 5 and 3,
 so the core edges fall on the site and row grid. One step of 0.54 um smaller
-in the scale factor would give 54.2% at the floorplan, one step larger 52.2%.
-The flow reports the outline that 53% would need on every floorplan run.
+in the scale factor would give 53.7% at the floorplan, one step larger 51.8%,
+so 313.2 x 187.92 um is the nearer to 53%. The flow reports the outline that
+53% would need on every floorplan run.
 
 The first outline, 283.5 x 170.1 um, was derived from the design with four
 write-out lines a bank (10,100 um2 of standard cells). Eight lines a bank
 (review row DR-24) and the later RTL changes added about 4,100 flops and
 raised utilization at that outline to 57.4%, so the outline was derived
-again.
+again, to 294.3 x 176.58 um. Fourteen lines a bank with parked lines added
+6,216 flops and 24 clock gates, 3,361 um2 of standard cells, and raised
+utilization at that outline to 59.8%, so the outline was derived a third
+time (run ``dr24-flow``).
 
 ``BANKS`` stays at 4. At 2 the design synthesizes to 43,163 instances (3,702
 ABC buffers), against 65,902 at 4, and the 50,000 of the specification lies
 between the two. Without the ABC buffers, which the floorplan removes, 4
 gives 60,035 and 2 gives 39,461, so 4 is the nearer. Two banks would also
 halve the tile updates a cycle, which the specification fixes at two.
+With 14 write-out lines, 4 gives 90,877 instances without the ABC buffers;
+2 was not synthesized again.
 
 Floorplan
 ---------
@@ -73,11 +79,11 @@ size and the settings, so the plan moves with the outline.
      - vertex ingress along the north half of the west edge, the two block
        buffers, record ingress and tile expansion in the south-west
    * - bank band
-     - x 52 to 291.6, y 18 to 112.4
-     - four bank tiles of 59.9 um, each with its pointer and combining macros
+     - x 52 to 310.5, y 18 to 112.4
+     - four bank tiles of 64.6 um, each with its pointer and combining macros
        and the bank logic in its channels
    * - north strip
-     - y 112.4 to 173.9
+     - y 112.4 to 185.2
      - memory port, staging FIFO and table beat assembly under the AXI4 pins
    * - south strip
      - y 0 to 18
@@ -91,7 +97,7 @@ the sequencer in the channels of the bank band (run ``place``).
 Every macro pin is on M4 at the macro's left edge, so only R0 (pins west)
 and MY (pins east) are used.
 
-.. list-table:: Macros, lower-left corner in core coordinates (um, run ``place``)
+.. list-table:: Macros, lower-left corner in core coordinates (um, run ``dr24-flow``)
    :header-rows: 1
 
    * - group
@@ -101,32 +107,33 @@ and MY (pins east) are used.
    * - ``gen_bank[0]``
      - 55.03, 18.09
      - 81.70, 18.09
-     - 73.93, 65.61
+     - 81.70, 65.61
    * - ``gen_bank[1]``
-     - 112.21, 18.09
-     - 138.94, 18.09
-     - 131.17, 65.61
+     - 119.61, 18.09
+     - 146.50, 18.09
+     - 146.50, 65.61
    * - ``gen_bank[2]``
-     - 169.40, 18.09
-     - 196.13, 18.09
-     - 188.84, 65.61
+     - 184.30, 18.09
+     - 211.30, 18.09
+     - 210.60, 65.61
    * - ``gen_bank[3]``
-     - 227.50, 18.09
-     - 253.31, 18.09
-     - 245.54, 65.61
+     - 249.10, 18.09
+     - 276.10, 18.09
+     - 275.24, 65.61
 
-The block buffers of ``u_builder`` sit at 6.10, 74.25 (MY) and 33.10, 74.25
+The block buffers of ``u_builder`` sit at 6.10, 91.53 (MY) and 33.10, 91.53
 (R0).
 
-The bank positions step by 57.2 um. A macro whose side edge would fall under
+The bank positions step by 64.6 um. A macro whose side edge would fall under
 an M5 strap pair moves east by a few sites, since V4 cannot reach its M4
-supply bars there (bank 2's combining macro, bank 3's first pointer macro
-and both block buffers, by 0.4 to 0.9 um). In each bank tile:
+supply bars there (the combining macros of banks 0 and 1, the second pointer
+macros of banks 1 to 3, bank 3's first pointer macro and both block buffers,
+by 0.1 to 0.5 um). In each bank tile:
 
 - the two pointer macros sit at the bottom with their pin edges facing each
   other across a 10 um channel, where the wrapper muxes and BIST collars go;
 - the combining macro sits 5.5 um above them and turns its pin edge west, to
-  a channel of about 22 um that also holds the write-out buffer, the tag
+  a channel of about 29 um that also holds the write-out buffer, the tag
   compare and the merge;
 - the two channels meet in the gap between the pointer pair and the
   combining macro, so the read cycle's compare and merge sit within reach of
@@ -239,7 +246,9 @@ columns and four rows, 12 bumps of each net, with the nearest bumps of one
 net 70.7 um apart. ``flow/bumps.txt`` is the bump map, written by
 ``flow/bumps.tcl`` from the die outline. The same script writes the feed
 points of the sign-off configuration: for each bump, points every 4 um along
-each of its own net's M9 straps under the pad (144 points a net).
+each of its own net's M9 straps under the pad. On the outline of run
+``dr24-flow`` that gives 144 VDD points and 152 VSS points, since two VSS
+pads span four straps where the others span three.
 
 IR drop at the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +282,11 @@ or 11 mA a bump.
 
 The drop is taken at every standard cell and macro supply pin. M8 and M9
 count at 0.4 ohm a square, as sign-off takes them. These are estimates that
-rest on the estimated power and the macros' typical-only Liberty. Sign-off's
+rest on the estimated power and the macros' typical-only Liberty. On the
+outline and bump map of run ``dr24-flow`` the same analysis gives 1.17% on
+both rails. It keeps the 75 mW estimate, although the 6,216 flops of the
+larger write-out buffers add clock and switching power that no run has
+measured. Sign-off's
 ir check, with the power of the final netlist's workload and the same feed
 points, judges the grid (2.4% at 1.0 times). The grid keeps this size through
 routing.

@@ -9,9 +9,9 @@ set threads 8
 # The die is exactly 5:3 and the core sits five rows inside it. Both sides
 # are multiples of 0.54 um times 5 and 3, so rows and sites fit the core
 # exactly. The outline is derived in the floorplan note from the synthesis
-# with eight write-out lines a bank, at 53% utilization.
-set die_width 294.3
-set die_height 176.58
+# with 14 write-out lines a bank and parked lines, at 53% utilization.
+set die_width 313.2
+set die_height 187.92
 set core_margin 1.35
 set target_utilization 53.0
 set utilization_tolerance 2.0

@@ -129,294 +129,302 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 
 [power]
 sources.VDD = [
-    ["M9", 28.750, 7.290],
-    ["M9", 28.750, 11.290],
-    ["M9", 28.750, 15.290],
-    ["M9", 28.750, 19.290],
-    ["M9", 23.950, 7.290],
-    ["M9", 23.950, 11.290],
-    ["M9", 23.950, 15.290],
-    ["M9", 23.950, 19.290],
-    ["M9", 19.150, 7.290],
-    ["M9", 19.150, 11.290],
-    ["M9", 19.150, 15.290],
-    ["M9", 19.150, 19.290],
-    ["M9", 124.750, 7.290],
-    ["M9", 124.750, 11.290],
-    ["M9", 124.750, 15.290],
-    ["M9", 124.750, 19.290],
-    ["M9", 119.950, 7.290],
-    ["M9", 119.950, 11.290],
-    ["M9", 119.950, 15.290],
-    ["M9", 119.950, 19.290],
-    ["M9", 115.150, 7.290],
-    ["M9", 115.150, 11.290],
-    ["M9", 115.150, 15.290],
-    ["M9", 115.150, 19.290],
-    ["M9", 225.550, 7.290],
-    ["M9", 225.550, 11.290],
-    ["M9", 225.550, 15.290],
-    ["M9", 225.550, 19.290],
-    ["M9", 220.750, 7.290],
-    ["M9", 220.750, 11.290],
-    ["M9", 220.750, 15.290],
-    ["M9", 220.750, 19.290],
-    ["M9", 215.950, 7.290],
-    ["M9", 215.950, 11.290],
-    ["M9", 215.950, 15.290],
-    ["M9", 215.950, 19.290],
-    ["M9", 76.750, 57.290],
-    ["M9", 76.750, 61.290],
-    ["M9", 76.750, 65.290],
-    ["M9", 76.750, 69.290],
-    ["M9", 71.950, 57.290],
-    ["M9", 71.950, 61.290],
-    ["M9", 71.950, 65.290],
-    ["M9", 71.950, 69.290],
-    ["M9", 67.150, 57.290],
-    ["M9", 67.150, 61.290],
-    ["M9", 67.150, 65.290],
-    ["M9", 67.150, 69.290],
-    ["M9", 177.550, 57.290],
-    ["M9", 177.550, 61.290],
-    ["M9", 177.550, 65.290],
-    ["M9", 177.550, 69.290],
-    ["M9", 172.750, 57.290],
-    ["M9", 172.750, 61.290],
-    ["M9", 172.750, 65.290],
-    ["M9", 172.750, 69.290],
-    ["M9", 167.950, 57.290],
-    ["M9", 167.950, 61.290],
-    ["M9", 167.950, 65.290],
-    ["M9", 167.950, 69.290],
-    ["M9", 278.350, 57.290],
-    ["M9", 278.350, 61.290],
-    ["M9", 278.350, 65.290],
-    ["M9", 278.350, 69.290],
-    ["M9", 273.550, 57.290],
-    ["M9", 273.550, 61.290],
-    ["M9", 273.550, 65.290],
-    ["M9", 273.550, 69.290],
-    ["M9", 268.750, 57.290],
-    ["M9", 268.750, 61.290],
-    ["M9", 268.750, 65.290],
-    ["M9", 268.750, 69.290],
-    ["M9", 28.750, 107.290],
-    ["M9", 28.750, 111.290],
-    ["M9", 28.750, 115.290],
-    ["M9", 28.750, 119.290],
-    ["M9", 23.950, 107.290],
-    ["M9", 23.950, 111.290],
-    ["M9", 23.950, 115.290],
-    ["M9", 23.950, 119.290],
-    ["M9", 19.150, 107.290],
-    ["M9", 19.150, 111.290],
-    ["M9", 19.150, 115.290],
-    ["M9", 19.150, 119.290],
-    ["M9", 124.750, 107.290],
-    ["M9", 124.750, 111.290],
-    ["M9", 124.750, 115.290],
-    ["M9", 124.750, 119.290],
-    ["M9", 119.950, 107.290],
-    ["M9", 119.950, 111.290],
-    ["M9", 119.950, 115.290],
-    ["M9", 119.950, 119.290],
-    ["M9", 115.150, 107.290],
-    ["M9", 115.150, 111.290],
-    ["M9", 115.150, 115.290],
-    ["M9", 115.150, 119.290],
-    ["M9", 225.550, 107.290],
-    ["M9", 225.550, 111.290],
-    ["M9", 225.550, 115.290],
-    ["M9", 225.550, 119.290],
-    ["M9", 220.750, 107.290],
-    ["M9", 220.750, 111.290],
-    ["M9", 220.750, 115.290],
-    ["M9", 220.750, 119.290],
-    ["M9", 215.950, 107.290],
-    ["M9", 215.950, 111.290],
-    ["M9", 215.950, 115.290],
-    ["M9", 215.950, 119.290],
-    ["M9", 76.750, 157.290],
-    ["M9", 76.750, 161.290],
-    ["M9", 76.750, 165.290],
-    ["M9", 76.750, 169.290],
-    ["M9", 71.950, 157.290],
-    ["M9", 71.950, 161.290],
-    ["M9", 71.950, 165.290],
-    ["M9", 71.950, 169.290],
-    ["M9", 67.150, 157.290],
-    ["M9", 67.150, 161.290],
-    ["M9", 67.150, 165.290],
-    ["M9", 67.150, 169.290],
-    ["M9", 177.550, 157.290],
-    ["M9", 177.550, 161.290],
-    ["M9", 177.550, 165.290],
-    ["M9", 177.550, 169.290],
-    ["M9", 172.750, 157.290],
-    ["M9", 172.750, 161.290],
-    ["M9", 172.750, 165.290],
-    ["M9", 172.750, 169.290],
-    ["M9", 167.950, 157.290],
-    ["M9", 167.950, 161.290],
-    ["M9", 167.950, 165.290],
-    ["M9", 167.950, 169.290],
-    ["M9", 278.350, 157.290],
-    ["M9", 278.350, 161.290],
-    ["M9", 278.350, 165.290],
-    ["M9", 278.350, 169.290],
-    ["M9", 273.550, 157.290],
-    ["M9", 273.550, 161.290],
-    ["M9", 273.550, 165.290],
-    ["M9", 273.550, 169.290],
-    ["M9", 268.750, 157.290],
-    ["M9", 268.750, 161.290],
-    ["M9", 268.750, 165.290],
-    ["M9", 268.750, 169.290],
+    ["M9", 38.350, 12.960],
+    ["M9", 38.350, 16.960],
+    ["M9", 38.350, 20.960],
+    ["M9", 38.350, 24.960],
+    ["M9", 33.550, 12.960],
+    ["M9", 33.550, 16.960],
+    ["M9", 33.550, 20.960],
+    ["M9", 33.550, 24.960],
+    ["M9", 28.750, 12.960],
+    ["M9", 28.750, 16.960],
+    ["M9", 28.750, 20.960],
+    ["M9", 28.750, 24.960],
+    ["M9", 134.350, 12.960],
+    ["M9", 134.350, 16.960],
+    ["M9", 134.350, 20.960],
+    ["M9", 134.350, 24.960],
+    ["M9", 129.550, 12.960],
+    ["M9", 129.550, 16.960],
+    ["M9", 129.550, 20.960],
+    ["M9", 129.550, 24.960],
+    ["M9", 124.750, 12.960],
+    ["M9", 124.750, 16.960],
+    ["M9", 124.750, 20.960],
+    ["M9", 124.750, 24.960],
+    ["M9", 235.150, 12.960],
+    ["M9", 235.150, 16.960],
+    ["M9", 235.150, 20.960],
+    ["M9", 235.150, 24.960],
+    ["M9", 230.350, 12.960],
+    ["M9", 230.350, 16.960],
+    ["M9", 230.350, 20.960],
+    ["M9", 230.350, 24.960],
+    ["M9", 225.550, 12.960],
+    ["M9", 225.550, 16.960],
+    ["M9", 225.550, 20.960],
+    ["M9", 225.550, 24.960],
+    ["M9", 86.350, 62.960],
+    ["M9", 86.350, 66.960],
+    ["M9", 86.350, 70.960],
+    ["M9", 86.350, 74.960],
+    ["M9", 81.550, 62.960],
+    ["M9", 81.550, 66.960],
+    ["M9", 81.550, 70.960],
+    ["M9", 81.550, 74.960],
+    ["M9", 76.750, 62.960],
+    ["M9", 76.750, 66.960],
+    ["M9", 76.750, 70.960],
+    ["M9", 76.750, 74.960],
+    ["M9", 187.150, 62.960],
+    ["M9", 187.150, 66.960],
+    ["M9", 187.150, 70.960],
+    ["M9", 187.150, 74.960],
+    ["M9", 182.350, 62.960],
+    ["M9", 182.350, 66.960],
+    ["M9", 182.350, 70.960],
+    ["M9", 182.350, 74.960],
+    ["M9", 177.550, 62.960],
+    ["M9", 177.550, 66.960],
+    ["M9", 177.550, 70.960],
+    ["M9", 177.550, 74.960],
+    ["M9", 287.950, 62.960],
+    ["M9", 287.950, 66.960],
+    ["M9", 287.950, 70.960],
+    ["M9", 287.950, 74.960],
+    ["M9", 283.150, 62.960],
+    ["M9", 283.150, 66.960],
+    ["M9", 283.150, 70.960],
+    ["M9", 283.150, 74.960],
+    ["M9", 278.350, 62.960],
+    ["M9", 278.350, 66.960],
+    ["M9", 278.350, 70.960],
+    ["M9", 278.350, 74.960],
+    ["M9", 38.350, 112.960],
+    ["M9", 38.350, 116.960],
+    ["M9", 38.350, 120.960],
+    ["M9", 38.350, 124.960],
+    ["M9", 33.550, 112.960],
+    ["M9", 33.550, 116.960],
+    ["M9", 33.550, 120.960],
+    ["M9", 33.550, 124.960],
+    ["M9", 28.750, 112.960],
+    ["M9", 28.750, 116.960],
+    ["M9", 28.750, 120.960],
+    ["M9", 28.750, 124.960],
+    ["M9", 134.350, 112.960],
+    ["M9", 134.350, 116.960],
+    ["M9", 134.350, 120.960],
+    ["M9", 134.350, 124.960],
+    ["M9", 129.550, 112.960],
+    ["M9", 129.550, 116.960],
+    ["M9", 129.550, 120.960],
+    ["M9", 129.550, 124.960],
+    ["M9", 124.750, 112.960],
+    ["M9", 124.750, 116.960],
+    ["M9", 124.750, 120.960],
+    ["M9", 124.750, 124.960],
+    ["M9", 235.150, 112.960],
+    ["M9", 235.150, 116.960],
+    ["M9", 235.150, 120.960],
+    ["M9", 235.150, 124.960],
+    ["M9", 230.350, 112.960],
+    ["M9", 230.350, 116.960],
+    ["M9", 230.350, 120.960],
+    ["M9", 230.350, 124.960],
+    ["M9", 225.550, 112.960],
+    ["M9", 225.550, 116.960],
+    ["M9", 225.550, 120.960],
+    ["M9", 225.550, 124.960],
+    ["M9", 86.350, 162.960],
+    ["M9", 86.350, 166.960],
+    ["M9", 86.350, 170.960],
+    ["M9", 86.350, 174.960],
+    ["M9", 81.550, 162.960],
+    ["M9", 81.550, 166.960],
+    ["M9", 81.550, 170.960],
+    ["M9", 81.550, 174.960],
+    ["M9", 76.750, 162.960],
+    ["M9", 76.750, 166.960],
+    ["M9", 76.750, 170.960],
+    ["M9", 76.750, 174.960],
+    ["M9", 187.150, 162.960],
+    ["M9", 187.150, 166.960],
+    ["M9", 187.150, 170.960],
+    ["M9", 187.150, 174.960],
+    ["M9", 182.350, 162.960],
+    ["M9", 182.350, 166.960],
+    ["M9", 182.350, 170.960],
+    ["M9", 182.350, 174.960],
+    ["M9", 177.550, 162.960],
+    ["M9", 177.550, 166.960],
+    ["M9", 177.550, 170.960],
+    ["M9", 177.550, 174.960],
+    ["M9", 287.950, 162.960],
+    ["M9", 287.950, 166.960],
+    ["M9", 287.950, 170.960],
+    ["M9", 287.950, 174.960],
+    ["M9", 283.150, 162.960],
+    ["M9", 283.150, 166.960],
+    ["M9", 283.150, 170.960],
+    ["M9", 283.150, 174.960],
+    ["M9", 278.350, 162.960],
+    ["M9", 278.350, 166.960],
+    ["M9", 278.350, 170.960],
+    ["M9", 278.350, 174.960],
 ]
 sources.VSS = [
-    ["M9", 79.150, 7.290],
-    ["M9", 79.150, 11.290],
-    ["M9", 79.150, 15.290],
-    ["M9", 79.150, 19.290],
-    ["M9", 74.350, 7.290],
-    ["M9", 74.350, 11.290],
-    ["M9", 74.350, 15.290],
-    ["M9", 74.350, 19.290],
-    ["M9", 69.550, 7.290],
-    ["M9", 69.550, 11.290],
-    ["M9", 69.550, 15.290],
-    ["M9", 69.550, 19.290],
-    ["M9", 175.150, 7.290],
-    ["M9", 175.150, 11.290],
-    ["M9", 175.150, 15.290],
-    ["M9", 175.150, 19.290],
-    ["M9", 170.350, 7.290],
-    ["M9", 170.350, 11.290],
-    ["M9", 170.350, 15.290],
-    ["M9", 170.350, 19.290],
-    ["M9", 165.550, 7.290],
-    ["M9", 165.550, 11.290],
-    ["M9", 165.550, 15.290],
-    ["M9", 165.550, 19.290],
-    ["M9", 275.950, 7.290],
-    ["M9", 275.950, 11.290],
-    ["M9", 275.950, 15.290],
-    ["M9", 275.950, 19.290],
-    ["M9", 271.150, 7.290],
-    ["M9", 271.150, 11.290],
-    ["M9", 271.150, 15.290],
-    ["M9", 271.150, 19.290],
-    ["M9", 266.350, 7.290],
-    ["M9", 266.350, 11.290],
-    ["M9", 266.350, 15.290],
-    ["M9", 266.350, 19.290],
-    ["M9", 26.350, 57.290],
-    ["M9", 26.350, 61.290],
-    ["M9", 26.350, 65.290],
-    ["M9", 26.350, 69.290],
-    ["M9", 21.550, 57.290],
-    ["M9", 21.550, 61.290],
-    ["M9", 21.550, 65.290],
-    ["M9", 21.550, 69.290],
-    ["M9", 16.750, 57.290],
-    ["M9", 16.750, 61.290],
-    ["M9", 16.750, 65.290],
-    ["M9", 16.750, 69.290],
-    ["M9", 127.150, 57.290],
-    ["M9", 127.150, 61.290],
-    ["M9", 127.150, 65.290],
-    ["M9", 127.150, 69.290],
-    ["M9", 122.350, 57.290],
-    ["M9", 122.350, 61.290],
-    ["M9", 122.350, 65.290],
-    ["M9", 122.350, 69.290],
-    ["M9", 117.550, 57.290],
-    ["M9", 117.550, 61.290],
-    ["M9", 117.550, 65.290],
-    ["M9", 117.550, 69.290],
-    ["M9", 227.950, 57.290],
-    ["M9", 227.950, 61.290],
-    ["M9", 227.950, 65.290],
-    ["M9", 227.950, 69.290],
-    ["M9", 223.150, 57.290],
-    ["M9", 223.150, 61.290],
-    ["M9", 223.150, 65.290],
-    ["M9", 223.150, 69.290],
-    ["M9", 218.350, 57.290],
-    ["M9", 218.350, 61.290],
-    ["M9", 218.350, 65.290],
-    ["M9", 218.350, 69.290],
-    ["M9", 79.150, 107.290],
-    ["M9", 79.150, 111.290],
-    ["M9", 79.150, 115.290],
-    ["M9", 79.150, 119.290],
-    ["M9", 74.350, 107.290],
-    ["M9", 74.350, 111.290],
-    ["M9", 74.350, 115.290],
-    ["M9", 74.350, 119.290],
-    ["M9", 69.550, 107.290],
-    ["M9", 69.550, 111.290],
-    ["M9", 69.550, 115.290],
-    ["M9", 69.550, 119.290],
-    ["M9", 175.150, 107.290],
-    ["M9", 175.150, 111.290],
-    ["M9", 175.150, 115.290],
-    ["M9", 175.150, 119.290],
-    ["M9", 170.350, 107.290],
-    ["M9", 170.350, 111.290],
-    ["M9", 170.350, 115.290],
-    ["M9", 170.350, 119.290],
-    ["M9", 165.550, 107.290],
-    ["M9", 165.550, 111.290],
-    ["M9", 165.550, 115.290],
-    ["M9", 165.550, 119.290],
-    ["M9", 275.950, 107.290],
-    ["M9", 275.950, 111.290],
-    ["M9", 275.950, 115.290],
-    ["M9", 275.950, 119.290],
-    ["M9", 271.150, 107.290],
-    ["M9", 271.150, 111.290],
-    ["M9", 271.150, 115.290],
-    ["M9", 271.150, 119.290],
-    ["M9", 266.350, 107.290],
-    ["M9", 266.350, 111.290],
-    ["M9", 266.350, 115.290],
-    ["M9", 266.350, 119.290],
-    ["M9", 26.350, 157.290],
-    ["M9", 26.350, 161.290],
-    ["M9", 26.350, 165.290],
-    ["M9", 26.350, 169.290],
-    ["M9", 21.550, 157.290],
-    ["M9", 21.550, 161.290],
-    ["M9", 21.550, 165.290],
-    ["M9", 21.550, 169.290],
-    ["M9", 16.750, 157.290],
-    ["M9", 16.750, 161.290],
-    ["M9", 16.750, 165.290],
-    ["M9", 16.750, 169.290],
-    ["M9", 127.150, 157.290],
-    ["M9", 127.150, 161.290],
-    ["M9", 127.150, 165.290],
-    ["M9", 127.150, 169.290],
-    ["M9", 122.350, 157.290],
-    ["M9", 122.350, 161.290],
-    ["M9", 122.350, 165.290],
-    ["M9", 122.350, 169.290],
-    ["M9", 117.550, 157.290],
-    ["M9", 117.550, 161.290],
-    ["M9", 117.550, 165.290],
-    ["M9", 117.550, 169.290],
-    ["M9", 227.950, 157.290],
-    ["M9", 227.950, 161.290],
-    ["M9", 227.950, 165.290],
-    ["M9", 227.950, 169.290],
-    ["M9", 223.150, 157.290],
-    ["M9", 223.150, 161.290],
-    ["M9", 223.150, 165.290],
-    ["M9", 223.150, 169.290],
-    ["M9", 218.350, 157.290],
-    ["M9", 218.350, 161.290],
-    ["M9", 218.350, 165.290],
-    ["M9", 218.350, 169.290],
+    ["M9", 88.750, 12.960],
+    ["M9", 88.750, 16.960],
+    ["M9", 88.750, 20.960],
+    ["M9", 88.750, 24.960],
+    ["M9", 83.950, 12.960],
+    ["M9", 83.950, 16.960],
+    ["M9", 83.950, 20.960],
+    ["M9", 83.950, 24.960],
+    ["M9", 79.150, 12.960],
+    ["M9", 79.150, 16.960],
+    ["M9", 79.150, 20.960],
+    ["M9", 79.150, 24.960],
+    ["M9", 74.350, 12.960],
+    ["M9", 74.350, 16.960],
+    ["M9", 74.350, 20.960],
+    ["M9", 74.350, 24.960],
+    ["M9", 184.750, 12.960],
+    ["M9", 184.750, 16.960],
+    ["M9", 184.750, 20.960],
+    ["M9", 184.750, 24.960],
+    ["M9", 179.950, 12.960],
+    ["M9", 179.950, 16.960],
+    ["M9", 179.950, 20.960],
+    ["M9", 179.950, 24.960],
+    ["M9", 175.150, 12.960],
+    ["M9", 175.150, 16.960],
+    ["M9", 175.150, 20.960],
+    ["M9", 175.150, 24.960],
+    ["M9", 285.550, 12.960],
+    ["M9", 285.550, 16.960],
+    ["M9", 285.550, 20.960],
+    ["M9", 285.550, 24.960],
+    ["M9", 280.750, 12.960],
+    ["M9", 280.750, 16.960],
+    ["M9", 280.750, 20.960],
+    ["M9", 280.750, 24.960],
+    ["M9", 275.950, 12.960],
+    ["M9", 275.950, 16.960],
+    ["M9", 275.950, 20.960],
+    ["M9", 275.950, 24.960],
+    ["M9", 35.950, 62.960],
+    ["M9", 35.950, 66.960],
+    ["M9", 35.950, 70.960],
+    ["M9", 35.950, 74.960],
+    ["M9", 31.150, 62.960],
+    ["M9", 31.150, 66.960],
+    ["M9", 31.150, 70.960],
+    ["M9", 31.150, 74.960],
+    ["M9", 26.350, 62.960],
+    ["M9", 26.350, 66.960],
+    ["M9", 26.350, 70.960],
+    ["M9", 26.350, 74.960],
+    ["M9", 136.750, 62.960],
+    ["M9", 136.750, 66.960],
+    ["M9", 136.750, 70.960],
+    ["M9", 136.750, 74.960],
+    ["M9", 131.950, 62.960],
+    ["M9", 131.950, 66.960],
+    ["M9", 131.950, 70.960],
+    ["M9", 131.950, 74.960],
+    ["M9", 127.150, 62.960],
+    ["M9", 127.150, 66.960],
+    ["M9", 127.150, 70.960],
+    ["M9", 127.150, 74.960],
+    ["M9", 237.550, 62.960],
+    ["M9", 237.550, 66.960],
+    ["M9", 237.550, 70.960],
+    ["M9", 237.550, 74.960],
+    ["M9", 232.750, 62.960],
+    ["M9", 232.750, 66.960],
+    ["M9", 232.750, 70.960],
+    ["M9", 232.750, 74.960],
+    ["M9", 227.950, 62.960],
+    ["M9", 227.950, 66.960],
+    ["M9", 227.950, 70.960],
+    ["M9", 227.950, 74.960],
+    ["M9", 88.750, 112.960],
+    ["M9", 88.750, 116.960],
+    ["M9", 88.750, 120.960],
+    ["M9", 88.750, 124.960],
+    ["M9", 83.950, 112.960],
+    ["M9", 83.950, 116.960],
+    ["M9", 83.950, 120.960],
+    ["M9", 83.950, 124.960],
+    ["M9", 79.150, 112.960],
+    ["M9", 79.150, 116.960],
+    ["M9", 79.150, 120.960],
+    ["M9", 79.150, 124.960],
+    ["M9", 74.350, 112.960],
+    ["M9", 74.350, 116.960],
+    ["M9", 74.350, 120.960],
+    ["M9", 74.350, 124.960],
+    ["M9", 184.750, 112.960],
+    ["M9", 184.750, 116.960],
+    ["M9", 184.750, 120.960],
+    ["M9", 184.750, 124.960],
+    ["M9", 179.950, 112.960],
+    ["M9", 179.950, 116.960],
+    ["M9", 179.950, 120.960],
+    ["M9", 179.950, 124.960],
+    ["M9", 175.150, 112.960],
+    ["M9", 175.150, 116.960],
+    ["M9", 175.150, 120.960],
+    ["M9", 175.150, 124.960],
+    ["M9", 285.550, 112.960],
+    ["M9", 285.550, 116.960],
+    ["M9", 285.550, 120.960],
+    ["M9", 285.550, 124.960],
+    ["M9", 280.750, 112.960],
+    ["M9", 280.750, 116.960],
+    ["M9", 280.750, 120.960],
+    ["M9", 280.750, 124.960],
+    ["M9", 275.950, 112.960],
+    ["M9", 275.950, 116.960],
+    ["M9", 275.950, 120.960],
+    ["M9", 275.950, 124.960],
+    ["M9", 35.950, 162.960],
+    ["M9", 35.950, 166.960],
+    ["M9", 35.950, 170.960],
+    ["M9", 35.950, 174.960],
+    ["M9", 31.150, 162.960],
+    ["M9", 31.150, 166.960],
+    ["M9", 31.150, 170.960],
+    ["M9", 31.150, 174.960],
+    ["M9", 26.350, 162.960],
+    ["M9", 26.350, 166.960],
+    ["M9", 26.350, 170.960],
+    ["M9", 26.350, 174.960],
+    ["M9", 136.750, 162.960],
+    ["M9", 136.750, 166.960],
+    ["M9", 136.750, 170.960],
+    ["M9", 136.750, 174.960],
+    ["M9", 131.950, 162.960],
+    ["M9", 131.950, 166.960],
+    ["M9", 131.950, 170.960],
+    ["M9", 131.950, 174.960],
+    ["M9", 127.150, 162.960],
+    ["M9", 127.150, 166.960],
+    ["M9", 127.150, 170.960],
+    ["M9", 127.150, 174.960],
+    ["M9", 237.550, 162.960],
+    ["M9", 237.550, 166.960],
+    ["M9", 237.550, 170.960],
+    ["M9", 237.550, 174.960],
+    ["M9", 232.750, 162.960],
+    ["M9", 232.750, 166.960],
+    ["M9", 232.750, 170.960],
+    ["M9", 232.750, 174.960],
+    ["M9", 227.950, 162.960],
+    ["M9", 227.950, 166.960],
+    ["M9", 227.950, 170.960],
+    ["M9", 227.950, 174.960],
 ]
