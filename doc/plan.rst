@@ -306,3 +306,8 @@ reason.
      - failing test in the ``bist`` run, review row DR-31
      - functional ECO on the routed database of run ``closure``; the cells,
        registers and outline are unchanged
+   * - ``tile_bank``, ``axi_master``, ``pbc``: full lines parked in the
+       line macro, the longest backlog served first, 14 write-out lines
+     - the own workload seed sweep (14 of 40 seeds at 2.0), review row DR-24
+     - 6,216 more flops; a new outline of 313.2 x 187.92 um at 52.8%, taken
+       through global route only (run ``dr24-flow``)
