@@ -94,6 +94,19 @@ The regions guide the macro placement and the pins. No unit is fenced, and at
 placement the tile expansion settles between the banks in the north strip and
 the sequencer in the channels of the bank band (run ``place``).
 
+The tiler ingress registers are the exception. The tiler leaves about 300 ps
+inside the block, but left to the placer the record registers followed their
+loads into the bank band, up to 190 um from their pins, and took their clock
+gate copies with them (run ``dr24-flow``). The placement stage therefore sets
+each data register of ``u_ingress`` beside its own pin, head and skid in two
+columns 1.3 um apart at the west core edge, and each stream's control
+registers and clock gates in a third column at the middle of that stream's
+data registers. These 356 cells stay fixed through timing-driven global
+placement and are then legalized with the rest (run ``dr24-ingress``). The
+pins are placed again after the scan chains are stitched, but ``prim_valid``
+and ``vtx_valid`` stay at the south end of their streams' pins (y 40 and
+94 um), since their loads are the enable logic and not the fixed registers.
+
 Every macro pin is on M4 at the macro's left edge, so only R0 (pins west)
 and MY (pins east) are used.
 

@@ -14,6 +14,54 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 # A quick placement without the pins gives the flops a place for the scan
 # chains and the pins a place to face.
 global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 0.096
+
+# TILER INGRESS AT THE WEST PINS
+# The tiler leaves about 300 ps inside the block. Left to the placer, the
+# record registers follow their loads into the bank band, up to 190 um from
+# their pins, and the clock gate copies and the enables from prim_valid and
+# vtx_valid follow them (run dr24-flow). Each data register is therefore set
+# beside its own pin, and each stream's control registers and clock gates at
+# the middle of its data registers. They stay fixed through global placement
+# and are legalized with the rest.
+set dbu [$block getDbUnitsPerMicron]
+set ingress_x [expr {round($core_margin * $dbu)}]
+set ingress_step [expr {round($ingress_column * $dbu)}]
+set stream_ports {record prim_data word vtx_data}
+set data_cells {}
+set control_cells {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {![string match u_ingress/* $name] || !([string match SDF* $master] || [string match ICG* $master])} {
+        continue
+    }
+    if {[regexp {^u_ingress/(record|word)_(head|skid)\[(\d+)\]} $name -> stream slot bit]} {
+        set box [[$block findBTerm "[dict get $stream_ports $stream]\[$bit\]"] getBBox]
+        set x [expr {$ingress_x + ($slot eq "head" ? 0 : $ingress_step)}]
+        dict lappend data_cells $stream [list $inst $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[regexp {^u_ingress/(?:u_)?(record|word)_} $name -> stream]} {
+        dict lappend control_cells $stream $inst
+    } else {
+        utl::error FLW 20 "$name belongs to neither ingress stream"
+    }
+}
+set ingress_cells {}
+dict for {stream cells} $data_cells {
+    set ys [lmap cell $cells {lindex $cell 2}]
+    set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach inst [dict get $control_cells $stream] {
+        lappend cells [list $inst [expr {$ingress_x + 2 * $ingress_step}] $middle]
+    }
+    foreach cell $cells {
+        lassign $cell inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ingress_cells $inst
+    }
+}
+utl::report "Tiler ingress: [llength $ingress_cells] registers and clock gates set at the west pins"
+
 source [file join $flow_dir scan_stitch.tcl]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 0.096
 
@@ -30,6 +78,9 @@ foreach port {test_mode scan_en mbist_mode} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach inst $ingress_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -66,6 +66,7 @@ set clock_routing_layers M4-M7
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
+set ingress_column 1.3                      ;# um, west core edge to each column of ingress registers
 
 # IR DROP
 set peak_power_mw 75.0                      ;# top of the typical-corner estimate
