@@ -18,5 +18,9 @@ if {[info exists ::env(PICTURE_ROUTING)]} {
 # picture is taken large and scaled down afterwards.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+# PICTURE_HIGHLIGHT names instances to mark, as a pattern (u_ingress/* for one).
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
 save_image -area $area -width 3000 $::env(PICTURE_FILE)
 exit
