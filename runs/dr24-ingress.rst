@@ -146,7 +146,8 @@ Results
      - max 71.3 ps, 304 pins over 60
    * - ``u_core_clock_mux/_4_/A2`` slew against 320 ps
      - 332.5 ps
-     - 348.9 ps at the clock tree stage, not listed at global route
+     - 348.9 ps at the clock tree stage, not listed at global route (net
+       unchanged)
    * - cells at global route, design area
      - 127,015, 33,643 um2, 58%
      - 126,851, 33,618 um2, 58%
@@ -174,11 +175,15 @@ Not checked
 - Most of the 2,335 hold buffers of global route were not traced; the
   input hold on ``vtx_data`` accounts for some of them, and the last
   endpoint repaired was a scan input in bank 3.
-- The clock mux slew pin was not worked on. ``u_core_clock_mux/_4_`` still
-  sits at x 145 and y 88 um, far from its select inverter at the south pins,
-  and the pin read 348.9 ps at the clock tree stage. The global-route report
-  lists no slew violation, but which repair took it away was not looked at.
-  Placing the mux's cells together would be the next step.
+- The clock mux slew pin was looked at but not changed. ``A2`` of
+  ``u_core_clock_mux/_4_`` (an ``AO21x2`` at x 145 and y 88 um) is driven by
+  the mux's own ``INVx1`` at x 92 and y 1.6 um, next to ``test_mode``, about
+  140 um of wire. It read 348.9 ps with placement parasitics at the clock
+  tree stage. No repair touched the net, and the global-route report lists
+  no slew violation only because its estimate of that wire is lighter, so
+  the routed database may show it again. Keeping the mux's inverter and
+  ``AND2x4`` beside its ``AO21`` at placement would end it, and needs a run
+  from placement.
 - The valid pins were left where the first pin placement put them. Bringing
   ``vtx_valid`` to the middle of the vertex pins would shorten its enable
   further.
