@@ -310,4 +310,6 @@ reason.
        line macro, the longest backlog served first, 14 write-out lines
      - the own workload seed sweep (14 of 40 seeds at 2.0), review row DR-24
      - 6,216 more flops; a new outline of 313.2 x 187.92 um at 52.8%, taken
-       through global route only (run ``dr24-flow``)
+       through global route only (run ``dr24-flow``); the tiler ingress
+       registers are placed at their pins, which meets setup and hold at
+       global route (run ``dr24-ingress``)
