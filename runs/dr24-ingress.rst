@@ -19,9 +19,9 @@ registers (45 head and 45 skid flops) sat at x 78 to 188 and y 45 to 118 um,
 in the bank band next to the tile expansion that they feed, while their pins
 are at x 0 and y 41 to 94 um. The placer most likely pulled them towards
 their loads, since each pin reaches them through one short net and their
-outputs fan out into the bank band. The gate splitting of the clock tree stage then found the 45 flops
-of each record gate in 19 groups within 25 um and put a copy at each group,
-so ``prim_valid`` had to reach 38 gate copies over about 110 x 72 um. The
+outputs fan out into the bank band. The gate splitting of the clock tree
+stage then found the 45 flops of each record gate in 19 groups within 25 um
+and put a copy at each group, so ``prim_valid`` had to reach 38 gate copies over about 110 x 72 um. The
 enable took 191 ps from the pin to the farthest copy, 90 ps of it in two wire
 buffers and the wire after them::
 
@@ -49,7 +49,9 @@ column at the middle of that stream's data registers. These 356 cells are
 FIRM during global placement and then legalized with the rest. The scan
 chains are stitched after the move, so no chain runs back to the old places.
 
-The registers came out where they were set::
+The stage reports the move, and a query of the global-route database (um,
+lower-left corners) finds the registers and gate copies where they were
+set::
 
     Tiler ingress: 356 registers and clock gates set at the west pins
 
