@@ -158,7 +158,12 @@ Results
      - 16.8, 23.5 and 39.1 min
 
 ``make -f flow/flow.mk check-floorplan`` passed on the new placed database
-(53.75%, 1,094 pins on their edges, 16 chains holding 27,031 scan flops).
+(53.75%, 1,094 pins on their edges, 16 chains holding 27,031 scan flops),
+and so did ``make early`` on it (lock, placement, exceptions, constrained,
+sdc, in 188 s)::
+
+    PASS  placement    2 of 2 items passed, 15 s
+    PASS  sdc          31 of 31 items passed, 188 s
 The picture (``dr24-ingress.png``) is the global-route database of this run,
 taken with ``flow/picture.tcl`` and ``PICTURE_HIGHLIGHT='u_ingress/*'``, and
 shows the ingress cells in green along the west edge.
