@@ -34,6 +34,7 @@ source [file join $platform_dir setRC.tcl]
 set block [ord::get_db_block]
 
 set swap_port_target 42.0                   ;# ps past the mean, at the slow and the fast corner
+set swap_spread_target 50.0                 ;# ps over one interface's registers, at the slow corner
 set swap_clock_depth 5                      ;# clock cells above a register that may be swapped
 set swap_hold_margin 2.0                    ;# ps
 set swap_setup_guard 40.0                   ;# ps of setup slack each pin of a swapped register must keep
@@ -55,13 +56,22 @@ proc threshold_variant {master direction} {
 }
 
 # PORT REGISTERS
-# Sign-off holds every register on a port path within 46.85 ps of the mean
-# clock arrival over all registers at each corner. The memory port's
-# registers behind their clock gates stand up to 64 ps past it (run
-# eco-guard). Each register later than swap_port_target at the slow or the
-# fast corner gets one more cell of its clock path swapped to SLVT in each
-# pass, nearest the register first: its clock gate, the leaf buffer, then
-# the buffers above it.
+# Sign-off holds every register on a port path within 5% of the period
+# (46.85 ps) of the mean clock arrival over all registers at each corner.
+# The memory port's registers behind their clock gates stand up to 64 ps
+# past it (run eco-guard). The project's own port-register check also holds
+# the registers of each interface within 60 ps of each other at the slow
+# corner; the AXI4 registers spread 79.2 ps in run eco-guard and 60.1 ps
+# after this stage's first version (run port-swap). Each register later
+# than swap_port_target at the slow or the fast corner, or later than
+# swap_spread_target past its interface's earliest register at the slow
+# corner, gets one more cell of its clock path swapped to SLVT in each pass,
+# nearest the register first: its clock gate, the leaf buffer, then the
+# buffers above it. A swap moves a clock by a few picoseconds, so no
+# register passes its interface's earliest one. The own check reads the
+# derated late arrival, which spreads about a tenth wider than the mean
+# arrival measured here (79.2 against 71.5 ps on run eco-guard), so the
+# spread target of 50 ps stands for about 55 ps there.
 proc port_lateness {registers} {
     set means [lindex [::clock_arrival::measure core_clk] 2]
     set lateness {}
@@ -79,6 +89,43 @@ proc port_lateness {registers} {
     return $lateness
 }
 
+# The interfaces whose registers the own check judges, on core_clk. The
+# AXI4-Lite registers are on cfg_clk, which this stage does not change.
+set swap_interfaces {
+    tiler    {prim_valid prim_data[*] vtx_valid vtx_data[*] prim_ready vtx_ready}
+    axi4     {m_axi_*}
+    sideband {sb_*}
+}
+
+# Each interface's registers, by name, with the slow-corner lateness of its
+# earliest register.
+proc interface_earliest {lateness interfaces} {
+    set earliest {}
+    dict for {label registers} $interfaces {
+        set values {}
+        foreach name [dict keys $registers] {
+            if {[dict exists $lateness $name]} {
+                lappend values [dict get $lateness $name slow]
+            }
+        }
+        dict set earliest $label [tcl::mathfunc::min {*}$values]
+    }
+    return $earliest
+}
+
+proc report_spread {lateness interfaces label} {
+    dict for {interface registers} $interfaces {
+        set values {}
+        foreach name [dict keys $registers] {
+            if {[dict exists $lateness $name]} {
+                lappend values [dict get $lateness $name slow]
+            }
+        }
+        utl::report [format "Interface %s %s, slow: %d registers spread %.1f ps" $interface $label \
+            [llength $values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+}
+
 proc report_lateness {lateness label} {
     foreach corner $::flow_corners {
         set values {}
@@ -87,12 +134,12 @@ proc report_lateness {lateness label} {
         }
         set over 0
         foreach value $values {
-            if {abs($value) > 46.85} {
+            if {abs($value) > $::port_skew_limit} {
                 incr over
             }
         }
-        utl::report [format "Port registers %s, %s: %d, %.1f to %.1f ps from the mean, %d beyond 46.85 ps" $label $corner \
-            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over]
+        utl::report [format "Port registers %s, %s: %d, %.1f to %.1f ps from the mean, %d beyond %.2f ps" $label $corner \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $::port_skew_limit]
     }
 }
 
@@ -121,15 +168,30 @@ proc clock_path_cells {inst depth} {
 
 if {$swap_mode ne "shift"} {
     set port_registers [core_port_registers $core_port_patterns]
+    set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 }
 if {$swap_mode eq "clock"} {
+    set interface_registers [dict create]
+    dict for {label patterns} $swap_interfaces {
+        dict set interface_registers $label [core_port_registers $patterns]
+    }
     set lateness [port_lateness $port_registers]
     report_lateness $lateness before
+    report_spread $lateness $interface_registers before
     set clock_swaps 0
     for {set pass 0} {$pass < $swap_clock_depth} {incr pass} {
+        set earliest [interface_earliest $lateness $interface_registers]
+        set late [dict create]
+        dict for {label registers} $interface_registers {
+            foreach name [dict keys $registers] {
+                if {[dict exists $lateness $name] && [dict get $lateness $name slow] - [dict get $earliest $label] > $swap_spread_target} {
+                    dict set late $name 1
+                }
+            }
+        }
         set cells [dict create]
         dict for {name corners} $lateness {
-            if {max([dict get $corners slow], [dict get $corners fast]) <= $swap_port_target} {
+            if {max([dict get $corners slow], [dict get $corners fast]) <= $swap_port_target && ![dict exists $late $name]} {
                 continue
             }
             foreach cell [clock_path_cells [sta::sta_to_db_inst [dict get $port_registers $name]] $swap_clock_depth] {
@@ -148,6 +210,7 @@ if {$swap_mode eq "clock"} {
         incr clock_swaps [dict size $cells]
         set lateness [port_lateness $port_registers]
         report_lateness $lateness "pass $pass, [dict size $cells] clock cells to SLVT"
+        report_spread $lateness $interface_registers "pass $pass"
     }
     utl::report "Clock cells swapped to SLVT: $clock_swaps"
     save_stage $output_stage
@@ -243,6 +306,11 @@ for {set round 0} {$round < 30} {incr round} {
     incr hold_swaps [dict size $cells]
 }
 utl::report "Registers swapped to a slower threshold for hold: $hold_swaps"
+set left [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+if {[llength $left] > 0} {
+    utl::warn FLW 82 [format "%d hold paths stay under %.1f ps (worst %.2f ps) with no register to swap" \
+        [llength $left] $swap_hold_margin [get_property [lindex $left 0] slack]]
+}
 if {$swap_mode eq "func"} {
     report_lateness [port_lateness $port_registers] after
 }
