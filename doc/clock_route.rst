@@ -387,7 +387,11 @@ serves all three sessions of the stage:
   register more than 42 ps late to SLVT, one cell more in each pass and
   nearest the register first: the clock gate, the leaf buffer, then the
   buffers above it. Upper buffers move whole subtrees, and so the mean, a
-  little earlier too.
+  little earlier too. The same pass takes each register of the tiler, AXI4
+  and sideband interfaces that stands more than 50 ps after its
+  interface's earliest register at SS. The own port-register check allows
+  60 ps there, and it reads the derated late arrival, which spreads about
+  a tenth wider than the mean-based arrival of the stage.
 - The functional session, with ``scan_en`` at 0, mends hold below 2 ps.
   The scan inputs' hold checks stay timed, and on such a path (one
   register's output straight into the next one's scan input) the only cell
@@ -398,9 +402,12 @@ serves all three sessions of the stage:
   that drive a net of the functional setup guard.
 
 The result is timed in func again (``swap_shift_func_summary.txt``). On run
-``eco-guard``'s database (run ``port-swap``) 17 clock cells went to SLVT,
-which moved the latest port register from 64.1 to 36.9 ps past the mean at
-SS and from 56.1 to 46.0 ps at FF, and 18 registers went to RVT for hold.
+``eco-guard``'s database (run ``port-spread``) 25 clock cells went to SLVT,
+which moved the latest port register from 64.1 to 36.4 ps past the mean at
+SS and from 56.1 to 46.2 ps at FF and brought the AXI4 registers' spread in
+the own check from 79.2 to 48.5 ps, and 25 registers went to RVT for hold.
+The stage's first version, without the interface spread (run
+``port-swap``), left that spread at 60.1 ps.
 OpenSTA freed the paths of ``find_timing_paths`` at the next slack query
 and stopped on an assertion when they were read afterwards, so the stage
 takes the start pins out before any other query.

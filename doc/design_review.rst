@@ -207,7 +207,9 @@ today.
        cycles the workload's line writes need more of the write channel than
        it carries. Parked lines with 14-line buffers held 2.0 on seeds 1 to 80
        in the plain build for about 6,200 more flops (run
-       ``dr24-writeout``, not taken in).
+       ``dr24-writeout``, not taken in). On a 313.2 x 187.92 um die they
+       routed globally without overflow but missed setup by 51.9 ps on the
+       tiler ingress clock gates' enables (run ``dr24-flow``).
      - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
        workload seed sweep
    * - DR-25

@@ -397,5 +397,6 @@ LVT and SLVT cells are simulated with the kit's RVT models, the only ones it
 has, and flop outputs get a 50 ps delay in the simulation copy, since a
 zero-delay clock tree drops bits. In run ``final`` every check passed except
 the AXI4 port-register spread (86.5 ps). In run ``port-swap`` that spread
-read 60.1 ps, and the seed sweep held 2.0 at 14 of 40 seeds (lowest 1.943 at
-seed 21, review row DR-24).
+read 60.1 ps, and in run ``port-spread`` 48.5 ps, which passes. The seed
+sweep held 2.0 at 14 of 40 seeds (lowest 1.943 at seed 21, review row
+DR-24).

@@ -18,3 +18,4 @@ port-feed,functional ECO round (shift round stopped),+5.5,0,-13.8 at FF (244 end
 dr24-writeout,synthesis (RTL on branch dr24-study only),,,,,,"28,398 with macros; 27,031 flops (+6,216)",dr24-writeout.rst
 port-swap,"threshold swap stage, GDS and sign-off",+7.9 (every mode met),0,+2.0 at FF (every mode met),0,0,"29,454, 58% of the core",port-swap.rst
 dr24-flow,"global route (RTL of dr24-writeout, outline 313.2 x 187.92 um)",-51.9 (prim_valid and vtx_valid into the ingress clock gates; -59.9 at the clock tree),-1378,+1.8 at FF (-59.1 at the clock tree),0,not routed,"33,643, 58% of the core",dr24-flow.rst
+port-spread,"swap stage with the interface spread, GDS and sign-off",+5.3 (every mode met),0,+2.0 at FF (every mode met),0,0,"29,454, 58% of the core",port-spread.rst
