@@ -40,7 +40,8 @@ with its figure, under the project's own scripts:
   seeds for about 6,200 more flops (runs `dr24-writeout` and `dr24-flow`,
   on branch `dr24-flow`, not taken in). On a die of 313.2 x 187.92 um it
   routed globally without overflow but missed setup by 51.9 ps at SS on the
-  tiler ingress clock gates' enables; it has not been routed or signed off.
+  tiler ingress clock gates' enables, and it has had no detailed routing
+  or sign-off.
 
 The RTL was frozen at commit 88909bc; one change followed on a failing test
 (DR-31, commit b7bccf5; see the plan's RTL freeze section). Figures come from
