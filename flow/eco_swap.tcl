@@ -97,30 +97,28 @@ set swap_interfaces {
     sideband {sb_*}
 }
 
-# Each interface's registers, by name, with the slow-corner lateness of its
-# earliest register.
+# Slow-corner lateness of one interface's registers
+proc interface_lateness {lateness registers} {
+    set values {}
+    foreach name [dict keys $registers] {
+        if {[dict exists $lateness $name]} {
+            lappend values [dict get $lateness $name slow]
+        }
+    }
+    return $values
+}
+
 proc interface_earliest {lateness interfaces} {
     set earliest {}
     dict for {label registers} $interfaces {
-        set values {}
-        foreach name [dict keys $registers] {
-            if {[dict exists $lateness $name]} {
-                lappend values [dict get $lateness $name slow]
-            }
-        }
-        dict set earliest $label [tcl::mathfunc::min {*}$values]
+        dict set earliest $label [tcl::mathfunc::min {*}[interface_lateness $lateness $registers]]
     }
     return $earliest
 }
 
 proc report_spread {lateness interfaces label} {
     dict for {interface registers} $interfaces {
-        set values {}
-        foreach name [dict keys $registers] {
-            if {[dict exists $lateness $name]} {
-                lappend values [dict get $lateness $name slow]
-            }
-        }
+        set values [interface_lateness $lateness $registers]
         utl::report [format "Interface %s %s, slow: %d registers spread %.1f ps" $interface $label \
             [llength $values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     }
