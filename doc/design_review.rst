@@ -209,7 +209,9 @@ today.
        in the plain build for about 6,200 more flops (run
        ``dr24-writeout``, not taken in). On a 313.2 x 187.92 um die they
        routed globally without overflow but missed setup by 51.9 ps on the
-       tiler ingress clock gates' enables (run ``dr24-flow``).
+       tiler ingress clock gates' enables (run ``dr24-flow``). With the
+       ingress registers placed at their pins they met setup and hold at
+       global route (run ``dr24-ingress``); not yet routed or signed off.
      - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
        workload seed sweep
    * - DR-25

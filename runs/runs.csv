@@ -19,3 +19,4 @@ dr24-writeout,synthesis (RTL on branch dr24-study only),,,,,,"28,398 with macros
 port-swap,"threshold swap stage, GDS and sign-off",+7.9 (every mode met),0,+2.0 at FF (every mode met),0,0,"29,454, 58% of the core",port-swap.rst
 dr24-flow,"global route (RTL of dr24-writeout, outline 313.2 x 187.92 um)",-51.9 (prim_valid and vtx_valid into the ingress clock gates; -59.9 at the clock tree),-1378,+1.8 at FF (-59.1 at the clock tree),0,not routed,"33,643, 58% of the core",dr24-flow.rst
 port-spread,"swap stage with the interface spread, GDS and sign-off",+5.3 (every mode met),0,+2.0 at FF (every mode met),0,0,"29,454, 58% of the core",port-spread.rst
+dr24-ingress,"global route (dr24-flow with the tiler ingress registers at the west pins)",+5.2 (vtx_data into the vertex head registers; -2.4 at the clock tree),0,+4.5 at FF (-68.4 at the clock tree),0,not routed,"33,618, 58% of the core",dr24-ingress.rst

@@ -38,10 +38,10 @@ with its figure, under the project's own scripts:
   of the AXI4 write channel than it carries. A change that parks full lines
   in the line macro and grows the buffers to 14 lines holds 2.0 on all 40
   seeds for about 6,200 more flops (runs `dr24-writeout` and `dr24-flow`,
-  on branch `dr24-flow`, not taken in). On a die of 313.2 x 187.92 um it
-  routed globally without overflow but missed setup by 51.9 ps at SS on the
-  tiler ingress clock gates' enables, and it has had no detailed routing
-  or sign-off.
+  on branch `dr24-flow`, not taken in). On a die of 313.2 x 187.92 um, with
+  the tiler ingress registers placed at their pins, it met setup (+5.2 ps)
+  and hold (+4.5 ps at FF) at global route without overflow (run
+  `dr24-ingress`); it has had no detailed routing, ECO rounds or sign-off.
 
 The RTL was frozen at commit 88909bc; one change followed on a failing test
 (DR-31, commit b7bccf5; see the plan's RTL freeze section). Figures come from
