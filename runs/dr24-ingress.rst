@@ -172,6 +172,12 @@ shows the ingress cells in green along the west edge.
 Not checked
 -----------
 
+- Detailed routing was started on this global-route database (8 threads)
+  and stopped after 48 minutes, at half of its first
+  optimization pass. It had 17,583 violations after the initial pass and
+  25,201 at that point, and it used 46 of the machine's 47 GiB, more than
+  the 39.8 GB of run ``rebuild``. It could not finish in the time left and
+  left no database.
 - Detailed routing, extraction, the ECO rounds, the swap stage and
   sign-off. The 5 ps on the vertex data inputs is the repair margin, and the
   routed and extracted wires may take it, as the full reroute did on
