@@ -26,8 +26,8 @@ interface (tiler, AXI4, sideband) more than 50 ps later than its interface's
 earliest register at SS. The own check reads the derated late arrival, which
 spreads about a tenth wider than the stage's mean-based arrival (79.2
 against 71.5 ps on the same database), so 50 ps stands for about 55 ps in
-the check. A trial with a 54 ps target in a scratch build read 53.5 ps in
-the check. The stage now also takes sign-off's 46.85 ps from the clock
+the check. A trial with a 54 ps target in a scratch build read 53.5 ps
+with a copy of the check's query (not the check itself). The stage now also takes sign-off's 46.85 ps from the clock
 period and warns when hold paths stay under its margin with no register to
 swap. From the stage log::
 
@@ -38,8 +38,9 @@ swap. From the stage log::
     Clock cells swapped to SLVT: 25
     Hold round 0: 25 paths under 2.0 ps (worst -2.25 ps), 25 registers to swap, 0 paths without one
 
-The write address gates (``u_icg``, ``u_icg_split_1``) and their leaf went
-to SLVT besides the 17 cells of run ``port-swap``. The functional session
+Among the 25 cells (17 in run ``port-swap``) are the three write address
+gates of ``u_aw_main_gate``, their leaf ``clkbuf_leaf_298_core_clock`` and
+the buffer above it, read back from ``swap_shift.odb``. The functional session
 gave 25 launching registers the RVT flavour (18 before). The shift session
 found no path under 2 ps.
 
