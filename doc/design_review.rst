@@ -206,7 +206,9 @@ today.
        memory port serves the longest backlog first, and the write-out buffer
        holds 14 lines. Seeds 1 to 40 all give 2.0 (14 of 40 with eight lines)
        and so do seeds 41 to 80, for 6,216 more flops (run ``dr24-writeout``).
-       The outline was derived again for them (run ``dr24-flow``).
+       The outline was derived again for them (run ``dr24-flow``), and the
+       tiler ingress registers are placed at their pins, which met setup and
+       hold at global route (run ``dr24-ingress``).
      - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
        workload seed sweep
    * - DR-25

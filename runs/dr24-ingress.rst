@@ -7,7 +7,8 @@ the tiler ingress registers placed at their pins. Flow of branch
 ``dr24-flow``, ``make -f flow/flow.mk grt`` under ``nice -n 5`` with
 synthesis and the floorplan held as they were, 8 threads, one OpenROAD job at
 a time. Detailed routing, the ECO rounds, the swap stage and sign-off were
-not run.
+not run. When it ran, neither change was in the design, which kept eight
+write-out lines and its frozen outline.
 
 Cause
 -----
@@ -171,6 +172,12 @@ shows the ingress cells in green along the west edge.
 Not checked
 -----------
 
+- Detailed routing was started on this global-route database (8 threads)
+  and stopped after 48 minutes, at half of its first
+  optimization pass. It had 17,583 violations after the initial pass and
+  25,201 at that point, and it used 46 of the machine's 47 GiB, more than
+  the 39.8 GB of run ``rebuild``. It could not finish in the time left and
+  left no database.
 - Detailed routing, extraction, the ECO rounds, the swap stage and
   sign-off. The 5 ps on the vertex data inputs is the repair margin, and the
   routed and extracted wires may take it, as the full reroute did on
