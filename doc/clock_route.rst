@@ -259,7 +259,10 @@ Timing is repaired again with the global-route parasitics. The technology LEF
 of the kit has no antenna rules and no diode cell, so ``check_antennas``
 finds nothing; a violation would stop the stage.
 
-Detailed routing runs on 8 threads for at most 64 iterations. Router markers,
+Detailed routing, and the full reroute of each ECO round, run on 12 threads
+(the other stages on 8) for at most 64 iterations; a route runs alone on the
+machine, since it needs about 45 GB, and its result depends on the pinned
+thread count. Router markers,
 antenna violations or open nets stop ``drt.tcl`` with the database saved as
 ``route_failed.odb``.
 

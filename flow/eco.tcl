@@ -428,7 +428,9 @@ if {$round_needed} {
     global_connect
 
     set drc_report [file join $report_dir ${output_stage}_drc.rpt]
+    set_thread_count $route_threads
     detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    set_thread_count $threads
     set handle [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle

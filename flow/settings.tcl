@@ -114,7 +114,10 @@ set eco_port_hold_margin 4.0                ;# ps, shift round, AXI4 read data o
 # rails and the cell pins' access, so it keeps most in hand.
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set congestion_iterations 100
-set route_threads 8
+# Detailed routing runs alone on the machine (its memory, about 45 GB at this
+# size, leaves no room beside it), so it takes 12 of the 15 cores. The count
+# is pinned: the router's result depends on it.
+set route_threads 12
 set route_end_iteration 64
 set antenna_rounds 3
 
