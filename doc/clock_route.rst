@@ -395,14 +395,23 @@ serves all three sessions of the stage:
   interface's earliest register at SS. The own port-register check allows
   60 ps there, and it reads the derated late arrival, which spreads about
   a tenth wider than the mean-based arrival of the stage.
-- The functional session, with ``scan_en`` at 0, mends hold below 2 ps.
+- The functional session first mends setup below 5 ps, with ``scan_en``
+  free as in the flow's timing: each such path gets every cell between its
+  registers one flavour faster, round by round, and the registers keep
+  theirs, since a faster launch costs hold on every path that leaves them.
+  The reroute of each ECO round moves setup by a few picoseconds, and a
+  swap is the one setup repair that keeps every wire.
+- Then, with ``scan_en`` at 0, it mends hold below 2 ps.
   The scan inputs' hold checks stay timed, and on such a path (one
   register's output straight into the next one's scan input) the only cell
   that can change is the launching register. Each failing path therefore
   gets its launching register in the next slower flavour, as long as each
-  of that register's pins keeps 40 ps of setup slack.
+  of that register's pins keeps 40 ps of setup slack. A path without such
+  a register (from an input port, or with its register short of setup
+  slack) gets the one data cell that has the most setup slack at its
+  output, if that is 20 ps or more, in the next slower flavour.
 - The shift session does the same for shift hold, leaving alone registers
-  that drive a net of the functional setup guard.
+  and cells that drive a net of the functional setup guard.
 
 The result is timed in func again (``swap_shift_func_summary.txt``). On run
 ``eco-guard``'s database (run ``port-spread``) 25 clock cells went to SLVT,

@@ -9,8 +9,8 @@ source [file join $flow_dir clock_tree.tcl]
 # Threshold swaps keep every cell's outline and pins, so the routed wires
 # stay as they are and the shift round's extraction holds for every session.
 # The clock session moves the late port registers' clocks, the functional
-# session mends the functional hold that this costs, and the shift session
-# then mends shift hold, each in a session of its own.
+# session mends functional setup and then the functional hold, and the shift
+# session then mends shift hold, each in a session of its own.
 set swap_mode clock
 if {[info exists ::env(SWAP_MODE)] && $::env(SWAP_MODE) ne ""} {
     set swap_mode $::env(SWAP_MODE)
@@ -38,6 +38,8 @@ set swap_spread_target 50.0                 ;# ps over one interface's registers
 set swap_clock_depth 5                      ;# clock cells above a register that may be swapped
 set swap_hold_margin 2.0                    ;# ps
 set swap_setup_guard 40.0                   ;# ps of setup slack each pin of a swapped register must keep
+set swap_setup_margin 5.0                   ;# ps, functional setup that each path keeps
+set swap_cell_setup_guard 20.0              ;# ps of setup slack a data cell slowed for hold must keep
 
 proc threshold_variant {master direction} {
     set order {SL L R}
@@ -215,9 +217,78 @@ if {$swap_mode eq "clock"} {
     exit
 }
 
+# The cells that drive a path's pins, in path order, each with its output
+# pin on the path: the launching register first where there is one, then the
+# data path's cells. The points are read before any other timing query,
+# which frees them.
+proc path_cells {end} {
+    set cells {}
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            lappend cells [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin]
+        }
+    }
+    return $cells
+}
+
+proc is_sequential {master} {
+    return [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]
+}
+
+# SETUP
+# The reroute of the ECO rounds moves setup by a few picoseconds, and a
+# threshold swap is the one setup repair that keeps every wire. Each
+# functional path under swap_setup_margin, with scan_en free as in the flow's
+# timing, gets every data path cell between its registers swapped to the next
+# faster threshold, one step in each round. The registers keep theirs, since
+# a faster launch costs hold on every path that leaves them. The hold repair
+# below may then slow a launching register or a data cell, but only one that
+# keeps swap_setup_guard or swap_cell_setup_guard of setup slack.
+if {$swap_mode eq "func"} {
+    set setup_swaps 0
+    for {set round 0} {$round < 5} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set worst [get_property [lindex $ends 0] slack]
+        set count [llength $ends]
+        set cells [dict create]
+        foreach end $ends {
+            foreach cell [path_cells $end] {
+                set inst [lindex $cell 0]
+                set variant [threshold_variant [[$inst getMaster] getName] -1]
+                if {![is_sequential [[$inst getMaster] getName]] && $variant ne ""} {
+                    dict set cells [$inst getName] [list $inst $variant]
+                }
+            }
+        }
+        utl::report [format "Setup round %d: %d paths under %.1f ps (worst %.2f ps), %d cells to a faster threshold" \
+            $round $count $swap_setup_margin $worst [dict size $cells]]
+        if {[dict size $cells] == 0} {
+            break
+        }
+        dict for {name change} $cells {
+            lassign $change inst variant
+            $inst swapMaster [[ord::get_db] findMaster $variant]
+        }
+        incr setup_swaps [dict size $cells]
+    }
+    utl::report "Data path cells swapped to a faster threshold for setup: $setup_swaps"
+    set left [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $left] > 0} {
+        utl::warn FLW 83 [format "%d setup paths stay under %.1f ps (worst %.2f ps) with no cell to swap" \
+            [llength $left] $swap_setup_margin [get_property [lindex $left 0] slack]]
+    }
+}
+
 # HOLD
 # Each path under swap_hold_margin gets its launching register swapped to the
-# next slower threshold. The functional session holds scan_en at 0, since
+# next slower threshold. A path without one (from an input port, or whose
+# register has too little setup slack) gets the data cell swapped that has
+# the most setup slack at its output, if that is swap_cell_setup_guard or
+# more. The functional session holds scan_en at 0, since
 # shift paths are the shift session's; the scan inputs' own hold checks stay
 # timed in both. The shift session sees
 # only shift setup, so it leaves alone the registers that drive a net the
@@ -270,7 +341,32 @@ proc hold_candidate {start guarded} {
     return $inst
 }
 
+# The data cell of a path with the most setup slack at its output pin, if it
+# keeps swap_cell_setup_guard and does not drive a guarded net.
+proc hold_cell_candidate {cells guarded} {
+    global swap_cell_setup_guard
+    set best ""
+    set best_slack ""
+    foreach cell $cells {
+        lassign $cell inst pin
+        set master [[$inst getMaster] getName]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[is_sequential $master] || [threshold_variant $master 1] eq ""
+                || $net eq "NULL" || [dict exists $guarded [$net getName]]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack >= $swap_cell_setup_guard
+                && ($best eq "" || $slack > $best_slack)} {
+            set best $inst
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+
 set hold_swaps 0
+set cell_swaps 0
 set stuck 0
 for {set round 0} {$round < 30} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
@@ -281,35 +377,51 @@ for {set round 0} {$round < 30} {incr round} {
     set starts {}
     foreach end $ends {
         set start [get_property $end startpoint]
-        lappend starts [expr {[get_property $start is_port] ? "" : $start}]
+        lappend starts [list [expr {[get_property $start is_port] ? "" : $start}] [path_cells $end]]
     }
     set cells [dict create]
+    set data_cells [dict create]
     set stuck 0
-    foreach start $starts {
+    foreach entry $starts {
+        lassign $entry start path
         set inst [hold_candidate $start $guarded]
-        if {$inst eq ""} {
-            incr stuck
-        } else {
+        if {$inst ne ""} {
             dict set cells [$inst getName] $inst
+            continue
+        }
+        set inst [hold_cell_candidate $path $guarded]
+        if {$inst ne ""} {
+            dict set data_cells [$inst getName] $inst
+        } else {
+            incr stuck
         }
     }
-    utl::report [format "Hold round %d: %d paths under %.1f ps (worst %.2f ps), %d registers to swap, %d paths without one" \
-        $round [llength $starts] $swap_hold_margin $worst [dict size $cells] $stuck]
-    if {[dict size $cells] == 0} {
+    utl::report [format "Hold round %d: %d paths under %.1f ps (worst %.2f ps), %d registers and %d data cells to swap, %d paths without one" \
+        $round [llength $starts] $swap_hold_margin $worst [dict size $cells] [dict size $data_cells] $stuck]
+    if {[dict size $cells] + [dict size $data_cells] == 0} {
         break
     }
-    dict for {name inst} $cells {
-        $inst swapMaster [[ord::get_db] findMaster [threshold_variant [[$inst getMaster] getName] 1]]
+    foreach swaps [list $cells $data_cells] {
+        dict for {name inst} $swaps {
+            $inst swapMaster [[ord::get_db] findMaster [threshold_variant [[$inst getMaster] getName] 1]]
+        }
     }
     incr hold_swaps [dict size $cells]
+    incr cell_swaps [dict size $data_cells]
 }
 utl::report "Registers swapped to a slower threshold for hold: $hold_swaps"
+utl::report "Data path cells swapped to a slower threshold for hold: $cell_swaps"
 set left [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
 if {[llength $left] > 0} {
-    utl::warn FLW 82 [format "%d hold paths stay under %.1f ps (worst %.2f ps) with no register to swap" \
+    utl::warn FLW 82 [format "%d hold paths stay under %.1f ps (worst %.2f ps) with no register or cell to swap" \
         [llength $left] $swap_hold_margin [get_property [lindex $left 0] slack]]
 }
 if {$swap_mode eq "func"} {
+    set left [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $left] > 0} {
+        utl::warn FLW 84 [format "%d setup paths under %.1f ps after the hold repair (worst %.2f ps)" \
+            [llength $left] $swap_setup_margin [get_property [lindex $left 0] slack]]
+    }
     report_lateness [port_lateness $port_registers] after
 }
 
