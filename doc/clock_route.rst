@@ -390,7 +390,9 @@ serves all three sessions of the stage:
   register more than 42 ps late to SLVT, one cell more in each pass and
   nearest the register first: the clock gate, the leaf buffer, then the
   buffers above it. Upper buffers move whole subtrees, and so the mean, a
-  little earlier too. The same pass takes each register of the tiler, AXI4
+  little earlier too. Before that, each port register more than 42 ps
+  early gets its clock path slowed the same way, one cell one flavour
+  slower in each pass, nearest the register first. The same pass takes each register of the tiler, AXI4
   and sideband interfaces that stands more than 50 ps after its
   interface's earliest register at SS. The own port-register check allows
   60 ps there, and it reads the derated late arrival, which spreads about

@@ -178,6 +178,38 @@ if {$swap_mode eq "clock"} {
     set lateness [port_lateness $port_registers]
     report_lateness $lateness before
     report_spread $lateness $interface_registers before
+
+    # A port register more than swap_port_target before the mean at the slow
+    # or the fast corner gets one cell of its clock path one flavour slower
+    # in each pass, nearest the register first. This comes first, since the
+    # interface spread below counts from each interface's earliest register.
+    set early_swaps 0
+    for {set pass 0} {$pass < $swap_clock_depth} {incr pass} {
+        set cells [dict create]
+        dict for {name corners} $lateness {
+            if {min([dict get $corners slow], [dict get $corners fast]) >= -$swap_port_target} {
+                continue
+            }
+            foreach cell [clock_path_cells [sta::sta_to_db_inst [dict get $port_registers $name]] $swap_clock_depth] {
+                if {[threshold_variant [[$cell getMaster] getName] 1] ne ""} {
+                    dict set cells [$cell getName] $cell
+                    break
+                }
+            }
+        }
+        if {[dict size $cells] == 0} {
+            break
+        }
+        dict for {name cell} $cells {
+            $cell swapMaster [[ord::get_db] findMaster [threshold_variant [[$cell getMaster] getName] 1]]
+        }
+        incr early_swaps [dict size $cells]
+        set lateness [port_lateness $port_registers]
+        report_lateness $lateness "early pass $pass, [dict size $cells] clock cells slower"
+    }
+    utl::report "Clock cells swapped to a slower threshold for early registers: $early_swaps"
+    report_spread $lateness $interface_registers "after the early registers"
+
     set clock_swaps 0
     for {set pass 0} {$pass < $swap_clock_depth} {incr pass} {
         set earliest [interface_earliest $lateness $interface_registers]
