@@ -208,7 +208,9 @@ today.
        and so do seeds 41 to 80, for 6,216 more flops (run ``dr24-writeout``).
        The outline was derived again for them (run ``dr24-flow``), and the
        tiler ingress registers are placed at their pins, which met setup and
-       hold at global route (run ``dr24-ingress``).
+       hold at global route (run ``dr24-ingress``). The routed design meets
+       setup and hold in every mode at sign-off and the seed sweep passes
+       on it (run ``dr24-signoff``).
      - ``workload``, the goal ``bench_tile_updates_per_cycle`` and the own
        workload seed sweep
    * - DR-25
