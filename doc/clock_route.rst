@@ -421,7 +421,12 @@ which moved the latest port register from 64.1 to 36.4 ps past the mean at
 SS and from 56.1 to 46.2 ps at FF and brought the AXI4 registers' spread in
 the own check from 79.2 to 48.5 ps, and 25 registers went to RVT for hold.
 The stage's first version, without the interface spread (run
-``port-swap``), left that spread at 60.1 ps.
+``port-swap``), left that spread at 60.1 ps. On the 14-line design (run
+``dr24-signoff``) the early pass slowed one register-tree leaf and brought
+the scan chain end ``u_builder/block_number[7]`` from 50.0 to 41.2 ps before
+the mean at SS, which is sign-off's worst port register there (41.2 ps); the
+functional session swapped 50 cells faster for setup (worst -0.57 ps before,
++5.1 ps after) and 4 registers slower for hold.
 OpenSTA freed the paths of ``find_timing_paths`` at the next slack query
 and stopped on an assertion when they were read afterwards, so the stage
 takes the start pins out before any other query.

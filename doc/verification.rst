@@ -399,4 +399,6 @@ zero-delay clock tree drops bits. In run ``final`` every check passed except
 the AXI4 port-register spread (86.5 ps). In run ``port-swap`` that spread
 read 60.1 ps, and in run ``port-spread`` 48.5 ps, which passes. The seed
 sweep held 2.0 at 14 of 40 seeds (lowest 1.943 at seed 21, review row
-DR-24).
+DR-24) with eight write-out lines, and at 40 of 40 with the 14 lines of the
+DR-24 change, on which every own check passed (run ``dr24-signoff``, AXI4
+register spread 52.7 ps).

@@ -120,7 +120,99 @@ The worst setup path is the vertex data input ``vtx_data[45]`` into
 write-out entries of bank 2 (+2.01 ps). Cells by flavour: 111,239 LVT,
 15,531 RVT, 413 SLVT (0.3%).
 
-SIGNOFF_RESULT
+Sign-off
+--------
+
+``make signoff-run`` (``signoff run signoff/pbc.toml -j 8 --record``, 71
+minutes, beside ``make handoff`` and ``make checks-sim
+check-workload-seeds``), reading an empty pending list::
+
+    PASS  slack        63 of 63 items passed, 1502 s
+    PASS  gatesim      24 of 24 items passed, 1510 s
+    FAIL  drc          3 of 4 items passed, 1661 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (187.76, 128.08) in pbc; stock blocks have none
+            note: the deck ran on 122 of the die's 608 windows; --seed draws others
+    PASS  clocks       21 of 21 items passed, 3606 s
+    PASS  routing      6 of 6 items passed, 4264 s
+    SIGNOFF FAIL pbc (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run ``port-spread`` (eight lines)
+     - this run
+   * - setup, func and mbist at SS
+     - +5.3 ps
+     - +7.9 ps, ``vtx_data[45]`` into ``u_ingress/word_skid[45]``
+   * - hold, worst
+     - +2.0 ps at FF
+     - +2.0 ps at FF in func and mbist; +0.13 ps at FF in shift,
+       ``vtx_data[58]`` into ``u_ingress/word_skid[58]``
+   * - port skew, SS / TT / FF (limit 46.85 ps)
+     - 40.6 / 41.6 / 46.2 ps
+     - 41.2 / 31.0 / 25.2 ps, each at ``u_builder/block_number[7]``
+   * - clock slew at TT
+     - 42.0 ps
+     - 40.7 ps
+   * - pin slew, worst
+     - met
+     - 283.8 ps at SS against 320
+   * - power (``workload``, TT)
+     - 69.7 mW
+     - 75.2 mW
+   * - IR drop, sign-off
+     - 1.06%
+     - 0.98% VSS, 0.93% VDD
+   * - die, synthesized cells
+     - 294.3 x 176.58 um, 79,090
+     - 313.2 x 187.92 um, 98,964
+   * - wire length (sign-off figure)
+     - 755,322 um
+     - 957,422 um
+
+The one marker sits at an ``ICGx8DC`` clock gate of bank 1's write-out entry
+2 (``gen_bank[1].u_bank/gen_writeout[2].u_entry_gate/u_icg_split_21``,
+flipped, at x 185.436 and y 127.98 um). Its ``CLK`` pin is an M1 shape with
+its own V1 and an M2 strap inside the cell (V1 at x 2.332 to 2.35 and y 0.144
+to 0.162 um in the cell's LEF). The router reached that pin from
+``clknet_leaf_168_core_clock`` with a second V1 at (187.74 to 187.758,
+128.052 to 128.07) um, 10 nm across and 18 nm up from the pin's own cut,
+20.6 nm corner to corner where the deck asks 23 nm. The kit's technology LEF
+gives V1 only an 18 nm spacing, so the router can't see this rule. The
+design has 686 ``ICGx8DC`` gates, and the deck ran on 122 of 608 windows,
+so others may stand elsewhere. The row is in ``signoff/pending`` with its
+figure; it has not been mended. Ways that keep the design as it is: an
+access rule that reaches these pins on their M2 strap, or a cut-layer
+blockage around the pins' own cuts during routing, then a reroute.
+
+The own checks on the final database:
+
+- ``make checks-sim``: ``SCAN SHIFT PASS: 16 of 16 chains`` (27,031 scan
+  flops), ``RESET X PASS`` (20 of 20 control outputs known), ``RESET
+  STRUCTURE PASS`` on the synthesized netlist and the final database.
+- ``make check-workload-seeds``: ``WORKLOAD SEEDS PASS: 40 of 40 at 2.0
+  with BENCH PASS, lowest 2.000 at seed 1``.
+- ``make check-physical`` (after the sign-off run, which gives it the
+  measured 75.2 mW): outline 53.75% on 313.2 x 187.92 um, 1,094 pins on
+  their edges, macros, grid, SLVT 0.35% (413 of 118,223 cells), macro
+  power, and IR at 1.25 times 75.2 mW (94.0 mW): 1.92% VDD and 1.70% VSS
+  at the standard cells, all passing. Port registers at SS::
+
+      interface  registers  earliest    latest    spread  latest register
+      tiler            352     404.4     452.1      47.7  u_ingress/word_skid[81]$_DFF_P_
+      axi4             604     402.1     454.8      52.7  u_memory_port/r_data[104]$_DFF_P_
+      axi4-lite        169     400.2     427.2      27.0  u_config/block_base[32]$_SDFFE_PP0P_
+      sideband           5     408.1     410.8       2.7  u_sequencer/preempt_pin$_DFF_P_
+
+``make own-checks-bad`` (each own check on its bad input, which must fail)
+was still running when this record was written; its outline, pins,
+macros, grid, Vt and skew cases had failed as they must.
+
+Timing margins are thin: the worst shift hold is 0.13 ps at FF in sign-off's
+extraction, on an input path that the flow's extraction put at 1.46 ps and
+the swap stage could not mend further (its three hold buffers are RVT already
+and its input buffer has too little functional setup slack).
 
 .. image:: dr24-signoff.png
 

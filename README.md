@@ -23,27 +23,50 @@ write-out change of review row DR-24 (full lines parked in the line macro,
 14 write-out lines a bank) through the whole flow from an empty build folder
 (flow of commit fc580df): detailed routing with no router marker, both ECO
 rounds, the swap stage, fill and GDS, the hand-off views and
-`signoff run signoff/pbc.toml`. VERDICT_LINE
+`signoff run signoff/pbc.toml`. It gave
+**SIGNOFF FAIL** (27 checks passed, six not applicable, failed: `drc`).
+The project's own checks all pass on it: scan shift through the 16
+chains, four-state reset, reset structure, outline, pins, macros, grid, Vt
+share, port-register spread, macro power, IR at 1.25 times, and the workload
+seed sweep at 40 of 40 seeds.
 
 The open item stands in `signoff/pending` with its figure:
 
 - `drc`, rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end
   caps, 23 nm): one marker in the 122 of 608 windows that the deck ran on, at
-  (187.76, 128.08) um, where the router's V1 on the clock leaf net
-  `clknet_leaf_168_core_clock` stands 20.6 nm corner to corner from a V1
-  drawn inside an `ICGx8DC` clock gate. The router sees only the cell's
-  abstract, which doesn't show that cut. The design has 686 `ICGx8DC`
-  gates, so the windows not run may hold more. A fix needs the gates' inner
-  cuts kept clear by the router and a reroute; it has not been made.
+  (187.76, 128.08) um. The router's V1 onto the `CLK` pin of an `ICGx8DC`
+  clock gate (net `clknet_leaf_168_core_clock`) stands 20.6 nm corner to
+  corner from the V1 that the pin holds itself. The kit's technology LEF
+  gives V1 only an 18 nm spacing, so the router can't see the rule. The
+  design has 686 `ICGx8DC` gates, so the windows not run may hold more. A
+  fix needs those pins reached without a second cut beside their own, and a
+  reroute; it has not been made.
 
-Every target of the specification is met on run `dr24-signoff`, the peak
-throughput over 40 record streams among them. The RTL was frozen at commit
+Every figure that the specification sets is met on run `dr24-signoff`, the
+peak throughput over 40 record streams among them. The RTL was frozen at commit
 88909bc; two changes followed, each with its reason (DR-31 on a failing
 test, DR-24 on the own seed sweep; see the plan's RTL freeze section).
 Figures come from run `dr24-signoff` (commit fc580df) unless a row names
 another run.
 
-TARGETS_TABLE
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | +7.9 ps at SS in func and mbist (`vtx_data[45]`); shift met | `dr24-signoff` | met |
+| hold | SS, TT, FF, every mode | +2.0 ps at FF in func and mbist; +0.13 ps at FF in shift (`vtx_data[58]`) | `dr24-signoff` | met |
+| clock slew | 60 ps at TT | 40.7 ps | `dr24-signoff` | met |
+| port skew | 5% of the period (46.85 ps) | 41.2 ps at SS, 31.0 at TT, 25.2 at FF (the scan chain end `u_builder/block_number[7]`, early); the own check reads 52.7 ps over the AXI4 registers and 47.7 over the tiler's against its 60 | `dr24-signoff` | met |
+| pin slew | 320 ps | 283.8 ps at SS | `dr24-signoff` | met |
+| tile updates a cycle | 2.0 at the peak workload | 2.0 at the bench's seed; 40 of seeds 1 to 40 reach 2.0 | bench `workload`, `check-workload-seeds` | met |
+| checkpoint cycles | at most 4,000 | 2,950 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
+| cells | about 50,000 | 98,964 synthesized, 27,035 flip-flops, `BANKS` = 4 | `dr24-signoff` | `BANKS` = 4 is the nearer of 2 and 4; the 14-line write-out buffers of DR-24 add 6,216 flops |
+| utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 53.75% placed; die 313.2 x 187.92 um, derived again for the DR-24 change | `dr24-flow`, `dr24-signoff` | met within the 2-point tolerance |
+| SLVT share | at most 32% | 0.35% (413 cells) | `dr24-signoff` | met |
+| IR drop | 3% at 1.25 times peak | sign-off `ir` passes at 75.2 mW (0.98% VSS, 0.93% VDD); own check at 1.25 x 75.2 mW (94.0 mW): 1.92% VDD, 1.70% VSS | `dr24-signoff` | met |
+| gate-level runs | pass | 24 of 24 | `dr24-signoff` | met |
+| DRC | sign-off | one V1.S.2 marker in the 122 windows run (above); the GDS matches the database | `dr24-signoff` | **open** |
+| LVS, routing, grid, equivalence, RTL proof | sign-off | pass; 0 router markers after each reroute | `dr24-signoff` | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `dr24-signoff` | met |
+| coverage | 90% of lines and branches | 99.5% and 99.2% | `dr24-signoff` | met |
 
 Closed: the specification, interface and review table (DR-1 to DR-31); the
 two Murphi models (`make model`); full-size RTL with scan ports, clock
@@ -84,7 +107,7 @@ and, for `make model`, Debian's `rumur`.
 committed files. A full `make signoff` takes about five and a half hours
 (run `dr24-signoff`, from an empty build folder: 2 h 12 min to the end of
 detailed routing, 69 and 66 minutes for the two ECO rounds with their full
-reroutes on 12 threads, 17 minutes for the swap stage, SIGNOFF_MINUTES
+reroutes on 12 threads, 17 minutes for the swap stage, 71
 minutes for the sign-off run); over half of it is detailed routing and the
 two reroutes, each of which needs about 48 GB, so a machine of 48 GiB needs
 swap space beside it.
