@@ -181,7 +181,7 @@ to 0.162 um in the cell's LEF). The router reached that pin from
 20.6 nm corner to corner where the deck asks 23 nm. The kit's technology LEF
 gives V1 only an 18 nm spacing, so the router can't see this rule. The
 design has 686 ``ICGx8DC`` gates, and the deck ran on 122 of 608 windows,
-so others may stand elsewhere. The row is in ``signoff/pending`` with its
+so others may stand elsewhere. The row is in ``tb/pending`` with its
 figure; it has not been mended. Ways that keep the design as it is: an
 access rule that reaches these pins on their M2 strap, or a cut-layer
 blockage around the pins' own cuts during routing, then a reroute.

@@ -30,7 +30,8 @@ chains, four-state reset, reset structure, outline, pins, macros, grid, Vt
 share, port-register spread, macro power, IR at 1.25 times, and the workload
 seed sweep at 40 of 40 seeds.
 
-The open item stands in `signoff/pending` with its figure:
+The open item stands in `tb/pending` (the project's one list of open items) with
+its figure:
 
 - `drc`, rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end
   caps, 23 nm): one marker in the 122 of 608 windows that the deck ran on, at
