@@ -309,8 +309,9 @@ reason.
    * - ``tile_bank``, ``axi_master``, ``pbc``: full lines parked in the
        line macro, the longest backlog served first, 14 write-out lines
      - the own workload seed sweep (14 of 40 seeds at 2.0), review row DR-24
-     - 6,216 more flops; a new outline of 313.2 x 187.92 um at 52.8% (run
-       ``dr24-flow``); the tiler ingress registers are placed at their pins,
+     - 6,216 more flops; a new outline of 313.2 x 187.92 um (58,857 um2) at
+       52.8% at the floorplan and 53.75% placed (runs ``dr24-flow`` and
+       ``dr24-signoff``); the tiler ingress registers are placed at their pins,
        which meets setup and hold at global route (run ``dr24-ingress``);
        routed, taken through both ECO rounds, the swap stage and sign-off
        in run ``dr24-signoff``

@@ -206,8 +206,13 @@ The own checks on the final database:
       sideband           5     408.1     410.8       2.7  u_sequencer/preempt_pin$_DFF_P_
 
 ``make own-checks-bad`` (each own check on its bad input, which must fail)
-was still running when this record was written; its outline, pins,
-macros, grid, Vt and skew cases had failed as they must.
+ended with exit 0: the outline, pins, macros, grid, Vt, skew, macro power
+and IR cases, the scan and reset cases and the stand-in seed bench each
+failed as they must (IR: 56.94% at VDD with the bad bump map; seeds: 2 of
+7 at 2.0).
+
+CI (``.ci/run``) ran on a clean clone of the landed commit 68cdaeb with an
+empty home folder: ``2 passed, 0 failed`` in 29 minutes (the flow step 25).
 
 Timing margins are thin: the worst shift hold is 0.13 ps at FF in sign-off's
 extraction, on an input path that the flow's extraction put at 1.46 ps and

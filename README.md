@@ -60,7 +60,7 @@ another run.
 | tile updates a cycle | 2.0 at the peak workload | 2.0 at the bench's seed; 40 of seeds 1 to 40 reach 2.0 | bench `workload`, `check-workload-seeds` | met |
 | checkpoint cycles | at most 4,000 | 2,950 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
 | cells | about 50,000 | 98,964 synthesized, 27,035 flip-flops, `BANKS` = 4 | `dr24-signoff` | `BANKS` = 4 is the nearer of 2 and 4; the 14-line write-out buffers of DR-24 add 6,216 flops |
-| utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 53.75% placed; die 313.2 x 187.92 um, derived again for the DR-24 change | `dr24-flow`, `dr24-signoff` | met within the 2-point tolerance |
+| utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 53.75% placed; die 313.2 x 187.92 um (58,857 um2), derived again for the DR-24 change | `dr24-flow`, `dr24-signoff` | met within the 2-point tolerance |
 | SLVT share | at most 32% | 0.35% (413 cells) | `dr24-signoff` | met |
 | IR drop | 3% at 1.25 times peak | sign-off `ir` passes at 75.2 mW (0.98% VSS, 0.93% VDD); own check at 1.25 x 75.2 mW (94.0 mW): 1.92% VDD, 1.70% VSS | `dr24-signoff` | met |
 | gate-level runs | pass | 24 of 24 | `dr24-signoff` | met |
