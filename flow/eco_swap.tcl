@@ -57,6 +57,16 @@ proc threshold_variant {master direction} {
     return $variant
 }
 
+# One cell one flavour faster (direction -1) or slower (+1).
+proc swap_flavour {inst direction} {
+    $inst swapMaster [[ord::get_db] findMaster [threshold_variant [[$inst getMaster] getName] $direction]]
+}
+
+# The paths, one an endpoint, under a slack margin: max for setup, min for hold.
+proc paths_under {delay margin} {
+    return [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+}
+
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 5% of the period
 # (46.85 ps) of the mean clock arrival over all registers at each corner.
@@ -143,6 +153,17 @@ proc report_lateness {lateness label} {
     }
 }
 
+# The first cell of a register's clock path, nearest first, that has a
+# flavour in the given direction, or "".
+proc clock_cell_to_swap {inst direction} {
+    foreach cell [clock_path_cells $inst $::swap_clock_depth] {
+        if {[threshold_variant [[$cell getMaster] getName] $direction] ne ""} {
+            return $cell
+        }
+    }
+    return ""
+}
+
 # The clock cells above a register, nearest first, up to the clock mux.
 proc clock_path_cells {inst depth} {
     set cells {}
@@ -190,18 +211,16 @@ if {$swap_mode eq "clock"} {
             if {min([dict get $corners slow], [dict get $corners fast]) >= -$swap_port_target} {
                 continue
             }
-            foreach cell [clock_path_cells [sta::sta_to_db_inst [dict get $port_registers $name]] $swap_clock_depth] {
-                if {[threshold_variant [[$cell getMaster] getName] 1] ne ""} {
-                    dict set cells [$cell getName] $cell
-                    break
-                }
+            set cell [clock_cell_to_swap [sta::sta_to_db_inst [dict get $port_registers $name]] 1]
+            if {$cell ne ""} {
+                dict set cells [$cell getName] $cell
             }
         }
         if {[dict size $cells] == 0} {
             break
         }
         dict for {name cell} $cells {
-            $cell swapMaster [[ord::get_db] findMaster [threshold_variant [[$cell getMaster] getName] 1]]
+            swap_flavour $cell 1
         }
         incr early_swaps [dict size $cells]
         set lateness [port_lateness $port_registers]
@@ -226,18 +245,16 @@ if {$swap_mode eq "clock"} {
             if {max([dict get $corners slow], [dict get $corners fast]) <= $swap_port_target && ![dict exists $late $name]} {
                 continue
             }
-            foreach cell [clock_path_cells [sta::sta_to_db_inst [dict get $port_registers $name]] $swap_clock_depth] {
-                if {[threshold_variant [[$cell getMaster] getName] -1] ne ""} {
-                    dict set cells [$cell getName] $cell
-                    break
-                }
+            set cell [clock_cell_to_swap [sta::sta_to_db_inst [dict get $port_registers $name]] -1]
+            if {$cell ne ""} {
+                dict set cells [$cell getName] $cell
             }
         }
         if {[dict size $cells] == 0} {
             break
         }
         dict for {name cell} $cells {
-            $cell swapMaster [[ord::get_db] findMaster [threshold_variant [[$cell getMaster] getName] -1]]
+            swap_flavour $cell -1
         }
         incr clock_swaps [dict size $cells]
         set lateness [port_lateness $port_registers]
@@ -280,7 +297,7 @@ proc is_sequential {master} {
 if {$swap_mode eq "func"} {
     set setup_swaps 0
     for {set round 0} {$round < 5} {incr round} {
-        set ends [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+        set ends [paths_under max $swap_setup_margin]
         if {[llength $ends] == 0} {
             break
         }
@@ -290,9 +307,9 @@ if {$swap_mode eq "func"} {
         foreach end $ends {
             foreach cell [path_cells $end] {
                 set inst [lindex $cell 0]
-                set variant [threshold_variant [[$inst getMaster] getName] -1]
-                if {![is_sequential [[$inst getMaster] getName]] && $variant ne ""} {
-                    dict set cells [$inst getName] [list $inst $variant]
+                set master [[$inst getMaster] getName]
+                if {![is_sequential $master] && [threshold_variant $master -1] ne ""} {
+                    dict set cells [$inst getName] $inst
                 }
             }
         }
@@ -301,14 +318,13 @@ if {$swap_mode eq "func"} {
         if {[dict size $cells] == 0} {
             break
         }
-        dict for {name change} $cells {
-            lassign $change inst variant
-            $inst swapMaster [[ord::get_db] findMaster $variant]
+        dict for {name inst} $cells {
+            swap_flavour $inst -1
         }
         incr setup_swaps [dict size $cells]
     }
     utl::report "Data path cells swapped to a faster threshold for setup: $setup_swaps"
-    set left [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+    set left [paths_under max $swap_setup_margin]
     if {[llength $left] > 0} {
         utl::warn FLW 83 [format "%d setup paths stay under %.1f ps (worst %.2f ps) with no cell to swap" \
             [llength $left] $swap_setup_margin [get_property [lindex $left 0] slack]]
@@ -401,7 +417,7 @@ set hold_swaps 0
 set cell_swaps 0
 set stuck 0
 for {set round 0} {$round < 30} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    set ends [paths_under min $swap_hold_margin]
     if {[llength $ends] == 0} {
         break
     }
@@ -435,7 +451,7 @@ for {set round 0} {$round < 30} {incr round} {
     }
     foreach swaps [list $cells $data_cells] {
         dict for {name inst} $swaps {
-            $inst swapMaster [[ord::get_db] findMaster [threshold_variant [[$inst getMaster] getName] 1]]
+            swap_flavour $inst 1
         }
     }
     incr hold_swaps [dict size $cells]
@@ -443,13 +459,13 @@ for {set round 0} {$round < 30} {incr round} {
 }
 utl::report "Registers swapped to a slower threshold for hold: $hold_swaps"
 utl::report "Data path cells swapped to a slower threshold for hold: $cell_swaps"
-set left [find_timing_paths -path_delay min -slack_max $swap_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+set left [paths_under min $swap_hold_margin]
 if {[llength $left] > 0} {
     utl::warn FLW 82 [format "%d hold paths stay under %.1f ps (worst %.2f ps) with no register or cell to swap" \
         [llength $left] $swap_hold_margin [get_property [lindex $left 0] slack]]
 }
 if {$swap_mode eq "func"} {
-    set left [find_timing_paths -path_delay max -slack_max $swap_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+    set left [paths_under max $swap_setup_margin]
     if {[llength $left] > 0} {
         utl::warn FLW 84 [format "%d setup paths under %.1f ps after the hold repair (worst %.2f ps)" \
             [llength $left] $swap_setup_margin [get_property [lindex $left 0] slack]]
