@@ -219,6 +219,12 @@ extraction, on an input path that the flow's extraction put at 1.46 ps and
 the swap stage could not mend further (its three hold buffers are RVT already
 and its input buffer has too little functional setup slack).
 
+After the run, commit b6b6bbd folded the stage's repeated path query,
+flavour swap and clock-cell choice into procedures; its three sessions, run
+again in scratch builds on this run's inputs, wrote byte-identical
+``swap_clock.odb``, ``swap.odb`` and ``swap_shift.odb``. Since the script's
+content changed, ``make`` redoes the swap stage and what follows it.
+
 .. image:: dr24-signoff.png
 
 The picture is the final database (``make -f flow/flow.mk picture-route``):
