@@ -86,3 +86,8 @@ min = 2.0
 [[goal]]
 figure = "bench_checkpoint_cycles"            # preempt to done, every list open, L2 response time excluded
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"                       # outline fixed at RTL freeze: 313.2 x 187.92 um, 5:3, 53% utilization
+min = 58856
+max = 58857
