@@ -332,6 +332,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 global_connect
 detailed_placement
 
+# SCAN CHAINS IN CLOCK TREE ORDER
+# Placement stitched the chains by location alone, so neighbours on a chain
+# hung on leaves up to 140 ps apart, and hold repair put about 12,500
+# buffers on the shift paths (run dr24-signoff). The chains are stitched
+# again now that the leaves are known.
+estimate_parasitics -placement
+source [file join $flow_dir scan_order.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # The SDC now takes the port budgets from the mean register arrival.
 set ::clock_tree_built 1
