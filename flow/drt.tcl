@@ -11,6 +11,7 @@ if {![grt::have_routes]} {
     utl::error FLW 50 "grt.odb holds no global routes"
 }
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+source [file join $flow_dir cut_blockages.tcl]
 set_thread_count $route_threads
 set drc_report [file join $report_dir drt_drc.rpt]
 set route_options [list -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1]

@@ -10,6 +10,7 @@ FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/pbc/$(FLOW_VARIANT)
 NETLIST := $(RESULTS)/1_2_yosys.v
 OPENROAD := openroad -no_init -exit
+CHECK_CUTS := openroad -python -no_splash flow/check_cuts.py
 LOGS := $(BUILD)/logs
 
 export FLOW_HOME
@@ -25,7 +26,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
-    cts grt route eco eco-shift swap finish handoff check-gds-bad picture-route
+    cts grt route eco eco-shift swap finish handoff check-gds-bad check-cuts-bad picture-route
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -63,7 +64,7 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl f
 ROUTE_COMMON := $(COMMON) flow/report_timing.tcl
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl $(ROUTE_COMMON)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	test -f $@ -a $@ -nt $(BUILD)/place.odb
 
@@ -76,17 +77,18 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb flow/grt.tcl $(ROUTE_COMMON)
 
 route: $(BUILD)/route.odb
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb flow/drt.tcl $(COMMON)
-	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
+$(BUILD)/route.odb: $(BUILD)/grt.odb flow/drt.tcl flow/cut_blockages.tcl flow/check_cuts.py $(COMMON)
+	/usr/bin/time -v $(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
 	test -f $@ -a $@ -nt $(BUILD)/grt.odb
+	$(CHECK_CUTS) --odb $@ 2>&1 | tee $(LOGS)/check_cuts_route.log
 
 # ECO
 # Runs on every build. With nothing to repair it saves the routed database
 # unchanged.
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl $(ROUTE_COMMON)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl flow/cut_blockages.tcl $(ROUTE_COMMON)
+	/usr/bin/time -v $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
 	test $(BUILD)/eco_setup_guard.txt -nt $@
 
@@ -95,8 +97,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl $(ROUTE_CO
 # round lists as short of it, and its database is timed in func after it.
 eco-shift: $(BUILD)/eco_shift.odb
 
-$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/clock_tree.tcl flow/report_mode.tcl $(ROUTE_COMMON)
-	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/clock_tree.tcl flow/cut_blockages.tcl flow/report_mode.tcl $(ROUTE_COMMON)
+	ECO_MODE=shift /usr/bin/time -v $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 	test -f $@ -a $@ -nt $(BUILD)/eco.odb
 	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
 	grep -q "^SLACK" $(BUILD)/reports/eco_shift_func_summary.txt
@@ -124,10 +126,11 @@ $(BUILD)/swap_shift.odb: $(BUILD)/swap.odb flow/eco_swap.tcl flow/report_mode.tc
 FINAL := $(RESULTS)/6_final.odb
 finish: $(FINAL)
 
-$(FINAL): $(BUILD)/swap_shift.odb flow/finish.tcl flow/stream.py flow/check_gds.py $(COMMON)
+$(FINAL): $(BUILD)/swap_shift.odb flow/finish.tcl flow/stream.py flow/check_gds.py flow/check_cuts.py $(COMMON)
 	mkdir -p $(RESULTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	grep -q "^GDS CHECK PASS" $(LOGS)/finish.log
+	$(CHECK_CUTS) --odb $@ 2>&1 | tee $(LOGS)/check_cuts.log
 	test -f $@ -a $@ -nt $(BUILD)/swap_shift.odb
 
 # The GDS check must fail against the DEF of the bad case, which names
@@ -136,6 +139,15 @@ check-gds-bad: $(FINAL)
 	! $(or $(PYTHON_EXE),python3) flow/check_gds.py --def tests/cases/bad_final.def --gds $(RESULTS)/6_final.gds \
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $(LOGS)/check_gds_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/check_gds_bad.log
+
+# The cut check must fail on the DEF of the bad case, a clock gate whose
+# clock pin has a router V1 21 nm corner to corner from its own cut.
+check-cuts-bad:
+	mkdir -p $(LOGS)
+	! $(CHECK_CUTS) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --def tests/cases/bad_cuts.def > $(LOGS)/check_cuts_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/check_cuts_bad.log
 
 # HAND-OFF VIEWS
 # Netlist, abstract, SPEF and SDC in one session, then the timing model of

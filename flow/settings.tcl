@@ -91,6 +91,11 @@ set balance_tolerance 8.0                   ;# ps between the two trees' mean la
 set port_skew_target 25.0                   ;# ps, port registers held this near their mean
 set port_delay_buffer BUFx2_ASAP7_75t_L     ;# delay steps ahead of an early port register
 
+# SCAN ORDER
+set scan_window 20.0                        ;# um of a chain's course ordered by clock latency
+set scan_end_reach 15.0                     ;# um from a chain's old end to its new one
+set scan_step_limit 10.0                    ;# ps, a later clock counted as a hold risk
+
 # SCAN ENABLE
 set scan_enable_fanout 24                   ;# SE pins on one leaf buffer
 set scan_enable_span 30.0                   ;# um, longest side of a leaf group
@@ -105,8 +110,9 @@ set slew_margin 15                          ;# percent
 set cap_margin 10                           ;# percent
 set setup_margin 5.0                        ;# ps
 set hold_margin 5.0                         ;# ps
-set eco_hold_margin 3.0                     ;# ps, above the full reroute's drift of up to 2.6 ps
+set eco_hold_margin 4.0                     ;# ps, sign-off's extraction reads about 1.3 ps less
 set eco_setup_guard 50.0                    ;# ps, functional setup slack that the shift round leaves alone
+set eco_route_attempts 4                    ;# ECO routes, each after pins without an access point
 set eco_port_hold_margin 4.0                ;# ps, shift round, AXI4 read data only
 
 # ROUTING
@@ -119,6 +125,7 @@ set congestion_iterations 100
 # is pinned: the router's result depends on it.
 set route_threads 12
 set route_end_iteration 64
+set cut_blockage_bloat 0.009                ;# um of V1 blockage around a clock gate's own pin cuts
 set antenna_rounds 3
 
 # FILL
