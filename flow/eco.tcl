@@ -145,6 +145,19 @@ proc cross_tree_capture_nets {slack_max} {
     return [dict values $nets]
 }
 
+proc pin_names {net} {
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    return [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc unroute_nets {nets} {
+    foreach net $nets {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 proc violations {} {
     set failing 0
     foreach corner $::flow_corners {
@@ -318,6 +331,12 @@ if {$round_needed} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set net_pins [$net getName] [pin_names $net]
+        }
+    }
 
     # Setup is repaired by sizing and threshold swaps alone: new buffers
     # would need the global routes of their nets, which a routed database
@@ -406,31 +425,74 @@ if {$round_needed} {
     }
     check_placement -verbose
 
-    # Every signal net loses its wires and the whole design is routed again
-    # on the guides. Rerouting only the touched nets left the router stuck
-    # against the old wires (318 markers after 64 iterations) and stopped it
-    # on pins without an access point (DRT-1231).
-    set changed 0
+    # ROUTE
+    # Only the nets whose pins changed, or whose cells were resized or moved,
+    # lose their wires. Where the router finds a pin without an access point
+    # (DRT-1231), that cell's nets lose theirs too and the route runs again.
+    # Should markers remain, every signal net is routed again on the guides,
+    # as an earlier version of this stage always did.
+    set changed_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]
                 || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            incr changed
+            lappend changed_cells $inst
+        }
+    }
+    set touched [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && (![dict exists $net_pins [$net getName]]
+                || [dict get $net_pins [$net getName]] ne [pin_names $net])} {
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
     global_route -end_incremental -congestion_report_file [file join $report_dir ${output_stage}_congestion.rpt]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::report "ECO: $changed cells changed, every signal net routed again"
+    unroute_nets [dict values $touched]
+    utl::report "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets routed again"
     global_connect
 
     set drc_report [file join $report_dir ${output_stage}_drc.rpt]
+    source [file join $flow_dir cut_blockages.tcl]
     set_thread_count $route_threads
-    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    set routed 0
+    for {set attempt 0} {$attempt < $eco_route_attempts && !$routed} {incr attempt} {
+        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]} {
+            set cells [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $message]
+            if {[llength $cells] == 0} {
+                error $message
+            }
+            foreach {match name} $cells {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error $message
+                }
+                unroute_nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+                utl::report "ECO: $name has a pin without an access point, its nets routed again"
+            }
+            continue
+        }
+        set handle [open $drc_report]
+        set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+        if {$drc_count > 0} {
+            utl::report "ECO: $drc_count markers left, every signal net routed again"
+            unroute_nets [$block getNets]
+            detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+        }
+        set routed 1
+    }
     set_thread_count $threads
+    if {!$routed} {
+        utl::error FLW 66 "the ECO route found pins without access points $eco_route_attempts times"
+    }
     set handle [open $drc_report]
     set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
