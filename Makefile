@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: test bench mutants model synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan \
+.PHONY: test bench mutants model synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad \
     signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
@@ -22,7 +22,7 @@ model:
 
 # FLOW
 
-synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan:
+synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad:
 	$(FLOW) $@
 
 # SIGN-OFF
@@ -43,7 +43,7 @@ signoff-run:
 
 own-checks: check-physical checks-sim check-workload-seeds
 
-own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad check-workload-seeds-bad
+own-checks-bad: check-cuts-bad check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad check-workload-seeds-bad
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
 
