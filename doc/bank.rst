@@ -144,8 +144,11 @@ its tail moves to the link slot (bits 3:0 = 15), no link line is made and
 for a tile before its list overflowed goes on filling until it leaves.
 
 A parked line (count 7) is never a hit. The tile's next update treats it as
-a miss and evicts it, and another tile's update or the flush writes it like
-any valid line. Parking lets the line macro hold the full lines of an
+a miss, so it evicts the line and opens the next one, unless the list has
+overflowed. That update is only counted and leaves the line where it is (the
+last row of the table), so the line waits for another tile's update or the
+flush, which write it like any valid line. Init and load clear it with every
+other line, unwritten. Parking lets the line macro hold the full lines of an
 eviction burst, which the write-out buffer would otherwise have to take.
 
 The primitive count is stored in the pending register as it was before the

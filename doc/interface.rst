@@ -452,11 +452,17 @@ first block. A reader can therefore walk any tile of the grid without the
 pointer table, and never reads lines of an earlier frame. A data line holds 1 to
 7 entries. Lines are written when they are full, when another tile takes
 their combining line, and at frame end or checkpoint, so a list can hold data
-lines with fewer than 7 entries. A line that fills while the bank has other
-lines waiting to be written stays on chip and is written when its tile's
-next entry arrives, when another tile takes its combining line, or at frame
-end or checkpoint, whichever comes first. Every entry accepted for a tile appears in
+lines with fewer than 7 entries. Every entry accepted for a tile appears in
 its list exactly once, in acceptance order, unless the list overflowed.
+
+A line that fills while the bank has other lines waiting to be written stays
+on chip (it is parked). It is written when another tile takes its combining
+line, when its tile's next entry arrives, or at frame end or checkpoint,
+whichever comes first. The next entry of an overflowed list is only counted
+and does not move the line, so a parked line of an overflowed list waits for
+another tile or for the frame end or checkpoint. A frame init, a resume or a
+BIST run drops it unwritten, like every other line held in the combining
+macros.
 
 Overflow
 ~~~~~~~~
@@ -629,6 +635,10 @@ Meeting requests
        index bits 5:0)
      - the later one evicts the earlier one's line, which is written to its
        own slot; each list keeps its order
+   * - a frame init, resume or BIST start while lines are held in the
+       combining macros
+     - lines already passed to write-out are written and answered first; the
+       lines still held, parked ones included, are dropped unwritten
    * - a command while another command runs
      - a checkpoint request during frame init, resume, frame end or BIST waits
        and starts when that ends (after a frame end or BIST the state-valid

@@ -58,12 +58,18 @@ The specification fixes the line structure of every list, so the model
 predicts it exactly:
 
 - A combining line is direct-mapped by bank-local index bits 5:0. An entry
-  for its owner is appended, and the line is written when it holds seven.
+  for its owner is appended until the line holds seven. The block may park a
+  full line, so the model keeps it held by its tile until the tile's next
+  entry opens a new line, another tile takes the line, or the flush. The
+  next entry of an overflowed tile is only counted and leaves the line held.
+  ``lines_written`` gives the lines of a tile that must be in the L2 whatever
+  was parked, all but the one that the tile holds.
 - An entry for another tile evicts the line, which is written as it is, and
   opens a new line at that tile's tail.
 - Frame end and checkpoint write every held line and end the list of every
-  tile of the grid with a terminator, also a tile with no entry. Resume
-  starts with no held line.
+  tile of the grid with a terminator, also a tile with no entry. Frame init,
+  resume and BIST drop the held lines unwritten, and resume starts with no
+  held line.
 - Opening a line at data slot 14 of a block takes the bank's next overflow
   block at once. When the share is used up the list is marked overflowed at
   that moment, entries that still fit the open line are stored, and later
@@ -199,6 +205,15 @@ Runs
        frame end with every list of the 64 x 32 grid open waits for it and
        completes with no write; it must take at most 4,000 cycles to
        ``sb_done`` beside the L2 latency of 400 (printed, not a figure).
+       Last, a preempt just after a resume at the peak: a context with every
+       list open is checkpointed and resumed, and at once 2x2 records whose
+       every update evicts come one every two cycles beside one vertex word a
+       cycle, with ``AWREADY`` held low until both streams stall. Every
+       write-out buffer, landing entry and bank queue is then full and a full
+       primitive block waits. ``AWREADY`` is released at the preempt, the
+       run prints ``resume_checkpoint_cycles`` (L2 latency 400 taken out of
+       each wait) and fails above 4,000. A resume, the records left and a
+       frame end follow.
    * - ``core_reset``
      - Core reset in mid-burst with responses outstanding at latency 300;
        ``COMMAND`` and ``EVENTS`` writes get SLVERR; release with a preempt

@@ -79,6 +79,7 @@ package pbc_reference_pkg;
 
     // combining lines of each bank, direct-mapped by bank-local index bits 5:0
     int line_owner [4][64];
+    bit line_full [4][64];                // seven entries, may still be held (parked)
     int unsigned taken [4];
 
     // primitive blocks
@@ -125,8 +126,10 @@ package pbc_reference_pkg;
       end
       for (int b = 0; b < 4; b++) begin
         taken[b] = 0;
-        for (int l = 0; l < 64; l++)
+        for (int l = 0; l < 64; l++) begin
           line_owner[b][l] = -1;
+          line_full[b][l] = 0;
+        end
       end
       block_number = 0;
       first_word = 0;
@@ -156,24 +159,25 @@ package pbc_reference_pkg;
       count[tile]++;
       tile_updates++;
 
-      // hit on the tile's own line
-      if (owner == int'(tile)) begin
+      // hit on the tile's own line, unless it is full
+      if (owner == int'(tile) && !line_full[bank][line]) begin
         index = line_size[tile].size() - 1;
         stored[tile].push_back(entry);
         line_size[tile][index] = line_size[tile][index] + 1;
         if (line_size[tile][index] == 7) begin
-          line_owner[bank][line] = -1;
+          line_full[bank][line] = 1;
           full_lines++;
         end
         return;
       end
 
       // An overflowed tile has no line to open, so it leaves the combining
-      // line to its owner and the entry is only counted.
+      // line to its owner and the entry is only counted. A full line that
+      // the tile holds itself stays held.
       if (overflowed[tile])
         return;
 
-      if (owner >= 0)
+      if (owner >= 0 && !line_full[bank][line])
         evicted_lines++;
 
       // open a line at the tail; taking the last data slot of a block takes
@@ -182,6 +186,7 @@ package pbc_reference_pkg;
       line_size[tile].push_back(1);
       stored[tile].push_back(entry);
       line_owner[bank][line] = tile;
+      line_full[bank][line] = 0;
       if (index % 15 == 14) begin
         if (taken[bank] < heap_share) begin
           taken[bank]++;
@@ -254,8 +259,21 @@ package pbc_reference_pkg;
 
     function void release_lines();
       for (int b = 0; b < 4; b++)
-        for (int l = 0; l < 64; l++)
+        for (int l = 0; l < 64; l++) begin
           line_owner[b][l] = -1;
+          line_full[b][l] = 0;
+        end
+    endfunction
+
+    // Data lines of a tile that must have been written by now: all but the
+    // one that the tile still holds. A held full line has been written as
+    // well if no other line of its bank waited when it filled.
+    function int unsigned lines_written(int unsigned tile);
+      int unsigned lines;
+      lines = line_size[tile].size();
+      if (lines > 0 && line_owner[tile_bank(tile)][tile_local(tile) & 63] == int'(tile))
+        lines--;
+      return lines;
     endfunction
 
     // FRAME END AND CHECKPOINT

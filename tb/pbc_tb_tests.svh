@@ -698,6 +698,121 @@
   endtask
 
   // ERRORS
+  // Heap share 0 and AWREADY held low. Entries 1 to 98 of tile (0, 0) fill
+  // slots 0 to 13 of its first block and entry 99 opens slot 14, which
+  // overflows the list. Entries 100 to 105 fill that line while its bank
+  // holds lines for write-out, so the line is parked, and entry 106 is only
+  // counted. Once AWREADY is released the L2 must hold exactly the 14 lines
+  // that left. A frame end then writes the parked line to slot 14 and the
+  // terminator to slot 15, while a frame init, resume or BIST run drops it
+  // unwritten.
+  task automatic parked_line_case(string ending, int unsigned window);
+    longint unsigned cycles;
+    longint unsigned bursts;
+    longint unsigned start;
+    longint unsigned heap;
+    longint unsigned context_heap;
+    longint unsigned context_blocks;
+    longint unsigned context_buffer;
+    int unsigned     ready_percent;
+    int unsigned     lines;
+    logic [31:0]     value;
+    pbc_reference    parked;
+
+    // a context to resume into
+    if (ending == "resume") begin
+      configure(64, 32, region(window + 3), 4, region(window + 4), region(window + 5));
+      frame_init();
+      traffic(100, 100, 10000);
+      checkpoint(cycles);
+      context_heap = heap_base;
+      context_blocks = block_base;
+      context_buffer = checkpoint_base;
+    end
+
+    heap = region(window);
+    configure(64, 32, heap, 0, region(window + 1), region(window + 2));
+    frame_init();
+    parked = model;
+    bursts = u_l2.burst_count;
+    ready_percent = u_l2.aw_ready_percent;
+    u_l2.aw_ready_percent = 0;
+    for (int i = 0; i < 106; i++)
+      record_queue.push_back(make_record(0, 0, 0, 0));
+    wait_tiler("106 entries on tile (0, 0)", 2000);
+    step(32);
+    if (u_l2.burst_count != bursts)
+      report_error($sformatf("parked line: %0d write bursts taken while AWREADY was low", u_l2.burst_count - bursts));
+    u_l2.aw_ready_percent = ready_percent;
+    wait_link_idle("parked line", 2000);
+    expect_events(6'b001000, 6'b000110, "after tile (0, 0) overflowed");
+    clear_events();
+    lines = parked.lines_written(0);
+    if (lines != 14 || parked.count[0] != 106 || !parked.overflowed[0])
+      report_error($sformatf("parked line: the model has %0d lines written, %0d entries and overflowed %0d",
+                             lines, parked.count[0], parked.overflowed[0]));
+    if (u_l2.burst_count - bursts != lines)
+      report_error($sformatf("parked line: %0d write bursts before the %s, expected %0d", u_l2.burst_count - bursts,
+                             ending, lines));
+
+    case (ending)
+      "frame end": begin
+        frame_end();
+        lines++;
+      end
+      "frame init":
+        frame_init();
+      "resume": begin
+        write_heap(context_heap, 4);
+        write_block_base(context_blocks);
+        write_checkpoint_base(context_buffer);
+        resume(1);
+        frame_end();
+      end
+      "BIST": begin
+        u_l2.writes_allowed = 0;
+        mbist_mode = 1;
+        write_register(BIST_CONTROL, 1);
+        start = cycle;
+        value = 0;
+        while (!value[1] && cycle - start < 8000)
+          read_register(BIST_STATUS, value);
+        if ((value & 32'h3FFF000F) != 32'h2)
+          report_error($sformatf("BIST_STATUS 0x%08h after BIST over a parked line, expected DONE alone", value));
+        model = null;
+        mbist_mode = 0;
+        expect_status(STATE_VALID, 0, "after BIST over a parked line");
+        expect_events(6'b100000, 6'b001110, "after BIST over a parked line");
+        clear_events();
+      end
+      default:
+        report_error($sformatf("parked line: no ending %s", ending));
+    endcase
+
+    // first block of tile (0, 0)
+    for (int slot = 0; slot < 16; slot++) begin
+      longint unsigned key;
+      bit [255:0]      expected;
+      bit [255:0]      found;
+      bit              written;
+      key = (heap >> 5) + slot;
+      found = u_l2.memory.read(key);
+      expected = '0;
+      written = slot < lines || (slot == 15 && ending == "frame end");
+      if (slot < lines) begin
+        expected[31:0] = {2'd1, 3'd7, 3'd0, 24'(slot)};
+        for (int w = 1; w < 8; w++)
+          expected[32*w +: 32] = parked.stored[0][7 * slot + w - 1];
+      end else if (written)
+        expected[31:0] = {2'd3, 3'd0, 3'd0, 24'(slot)};
+      if (u_l2.memory.written_by(key, parked.frame) != written || found != expected)
+        report_error($sformatf("parked line, then %s: slot %0d of tile (0, 0) %s with header 0x%08h, expected %s with 0x%08h",
+                               ending, slot, u_l2.memory.written_by(key, parked.frame) ? "written" : "not written",
+                               found[31:0], written ? "written" : "not written", expected[31:0]));
+    end
+    $display("parked line, then %s: the L2 holds %0d lines of tile (0, 0)", ending, lines);
+  endtask
+
   task automatic test_errors();
     longint unsigned cycles;
 
@@ -757,6 +872,12 @@
       record_queue.push_back(make_record(10, 8, 1, 1));
     traffic(200, 300, 20000);
     frame_end();
+
+    // a parked line of an overflowed list at each way out of the frame
+    parked_line_case("frame end", 16);
+    parked_line_case("frame init", 24);
+    parked_line_case("resume", 32);
+    parked_line_case("BIST", 40);
   endtask
 
   // REGISTERS
