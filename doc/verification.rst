@@ -233,7 +233,15 @@ Runs
        during the checkpoint (``WRITE_ERROR``, ``sb_error``, the checkpoint
        completes); an SLVERR table beat on resume and a wrong header word
        (``READ_ERROR``, state-valid clear, ingress closed, no write, a
-       preempt writes nothing); a good resume and frame end.
+       preempt writes nothing); a good resume and frame end. Then a parked
+       line of an overflowed list, four times: heap share 0 and ``AWREADY``
+       held low while 106 entries arrive for tile (0, 0), so that slots 0 to
+       13 fill, entry 99 opens slot 14 and overflows the list, and entries
+       100 to 105 fill that line while its bank holds lines, which parks it.
+       Once ``AWREADY`` is released the L2 must hold exactly the lines of
+       slots 0 to 13. A frame end then writes slot 14 with entries 99 to 105
+       and the terminator in slot 15, while a frame init, a resume and a BIST
+       run leave both slots unwritten.
    * - ``registers``
      - Scan shift on ``scan_clk`` first. Reset values, every read-write field
        with each byte strobe and address bits 1:0, address and data in either
@@ -365,6 +373,15 @@ Figures
      - ``checkpoint``
      - at most 4,000 (cycles from the preempt edge to ``sb_done``, less twice
        the L2 latency)
+   * - ``resume_checkpoint_cycles``
+     - ``preempt``
+     - at most 4,000, counted as ``checkpoint_cycles``; the run itself checks
+       the bound, since the limits hold no goal on it
+
+The preempt just after a resume at the peak gives 3,132 cycles (3,932 to
+``sb_done`` at an L2 latency of 400), the highest checkpoint figure of the
+bench, 868 cycles inside the limit of 4,000. Its streams stalled 446 cycles
+after the resume.
 
 Netlist and physical checks
 ---------------------------

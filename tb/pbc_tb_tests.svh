@@ -444,6 +444,61 @@
   endtask
 
   // PREEMPT
+  // A checkpoint of a context with every list open, its resume, and at once
+  // records whose every update evicts a line, one every two cycles, beside
+  // the vertex stream at one word a cycle. AWREADY is held low until both
+  // streams stall, so that every write-out buffer fills, and is released at
+  // the preempt. The figure leaves out the L2 latency at the two waits.
+  task automatic peak_resume_checkpoint();
+    longint unsigned cycles;
+    longint unsigned start;
+    longint unsigned stall;
+    longint signed   figure;
+
+    configure(64, 32, region(8), 16, region(9), region(10));
+    frame_init();
+    push_every_tile();
+    words_to_send = 2 * 256 + 101;
+    wait_tiler("every list open", 20000);
+    set_link(400, 100);
+    checkpoint(cycles);
+    resume(1);
+
+    // Rows 0 and 2 open a line on every line index of every bank, and rows
+    // 4 and 6 carry other tags on the same indices, so from the second
+    // sweep on each update evicts.
+    record_gap = 1;
+    u_l2.aw_ready_percent = 0;
+    for (int sweep = 0; sweep < 6; sweep++)
+      for (int row = 0; row < 4; row += 2)
+        for (int column = 0; column < 64; column += 2)
+          record_queue.push_back(make_record(column, row + 4 * (sweep % 2), 1, 1));
+    words_to_send = 1200;
+    start = cycle;
+    while ((prim_ready || vtx_ready) && cycle - start < 4000)
+      step();
+    stall = cycle - start;
+    step(32);
+    if (prim_ready || vtx_ready || tiler_idle())
+      report_error($sformatf("after the resume: prim_ready %0d and vtx_ready %0d with AWREADY low, %0d records left",
+                             prim_ready, vtx_ready, record_queue.size()));
+    u_l2.aw_ready_percent = 100;
+    checkpoint(cycles);
+    figure = longint'(cycles) - 2 * longint'(u_l2.latency);
+    $display("preempt at the peak, both streams stalled %0d cycles after the resume: %0d cycles to sb_done, %0d less twice the L2 latency of %0d, limit 4000",
+             stall, cycles, figure, u_l2.latency);
+    $display("FIGURE resume_checkpoint_cycles %0d", figure);
+    if (figure > 4000)
+      report_error($sformatf("checkpoint just after a resume at the peak took %0d cycles beside the L2 latency, more than 4000",
+                             figure));
+
+    record_gap = 0;
+    set_link(48, 85);
+    resume(1);
+    wait_tiler("after the peak", 20000);
+    frame_end();
+  endtask
+
   task automatic test_preempt();
     longint unsigned cycles;
     longint unsigned first_buffer;
@@ -518,6 +573,9 @@
     resume(1);
     wait_tiler("after resume", 20000);
     frame_end();
+
+    // just after a resume at the peak, every write-out buffer full
+    peak_resume_checkpoint();
 
     // with the state-valid flag clear
     preempt_without_state("preempt with no state");
