@@ -41,9 +41,10 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
 
-own-checks: check-physical checks-sim check-workload-seeds
+own-checks: check-physical checks-sim check-workload-seeds check-workload-stream
 
-own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad check-workload-seeds-bad
+own-checks-bad: check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad check-workload-seeds-bad \
+    check-workload-stream-bad
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
 

@@ -14,7 +14,7 @@ CHECKS_SIM_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: checks-sim check-scan check-reset-x check-reset-structure \
     check-scan-bad check-reset-x-bad check-reset-structure-bad \
-    check-workload-seeds check-workload-seeds-bad
+    check-workload-seeds check-workload-seeds-bad check-workload-stream check-workload-stream-bad
 
 checks-sim: check-scan check-reset-x check-reset-structure
 
@@ -105,6 +105,24 @@ check-workload-seeds-bad: checks/workload_seeds.sh tests/cases/workload_bad_benc
 	grep -q "^FAIL seed 5: .* verdict exit 139$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
 	grep -q "^FAIL seed 6: .* verdict timeout$$" $(WORKLOAD_SEEDS_BUILD)_bad/check.log
 	grep -q "^WORKLOAD SEEDS FAIL: 2 of 7 " $(WORKLOAD_SEEDS_BUILD)_bad/check.log
+
+# SEED-19 STREAM
+# The records of the coverage build's workload run at seed 19 from before
+# the bench's draws were mended, written by checks/workload_stream.sh.
+WORKLOAD_STREAM := tests/cases/workload_seed19.hex
+
+check-workload-stream: checks/workload_seeds.sh $(WORKLOAD_STREAM)
+	CHECK_OUT=$(WORKLOAD_SEEDS_BUILD)_stream CHECK_SEEDS=1 CHECK_PLUSARGS=+records=$(WORKLOAD_STREAM) \
+	    bash checks/workload_seeds.sh
+
+# A file of three records must fail for want of the other 2,797.
+check-workload-stream-bad: checks/workload_seeds.sh tests/cases/workload_short_stream.hex
+	mkdir -p $(WORKLOAD_SEEDS_BUILD)_stream_bad
+	! CHECK_OUT=$(WORKLOAD_SEEDS_BUILD)_stream_bad CHECK_SEEDS=1 CHECK_PLUSARGS=+records=tests/cases/workload_short_stream.hex \
+	    bash checks/workload_seeds.sh > $(WORKLOAD_SEEDS_BUILD)_stream_bad/check.log 2>&1
+	grep -E "^(FAIL|WORKLOAD)" $(WORKLOAD_SEEDS_BUILD)_stream_bad/check.log
+	grep -q "^FAIL seed 1: no FIGURE line, verdict FAIL$$" $(WORKLOAD_SEEDS_BUILD)_stream_bad/check.log
+	grep -q "holds fewer than 2800 records" $(WORKLOAD_SEEDS_BUILD)_stream_bad/logs/seed_1.log
 
 ifneq ($(CHECKS_SIM_GOAL),)
 .DEFAULT_GOAL := $(CHECKS_SIM_GOAL)

@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 seeds=${CHECK_SEEDS:-40}
 out=${CHECK_OUT:-build/checks/workload_seeds}
 bench=${CHECK_BENCH:-}
+plusargs=${CHECK_PLUSARGS:-}
 config=signoff/pbc.toml
-jobs=4
+jobs=${CHECK_JOBS:-4}
 [ "$seeds" -ge 1 ] 2> /dev/null || { echo "FAIL: CHECK_SEEDS is $seeds, not a count of seeds"; exit 1; }
 
 mkdir -p "$out/logs"
@@ -59,7 +60,7 @@ fi
 # WORKLOAD RUNS
 run_seed() {
     local log=$out/logs/seed_$1.log
-    timeout -k 5 "$time_limit" "$bench" +verilator+seed+1 +test=workload +seed="$1" +period_ns="$period" > "$log" 2>&1
+    timeout -k 5 "$time_limit" "$bench" +verilator+seed+1 +test=workload +seed="$1" $plusargs +period_ns="$period" > "$log" 2>&1
     echo $? > "$log.status"
 }
 
@@ -110,6 +111,7 @@ for seed in $(seq 1 "$seeds"); do
 done
 
 summary="$passed of $seeds at 2.0 with BENCH PASS"
+[ -n "$plusargs" ] && summary+=" ($plusargs)"
 [ -n "$lowest" ] && summary+=", lowest $lowest at seed $lowest_seed"
 [ "$missing" -gt 0 ] && summary+=", $missing without a figure"
 if [ "$passed" -eq "$seeds" ]; then

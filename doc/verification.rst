@@ -420,10 +420,23 @@ because sign-off does not judge them. ``make own-checks`` runs them and
      - the bench built once by Verilator as sign-off builds it, ``workload``
        at seeds 1 to 40
      - every seed ends with ``BENCH PASS`` at 2.0 tile updates a cycle
+   * - ``check-workload-stream``
+     - the same build, ``workload`` with ``+records`` reading the 2,800
+       records of ``tests/cases/workload_seed19.hex``
+     - the run ends with ``BENCH PASS`` at 2.0 tile updates a cycle
 
 The bench measures the peak throughput at one seed, and the seed sweep shows
 whether it holds over other record streams. Its bad case is a stand-in bench
 whose seeds fall short, print no figure, fail, crash and hang.
+
+The kept stream is the one that the coverage build drew at seed 19 before
+the bench's draws were mended (run ``dr24-writeout``).
+``checks/workload_stream.sh`` writes it again from that bench, taken from
+git at commit b025e7e and built as the coverage build, and its own run gives
+1.973 as before. The present bench gives 1.973 on it too, with
+``prim_ready`` low in 666 cycles of the window, so ``check-workload-stream``
+fails and stands in ``tb/pending`` (run ``seed19-stream``). Its bad case is a
+file of three records, which the bench must refuse.
 
 LVT and SLVT cells are simulated with the kit's RVT models, the only ones it
 has, and flop outputs get a 50 ps delay in the simulation copy, since a

@@ -109,10 +109,13 @@
   // columns every 64 records, with a few stray records elsewhere on the
   // grid. The strays and the tiles they displace make the evictions that
   // fill the write channel beside the vertex stream and the full lines.
+  // +records=FILE takes the 2,800 records from a file in place of the draws.
   task automatic test_workload();
     int unsigned     x_origin;
     int              direction;
     int unsigned     stray_percent;
+    string           records_file;
+    bit [127:0]      records [2800];
     longint unsigned window_start;
     longint unsigned updates_start;
     longint unsigned beats_start;
@@ -127,25 +130,38 @@
     x_origin = 0;
     direction = 1;
     stray_percent = 8;
-    for (int i = 0; i < 2800; i++) begin
-      int unsigned draw;
-      int unsigned x;
-      int unsigned y;
-      draw = $urandom % 100;
-      if (draw < stray_percent) begin
-        y = $urandom % 31;
-        x = $urandom % 63;
-      end else begin
-        y = 12 + $urandom % 3;
-        x = x_origin + $urandom % 31;
-      end
-      record_queue.push_back(make_record(x, y, 1, 1));
-      if (i % 64 == 63) begin
-        x_origin += 2 * direction;
-        if (x_origin == 32)
-          direction = -1;
-        if (x_origin == 0)
-          direction = 1;
+    if ($value$plusargs("records=%s", records_file)) begin
+      // All ones marks a record that the file did not give.
+      foreach (records[i])
+        records[i] = '1;
+      $readmemh(records_file, records);
+      foreach (records[i])
+        record_queue.push_back(records[i]);
+      if (records[2799] == '1)
+        report_error($sformatf("%s holds fewer than 2800 records", records_file));
+      else
+        $display("2800 records from %s", records_file);
+    end else begin
+      for (int i = 0; i < 2800; i++) begin
+        int unsigned draw;
+        int unsigned x;
+        int unsigned y;
+        draw = $urandom % 100;
+        if (draw < stray_percent) begin
+          y = $urandom % 31;
+          x = $urandom % 63;
+        end else begin
+          y = 12 + $urandom % 3;
+          x = x_origin + $urandom % 31;
+        end
+        record_queue.push_back(make_record(x, y, 1, 1));
+        if (i % 64 == 63) begin
+          x_origin += 2 * direction;
+          if (x_origin == 32)
+            direction = -1;
+          if (x_origin == 0)
+            direction = 1;
+        end
       end
     end
     record_gap = 1;
