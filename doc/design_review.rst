@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading and arithmetic against
 the requirements, for ordinary operation, limits, errors and mode changes, and
 the budgets. Rows DR-1 to DR-16 are the review's findings; rows from DR-17 on
-were found by the project during the work and had the same treatment. The last
+were found by the project during the work and had the same treatment. Rows
+W1 to W5 come from the review of the write-out change of row DR-24. The last
 column names the bench run (``+test=`` name) or the flow run that covers each
 row; the run records and the bench's pending list say which of them pass
 today.
@@ -206,6 +207,7 @@ today.
        memory port serves the longest backlog first, and the write-out buffer
        holds 14 lines. Seeds 1 to 40 all give 2.0 (14 of 40 with eight lines)
        and so do seeds 41 to 80, for 6,216 more flops (run ``dr24-writeout``).
+       One kept stream still falls short at 1.973 (row W5).
        The outline was derived again for them (run ``dr24-flow``), and the
        tiler ingress registers are placed at their pins, which met setup and
        hold at global route (run ``dr24-ingress``). The routed design meets
@@ -291,3 +293,43 @@ today.
        changed RTL, and its ECO stage found nothing to patch.
      - ``bist`` (two starts back to back over unanswered writes; fails on the
        RTL before the change)
+   * - W1
+     - With a heap share of 0 and ``AWREADY`` held low, 106 entries on tile
+       (0, 0) fill slots 0 to 13, overflow the list at slot 14 and park that
+       line with entries 99 to 105. An overflowed list's next entry is only
+       counted, so the line stays on chip, and a frame init, resume or BIST
+       start drops it: the L2 gets 14 lines, where the specification had the
+       line written at the tile's next entry. The bank note's text said the
+       same and its own table did not.
+     - minor
+     - Fixed in the documents; the RTL already behaves so. The parked line
+       of an overflowed list waits for another tile or the flush, and frame
+       init, resume and BIST drop it with every other held line, as the plan
+       has them clear the combining lines. The interface specification, the
+       bank note and the reference model now say so.
+     - ``errors`` (the case ending in a frame end, a frame init, a resume and
+       a BIST run: 14 lines in the L2, slot 14 written by the frame end
+       alone); passes
+   * - W2
+     - A preempt just after a resume taken at the peak, with every write-out
+       buffer full, was estimated at about 3,600 cycles before the response
+       waits, the tightest case against the 4,000 limit, and no run measured
+       it.
+     - minor
+     - Already handled: measured with every write-out buffer, landing entry
+       and bank queue full and a full primitive block waiting, it takes
+       3,132 cycles beside the L2 latency.
+     - ``preempt`` (prints ``resume_checkpoint_cycles`` and fails above
+       4,000); passes
+   * - W5
+     - Row DR-24 claimed 2.0 tile updates a cycle without the stream known to
+       fall short: the coverage build's workload at seed 19, drawn before the
+       bench's draws were mended, gives 1.973 at 14 and at 16 lines.
+     - moderate
+     - Still open and listed. Kept as a test case, the stream gives 1.973
+       with ``prim_ready`` low in 666 cycles. It asks 0.950 beats a cycle of
+       the write channel over the window, within the peak workload, but
+       1.132 over 666 cycles, 88 lines beyond the channel even with an ideal
+       port (run ``seed19-stream``). No RTL change under the freeze.
+     - ``check-workload-stream`` (fails, in ``tb/pending``), with its bad
+       case ``check-workload-stream-bad``

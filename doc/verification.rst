@@ -380,7 +380,7 @@ Figures
 
 The preempt just after a resume at the peak gives 3,132 cycles (3,932 to
 ``sb_done`` at an L2 latency of 400), the highest checkpoint figure of the
-bench, 868 cycles inside the limit of 4,000. Its streams stalled 446 cycles
+bench, 868 cycles inside the limit of 4,000. Its streams stalled 414 cycles
 after the resume.
 
 Netlist and physical checks

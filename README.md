@@ -30,8 +30,8 @@ chains, four-state reset, reset structure, outline, pins, macros, grid, Vt
 share, port-register spread, macro power, IR at 1.25 times, and the workload
 seed sweep at 40 of 40 seeds.
 
-The open item stands in `tb/pending` (the project's one list of open items) with
-its figure:
+The open items stand in `tb/pending` (the project's one list of open items)
+with their figures:
 
 - `drc`, rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2 end
   caps, 23 nm): one marker in the 122 of 608 windows that the deck ran on, at
@@ -42,6 +42,11 @@ its figure:
   design has 686 `ICGx8DC` gates, so the windows not run may hold more. A
   fix needs those pins reached without a second cut beside their own, and a
   reroute; it has not been made.
+- `check-workload-stream`: the coverage build's seed-19 workload stream from
+  before the bench's draws were mended, kept in `tests/cases`, gives 1.973
+  tile updates a cycle. It asks 0.950 beats a cycle of the write channel on
+  average but 1.132 over 666 cycles (run `seed19-stream`, review row W5).
+  This own check came after run `dr24-signoff`.
 
 Every figure that the specification sets is met on run `dr24-signoff`, the
 peak throughput over 40 record streams among them. The RTL was frozen at commit
@@ -57,7 +62,7 @@ another run.
 | clock slew | 60 ps at TT | 40.7 ps | `dr24-signoff` | met |
 | port skew | 5% of the period (46.85 ps) | 41.2 ps at SS, 31.0 at TT, 25.2 at FF (the scan chain end `u_builder/block_number[7]`, early); the own check reads 52.7 ps over the AXI4 registers and 47.7 over the tiler's against its 60 | `dr24-signoff` | met |
 | pin slew | 320 ps | 283.8 ps at SS | `dr24-signoff` | met |
-| tile updates a cycle | 2.0 at the peak workload | 2.0 at the bench's seed; 40 of seeds 1 to 40 reach 2.0 | bench `workload`, `check-workload-seeds` | met |
+| tile updates a cycle | 2.0 at the peak workload | 2.0 at the bench's seed; 40 of seeds 1 to 40 reach 2.0; the kept seed-19 stream of the coverage build gives 1.973 | bench `workload`, `check-workload-seeds`, `check-workload-stream` (run `seed19-stream`) | met at 40 seeds, **open** on the kept stream |
 | checkpoint cycles | at most 4,000 | 2,950 at an L2 latency of 400, waits taken out | bench `checkpoint` | met |
 | cells | about 50,000 | 98,964 synthesized, 27,035 flip-flops, `BANKS` = 4 | `dr24-signoff` | `BANKS` = 4 is the nearer of 2 and 4; the 14-line write-out buffers of DR-24 add 6,216 flops |
 | utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 53.75% placed; die 313.2 x 187.92 um (58,857 um2), derived again for the DR-24 change | `dr24-flow`, `dr24-signoff` | met within the 2-point tolerance |
@@ -78,7 +83,9 @@ map, scan, clock trees, routing, two ECO rounds and the swap stage; the
 hand-off views; the project's own netlist and physical checks in `make
 signoff`; CI; every item of the sign-off command but the one DRC rule.
 
-Open: the V1.S.2 marker beside an `ICGx8DC` gate (above). Margins are
+Open: the V1.S.2 marker beside an `ICGx8DC` gate (above), and the kept
+seed-19 workload stream at 1.973 tile updates a cycle (`check-workload-stream`,
+added after run `dr24-signoff`, in `tb/pending`). Margins are
 thin: hold at FF holds by 2.0 ps in func and 1.5 ps in shift (flow
 extraction), setup at SS by 5.1 ps. The clock mux's `u_core_clock_mux/_4_/A2`
 read 348.9 ps against 320 at the clock tree stage with placement parasitics;
@@ -101,7 +108,7 @@ and, for `make model`, Debian's `rumur`.
 | `make synth floorplan place cts grt route eco eco-shift swap finish` | the flow, stage by stage, into `build/flow` |
 | `make handoff` | netlist, abstract LEF, Liberty by corner, SPEF and SDC into `build/flow/handoff` |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/pbc.toml` in every mode, and the project's own checks with their bad cases |
-| `make own-checks` | scan shift through every chain, four-state reset, reset structure, outline, pins, macros, grid, Vt share, port-register skew, macro power, IR at 1.25 times, the workload over 40 seeds |
+| `make own-checks` | scan shift through every chain, four-state reset, reset structure, outline, pins, macros, grid, Vt share, port-register skew, macro power, IR at 1.25 times, the workload over 40 seeds and on the kept seed-19 stream |
 | `make ir-floorplan`, `make early`, `make check-floorplan` | the floorplan IR analysis, `signoff run --early` on the placed database, the floorplan and scan check |
 
 `build/` holds every result and is not committed; make rebuilds it from the
