@@ -58,12 +58,18 @@ The specification fixes the line structure of every list, so the model
 predicts it exactly:
 
 - A combining line is direct-mapped by bank-local index bits 5:0. An entry
-  for its owner is appended, and the line is written when it holds seven.
+  for its owner is appended until the line holds seven. The block may park a
+  full line, so the model keeps it held by its tile until the tile's next
+  entry opens a new line, another tile takes the line, or the flush. The
+  next entry of an overflowed tile is only counted and leaves the line held.
+  ``lines_written`` gives the lines of a tile that must be in the L2 whatever
+  was parked, all but the one that the tile holds.
 - An entry for another tile evicts the line, which is written as it is, and
   opens a new line at that tile's tail.
 - Frame end and checkpoint write every held line and end the list of every
-  tile of the grid with a terminator, also a tile with no entry. Resume
-  starts with no held line.
+  tile of the grid with a terminator, also a tile with no entry. Frame init,
+  resume and BIST drop the held lines unwritten, and resume starts with no
+  held line.
 - Opening a line at data slot 14 of a block takes the bank's next overflow
   block at once. When the share is used up the list is marked overflowed at
   that moment, entries that still fit the open line are stored, and later
@@ -199,6 +205,15 @@ Runs
        frame end with every list of the 64 x 32 grid open waits for it and
        completes with no write; it must take at most 4,000 cycles to
        ``sb_done`` beside the L2 latency of 400 (printed, not a figure).
+       Last, a preempt just after a resume at the peak: a context with every
+       list open is checkpointed and resumed, and at once 2x2 records whose
+       every update evicts come one every two cycles beside one vertex word a
+       cycle, with ``AWREADY`` held low until both streams stall. Every
+       write-out buffer, landing entry and bank queue is then full and a full
+       primitive block waits. ``AWREADY`` is released at the preempt, the
+       run prints ``resume_checkpoint_cycles`` (L2 latency 400 taken out of
+       each wait) and fails above 4,000. A resume, the records left and a
+       frame end follow.
    * - ``core_reset``
      - Core reset in mid-burst with responses outstanding at latency 300;
        ``COMMAND`` and ``EVENTS`` writes get SLVERR; release with a preempt
@@ -218,7 +233,15 @@ Runs
        during the checkpoint (``WRITE_ERROR``, ``sb_error``, the checkpoint
        completes); an SLVERR table beat on resume and a wrong header word
        (``READ_ERROR``, state-valid clear, ingress closed, no write, a
-       preempt writes nothing); a good resume and frame end.
+       preempt writes nothing); a good resume and frame end. Then a parked
+       line of an overflowed list, four times: heap share 0 and ``AWREADY``
+       held low while 106 entries arrive for tile (0, 0), so that slots 0 to
+       13 fill, entry 99 opens slot 14 and overflows the list, and entries
+       100 to 105 fill that line while its bank holds lines, which parks it.
+       Once ``AWREADY`` is released the L2 must hold exactly the lines of
+       slots 0 to 13. A frame end then writes slot 14 with entries 99 to 105
+       and the terminator in slot 15, while a frame init, a resume and a BIST
+       run leave both slots unwritten.
    * - ``registers``
      - Scan shift on ``scan_clk`` first. Reset values, every read-write field
        with each byte strobe and address bits 1:0, address and data in either
@@ -350,6 +373,15 @@ Figures
      - ``checkpoint``
      - at most 4,000 (cycles from the preempt edge to ``sb_done``, less twice
        the L2 latency)
+   * - ``resume_checkpoint_cycles``
+     - ``preempt``
+     - at most 4,000, counted as ``checkpoint_cycles``; the run itself checks
+       the bound, since the limits hold no goal on it
+
+The preempt just after a resume at the peak gives 3,132 cycles (3,932 to
+``sb_done`` at an L2 latency of 400), the highest checkpoint figure of the
+bench, 868 cycles inside the limit of 4,000. Its streams stalled 414 cycles
+after the resume.
 
 Netlist and physical checks
 ---------------------------
@@ -388,10 +420,23 @@ because sign-off does not judge them. ``make own-checks`` runs them and
      - the bench built once by Verilator as sign-off builds it, ``workload``
        at seeds 1 to 40
      - every seed ends with ``BENCH PASS`` at 2.0 tile updates a cycle
+   * - ``check-workload-stream``
+     - the same build, ``workload`` with ``+records`` reading the 2,800
+       records of ``tests/cases/workload_seed19.hex``
+     - the run ends with ``BENCH PASS`` at 2.0 tile updates a cycle
 
 The bench measures the peak throughput at one seed, and the seed sweep shows
 whether it holds over other record streams. Its bad case is a stand-in bench
 whose seeds fall short, print no figure, fail, crash and hang.
+
+The kept stream is the one that the coverage build drew at seed 19 before
+the bench's draws were mended (run ``dr24-writeout``).
+``checks/workload_stream.sh`` writes it again from that bench, taken from
+git at commit b025e7e and built as the coverage build, and its own run gives
+1.973 as before. The present bench gives 1.973 on it too, with
+``prim_ready`` low in 666 cycles of the window, so ``check-workload-stream``
+fails and stands in ``tb/pending`` (run ``seed19-stream``). Its bad case is a
+file of three records, which the bench must refuse.
 
 LVT and SLVT cells are simulated with the kit's RVT models, the only ones it
 has, and flop outputs get a 50 ps delay in the simulation copy, since a
