@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: test bench mutants model synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan \
+.PHONY: test bench mutants model model-bad synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan \
     signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
@@ -19,6 +19,9 @@ mutants:
 
 model:
 	$(MAKE) -C model
+
+model-bad:
+	$(MAKE) -C model bad
 
 # FLOW
 

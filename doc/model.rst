@@ -11,25 +11,27 @@ the model can return to idle.
 
 ``make model`` runs both models with rumur (Debian package ``rumur``). The
 generated C is compiled with ``cc -std=c11 -O2 -mcx16 -pthread`` and run on
-four threads, with a limit of 300 s each. Build files and logs go to
-``build/model``. The target prints each model's states and verdict, and it
-fails if a model finds an error, if rumur or the compiler is missing, or if a
-run reaches the limit. It is not part of CI.
+four threads (``THREADS``), with a limit of 300 s each. Build files and logs
+go to ``build/model``. The target prints each model's states and verdict, and
+it fails if a model finds an error, if rumur or the compiler is missing, or if
+a run reaches the limit. ``make model-bad`` runs the pipeline model with one
+rule taken out and fails unless the model finds the fault. Neither is part
+of CI. The figures below were taken with ``THREADS=2``.
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - states
-     - time (4 threads)
+     - time (2 threads)
      - result
    * - ``checkpoint_protocol``
      - 5,839,156
-     - 129 s
+     - 195 s
      - no error
    * - ``bank_pipeline``
-     - 4,077,556
-     - 53 s
+     - 4,874,730
+     - 153 s
      - no error
 
 Idle fields are undefined (a line's payload when it is invalid, a burst's
@@ -115,17 +117,39 @@ resets the core gives up its preempt.
 Bank pipeline
 -------------
 
-``model/bank_pipeline.m`` is one bank, clocked cycle by cycle. Its single rule
-is the clock edge, with three inputs chosen freely each cycle: an update sent
-by the expansion on a queue credit, a grant by the memory port of its oldest
-landing entry, and the start of a flush while the bank is idle. It follows the
-schedule of the bank note. Read and write edges alternate. The read edge
-registers the forward selects and returns the queue credit. The read cycle
-merges, with the line and pointer entry taken from the macro or from the
-pending write registers. The merged values are written at the next write edge.
-The head leaves the queue at the end of its read cycle. The link register goes
-first on the line channel, and a link line without a credit moves into the
-buffer at the next read edge.
+``model/bank_pipeline.m`` is one bank as built in ``tile_bank``, clocked
+cycle by cycle, together with its landing entries in the memory port. Its
+single rule is the clock edge, at which every register takes its next value
+from the state before the edge. Four inputs are chosen freely each cycle: an
+update sent by the expansion on a queue credit, the start of a flush while the
+bank is idle, the W beat of the granted landing entry, and the grant of the
+next landing entry on offer.
+
+The model follows the bank's schedule:
+
+- Read and write edges alternate. The read edge registers the forward
+  selects, and the read cycle merges the update into the line and pointer
+  entry taken from the macros or from the pending write registers. The merged
+  values are written at the write edge after the next read edge. The head
+  leaves the queue at the end of its read cycle.
+- The queue credit is registered in the bank when the read starts and reaches
+  the expansion's count one cycle later. An update passes the stage and
+  transport registers before it enters the queue.
+- A hit that fills the line sends it only if the write-out buffer and the link
+  register were empty in the cycle before. Otherwise the line stays in the
+  macro with its full count (parked). A parked line is never a hit, and a miss
+  on a list that has not overflowed evicts it like any valid line.
+- The link register goes first on the line channel. A link line without a
+  credit moves into the buffer in the next cycle that writes no buffer entry.
+  A read starts only if the buffer will have a free entry after the read
+  edge, so while a link line waits it needs two.
+- A landing entry is offered to the arbiter one cycle after it lands, and its
+  line credit reaches the bank one cycle after its W beat. Entries are granted
+  in order, one at a time, and the next grant can come in the cycle of the
+  previous beat.
+- A flush reads and clears the line, reads one pointer entry a cycle, writes
+  a terminator at the tail of every tile, and ends once the buffer and the
+  link register are empty.
 
 .. list-table::
    :header-rows: 1
@@ -133,30 +157,42 @@ buffer at the next read edge.
    * - item
      - RTL
      - model
-   * - update queue
+   * - update queue and its credits
      - 4
      - 2
    * - entries of a combining line
      - 7
-     - 2
+     - 2, so a line parks with 2
    * - list block
      - 15 data slots and a link slot
-     - 3 data slots and a link slot
+     - 2 data slots and a link slot
    * - overflow blocks of the bank
      - ``HEAP_SHARE``
      - 2
    * - write-out buffer
-     - 4 lines
+     - 14 lines
      - 2 lines
    * - landing entries (line credits)
      - 2
      - 2
    * - entries a tile
      - unbounded
-     - 6
+     - 5
 
-A share of one block never makes two link lines, so the model takes two, the
-smallest share at which link lines meet in the link register.
+Two write-out entries are the fewest at which a read can start while a link
+line waits (it then needs both), so the full-buffer stall, the two-entry rule
+and parking all occur. A larger buffer only delays them. A share of one block never makes
+two link lines, so the model takes two, the smallest share at which link lines
+meet. With two data slots a tile reaches its block end at its second miss, and
+five entries let both tiles take a block and one list overflow and then drop
+an entry or park its line.
+
+The memory port passes each bank's lines on in order and unchanged, so a line
+is written into the memory image as it enters the bank's line register. The
+landing entries keep only their state (landed, offered, granted). The grant is
+free. The longest-backlog-first order of the arbiter only decides which
+bank's offered line goes next, so every order it gives is one of the model's
+grants, and it does not change what a bank writes or where.
 
 Checks:
 
@@ -170,10 +206,14 @@ Checks:
   from memory, with the combining line standing in for its own slot, yields
   the tile's entries in acceptance order and ends at the tail; the primitive
   count equals the entries accepted, and entries are missing only from an
-  overflowed list; after a flush the tail holds the tile's terminator;
-- credits: queue, write-out buffer and link register never overrun; the line
-  credits plus the lines in flight always equal the landing entries, so the
-  count never goes below zero;
+  overflowed list; after a flush the tail of every tile holds its terminator;
+- credits: the queue, the write-out buffer, the link register and the landing
+  entries never overrun; line credits plus lines in flight always equal the
+  landing entries, and queue credits plus updates in flight the queue depth;
+- write-out registers: the buffer's tail entry, which every read cycle, flush
+  line step and terminator cycle writes whether or not it pushes, is free or
+  leaving in that cycle; the link register, which every read cycle reloads,
+  is empty in every read cycle; at most one line enters the buffer a cycle;
 - no deadlock: the bank and the port can always drain when the port grants.
 
 Lines of one tile reach memory in any order. Only each slot's final content
@@ -181,10 +221,11 @@ is checked. A checkpoint and resume appear as a flush followed by more
 updates, because save and load restore the same pointer entries and the load
 clears the lines, as the flush does.
 
-Left out: the save, load and init operations and BIST, the other banks (their
-traffic is the freedom of the port's grant), the record expansion and grid
-clipping, and line words other than the entries. The tag split at two banks
-and the clock gating are left out too.
+Left out: the save, load and init operations and BIST, the other banks and
+their backlogs (their traffic is the freedom of the port's grant), the record
+expansion and grid clipping, and line words other than the entries. The tag
+split at two banks and the clock gating are left out too. Since init and load
+are left out, the model cannot show what they drop from the line macro.
 
 Counterexamples and decisions
 -----------------------------
@@ -228,8 +269,12 @@ specification must carry it.
      - A bank gives ``op_done`` when its last terminator reaches the memory
        port, which has not yet issued its AW. The counter reads zero and the
        table goes out before the terminator.
-     - A flush's ``op_done`` waits until every line credit has returned, so
-       every line of the flush is in the outstanding-write counter.
+     - Every line of the flush must be in the outstanding-write counter
+       before the table starts. The protocol model holds a flush's
+       ``op_done`` until every line credit has returned. The RTL gives
+       ``op_done`` once the write-out buffer and the link register are empty,
+       and ``SETTLE`` then also waits until the memory port's landing entries
+       are empty.
    * - P-6
      - A configuration reset during a frame, then ``sb_preempt``. The
        checkpoint takes its base from the registers at reset values and
@@ -273,17 +318,24 @@ specification must carry it.
      - With a share of two blocks, a read that starts while a link line waits
        for a credit overruns the link register when the next read also takes
        a block.
-     - A read starts only with a free write-out entry and a free link
-       register. A waiting link line frees the register by moving into the
-       buffer at the read edge, so a read then needs two free entries.
+     - A read starts only if the write-out buffer will have a free entry
+       after the read edge. A waiting link line frees the register by moving
+       into the buffer at the read edge, so a read then needs two free
+       entries.
 
-P-9, P-10, B-1 and B-2 were found by running the models with the rule
-removed, and the rest on the first reading of the documents. We also checked
-that the bank's early queue credit holds with one edge to spare. A model in
-which the update reaches the queue one edge sooner still passes. The GPU
-model itself had one fault: it raised ``sb_preempt`` again before the core had
-seen it low. That is the interface's rule on the pin, and the model now obeys
-it.
+P-9, P-10, B-1 and B-2 were found by running the models with the rule removed,
+and the rest on the first reading of the documents. The pipeline model of the
+built bank (14 write-out lines, parking) finds no error. Without the line
+forward it breaks a list within 472 states, and without the pointer forward it
+leaves a tail on a written slot within 563 states. If a read may start on one
+free entry while a link line waits, it overwrites the buffer's tail entry
+within 17,511 states. ``make model-bad`` runs that last case and fails unless
+the model stops on that assertion. We also checked that the bank's early queue
+credit holds with one edge to spare. A model in which the credit reaches the
+expansion one edge sooner, so that the update reaches the queue one edge
+sooner, still passes (5,326,874 states). The GPU model itself had one fault:
+it raised ``sb_preempt`` again before the core had seen it low. That is the
+interface's rule on the pin, and the model now obeys it.
 
 Points for the specification
 ----------------------------
@@ -300,11 +352,22 @@ These sentences in the documents disagree with the decisions above:
 - Interface specification, Resets, and the plan, Clocks and resets: a core
   reset completes "an open write burst" (P-9). The ``sb_preempt`` register's
   reset is not stated (P-8).
-- Unit interfaces, ``tile_bank`` ``op_done``, and the bank note, Operations:
-  a flush ends once every line has been sent (P-5). Init and load may start
-  at any time and drop the write-out buffer and link register. After P-2
-  they always find the bank idle, and no line that holds a credit may be
-  dropped.
+- Bank note, Operations: init and load may start at any time and drop the
+  write-out buffer and link register. After P-2 they always find the bank
+  idle, and no line that holds a credit may be dropped.
+- Interface specification, Line format, and the bank note, Read cycle: a
+  parked line is written when its tile's next entry arrives. In ``tile_bank``
+  that holds only while the list has not overflowed. A parked line is never a
+  hit (``parked`` clears ``hit``), and on an overflowed list ``allocate`` is
+  low, so neither ``evict`` nor ``line_write`` is set. The entry is counted
+  and dropped, and the line stays in the macro until another tile takes the
+  combining line or a flush writes it. An init or a load clears it unwritten.
+  A model run with six entries a tile and a check that a parked line leaves at
+  its tile's next entry stops at 954,499 states on this sequence: both tiles
+  take an overflow block, so the share is used up, tile 0's fourth entry
+  misses at the last data slot of its overflow block and overflows the list,
+  its fifth fills the line and parks it while the buffer holds lines, and its
+  sixth, served from the pending line, is dropped with the line unchanged.
 
 A GPU must take the rising edge of ``sb_done`` after it raises
 ``sb_preempt``, not its level. ``sb_done`` stays high from the last
@@ -374,6 +437,13 @@ Each counterexample calls for a test in the named bench run.
        slots while ``AWREADY`` is low. Both link lines are written, and the
        lists follow them.
      - ``random``
+   * - parked line
+     - A list overflows while ``AWREADY`` is low, so that its next entry
+       parks the full line, and one more entry follows. A frame end writes
+       the parked line and the count includes the dropped entry. The same
+       sequence ending in a frame init, resume or BIST start shows whichever
+       outcome the interface specification settles.
+     - ``errors``
    * - B-1, B-2
      - Checkpoint, resume, and the first line of every open list replaces its
        terminator. A list that overflowed with a line held keeps that line's

@@ -98,6 +98,7 @@ and, for `make model`, Debian's `rumur`.
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
+| `make model-bad` | the bank pipeline model with one read rule taken out, which must fail |
 | `make synth floorplan place cts grt route eco eco-shift swap finish` | the flow, stage by stage, into `build/flow` |
 | `make handoff` | netlist, abstract LEF, Liberty by corner, SPEF and SDC into `build/flow/handoff` |
 | `make signoff` | the flow to GDS, the hand-off views, `signoff run signoff/pbc.toml` in every mode, and the project's own checks with their bad cases |
