@@ -101,10 +101,15 @@ end nor a checkpoint needs a new block. A bank whose share is used up marks
 the tile's list overflowed, puts its tail on the link slot, and counts later
 entries without storing them.
 
-Each bank keeps four line entries of write-out buffer beside its combining
-macro and counts its own credits for the two landing entries it has in the
-memory port. A read starts only with a free line entry and a free link
-register, so a read that both evicts and links never stalls in mid-cycle.
+Each bank keeps a write-out buffer of 14 lines beside its combining macro
+and counts its own credits for the two landing entries it has in the memory
+port. A read starts only if the buffer will have a free entry after the read
+edge. A link line that waits for a credit moves into the buffer at that edge,
+so the read then needs two free entries, and a read that both evicts and
+links never stalls in mid-cycle. A line that fills while the bank holds lines
+for write-out stays in the combining macro (parked) and leaves later like an
+evicted line. Each bank reports its buffer count (``line_backlog``) to the
+memory port, which serves the bank with the longest backlog first.
 
 Primitive blocks and the write channel
 --------------------------------------
@@ -250,13 +255,16 @@ Sizes and margins
      - 24-bit slot of 32 bytes
      - 512 MB
    * - writes before the first wait of a checkpoint
-     - 32 builder bursts, 256 lines and 2,048 terminators, with the
-       lines already in flight
-     - under 2,400, inside the 12-bit counter (4,095)
+     - 32 builder bursts, 256 lines and 2,048 terminators, and up to 30 lines
+       a bank already made or made in the drain (14 in the write-out buffer,
+       one each in the link and line registers, two in landing entries, and
+       an eviction and a link line for each of 6 updates still held)
+     - at most 2,456, inside the 12-bit counter (4,095)
    * - checkpoint, every list open
-     - 128 builder beats, 256 lines, 2,048 terminators, 512 table beats and
-       the header, plus drain
-     - about 3,000 cycles against 4,000
+     - the writes above at one W beat a cycle, with 128 beats for the
+       builder's 32 bursts, then 512 table beats and the header, plus the
+       drain's pipeline and the quiet cycles
+     - at most about 3,100 cycles against 4,000
    * - tiler inputs
      - 937 ps less 610 ps outside, 28 ps uncertainty and 5% OCV
      - about 280 ps inside

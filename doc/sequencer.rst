@@ -270,7 +270,10 @@ sequencer (16-beat table bursts and the header) and the banks (one beat
 each, at the heap base plus 32 times the slot). A burst is granted only when
 its AW fits into the AW stage and the W streamer is free in the next cycle,
 so W beats leave in the AW order and never interleave. Priority is builder,
-then sequencer, then the banks round-robin. At a grant the AW goes into the
+then sequencer, then the banks. Among the banks the one with the longest
+write-out backlog goes first, in turn among equals. Each bank sends its
+buffer count as ``line_backlog``, and the port registers it once more, so the
+arbiter sees it two cycles old. At a grant the AW goes into the
 AW stage at once and the W streamer starts with the next cycle. A new grant
 in the cycle of the last beat lets bursts follow each other with no gap on
 the W channel. When the AW has to wait in the AW skid register, its W beats
@@ -405,12 +408,14 @@ list open and no L2 back-pressure, not counting the two waits for responses.
      - 3
      - pin register, edge register, state register
    * - drain
-     - about 50
-     - records in flight through expansion and banks, then 4 quiet cycles
+     - up to about 200
+     - records in flight through expansion and banks, and the lines that the
+       banks hold or make meanwhile (up to 84) beside a block drain, then 4
+       quiet cycles
    * - close and flush
-     - about 2,430
-     - 256 lines and 2,048 terminators, plus up to 128 builder beats at
-       most, all at one W beat a cycle
+     - about 2,300 to 2,430
+     - 256 lines and 2,048 terminators, plus the builder beats that the
+       drain left (up to 128), all at one W beat a cycle
    * - first response wait
      - 4 plus the L2 latency
      - quiet counter
@@ -421,11 +426,28 @@ list open and no L2 back-pressure, not counting the two waits for responses.
      - 4 plus the L2 latency
      - quiet counter
 
-The sum is about 3,000 cycles. In simulation of the whole block with three
-records on every tile, 256 valid combining lines and the L2 answering in one
-cycle, a checkpoint took 2,980 cycles (2,400 writes before the first wait,
-about 2,400 cycles of close and flush, 518 of table). With the AW and W ready at
-70% and 20 cycles of B latency it took about 4,700 cycles, which is expected
-since back-pressure is outside the limit. A block that is still draining at
-the preempt (up to 256 read cycles) overlaps the line flush, because the
-drain does not wait for the builder.
+The drain must empty every write-out buffer, since a bank reports idle only
+then. Each bank can hold 14 lines in its buffer and one in its link register,
+and each of the up to 6 updates that it still has to run (4 queue credits and
+2 records in the ingress skid buffer) can evict a line, which is 21 lines a
+bank and 84 in all. A block that started to drain just before the preempt
+owes up to 128 beats, and the builder goes first, but the drain reads one
+word a cycle and so offers a 4-beat burst only every 8 cycles. The lines
+therefore get at least half of the W channel besides the 8 beats already
+staged, and they are all sent within 2 x (84 + 8) = 184 cycles, with at most
+100 builder beats among them. The last update's way through the bank, the
+idle registers and the quiet cycles add about 18 cycles. If every drained
+update also took a new block, its link line would add up to 24 lines and
+about 48 cycles.
+
+The builder's 128 beats fall in the drain or in the close, not in both, so the
+sum is about 3,070 cycles (3 + 2,516 beats + 18 + 8 + 520), and at most about
+3,100 with those link lines. Before the write-out change, a simulation of the
+whole block with three records on every tile, 256 valid combining lines and
+the L2 answering in one cycle took 2,980 cycles, and with the AW and W ready
+at 70% and 20 cycles of B latency about 4,700 cycles, which is expected since
+back-pressure is outside the limit. On the present design the bench's
+``checkpoint`` run measures 2,950 cycles with the two waits taken out (run
+``dr24-writeout``). A block that is still draining at the preempt (up to 256
+read cycles) overlaps the line flush, because the drain does not wait for the
+builder.

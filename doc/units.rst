@@ -177,15 +177,19 @@ bank's update queue.
    * - ``line_credit``
      - in
      - the memory port has freed one of its ``PORT_LINE_SLOTS`` entries
+   * - ``line_backlog[3:0]``
+     - out
+     - lines held in the write-out buffer, registered (the link register is
+       not counted); the memory port serves the longest backlog first
    * - ``op_start``, ``op_code[1:0]``
      - in
      - 0 init, 1 flush (lines, then terminators), 2 save (stream pointer
        entries), 3 load (take pointer entries, clear lines)
    * - ``op_done``
      - out
-     - one-cycle pulse when the operation has ended; for a flush, once every
-       line has been sent and every line credit has come back, so that the
-       memory port has issued the last line's AW
+     - one-cycle pulse when the operation has ended; for a flush, once the
+       write-out buffer and the link register are empty, so that every line
+       has been sent to the memory port
    * - ``save_valid``, ``save_entry[63:0]``, ``save_credit``
      - out, out, in
      - pointer entries in index order, sent only with one of ``SAVE_SLOTS``
@@ -224,10 +228,12 @@ returns ``close_done``, ``idle``, ``block_number[23:0]`` and
 
 ``axi_master`` holds every AXI4 pin register and the link tracker, which is
 reset only by the registered ``m_axi_aresetn``. It takes the lines of every
-bank (returning ``line_credit``), the builder's bursts, and the table and
-header beats of the sequencer, and it returns read beats to the sequencer. It
-reports ``outstanding_zero``, ``write_error`` and ``read_error`` pulses and
-``link_idle``.
+bank with its ``line_backlog`` (returning ``line_credit``), the builder's
+bursts, and the table and header beats of the sequencer, and it returns read
+beats to the sequencer. It reports ``outstanding_zero``, ``write_error`` and
+``read_error`` pulses and ``link_idle``. A flush's last lines may still sit
+in its landing entries after the banks' ``op_done``, so the sequencer also
+waits for the port's ``idle`` before the table.
 
 ``checkpoint_sequencer`` runs the commands, holds the state-valid flag, the
 events and the captured configuration, and drives ``accept_enable``,
