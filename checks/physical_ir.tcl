@@ -19,13 +19,16 @@ set bumps_file [input_file PHYSICAL_BUMPS [file join $flow_dir bumps.txt]]
 # proportion to their own power at this activity.
 set supply 0.70
 set instances {}
+set macro_power [dict create]
 set macro_mw 0.0
 set cell_mw 0.0
 foreach inst [get_cells -hierarchical *] {
     set power [instance_power_mw $inst]
     set master [get_property $inst ref_name]
     if {[dict exists $macro_estimate_mw $master]} {
-        set power [expr {max($power, [dict get $macro_estimate_mw $master])}]
+        set estimate [dict get $macro_estimate_mw $master]
+        dict set macro_power [plain_name [sta::sta_to_db_inst $inst]] [list $master $power $estimate]
+        set power [expr {max($power, $estimate)}]
         set macro_mw [expr {$macro_mw + $power}]
         lappend instances [list $inst 1 $power]
     } else {
@@ -138,6 +141,7 @@ foreach inst [macros_of $block] {
 }
 set limit_mv [expr {$ir_limit_pct / 100.0 * $supply * 1e3}]
 set results {}
+set place_drop [dict create]
 foreach net {VDD VSS} {
     if {[llength [dict get $sources $net]] == 0} {
         stop "$bumps_file has no $net bump"
@@ -153,7 +157,8 @@ foreach net {VDD VSS} {
         stop "analyze_power_grid wrote no voltages for $net"
     }
 
-    # Worst drop at standard cells and at SRAM power pins, apart
+    # Worst drop at standard cells and at SRAM power pins, apart, and at
+    # each macro
     set worst [dict create cells {0.0 ""} macros {0.0 ""}]
     set seen [dict create cells 0 macros [dict create]]
     set handle [open $voltage_file]
@@ -168,6 +173,10 @@ foreach net {VDD VSS} {
         if {[dict exists $macro_names $instance]} {
             set kind macros
             dict set seen macros $instance 1
+            set macro [string map {\\ ""} $instance]
+            if {![dict exists $place_drop $net $macro] || $drop > [dict get $place_drop $net $macro]} {
+                dict set place_drop $net $macro $drop
+            }
         } else {
             set kind cells
             dict incr seen cells
@@ -180,6 +189,7 @@ foreach net {VDD VSS} {
     if {[dict get $seen cells] == 0 || [dict size [dict get $seen macros]] != 14} {
         stop "$voltage_file holds [dict get $seen cells] standard cell pins and [dict size [dict get $seen macros]] of the 14 macros"
     }
+    dict set place_drop $net "standard cells" [lindex [dict get $worst cells] 0]
     foreach kind {cells macros} {
         lassign [dict get $worst $kind] drop place
         set drop_mv [expr {$drop * 1e3}]
@@ -199,8 +209,54 @@ puts $report [format "power %.1f mW, %.2f times %.1f mW %s: macros %.1f mW, stan
     $total_mw $ir_power_scale $peak_mw $peak_source $macro_share_mw $cell_share_mw]
 puts $report [format "bumps %s, supply %.2f V, limit %.1f %% (%.1f mV)" $bumps_file $supply $ir_limit_pct $limit_mv]
 puts $report [join $results "\n"]
+
+# Drop and power by place. A macro counts at the IR margin times the larger
+# of its own power and the estimate.
+set places [dict create "standard cells" [list - - - $cell_share_mw]]
+foreach macro [lsort [dict keys $macro_power]] {
+    lassign [dict get $macro_power $macro] master own estimate
+    dict set places $macro [list $master [format %.2f $own] [format %.2f $estimate] \
+        [expr {max($own, $estimate) * $ir_power_scale}]]
+}
+puts $report ""
+puts $report [format "%-58s %-16s %7s %8s %7s %8s %6s %8s %6s" place master "own mW" estimate "IR mW" \
+    "VDD mV" "VDD %" "VSS mV" "VSS %"]
+dict for {place columns} $places {
+    set line [format "%-58s %-16s %7s %8s %7.2f" $place {*}$columns]
+    foreach net {VDD VSS} {
+        if {![dict exists $place_drop $net $place]} {
+            stop "no $net drop at $place"
+        }
+        set drop [dict get $place_drop $net $place]
+        append line [format " %8.2f %6.2f" [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}]]
+    }
+    puts $report $line
+}
 close $report
 puts [exec cat [file join $report_dir ir.txt]]
+
+# MAPS
+# Only a session with the GUI draws them: the solver's drop on each rail's M1
+# rails, over the macros and the M9 straps.
+if {[gui::enabled]} {
+    gui::fit
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Heat Maps/IR Drop" visible true
+    gui::set_heatmap IRDrop Layer M1
+    gui::set_heatmap IRDrop GridX 5
+    gui::set_heatmap IRDrop GridY 5
+    gui::set_heatmap IRDrop ShowLegend 1
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+    foreach net {VDD VSS} {
+        gui::set_heatmap IRDrop Net $net
+        gui::set_heatmap IRDrop rebuild
+        save_image -area $area -width 1600 [file join $report_dir ir_$net.png]
+    }
+}
+
 if {$failures == 0} {
     pass "every rail within $ir_limit_pct % at standard cells and SRAM pins"
 }

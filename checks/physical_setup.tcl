@@ -222,8 +222,8 @@ proc load_parasitics {} {
 # Without it, OpenSTA derives the clock activity behind the clock muxes from
 # their logic function, far below the clock rate, so the mux outputs are set
 # to toggle twice in every period of their clock: every register and macro
-# is clocked each cycle. A Tcl file of set_power_activity commands goes on
-# top of that.
+# is clocked each cycle. A Tcl file that sets pin activities goes on top of
+# that, such as the activity that sign-off annotates from its workload run.
 proc apply_activity {} {
     set ::workload_activity 0
     set file ""
@@ -273,6 +273,8 @@ proc apply_activity {} {
     }
     set source "every register and macro clocked in each period of its clock"
     if {$file ne ""} {
+        # Sign-off's activity file keeps its rates in the ::so namespace.
+        namespace eval ::so {}
         source $file
         append source ", then $file"
     }
