@@ -263,6 +263,15 @@ each of its own net's M9 straps under the pad. On the outline of run
 ``dr24-flow`` that gives 144 VDD points and 152 VSS points, since two VSS
 pads span four straps where the others span three.
 
+Rows of bumps are lettered from the south and columns numbered from the
+west, so ``A1`` is the VDD bump in the south-west corner. For the chip top,
+the same script reads the committed map as it stands on the final database
+and writes the named map with a picture of it over the outline (``make -f
+flow/power_views.mk bump-map``). It fails when the feed points that it
+derives are not those of the sign-off configuration, so neither file can be
+changed alone. The bad case, ``bump-map-bad``, moves bump ``B2`` 10 um north
+and must fail at the 37th VDD feed point.
+
 IR drop at the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -303,6 +312,54 @@ measured. Sign-off's
 ir check, with the power of the final netlist's workload and the same feed
 points, judges the grid (2.4% at 1.0 times). The grid keeps this size through
 routing.
+
+IR drop for the chip top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR results at 1.25 times peak are the project's IR check on the final
+database, run in a session with the GUI so that it also draws the drop on
+the M1 rails of each net (``make -f flow/power_views.mk ir-peak``). The peak
+workload's activity and power are those of the last whole sign-off run: the
+activity that its power check annotates from the ``workload`` run of the final
+netlist, and its ``power_mw`` figure. Without that run the check's own
+activity (every register and macro clocked each cycle) and the 75 mW estimate
+stand in, and the first lines of the report say so. Each macro counts at the
+larger of its own power and the specification's estimate, and the standard
+cells share the rest in proportion to their own power.
+
+We ran it on the final database and the sign-off run of ``dr24-signoff``.
+The workload's activity gives 74.7 mW here against sign-off's 75.2 mW, so the
+analysis takes 94.0 mW. Every macro draws 3.0 mW of its own, above its
+estimate, and the 14 take 52.7 mW of it.
+
+.. list-table:: Worst static drop at 1.25 times peak (94.0 mW), 0.70 V, limit 21.0 mV (3%)
+   :header-rows: 1
+
+   * - place
+     - power
+     - VDD
+     - VSS
+   * - standard cells
+     - 41.3 mW
+     - 13.37 mV, 1.91%
+     - 14.67 mV, 2.10%
+   * - pointer macros (8, ``fakeram_256x64``)
+     - 3.76 mW each
+     - 7.48 to 8.53 mV
+     - 7.14 to 8.23 mV
+   * - line macros (4, ``fakeram7_64x256``)
+     - 3.77 mW each
+     - 5.34 to 6.40 mV
+     - 4.75 to 6.39 mV
+   * - block buffers (2, ``fakeram_256x128``)
+     - 3.75 mW each
+     - 5.17 to 5.50 mV
+     - 4.96 to 5.39 mV
+
+The report in ``build/flow/handoff`` gives each macro by name. These figures
+are estimates, because the macros have a typical-only Liberty. They are taken
+from ideal sources on the bump pads, so any drop in the package and the chip's
+bumps adds to them and must fit in the chip's own share of the supply.
 
 Clocking
 --------
