@@ -190,7 +190,6 @@ if {[gui::enabled]} {
     gui::set_display_controls "Layers/Pad" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Misc/Scale bar" visible true
     set die [$block getDieArea]
     set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
     save_image -area $area -width 1600 [file join $out_dir pbc_bumps.png]
