@@ -94,7 +94,7 @@ set port_delay_buffer BUFx2_ASAP7_75t_L     ;# delay steps ahead of an early por
 # SCAN ORDER
 set scan_window 20.0                        ;# um of a chain's course ordered by clock latency
 set scan_end_reach 15.0                     ;# um from a chain's old end to its new one
-set scan_step_limit 10.0                    ;# ps, a later clock counted as a hold risk
+set scan_step_limit 3.0                     ;# ps of clock latency taken as one step
 
 # SCAN ENABLE
 set scan_enable_fanout 24                   ;# SE pins on one leaf buffer
