@@ -127,6 +127,7 @@ The specification is in `doc/`: `plan.rst` (the design and the RTL freeze),
 `interface.rst` (ports, registers, memory formats, commands), `units.rst`,
 `bank.rst`, `sequencer.rst`, `bist.rst`, `model.rst` (model checking),
 `floorplan.rst` (outline, floorplan, power grid, IR, placement timing),
+`integration.rst` (placing, supplying, clocking and testing the chip's four copies),
 `clock_route.rst` (clock trees, routing, fill and GDS), `verification.rst` and
 `design_review.rst`. Run records are in `runs/`, with the table in
 `runs/runs.csv`.
