@@ -575,10 +575,11 @@ final netlist and passed on run ``dr24-signoff`` (16 of 16 chains).
 Memory BIST runs March C- on all 14 macros at once at the core clock. It is
 started over AXI4-Lite by writing 1 to ``BIST_CONTROL`` (offset 0x040) while
 ``mbist_mode`` is high and no command is in progress, and ``BIST_STATUS``
-(offset 0x044) gives running, done, fail, refused and one fail bit a macro.
+(offset 0x044) gives running, done, fail, refused and one fail bit a macro
+(bits 29 to 16).
 A run takes 2,591 ``core_clk`` cycles (2.43 us). A start at any other time
 is refused and reported. A run overwrites every macro and clears the
-state-valid flag, so a frame init must follow before binning. The bench's
+state-valid flag, so a frame init or a resume must follow before binning. The bench's
 ``bist`` run passes on the final netlist in sign-off's gate-level runs (run
 ``dr24-signoff``).
 
@@ -706,5 +707,6 @@ A session that cannot measure stops with a ``FAIL`` line and writes no
 report, and the make target then fails. ``integration-figures-bad`` reads
 ``tests/cases/integration_ideal_clocks.sdc``, whose clocks are ideal, and
 passes only when the clock session stops on it. The figures of run
-``dr24-signoff`` above were measured this way (clock sessions about 2
-minutes each, power sessions about 5).
+``dr24-signoff`` above were measured this way, with all eight sessions
+passing in 13 minutes on a busy machine, and the bad case stopped as it
+must.
