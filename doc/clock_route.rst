@@ -166,6 +166,67 @@ before it at global route, because the register tree itself spreads 60 ps
 between its 5% and 95% points. The 60 ps budget of the bank read cycle holds
 for the mean, not for every register.
 
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+Placement stitches the chains by location, before any tree exists, so
+neighbours on a chain often hang on leaves far apart in latency. In run
+``dr24-signoff`` the stage's hold repair found 11,101 failing endpoints and
+inserted 12,540 hold buffers, most of them on the shift paths (``SI``).
+
+Once the trees are built (``flow/scan_order.tcl``), each chain is followed
+from ``scan_out`` back to ``scan_in`` and stitched again from the same flops:
+
+- the flops are taken in windows of 20 um along the chain's south-to-north
+  course, and within a window in steps of 3 ps of clock latency from the
+  latest to the earliest, so that a shift path runs from a later clock to an
+  earlier one, and within a step each next flop is the nearest one left;
+- the first and last flops are those within 15 um of the old ends whose
+  clocks lie nearest the mean of the port registers, because ``scan_in`` and
+  ``scan_out`` are ``core_clk`` ports in func;
+- buffers that placement put between the old neighbours, left without a load,
+  are removed.
+
+.. list-table:: Scan order at the clock tree stage (runs ``dr24-signoff`` and ``dr24-closure``)
+   :header-rows: 1
+
+   * - order
+     - steps to a later clock
+     - flop-to-flop wiring (mm)
+     - hold endpoints failing
+     - hold buffers
+   * - by location (placement)
+     - 6,629 over 3 ps
+     - 62.2
+     - 11,101
+     - 12,540
+   * - latency steps of 10 ps
+     - 118 over 10 ps
+     - 57.8
+     - 8,383
+     - 10,573
+   * - latency steps of 3 ps
+     - 133 over 3 ps
+     - 81.9
+     - 5,919
+     - 7,985
+
+The steps that remain are the jumps from one window to the next. Of the hold
+buffers left, about 3,800 groups still end at ``SI`` pins, on shift paths
+whose latencies differ by less than 3 ps. Their misses come from the timing
+derate (0.95 early, 1.05 late on cells and nets): two flops whose clock paths
+part near the root lose about 5% of the 250 ps that is not common, some
+12 ps at FF, to the clock reconvergence credit. Latency order alone does not
+bring neighbours onto the same branch. The next step is to stitch each chain
+in the tree's own order, leaf by leaf, so that neighbours share their clock
+path down to the leaf or its parent. That was not tried.
+
+The gated and ungated branches are not balanced either: at the slow corner
+the registers of ``core_clk`` span 357 to 473 ps (mean 427 ps), because an
+ungated register misses the clock gate's delay. Balancing would put a delay
+cell ahead of every ungated leaf, about 60 ps at the slow corner, and was
+not tried.
+
 Timing repair
 -------------
 
