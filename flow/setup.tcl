@@ -13,8 +13,9 @@ file mkdir [file join $build_dir reports]
 
 # LIBRARIES
 # Stages up to placement time the slow corner alone. A later stage sets
-# flow_corners to {slow fast} before it sources this file. The macros have a
-# typical view only, which stands in at both corners.
+# flow_corners to {slow fast} before it sources this file, and the hand-off
+# views also name the typical corner. The macros have a typical view only,
+# which stands in at every corner.
 suppress_message STA 1212
 
 # The kit's FF file of the RVT SIMPLE group lacks a few arcs of the slow one
@@ -25,7 +26,7 @@ suppress_message STA 1140
 if {![info exists flow_corners]} {
     set flow_corners slow
 }
-set corner_suffix {slow SS fast FF}
+set corner_suffix {slow SS typical TT fast FF}
 define_corners {*}$flow_corners
 foreach corner $flow_corners {
     set suffix [dict get $corner_suffix $corner]
@@ -38,6 +39,10 @@ foreach corner $flow_corners {
     foreach macro $macro_masters {
         read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
     }
+}
+# FLOW_THREADS lowers the count for a session that runs beside other jobs.
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    set threads $::env(FLOW_THREADS)
 }
 set_thread_count $threads
 
