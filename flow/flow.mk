@@ -138,17 +138,29 @@ check-gds-bad: $(FINAL)
 	grep "^FAIL" $(LOGS)/check_gds_bad.log
 
 # HAND-OFF VIEWS
-# Netlist, abstract, SPEF and SDC in one session, then the timing model of
-# each corner in a session of its own.
+# Netlists, abstract, GDS and SPEF in one session, the SDC of each mode and
+# the timing model of each corner in a session of its own.
 HANDOFF := $(BUILD)/handoff
-handoff: $(HANDOFF)/pbc_fast.lib
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/pbc_%.sdc)
+HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%.lib)
 
-$(HANDOFF)/pbc_fast.lib: $(FINAL) flow/views.tcl flow/timing_model.tcl $(COMMON)
-	mkdir -p $(HANDOFF)
-	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
-	VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_slow.log
-	VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_fast.log
+handoff: $(HANDOFF_SDC) $(HANDOFF_LIB)
 	ls -l $(HANDOFF)
+
+$(HANDOFF)/pbc.spef: $(FINAL) flow/views.tcl flow/bumps.txt $(COMMON)
+	mkdir -p $(HANDOFF) $(LOGS)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	test -f $@ -a $@ -nt $(FINAL)
+
+$(HANDOFF)/pbc_%.sdc: $(HANDOFF)/pbc.spef flow/mode_sdc.tcl $(COMMON)
+	VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/sdc_$*.log
+	test -f $@ -a $@ -nt $(HANDOFF)/pbc.spef
+
+$(HANDOFF)/pbc_%.lib: $(HANDOFF)/pbc_func.sdc flow/timing_model.tcl flow/setup.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+	test -f $@ -a $@ -nt $(HANDOFF)/pbc_func.sdc
 
 # CHECKS
 early: $(BUILD)/place.odb
