@@ -145,6 +145,11 @@ HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/pbc_%.sdc)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%.lib)
+REPORTS := $(BUILD)/reports
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-handoff check-model check-handoff-sdc check-abstract check-handoff-bad \
+    check-model-bad check-handoff-sdc-bad check-abstract-bad
 
 handoff: $(HANDOFF_SDC) $(HANDOFF_LIB)
 	ls -l $(HANDOFF)
@@ -161,6 +166,65 @@ $(HANDOFF)/pbc_%.sdc: $(HANDOFF)/pbc.spef flow/mode_sdc.tcl $(COMMON)
 $(HANDOFF)/pbc_%.lib: $(HANDOFF)/pbc_func.sdc flow/timing_model.tcl flow/setup.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 	test -f $@ -a $@ -nt $(HANDOFF)/pbc_func.sdc
+
+# HAND-OFF CHECKS
+check-handoff: check-model check-handoff-sdc check-abstract
+
+# Each corner's model against the routed block's own timing at that corner.
+check-model: $(HANDOFF_CORNERS:%=$(LOGS)/check_model_%.log)
+
+# The block's own figures are kept for the bad case and for reading.
+.SECONDARY: $(HANDOFF_CORNERS:%=$(REPORTS)/block_timing_%.txt)
+
+$(REPORTS)/block_timing_%.txt: $(HANDOFF)/pbc_func.sdc flow/block_timing.tcl flow/setup.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/block_timing.tcl 2>&1 | tee $(LOGS)/block_timing_$*.log
+	test -f $@ -a $@ -nt $(HANDOFF)/pbc_func.sdc
+
+$(LOGS)/check_model_%.log: $(HANDOFF)/pbc_%.lib $(REPORTS)/block_timing_%.txt flow/compare_model.py
+	$(PYTHON) flow/compare_model.py --lib $(HANDOFF)/pbc_$*.lib --block $(REPORTS)/block_timing_$*.txt \
+	    --corner $* > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+
+# Each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist
+# and SPEF.
+check-handoff-sdc: $(HANDOFF_SDC)
+	for mode in $(HANDOFF_MODES); do \
+	  VIEW_MODE=$$mode sta -no_init -exit flow/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_$$mode.log || exit 1; \
+	done
+
+check-abstract: $(HANDOFF)/pbc.spef flow/check_abstract.tcl
+	$(OPENROAD) flow/check_abstract.tcl 2>&1 | tee $(LOGS)/check_abstract.log
+	grep -q "^PASS" $(LOGS)/check_abstract.log
+
+check-handoff-bad: check-model-bad check-handoff-sdc-bad check-abstract-bad
+
+# The comparison must fail on a copy of the slow model whose setup arcs of
+# sb_preempt are 30 ps early.
+check-model-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
+	awk '/pin\("sb_preempt"\)/ { inside = 1 } inside && /timing_type : setup_rising/ { shift = 1 } \
+	    inside && /^    }/ { inside = 0; shift = 0 } \
+	    shift && match($$0, /values\("-?[0-9.]+"\)/) { value = substr($$0, RSTART + 8, RLENGTH - 10); \
+	    sub(/values\("-?[0-9.]+"\)/, sprintf("values(\"%.5f\")", value - 30)) } { print }' \
+	    $(HANDOFF)/pbc_slow.lib > $(REPORTS)/pbc_slow_shifted.lib
+	! cmp -s $(HANDOFF)/pbc_slow.lib $(REPORTS)/pbc_slow_shifted.lib
+	! $(PYTHON) flow/compare_model.py --lib $(REPORTS)/pbc_slow_shifted.lib --block $(REPORTS)/block_timing_slow.txt \
+	    --corner slow > $(LOGS)/check_model_bad.log
+	grep "^FAIL" $(LOGS)/check_model_bad.log
+
+# The SDC check must fail on the bad case, which sources a project file
+# through the environment and names a port and a pin that do not exist.
+check-handoff-sdc-bad: $(HANDOFF)/pbc.spef
+	! VIEW_MODE=func VIEW_SDC=tests/cases/bad_handoff.sdc sta -no_init -exit flow/check_sdc.tcl \
+	    > $(LOGS)/check_sdc_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/check_sdc_bad.log
+
+# The abstract check must fail on the bad case, where a tiler pin sits on the
+# east edge, a supply shape lies off its bumps and M9 is not covered.
+check-abstract-bad: flow/check_abstract.tcl
+	! CHECK_LEF=tests/cases/bad_abstract.lef $(OPENROAD) flow/check_abstract.tcl \
+	    > $(LOGS)/check_abstract_bad.log 2>&1
+	grep "^FAIL" $(LOGS)/check_abstract_bad.log
 
 # CHECKS
 early: $(BUILD)/place.odb
