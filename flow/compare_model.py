@@ -5,18 +5,15 @@ import sys
 from collections import defaultdict
 
 # TOLERANCE
-# The model and the block's own figures come from the same extracted SPEF and
-# the same kit tables at one corner, without derates. Setup, hold and
-# insertion delay are scalars in the model and must agree to within the
-# 0.01 fs that the model rounds to, plus the straight line between two load
-# points of an output table, which is well under 0.5 ps here; 1 ps covers
-# both. An output arc in addition lumps the port's net into its driver's
-# load, so it misses the wire's own delay from the driver to the pin; that
-# delay, as the block's timing gives it for each output, is added to the
-# output's tolerance. The faults that a model can carry are tens of
-# picoseconds or more: a driving cell counted into every arc (about 25 ps),
-# ideal clocks (the whole insertion delay), or the slow clock-to-output in a
-# fast view.
+# The model and the block's own figures come from the same SPEF and kit
+# tables at one corner, both without derates. Setup, hold and insertion delay
+# are scalars in the model, and an output table is read on a straight line
+# between load points; 1 ps covers the rounding and that line. An output arc
+# also lumps the port's net into its driver's load and so misses the wire
+# delay from the driver to the pin, which is added to that output's
+# tolerance. A faulty model is off by tens of picoseconds or more: a driving
+# cell counted into every arc (about 25 ps), ideal clocks (the whole insertion
+# delay) or the slow clock-to-output in a fast view.
 TOLERANCE_PS = 1.0
 
 JUDGED = ("setup", "hold", "output_max", "latency_min", "latency_max")

@@ -9,9 +9,11 @@ read_db [file join $build_dir results asap7 pbc base 6_final.odb]
 # The port budgets count from the register nearest the mean clock arrival,
 # which the SDC picks when it is read, so the extracted parasitics come
 # first, as sign-off reads them. With all three corners loaded the register
-# is the one nearest the mean at every corner. Read without a corner, the
-# one SPEF annotates them all.
-read_spef [file join $handoff_dir pbc.spef]
+# is the one nearest the mean at every corner. Each corner reads the SPEF by
+# name: read once without a corner, it gave another reference register.
+foreach corner $flow_corners {
+    read_spef -corner $corner [file join $handoff_dir pbc.spef]
+}
 source [file join $platform_dir setRC.tcl]
 
 # MODE CONSTRAINTS
