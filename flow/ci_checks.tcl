@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(CHECK_MODE)
-read_db [file join $build_dir place.odb]
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    read_db [file join $build_dir place.odb]
+}
 source [file join $platform_dir setRC.tcl]
 set block [ord::get_db_block]
 set failures 0

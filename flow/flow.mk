@@ -24,7 +24,7 @@ RTL := $(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
+.PHONY: synth floorplan place global-place early check-floorplan ir-floorplan bumps check-floorplan-bad ci-checks-bad picture \
     cts grt route eco eco-shift swap finish handoff check-gds-bad picture-route
 
 # SYNTHESIS
@@ -57,6 +57,13 @@ place: $(BUILD)/place.odb
 
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(COMMON)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	test -f $@ -a $@ -nt $(BUILD)/floorplan.odb
+
+# CI stops the same script after global placement, with the cells legalized.
+global-place: $(BUILD)/global_place.odb
+
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON)
+	PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log
 	test -f $@ -a $@ -nt $(BUILD)/floorplan.odb
 
 # CLOCK TREE
@@ -151,23 +158,26 @@ $(HANDOFF)/pbc_fast.lib: $(FINAL) flow/views.tcl flow/timing_model.tcl $(COMMON)
 	ls -l $(HANDOFF)
 
 # CHECKS
-early: $(BUILD)/place.odb
-	signoff run signoff/pbc.toml -j 8 --early $(BUILD)/place.odb --out $(BUILD)/early
+# PLACED names the database under check (CI gives the globally placed one).
+PLACED ?= $(BUILD)/place.odb
 
-check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+early: $(PLACED)
+	signoff run signoff/pbc.toml -j 8 --early $(PLACED) --out $(BUILD)/early
+
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	grep -q "^FLOORPLAN CHECK PASS" $(LOGS)/check_floorplan.log
 
 # The check must fail on the placed database with the settings of the bad case.
-check-floorplan-bad: $(BUILD)/place.odb
-	! CHECK_SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) flow/check_floorplan.tcl \
+check-floorplan-bad: $(PLACED)
+	! CHECK_DB=$(PLACED) CHECK_SETTINGS=tests/cases/bad_floorplan_settings.tcl $(OPENROAD) flow/check_floorplan.tcl \
 	    > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 
 # The constraint checks must fail on an SDC that names a missing port and
 # leaves every output and most inputs without a delay.
-ci-checks-bad: $(BUILD)/place.odb
-	! CHECK_MODE=func CHECK_SDC=tests/cases/bad_constraints.sdc $(OPENROAD) flow/ci_checks.tcl \
+ci-checks-bad: $(PLACED)
+	! CHECK_DB=$(PLACED) CHECK_MODE=func CHECK_SDC=tests/cases/bad_constraints.sdc $(OPENROAD) flow/ci_checks.tcl \
 	    > $(LOGS)/ci_checks_bad.log 2>&1
 	grep "^FAIL" $(LOGS)/ci_checks_bad.log
 

@@ -82,6 +82,18 @@ foreach inst $ingress_cells {
     $inst setPlacementStatus PLACED
 }
 
+# CI STOP
+# CI takes the flow through global placement alone. The cells are legalized
+# so that the macro check and the tap rule find them on rows, and the
+# database gets a name of its own, so that no later stage reads it.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    save_stage global_place
+    exit
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
