@@ -55,13 +55,19 @@ include checks/physical.mk
 ci:
 	bash .ci/run
 
-# Each CI step runs even when an earlier one fails; the summary line counts them.
+# The two CI steps share no file, so the test step runs beside the flow step,
+# which sets the time. Its log is printed when the flow step ends. Both steps
+# always run, and the summary line counts them.
 ci-steps:
-	@passed=0; failed=0; \
-	for step in test flow-ci; do \
-	  echo "=== CI step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== CI step $$step FAILED"; fi; \
-	done; \
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_job=$$!; \
+	passed=0; failed=0; \
+	echo "=== CI step flow-ci"; \
+	if $(MAKE) --no-print-directory flow-ci; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== CI step flow-ci FAILED"; fi; \
+	echo "=== CI step test"; \
+	wait $$test_job; test_status=$$?; \
+	cat build/ci_test.log; \
+	if [ $$test_status -eq 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== CI step test FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
