@@ -55,12 +55,13 @@ include checks/physical.mk
 ci:
 	bash .ci/run
 
-# The two CI steps share no file, so the test step runs beside the flow step,
-# which sets the time. Its log is printed when the flow step ends. Both steps
-# always run, and the summary line counts them.
+# The two CI steps share no file, so the test step runs beside the flow step.
+# The flow step sets the time, so the test step runs at a lower priority, and
+# its log is printed when the flow step ends. Both steps always run, and the
+# summary line counts them.
 ci-steps:
 	@mkdir -p build; \
-	$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_job=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_job=$$!; \
 	passed=0; failed=0; \
 	echo "=== CI step flow-ci"; \
 	if $(MAKE) --no-print-directory flow-ci; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== CI step flow-ci FAILED"; fi; \
