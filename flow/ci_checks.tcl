@@ -35,7 +35,9 @@ foreach line [split $warnings "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-set setup_report [file join $build_dir reports check_setup_$mode.txt]
+# The report is named after the SDC, because CI checks the bad SDC in func
+# beside the mode's own, and a shared report would mix the two.
+set setup_report [file join $build_dir reports check_setup_[file rootname [file tail $sdc_file]].txt]
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 set handle [open $setup_report]
 set lines [split [string trim [read $handle]] "\n"]
