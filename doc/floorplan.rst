@@ -407,10 +407,20 @@ flow's settings to these targets:
 ``check-floorplan-bad`` runs the same check with the settings of
 ``tests/cases/bad_floorplan_settings.tcl`` and passes only if the check fails.
 
-``flow/ci_flow.sh`` runs synthesis and the flow through placement, then in
-each mode a check that the SDC reads without a warning, that ``check_setup``
-finds no unconstrained endpoint, unclocked register or loop, that every macro
-is legal and fixed in the core and that every supply pin is connected. Then
-come sign-off's early run on the placed database and the floorplan check,
-each with its bad case. From a fresh clone it took 15 to 18 minutes on 8
-threads, about 7 of them in placement and 2.5 in the early run.
+``flow/ci_flow.sh`` runs synthesis and the flow through global placement
+(``make -f flow/flow.mk global-place``). With ``PLACE_STOP=global`` the
+placement script legalizes the cells straight after global placement and
+saves ``global_place.odb``, without repair or reports. ``make place`` never
+sets it, so the main flow is unchanged. Seven checks then read that database
+side by side, each into its own log:
+
+- in each mode, a check that the SDC reads without a warning, that
+  ``check_setup`` finds no unconstrained endpoint, unclocked register or
+  loop, that every macro is legal and fixed in the core and that every
+  supply pin is connected;
+- the same check on ``tests/cases/bad_constraints.sdc``, which must fail;
+- sign-off's early run;
+- the floorplan check and its bad case.
+
+Most of the CI time goes to global placement, in its first timing-driven
+pass, where the resizer buffers the long wires.

@@ -83,9 +83,10 @@ foreach inst $ingress_cells {
 }
 
 # CI STOP
-# CI takes the flow through global placement alone. The cells are legalized
-# so that the macro check and the tap rule find them on rows, and the
-# database gets a name of its own, so that no later stage reads it.
+# CI takes the flow through global placement alone. The cells are legalized,
+# since the CI checks run check_placement and the early run judges taps by
+# the rows. The database gets a name of its own, so that no later stage
+# reads it.
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     detailed_placement
     check_placement -verbose
