@@ -422,5 +422,5 @@ side by side, each into its own log:
 - sign-off's early run;
 - the floorplan check and its bad case.
 
-Most of the CI time goes to global placement, in its first timing-driven
-pass, where the resizer buffers the long wires.
+Most of the CI time goes to global placement, and most of that to the
+resizer's repair in its first timing-driven pass, which runs on one thread.
