@@ -82,6 +82,19 @@ foreach inst $ingress_cells {
     $inst setPlacementStatus PLACED
 }
 
+# CI STOP
+# CI takes the flow through global placement alone. The cells are legalized,
+# since the CI checks run check_placement and the early run judges taps by
+# the rows. The database gets a name of its own, so that no later stage
+# reads it.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    save_stage global_place
+    exit
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
