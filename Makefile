@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: test bench mutants model model-bad synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad \
+.PHONY: test bench mutants model model-bad synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad check-handoff check-handoff-bad bump-map-bad power-views \
     signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
@@ -25,7 +25,8 @@ model-bad:
 
 # FLOW
 
-synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad:
+synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad \
+    check-handoff check-handoff-bad bump-map-bad power-views:
 	$(FLOW) $@
 
 # SIGN-OFF
@@ -45,9 +46,9 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
 
-own-checks: check-physical checks-sim check-workload-seeds check-workload-stream
+own-checks: check-physical checks-sim check-workload-seeds check-workload-stream check-handoff
 
-own-checks-bad: check-cuts-bad check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad \
+own-checks-bad: check-cuts-bad check-handoff-bad bump-map-bad check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad \
     check-workload-seeds-bad check-workload-stream-bad
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json

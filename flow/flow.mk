@@ -170,8 +170,11 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: check-handoff check-model check-handoff-sdc check-abstract check-handoff-bad \
     check-model-bad check-handoff-sdc-bad check-abstract-bad
 
-handoff: $(HANDOFF_SDC) $(HANDOFF_LIB)
+handoff: $(HANDOFF_SDC) $(HANDOFF_LIB) power-views
 	ls -l $(HANDOFF)
+
+# The bump map and the IR drop at 1.25 times the peak workload's power.
+include flow/power_views.mk
 
 $(HANDOFF)/pbc.spef: $(FINAL) flow/views.tcl flow/bumps.txt $(COMMON)
 	mkdir -p $(HANDOFF) $(LOGS)
