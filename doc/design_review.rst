@@ -321,6 +321,33 @@ today.
        3,132 cycles beside the L2 latency.
      - ``preempt`` (prints ``resume_checkpoint_cycles`` and fails above
        4,000); passes
+   * - W3
+     - The pipeline model still had a four-line write-out buffer, granted
+       the oldest landing entry and had no parked state, so it no longer
+       carried the pipeline's tables.
+     - moderate
+     - Fixed in the model: ``bank_pipeline`` now follows ``tile_bank`` at
+       its smallest colliding size, two write-out entries, with the parked
+       line, the longest backlog served first and only the stalls and
+       bypasses that the specification states. The check found no state
+       that breaks the pipeline's invariants, so the specification needed
+       no change from it.
+     - ``make model`` (4,874,730 states in 153 s, passes) and
+       ``make model-bad`` (fails on an overwritten tail entry)
+   * - W4
+     - Figures and rules from before the change were left in the plan, the
+       sequencer note and the unit interfaces: four write-out entries, a
+       free link register as the rule for starting a read, banks served
+       round-robin, no ``line_backlog``, a drain of about 50 cycles and
+       fewer than 2,400 writes before the first wait.
+     - minor
+     - Fixed in the documents: 14 write-out lines, the longest backlog
+       first, ``line_backlog`` in the unit interfaces, writes before the
+       first wait at most 2,456 (within the 12-bit counter), a drain of
+       about 200 cycles and a checkpoint of about 3,070 cycles. These
+       figures were worked out from the pipeline's tables, not measured
+       again; the measured checkpoint is row W2's.
+     - document change; ``preempt`` measures the checkpoint (row W2)
    * - W5
      - Row DR-24 claimed 2.0 tile updates a cycle without the stream known to
        fall short: the coverage build's workload at seed 19, drawn before the
