@@ -464,7 +464,11 @@ if {$round_needed} {
     set_thread_count $route_threads
     set routed 0
     for {set attempt 0} {$attempt < $eco_route_attempts && !$routed} {incr attempt} {
-        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]} {
+        # The incremental route gets a third of the iterations: on run route
+        # a partial reroute that had not converged by then stayed at 318
+        # markers to the end, and the full reroute below is the way out.
+        set incremental_iterations [expr {max(8, $route_end_iteration / 3)}]
+        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $incremental_iterations -verbose 1} message]} {
             set cells [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $message]
             if {[llength $cells] == 0} {
                 error $message
