@@ -36,9 +36,9 @@ set block [ord::get_db_block]
 set swap_port_target 42.0                   ;# ps past the mean, at the slow and the fast corner
 set swap_spread_target 50.0                 ;# ps over one interface's registers, at the slow corner
 set swap_clock_depth 5                      ;# clock cells above a register that may be swapped
-set swap_hold_margin 3.5                    ;# ps, sign-off's extraction reads about 1.3 ps less
+set swap_hold_margin 4.0                    ;# ps: sign-off needs 2, and its extraction reads up to 1.3 ps less
 set swap_setup_guard 40.0                   ;# ps of setup slack each pin of a swapped register must keep
-set swap_setup_margin 5.0                   ;# ps, functional setup that each path keeps
+set swap_setup_margin 7.0                   ;# ps: sign-off needs 5, and its extraction reads up to 1.3 ps less
 set swap_cell_setup_guard 20.0              ;# ps of setup slack a data cell slowed for hold must keep
 
 proc threshold_variant {master direction} {
