@@ -77,7 +77,17 @@ foreach port {test_mode scan_en mbist_mode} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# CI (PLACE_STOP=global, below) places without the timing-driven passes and
+# their resizer runs, which take most of its time. What CI checks on this
+# database (the constraints of each mode with ideal clocks, the taps, the
+# floorplan and the scan chains) does not depend on where the timing-driven
+# passes move the cells; only the whole sign-off run judges slack.
+set ci_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
+if {$ci_stop} {
+    global_placement -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 foreach inst $ingress_cells {
     $inst setPlacementStatus PLACED
 }
@@ -87,7 +97,7 @@ foreach inst $ingress_cells {
 # since the CI checks run check_placement and the early run judges taps by
 # the rows. The database gets a name of its own, so that no later stage
 # reads it.
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+if {$ci_stop} {
     detailed_placement
     check_placement -verbose
     global_connect
