@@ -479,5 +479,13 @@ side by side, each into its own log:
 - sign-off's early run;
 - the floorplan check and its bad case.
 
-Most of the CI time goes to global placement, and most of that to the
-resizer's repair in its first timing-driven pass, which runs on one thread.
+Most of the CI time went to global placement, and most of that to the
+resizer's repair in its timing-driven passes, which runs on one thread: a
+clean clone took 20 minutes, 17 of them in the flow step. With
+``PLACE_STOP=global`` the placement script therefore places without the
+timing-driven passes. The checks above read the constraints with ideal
+clocks, the taps, the macros, the supplies, the pins and the chains, none of
+which depends on where those passes move the cells; slack is judged only by
+the whole sign-off run. A clean clone then took 6.5 minutes (387 s, the flow
+step 3 of them) with the clock tree stage of the main flow running beside
+it.

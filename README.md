@@ -101,7 +101,7 @@ and, for `make model`, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks), 20.5 minutes on a clean clone on 8 cores of a loaded machine |
+| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks), 6.5 minutes on a clean clone of commit 5e9149e, beside a clock tree run |
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
