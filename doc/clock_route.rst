@@ -175,19 +175,32 @@ neighbours on a chain often hang on leaves far apart in latency. In run
 inserted 12,540 hold buffers, most of them on the shift paths (``SI``).
 
 Once the trees are built (``flow/scan_order.tcl``), each chain is followed
-from ``scan_out`` back to ``scan_in`` and stitched again from the same flops:
+from ``scan_out`` back to ``scan_in`` and stitched again from the same flops,
+leaf by leaf in a walk of the clock tree:
 
-- the flops are taken in windows of 20 um along the chain's south-to-north
-  course, and within a window in steps of 3 ps of clock latency from the
-  latest to the earliest, so that a shift path runs from a later clock to an
-  earlier one, and within a step each next flop is the nearest one left;
+- each flop's clock is followed from its clock pin up through every buffer
+  and clock gate to the root; the cell that drives the pin is its leaf, and a
+  node's latency is the mean of the chain's flops below it;
+- the chain visits its leaves depth first, and at each node takes the
+  branches from the latest to the earliest, so that a step between leaves
+  mostly runs from a later clock to an earlier one, and two neighbours share
+  their clock path down to the node where their branches part; within a leaf
+  each next flop is the nearest one left;
 - the first and last flops are those within 15 um of the old ends whose
   clocks lie nearest the mean of the port registers, because ``scan_in`` and
   ``scan_out`` are ``core_clk`` ports in func;
 - buffers that placement put between the old neighbours, left without a load,
   are removed.
 
-.. list-table:: Scan order at the clock tree stage (runs ``dr24-signoff`` and ``dr24-closure``)
+Timing derates each clock path by 0.95 early and 1.05 late, and the clock
+reconvergence credit gives back only the part that launch and capture share.
+Two flops whose paths part near the root lose about 5% of the 250 ps that is
+not common, some 12 ps at FF. Ordering by latency alone (the method of run
+``dr24-closure``, still there as ``SCAN_ORDER_METHOD=latency``) put neighbours
+with equal latency on branches that part near the root; the tree order puts
+them on one leaf, or on two leaves of one parent.
+
+.. list-table:: Scan order at the clock tree stage (runs ``dr24-signoff``, ``dr24-closure`` and ``dr24-final``)
    :header-rows: 1
 
    * - order
@@ -210,22 +223,31 @@ from ``scan_out`` back to ``scan_in`` and stitched again from the same flops:
      - 81.9
      - 5,919
      - 7,985
+   * - clock tree, leaf by leaf
+     - 648 over 3 ps
+     - 152.7
+     - 2,273
+     - 4,081
 
-The steps that remain are the jumps from one window to the next. Of the hold
-buffers left, about 3,800 groups still end at ``SI`` pins, on shift paths
-whose latencies differ by less than 3 ps. Their misses come from the timing
-derate (0.95 early, 1.05 late on cells and nets): two flops whose clock paths
-part near the root lose about 5% of the 250 ps that is not common, some
-12 ps at FF, to the clock reconvergence credit. Latency order alone does not
-bring neighbours onto the same branch. The next step is to stitch each chain
-in the tree's own order, leaf by leaf, so that neighbours share their clock
-path down to the leaf or its parent. That was not tried.
+In run ``dr24-final`` the chains step between leaves 5,256 times (25,120 as
+placement stitched them), and on those steps the two flops' paths differ in
+6,860 tree levels in all (59,434 before), about one level a step. Of the
+27,031 shift paths, 244 have a cell between the two flops after the stage's
+hold repair, 322 cells in all (``SI`` traced back through buffers to the
+launching flop, on ``cts.odb``). The other 3,750 or so hold buffers are on
+functional paths: tiler inputs into the ingress skid registers (the worst,
+-79 ps before repair) and register outputs into the macros' write data,
+since the macros are clocked 20 ps ahead of their registers. The price is
+the shift wiring, 2.5 times placement's.
 
-The gated and ungated branches are not balanced either: at the slow corner
-the registers of ``core_clk`` span 357 to 473 ps (mean 427 ps), because an
-ungated register misses the clock gate's delay. Balancing would put a delay
-cell ahead of every ungated leaf, about 60 ps at the slow corner, and was
-not tried.
+The gated and ungated branches are not balanced: at the slow corner the
+registers of ``core_clk`` span 357 to 473 ps (mean 427 ps), because an
+ungated register misses the clock gate's delay. The shift paths show why
+balancing would not pay now: 1,162 run between two ungated flops, 25,823
+between two gated ones, and only 30 cross between the two kinds, 11 of them
+with a hold cell (run ``dr24-final``). Balancing would put a delay cell of
+about 60 ps at the slow corner ahead of each of the ungated leaves, in the
+clock's power, for 30 shift paths; it was not done.
 
 Timing repair
 -------------
