@@ -342,12 +342,54 @@ Timing is repaired again with the global-route parasitics. The technology LEF
 of the kit has no antenna rules and no diode cell, so ``check_antennas``
 finds nothing; a violation would stop the stage.
 
-Detailed routing, and the full reroute of each ECO round, run on 12 threads
+Detailed routing, and the reroute of each ECO round, run on 12 threads
 (the other stages on 8) for at most 64 iterations; a route runs alone on the
-machine, since it needs about 45 GB, and its result depends on the pinned
+machine, since it needs about 47 GB, and its result depends on the pinned
 thread count. Router markers,
 antenna violations or open nets stop ``drt.tcl`` with the database saved as
 ``route_failed.odb``.
+
+Router memory
+~~~~~~~~~~~~~
+
+The router's own lines (``DRT-0267`` and the progress lines of each
+iteration) and ``/usr/bin/time -v`` around each routing session give where
+the memory goes (run ``dr24-final``, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - memory (GB)
+   * - pin access (6.5 min)
+     - 3.0
+   * - track assignment, data preparation
+     - 5.0
+   * - first iteration at 10%, 20%, 30%, 50%, 80% of the die
+     - 17.2, 29.3, 35.0, 38.0, 43.1
+   * - second iteration
+     - up to 47.1
+   * - session peak (``/usr/bin/time``)
+     - 48.8
+
+The growth comes in the first iteration, as the router's workers cover the
+die, and earlier runs saw it with 8 threads as with 12 (46 GB in run
+``dr24-ingress``), so the thread count does not set it. The power grid adds
+to every worker: its M1 and M2 rails are joined by 3,263 V1 arrays with
+3,982,803 cuts in all, which run the length of each rail. A diagnostic copy
+of the global-route database without those arrays (never a layout to keep)
+reached 1.9 GB in pin access and 11.5 and 19.1 GB at 10% and 20% of the
+first iteration, against 17.2 and 29.3 GB, about a third less. An ECO route
+builds its workers over the whole die as well: the functional round's
+incremental route of 305 nets reached 25.0 GB at 10% and 46.3 GB at 30%.
+
+The machine has 47 GiB and no swap of its own. In run ``dr24-final`` a
+watchdog that enables a 32 GB swap file only when available memory falls
+under 1.5 GB switched it on at 12:25 during detailed routing; routing then
+used up to 0.4 GB of swap and the functional ECO round up to 4.5 GB. The
+route does not yet fit in 40 GB. The next step is the grid: fewer V1 cuts
+between the M1 and M2 rails (the IR check at 1.25 times peak then has to be
+run again), which saves about a third of the first iteration's memory.
 
 ECO
 ---
@@ -372,15 +414,27 @@ saved unchanged as ``eco.odb``. Otherwise a round runs:
   (which gave 470 buffers for 40 misses);
 - every cell that kept its master is locked while the placement is
   legalized, and each new cell keeps a free site on both sides;
-- the new and changed nets are routed globally, then every signal net loses
-  its wires and the design is routed again in detail on the guides.
+- the new and changed nets are routed globally; the nets whose pins
+  changed, and every net of a new, moved or resized cell, lose their wires,
+  and the router routes them in detail against the wires of every other net,
+  which stay as they were.
 
-Rerouting only the touched nets, and the nets of their neighbours, did not
-work on run ``route``: the router stopped three times on scan pins without an
-access point (DRT-1231), each fixed by removing that net's wires, and then
-stayed at 318 markers for 64 iterations against the old wires (shorts and
-end-of-line spacing where rerouted scan enable nets crossed them). A full
-detailed route on the guides takes about as long as the first one.
+A pin that the router finds without an access point (DRT-1231) stops it. The
+round then removes the wires of every net of that cell and routes again, up
+to ``eco_route_attempts`` (4) times. The incremental route gets a third of
+the iterations (21). If markers remain, every signal net loses its wires and
+the design is routed again in detail on the guides, as every round did
+before run ``dr24-final``.
+
+On run ``route`` a partial reroute had stopped three times on scan pins
+without an access point and then stayed at 318 markers for 64 iterations
+against the old wires. In run ``dr24-final`` the functional round changed
+148 cells and routed 305 nets again: 908 markers after the first iteration,
+none after the sixth, in 26 minutes of routing against about 50 for a full reroute,
+and the setup drift that a full reroute brought to every path stays away
+from the paths that were not touched. The router still builds its workers
+over the whole die in its first iteration, so an incremental route needs as
+much memory as a full one (below).
 
 The stage runs twice. The first round (``make eco``) times the functional
 mode as the earlier stages do. The second (``make eco-shift``) starts from
