@@ -534,13 +534,13 @@ serves all three sessions of the stage:
   interface's earliest register at SS. The own port-register check allows
   60 ps there, and it reads the derated late arrival, which spreads about
   a tenth wider than the mean-based arrival of the stage.
-- The functional session first mends setup below 5 ps, with ``scan_en``
+- The functional session first mends setup below 7 ps, with ``scan_en``
   free as in the flow's timing: each such path gets every cell between its
   registers one flavour faster, round by round, and the registers keep
   theirs, since a faster launch costs hold on every path that leaves them.
   The reroute of each ECO round moves setup by a few picoseconds, and a
   swap is the one setup repair that keeps every wire.
-- Then, with ``scan_en`` at 0, it mends hold below 2 ps.
+- Then, with ``scan_en`` at 0, it mends hold below 4 ps.
   The scan inputs' hold checks stay timed, and on such a path (one
   register's output straight into the next one's scan input) the only cell
   that can change is the launching register. Each failing path therefore
@@ -567,6 +567,64 @@ functional session swapped 50 cells faster for setup (worst -0.57 ps before,
 OpenSTA freed the paths of ``find_timing_paths`` at the next slack query
 and stopped on an assertion when they were read afterwards, so the stage
 takes the start pins out before any other query.
+
+What each session is for, and what it changed in run ``dr24-final``:
+
+- Late and early port registers arise at the clock tree stage, and that
+  stage now delays the early ones and hangs the registers of each interface
+  on leaves near their mean; the clock session is kept as a check with a
+  repair. In run ``dr24-final`` it found every port register within -27.0
+  to +22.4 ps of the mean at SS and -16.8 to +24.1 ps at FF, the AXI4
+  interface spread over 49.3 ps and the tiler's over 37.9 ps, and changed
+  no cell.
+- Setup drift after a reroute arises in the ECO rounds. With the
+  incremental route the untouched nets keep their wires, so only the
+  changed nets drift. The functional session is still needed for what the
+  round itself causes: in run ``dr24-final`` the round's slew repair put a
+  buffer on the fan-out of ``u_builder/pop_beat[1]``, whose routed wire
+  left the AXI4 write data at -59.6 ps, and the session took 179 cells to
+  faster thresholds (worst path +6.7 ps after).
+- Hold after the last reroute: 5 registers and 1 data cell slower in func,
+  2 data cells in shift; one shift path from ``vtx_data[48]`` stays at
+  +3.0 ps at FF (flow extraction), with no cell left to swap, since its
+  nets are held for functional setup.
+- Chain ends: the clock tree stage now takes each chain's first and last
+  flops among those nearest the port registers' mean, so no chain ends on
+  an early leaf; the session found none.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Sign-off must read at least +2 ps of hold and +5 ps of setup in every mode
+and corner, and its extraction reads up to about 1.3 ps less slack than the
+flow's. Each stage repairs to a margin above what the next steps take away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - hold margin
+     - why
+   * - clock tree, global route
+     - 5 ps
+     - 5 ps
+     - the routed wires come out longer than the estimates
+   * - ECO, functional round
+     - 5 ps (sizing only)
+     - 4 ps
+     - the incremental reroute moves only the touched nets; 2 ps for
+       sign-off, 1.3 ps for its extraction, the rest for those nets
+   * - ECO, shift round
+     - functional setup guarded (nets under 50 ps held)
+     - 4 ps; 5 ps on paths between the two trees; the AXI4 read data's
+       minimum input delay lowered by 4 ps
+     - the trees move apart after a reroute (run ``shift-hold``)
+   * - swap stage
+     - 7 ps
+     - 4 ps
+     - no reroute follows; 5 ps and 2 ps for sign-off, plus 1.3 ps for its
+       extraction
 
 Fill and GDS
 ------------
