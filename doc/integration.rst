@@ -297,7 +297,7 @@ Insertion delay
 
 The chip balances its own registers on the block's port paths to the
 block's registers, so it needs the delay from each clock pin to the
-block's clock sinks. We measured it with OpenSTA on the final database, one
+block's clock sinks. It is measured with OpenSTA on the final database, one
 corner a session, with the hand-off SPEF, propagated clocks, the hand-off SDC
 for the functional clocks and the shift constraints for ``scan_clk``. The
 clock pins get no driving cell, so each delay counts from an ideal edge at
@@ -459,39 +459,55 @@ folder is the functional mode as sign-off reads it.
 Timing model
 ~~~~~~~~~~~~
 
-``pbc_slow.lib`` (SS, 0.63 V, 100 C) and ``pbc_fast.lib`` (FF, 0.77 V, 0 C)
+``pbc_slow.lib`` (SS), ``pbc_typical.lib`` (TT) and ``pbc_fast.lib`` (FF)
 are written from the final database with its extracted parasitics and the
-hand-off SDC, one corner a session. Their arcs count from the clock pins,
-so they carry the insertion delay of the table above. The macros have a
-typical view only, which stands in at both corners with a 10% derate.
+hand-off SDC without driving cells, one corner a session. Their arcs count
+from the clock pins, so they carry the insertion delay of the table above.
+The macros have a typical view only, which stands in at every corner.
 
-We have not yet compared the models with the block's own timing. The
-comparison of both views with the flat timing of the same final database
-will fill the table below, on the hand-off views of run ``dr24-signoff``,
-and will be repeated on each new layout run. Until then the models'
-accuracy is unknown.
+``make -f flow/flow.mk check-model`` holds each model to the routed block's
+own timing at the same corner (``flow/block_timing.tcl``: the SPEF, ideal
+port edges, no derates): the setup and hold of every input, the late clock
+to output of every output (within 1 ps plus the output's own wire, which the
+model lumps into its driver's load) and the clock pins' insertion delay.
+``check-model-bad`` shows it failing on a slow model with the setup of
+``sb_preempt`` moved 30 ps. On run ``dr24-final``:
 
-.. list-table:: Model against flat timing, worst difference (ps), not yet measured
+.. list-table:: Model against the block, largest difference (ps, model minus block; run ``dr24-final``)
    :header-rows: 1
 
    * - corner
      - input setup
      - input hold
-     - clock to output, max
-     - clock to output, min
-     - run
+     - clock to output, late
+     - clock to output, early (not judged)
+     - insertion delay
    * - SS
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - comparison on run ``dr24-signoff``
+     - 0.00
+     - 0.00
+     - -5.89 (``scan_out``, within its wire)
+     - +15.3 to +28.9 (``m_axi_wdata`` largest)
+     - 0.00
+   * - TT
+     - 0.00
+     - 0.00
+     - -6.74 (``scan_out``)
+     - +8.0 to +19.5
+     - 0.00
    * - FF
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - comparison on run ``dr24-signoff``
+     - 0.00
+     - 0.00
+     - -7.52 (``scan_out``)
+     - +3.5 to +14.9
+     - 0.00
+
+The early clock to output is the one figure that the models do not carry:
+each output arc has one delay, the late one, so the model gives an output
+up to 28.9 ps at SS (14.9 ps at FF) later than the block's earliest change.
+A hold check at the top against these models is optimistic by that much. A
+top should time hold into its own registers from ``pbc``'s outputs with the
+block's netlist and SPEF, or allow 29 ps at SS and 15 ps at FF. This is
+open (below).
 
 Resets
 ------
