@@ -118,7 +118,18 @@ minutes with placement beside it.
 Sign-off
 --------
 
-To be entered from ``build/signoff/full``.
+``make signoff-run`` started on this database at 14:43 UTC. Its log showed
+every check up to ``drc`` passing (``lock``, ``size``, ``design``,
+``structure``, ``bench``, ``equiv``, ``coverage``, ``placement``,
+``crossings``, ``lvs``, ``grid``, ``gatesim`` with 24 of 24 runs, ``rtl``,
+``mutants``, ``parasitics``, ``electrical``, ``corners``, ``slack`` with 63
+of 63 items, ``power``), and ``drc`` failing for one reason only: the
+pending row of rule V1.S.2 had nothing under it (no V1.S.2 marker in the
+122 of 608 windows run, no rule of the project's own failing), so the row
+was removed. The machine was shut down before the run ended; the remaining
+checks, the verdict and the record row were never read, and the build
+folder was lost with it. The next run from an empty build folder is
+``dr24-rails``.
 
 Not done
 --------
@@ -130,3 +141,6 @@ Not done
   enough faster cells are left.
 - The gated and ungated branches of ``core_clk`` are not balanced
   (``doc/clock_route.rst``, Scan chain order).
+- The sign-off run did not end (above), so this run has no sign-off
+  verdict, and the hand-off views, the IR view at 1.25 times and the DRC
+  seeds were not made on it.
