@@ -16,7 +16,11 @@ add_pdn_stripe -grid core_grid -layer M6 -width $m6_width -spacing $m6_spacing -
 add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core_grid -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 1.0
 add_pdn_stripe -grid core_grid -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset 1.0
-add_pdn_connect -grid core_grid -layers {M1 M2}
+# The M1 and M2 rails overlap along their whole length, where the default via
+# array puts a V1 cut at the cut pitch, about four million on the die. The
+# detailed router holds every one of them in memory; one cut every 0.54 um
+# keeps the two rails in parallel between the M5 straps (5.4 um apart).
+add_pdn_connect -grid core_grid -layers {M1 M2} -cut_pitch $cut_pitch_m1_m2
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 

@@ -49,6 +49,7 @@ set m7_pitch 10.8
 set top_width 1.4                           ;# M8 and M9, interleaved VDD and VSS
 set top_spacing 1.0
 set top_pitch 4.8
+set cut_pitch_m1_m2 0.54                     ;# V1 along the rails: one cut every 0.54 um
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
