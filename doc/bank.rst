@@ -85,7 +85,7 @@ next write edge, which comes after the next read edge. B's read therefore
 sees the macros before A's write. An earlier version of the architecture
 held that alternating read and write edges need no bypass. That is true only
 if the merged line could be written at the edge that ends its read cycle,
-and a registered merge on a single-port macro cannot be. We keep a
+and a registered merge on a single-port macro cannot be. The bank keeps a
 one-entry forward instead.
 
 - In the read edge's cycle the head's index is compared with the pending
@@ -236,8 +236,8 @@ traffic of the run against an ideal port (no latency, any bank's line in any
 free cycle) leaves a backlog of 21 lines across the banks, and 7 to 9 in one
 bank when the banks are served in turn.
 
-With four entries the buffer filled in every bank. We counted the read slots
-of the measured window of 4,000 cycles by what held them back:
+With four entries the buffer filled in every bank. The read slots
+of the measured window of 4,000 cycles, counted by what held them back:
 
 .. list-table:: Lost read slots in the measured window, four entries
    :header-rows: 1
@@ -272,7 +272,7 @@ waited in a bank or in the port's landing entries. That is the time lost to
 the port's credit loop of six cycles and its address stage, but shortening
 the loop helps less than one more entry does (see the table below).
 
-We compared the candidates on the workload of the bench's run with 40
+The candidates were compared on the workload of the bench's run with 40
 different random streams, counting the streams in which no bank falls behind
 in the measured window, and on the run itself:
 
@@ -317,7 +317,7 @@ in the measured window, and on the run itself:
      - 29
      - 2.000
 
-We also tried two changes inside the bank. A read that may start without a
+Two changes inside the bank were also tried. A read that may start without a
 free entry when a shadow of each line's valid bit, tag and count (5 to 7 bits
 a line) shows that the update cannot send a line costs 1,280 to 1,792 flops
 for the four banks and a 64-way multiplexer in front of the read start. At
@@ -470,7 +470,7 @@ to the write-out entry, then the register setup. The allocation path (tail
 bits 3:0 = 14, share left, next block number) uses the blocks-taken register
 and the heap share, which are known from the start of the cycle.
 
-We checked this with a generic mapping of one bank to the LVT cells at the
+This was checked with a generic mapping of one bank to the LVT cells at the
 slow corner, placed without macros in a block of 56 um with estimated wires
 and the macro outputs launched at 240 ps. This is an estimate only: it has
 no clock tree, no OCV and no macro Liberty.
@@ -495,7 +495,7 @@ line channel registers take about two thirds of the flops.
 
 For eight write-out entries, the doubled fan-out of the merged line and the
 wider read multiplexer behind the buffer head were checked with a placed
-estimate of our own (the same cells and corner, global placement and buffering
+estimate of the project's own (the same cells and corner, global placement and buffering
 in a block of 62 um and 70 um, the macro outputs taken as flops and moved to
 240 ps). Its absolute slacks are larger than those of the table above, so only
 the change is taken from it.

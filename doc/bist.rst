@@ -13,7 +13,7 @@ combining macros simply wait for the 256-word macros.
 March C-
 --------
 
-We use the usual six elements, with a background of all zeros (0) or all ones
+The algorithm uses the usual six elements, with a background of all zeros (0) or all ones
 (1) across the whole word:
 
 .. list-table::
@@ -50,7 +50,7 @@ We use the usual six elements, with a background of all zeros (0) or all ones
 
 That is 10 operations a word, one operation a cycle. March C- covers stuck-at,
 transition, address decoder and unlinked coupling faults between words, which
-is what we need from a production screen of these macros.
+is what a production screen of these macros needs of these macros.
 
 Collar protocol
 ---------------

@@ -11,7 +11,7 @@ Outline
 -------
 
 The outline follows from the synthesis of the RTL with 14 write-out lines a
-bank and parked lines (review row DR-24). We count the standard cells after scan replacement, with the taps, and add
+bank and parked lines (review row DR-24). The standard cells are counted after scan replacement, with the taps, and add
 the macros at their LEF size. Utilization is that area over the core, and the
 target is 53%.
 
@@ -243,6 +243,17 @@ Power grid
 Vias from M6 up are cut at a pitch of 0.078 um (V6, V7) and 0.114 um (V8),
 because the default arrays break the cut spacing rules of the deck.
 
+The M1 and M2 rails of a row overlap along their whole length. The default
+via array put a V1 cut at the minimum pitch all along them, 3,982,803 cuts on
+the die, and the detailed router holds every one in each of its workers
+(``doc/clock_route.rst``, Router memory). From run ``dr24-rails`` on, V1 is
+cut every 0.54 um along the rails (266,869 cuts in the same 3,263 arrays),
+which keeps the two rails in parallel between the M5 straps, 5.4 um apart.
+On the floorplan of that run the analysis below gives 8.94 mV (1.28%) on VDD
+and 10.04 mV (1.43%) on VSS, against 8.17 mV (1.17%) on both rails with the
+full arrays on the same netlist and outline: the M1 rail now carries more of
+a cell's current to the next cut alone.
+
 The M8 and M9 straps are sized from the bumps. A 16 um pad must land on
 straps of its own net wherever it falls across the pattern. With a strap
 pitch of 4.8 um for each net, a pad spans 16 - 1.4 = 14.6 um of strap
@@ -327,7 +338,7 @@ stand in, and the first lines of the report say so. Each macro counts at the
 larger of its own power and the specification's estimate, and the standard
 cells share the rest in proportion to their own power.
 
-We ran it on the final database and the sign-off run of ``dr24-signoff``.
+It was run on the final database and the sign-off run of ``dr24-signoff``.
 The workload's activity gives 74.7 mW here against sign-off's 75.2 mW, so the
 analysis takes 94.0 mW. Every macro draws 3.0 mW of its own, above its
 estimate, and the 14 take 52.7 mW of it.

@@ -1,9 +1,9 @@
 Protocol and pipeline models
 ============================
 
-Ordering is the sequencer's main job, so we checked its message protocol and
-the bank's read-modify-write pipeline with two small Murphi models before
-their RTL. Each model is cut to the smallest size at which requests meet on
+Ordering is the sequencer's main job, so its message protocol and
+the bank's read-modify-write pipeline were checked with two small Murphi
+models before their RTL. Each model is cut to the smallest size at which requests meet on
 one line, one slot or the write channel. A message that a state does not
 expect is an assertion failure, and so is any break of ownership, data or
 order. Deadlock is checked as a liveness property: from every reachable state
@@ -330,7 +330,7 @@ forward it breaks a list within 472 states, and without the pointer forward it
 leaves a tail on a written slot within 563 states. If a read may start on one
 free entry while a link line waits, it overwrites the buffer's tail entry
 within 17,511 states. ``make model-bad`` runs that last case and fails unless
-the model stops on that assertion. We also checked that the bank's early queue
+the model stops on that assertion. The models also check that the bank's early queue
 credit holds with one edge to spare. A model in which the credit reaches the
 expansion one edge sooner, so that the update reaches the queue one edge
 sooner, still passes (5,326,874 states). The GPU model itself had one fault:

@@ -275,8 +275,8 @@ takes 1.3 s.
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a choice, the bench takes the reading that we
-expect an integrator to rely on:
+Where the specification leaves a choice, the bench takes the reading that an
+integrator is expected to rely on:
 
 - A preempt with the state-valid flag clear sets ``COMMAND_DONE`` like any
   other command.

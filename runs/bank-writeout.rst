@@ -2,9 +2,9 @@ bank-writeout: write-out depth against the peak workload
 ========================================================
 
 The bench's ``workload`` run (``+test=workload``, seed 1) missed the goal of
-2.0 tile updates a cycle with the bank's four-line write-out buffer. We
-counted each bank's lost read slots by cause in an instrumented copy of the
-bench, then tried deeper buffers on the RTL of commit 3652764. The
+2.0 tile updates a cycle with the bank's four-line write-out buffer. Each bank's lost read slots were
+counted by cause in an instrumented copy of the
+bench, and deeper buffers were tried on the RTL of commit 3652764. The
 eight-line buffer was committed (cd548e3) and reverted (6953138).
 
 Cause
@@ -70,7 +70,7 @@ Eight lines on other record streams
 -----------------------------------
 
 With eight lines the ``workload`` run passes at seed 1 but fails on most other
-record streams, and sign-off reseeds the bench. At commit 0cd1d23 we traced
+record streams, and sign-off reseeds the bench. At commit 0cd1d23 the trace covered
 every bank's read slots, buffer and landing entries and the write channel in
 a copy of the bench, over seeds 1 to 40. No RTL was changed by this run.
 
@@ -87,7 +87,7 @@ a copy of the bench, over seeds 1 to 40. No RTL was changed by this run.
      - 14
      - 1.943 (seed 21)
 
-What we found:
+What the trace showed:
 
 - A bank fills while the others still hold lines. At the first lost slot of
   seed 2 the four buffers held 5, 8, 3 and 3 lines. The port serves the
@@ -103,7 +103,7 @@ What we found:
 - A bank has a slack of about one read slot in the window. One or two lost
   slots a bank already lower ``prim_ready`` at seeds 21 and 31.
 
-We then tried changes that fit in a few flops:
+Changes that fit in a few flops were then tried:
 
 .. list-table:: ``workload``, eight lines, streams that pass
    :header-rows: 1

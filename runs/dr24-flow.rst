@@ -25,7 +25,7 @@ Outline
 Synthesis gave 98,978 instances with 27,035 flip-flops and 173 clock gates.
 At the old outline of 294.3 x 176.58 um the floorplan counted 15,677 um2 of
 standard cells and taps after scan replacement and put utilization at 59.8%,
-with a 53% die of 311.5 x 186.9 um. We derived the outline again as the
+with a 53% die of 311.5 x 186.9 um. The outline was derived again as the
 floorplan note does, on the 0.54 um grid at 5:3, and took 313.2 x 187.92 um,
 which reads 52.8% (the step below would read about 53.7%). ``make -f flow/flow.mk
 bumps`` kept 6 x 4 bumps, now centred on the larger die, and wrote 144 VDD

@@ -12,9 +12,9 @@ the coverage-build figures below are from before that.
 With eight write-out lines the ``workload`` run held 2.0 tile updates a
 cycle at the bench's seed 1 but not in the coverage build (1.967,
 ``prim_ready`` low in 329 of 4,000 cycles), and at 14 of seeds 1 to 40
-(lowest 1.943). We traced the write channel and every bank in a copy of the
-bench, replayed the line traffic against port models, and tried changes in
-the RTL. Only the bench's seed and build changed between runs.
+(lowest 1.943). The write channel and every bank were traced in a copy of the
+bench, the line traffic was replayed against port models, and changes were
+tried in the RTL. Only the bench's seed and build changed between runs.
 
 Why the coverage build differs
 ------------------------------
@@ -136,13 +136,13 @@ Synthesis (``make synth``) of the change::
 That is 6,216 flops and 24 clock gates more than the eight-line RTL (20,815
 flops on the chains in run ``outline-writeout``), nearly all of them the
 24 new buffer entries. At 0.365 um2 a scan flop and with the wider read
-multiplexer we estimate 2,300 to 2,800 um2 more standard cells, which puts
+multiplexer the estimate is 2,300 to 2,800 um2 more standard cells, which puts
 the committed outline at about 57 to 58% and needs it derived again, to
 about 306 x 184 um.
 
 Not checked: the floorplan and placement of the change, its timing (the
 arbiter's compare of four backlogs sits in the grant path), the gate-level
-runs, and the eight-line RTL's synthesis, which we took from the record.
+runs, and the eight-line RTL's synthesis, which was taken from the record.
 Seed 19 of the coverage build still fails, and no buffer depth is safe
 against the random stretches of this workload: the worst one found needs 89
 lines across the banks even with an ideal port.

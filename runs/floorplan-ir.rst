@@ -29,7 +29,7 @@ Two things decided the method:
   because globally placed cells sit off their rows. A legalization in the
   same session put every cell on its rails.
 - With M8 and M9 given the platform's estimate of 8.4e-3 and 8.9e-3 ohm per
-  micron (0.34 and 0.36 ohm a square), the drop read 1.01% and 1.03%. We
+  micron (0.34 and 0.36 ohm a square), the drop read 1.01% and 1.03%. The analysis
   moved to sign-off's 0.01 ohm per micron (0.4 ohm a square).
 - One M5 strap pair fell on the east edge of a pointer macro, where V4 could
   not reach the macro's M4 supply bars (55 ``PDN-0110`` warnings). The

@@ -8,7 +8,7 @@ DR-24), and the second plan review added two plain flops to each reset
 synchronizer, terminators for every tile of the grid and a resumable
 primitive block. At the old outline of 283.5 x 170.1 um the standard cells
 and taps came to 12,323 um2 and utilization at the floorplan to 57.4%, above
-the 53% target and its tolerance of 2 points. We derived the outline again
+the 53% target and its tolerance of 2 points. The outline was derived again
 from the floorplan's own report and kept the 5:3 shape and the 0.54 um grid.
 
 .. list-table::

@@ -4,7 +4,7 @@ seed19-stream: the coverage build's seed-19 workload stream as a test case
 Run ``dr24-writeout`` left one record stream short of 2.0 tile updates a
 cycle with the 14-line write-out design: the ``workload`` run of the coverage
 build at seed 19, drawn before the bench's draws were mended. Later builds
-of the bench no longer draw that stream, so we wrote it out and kept it.
+of the bench no longer draw that stream, so it was written out and kept.
 
 Reproducing the stream
 ----------------------
@@ -32,7 +32,7 @@ reads them with ``+records``, and ``make check-workload-stream`` gave::
 Demand on the write channel
 ---------------------------
 
-We replayed the reference model's line rules over the 2,800 records at one
+The reference model's line rules were replayed over the 2,800 records at one
 record every two cycles, with the vertex stream taking one beat in two and
 each line written in the first free beat, as with an ideal port. Records 600
 to 2,600 are those that a run at 2.0 takes in the measured window.
@@ -51,7 +51,7 @@ to 2,600 are those that a run at 2.0 takes in the measured window.
 
 The requirements' peak workload has the evictions fill the rest of the write
 channel. Over the window this stream asks 0.950 beats a cycle, so on average
-it lies inside that workload, and we could not show that it asks more than
+it lies inside that workload, and no figure shows that it asks more than
 the peak workload allows. Over the 666-cycle stretch its line writes exceed
 the channel by 88 lines, which the banks must hold on chip. Seeds 1 to 40 of
 the plain build needed at most 58 (run ``dr24-writeout``), and the design

@@ -31,7 +31,7 @@ and once at ``BANKS`` = 2 (top parameter set on the command line,
 The specification estimates 50,000. Counted as the floorplan keeps them,
 without ABC's buffers, 4 banks are the nearer (10,035 over against 10,539
 under). Counted with the buffers, 2 would be the nearer (15,902 over against
-6,837 under). We keep 4: the floorplan removes those buffers, and 4 is the
+6,837 under). The design keeps 4: the floorplan removes those buffers, and 4 is the
 only value that gives two tile updates a cycle, which the specification
 requires. At 2 banks the netlist holds 12 macros, not 14.
 
@@ -46,7 +46,7 @@ The floorplan report of the four-bank netlist gave::
     utilization              52.66 %
 
 A 5:3 die in steps of 0.54 um gives 52.7% at 283.5 x 170.1 um and 53.7% one
-step smaller. We took 283.5 x 170.1 um, since repair adds buffers at
+step smaller. The outline took 283.5 x 170.1 um, since repair adds buffers at
 placement (53.5% there).
 
 While the RTL was being edited, one synthesis of a working copy reached
