@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/pbc.toml
 FLOW := $(MAKE) -f flow/flow.mk
 
 .PHONY: test bench mutants model model-bad synth floorplan place cts grt route eco eco-shift swap finish handoff early check-floorplan ir-floorplan check-cuts-bad check-handoff check-handoff-bad bump-map-bad power-views \
-    signoff signoff-run own-checks own-checks-bad ci ci-steps flow-ci clean
+    signoff signoff-run release own-checks own-checks-bad ci ci-steps flow-ci clean
 
 # FUNCTION
 
@@ -43,8 +43,16 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_JOBS sets how many of sign-off's tools run at once.
+SIGNOFF_JOBS ?= 12
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+# The release run: the release bars on the same build, after a recorded
+# sign-off run, with nothing open.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 own-checks: check-physical checks-sim check-workload-seeds check-workload-stream check-handoff
 
