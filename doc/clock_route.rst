@@ -354,42 +354,54 @@ Router memory
 
 The router's own lines (``DRT-0267`` and the progress lines of each
 iteration) and ``/usr/bin/time -v`` around each routing session give where
-the memory goes (run ``dr24-final``, 12 threads):
+the memory goes (12 threads). Run ``dr24-final`` routed with the grid's full
+V1 arrays between the M1 and M2 rails, run ``dr24-rails`` with one V1 cut
+every 0.54 um along them (``doc/floorplan.rst``, Grid):
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - memory (GB)
-   * - pin access (6.5 min)
-     - 3.0
+     - ``dr24-final`` (GB)
+     - ``dr24-rails`` (GB)
+   * - pin access
+     - 3.0 (6.5 min)
+     - 2.9 (9.1 min)
    * - track assignment, data preparation
      - 5.0
+     - 4.9
    * - first iteration at 10%, 20%, 30%, 50%, 80% of the die
      - 17.2, 29.3, 35.0, 38.0, 43.1
+     - 13.1, 20.9, 25.0, 27.4, 32.5
    * - second iteration
      - up to 47.1
+     - up to 36.2
    * - session peak (``/usr/bin/time``)
      - 48.8
+     - 37.7
 
 The growth comes in the first iteration, as the router's workers cover the
 die, and earlier runs saw it with 8 threads as with 12 (46 GB in run
 ``dr24-ingress``), so the thread count does not set it. The power grid adds
-to every worker: its M1 and M2 rails are joined by 3,263 V1 arrays with
-3,982,803 cuts in all, which run the length of each rail. A diagnostic copy
+to every worker: the M1 and M2 rails were joined by 3,263 V1 arrays with
+3,982,803 cuts in all, which ran the length of each rail. A diagnostic copy
 of the global-route database without those arrays (never a layout to keep)
 reached 1.9 GB in pin access and 11.5 and 19.1 GB at 10% and 20% of the
-first iteration, against 17.2 and 29.3 GB, about a third less. An ECO route
-builds its workers over the whole die as well: the functional round's
-incremental route of 305 nets reached 25.0 GB at 10% and 46.3 GB at 30%.
+first iteration. With 266,869 cuts in the same arrays the route reached 13.1
+and 20.9 GB there and peaked at 37.7 GB, 11 GB under run ``dr24-final``,
+with the same result: 1,052,371 um of wire, 1,269,137 vias and 314,651
+router V1 cuts in both runs. An ECO route builds its workers over the whole
+die as well; in run ``dr24-final`` the functional round's incremental route
+of 305 nets reached 25.0 GB at 10% and 46.3 GB at 30% of its first iteration.
 
 The machine has 47 GiB and no swap of its own. In run ``dr24-final`` a
 watchdog that enables a 32 GB swap file only when available memory falls
-under 1.5 GB switched it on at 12:25 during detailed routing; routing then
-used up to 0.4 GB of swap and the functional ECO round up to 4.5 GB. The
-route does not yet fit in 40 GB. The next step is the grid: fewer V1 cuts
-between the M1 and M2 rails (the IR check at 1.25 times peak then has to be
-run again), which saves about a third of the first iteration's memory.
+under 1.5 GB switched it on during detailed routing, and the routes used up
+to 4.5 GB of swap. In run ``dr24-rails`` the same
+watchdog never switched it on: detailed routing peaked at 37.7 GB and the
+two ECO rounds at 42.4 and 40.4 GB, so the ECO routes still stand above 40
+GB. Their incremental route touches 305 and 140 nets, but its workers and
+their copy of the die's shapes cover the whole die.
 
 ECO
 ---
