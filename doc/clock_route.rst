@@ -666,16 +666,22 @@ Hand-off views
 
    * - file
      - view
-   * - ``pbc.v``
-     - netlist without fill and taps
+   * - ``pbc.v``, ``pbc_physical.v``
+     - netlist without and with the physical-only cells (fill and taps)
    * - ``pbc.lef``
      - abstract
-   * - ``pbc.sdc``
-     - the functional mode, propagated clocks
+   * - ``pbc.gds``
+     - the layout
+   * - ``pbc_func.sdc``, ``pbc_shift.sdc``, ``pbc_mbist.sdc``
+     - one mode a file, propagated clocks
    * - ``pbc.spef``
      - parasitics with the kit's extraction rules
-   * - ``pbc_slow.lib``, ``pbc_fast.lib``
+   * - ``pbc_slow.lib``, ``pbc_typical.lib``, ``pbc_fast.lib``
      - timing models
+   * - ``pbc_bumps.txt``, ``pbc_bumps.png``
+     - bump map and its picture
+   * - ``pbc_ir.txt``, ``pbc_ir_VDD.png``, ``pbc_ir_VSS.png``
+     - IR drop at 1.25 times peak, with a map of each rail
 
 Each timing model is written in a session with its corner alone, since with
 several corners loaded every view gets the slow clock-to-output. The model is

@@ -27,14 +27,14 @@ Views
    * - layout
      - ``6_final.gds``
      - ``make finish``
-   * - netlist, abstract, parasitics
-     - ``pbc.v``, ``pbc.lef``, ``pbc.spef``
+   * - netlist without and with the physical-only cells, abstract, parasitics
+     - ``pbc.v``, ``pbc_physical.v``, ``pbc.lef``, ``pbc.spef``
      - ``make handoff``
-   * - constraints, functional mode
-     - ``pbc.sdc``
+   * - constraints, one file a mode
+     - ``pbc_func.sdc``, ``pbc_shift.sdc``, ``pbc_mbist.sdc``
      - ``make handoff``
-   * - timing models
-     - ``pbc_slow.lib``, ``pbc_fast.lib``
+   * - timing models, one session a corner
+     - ``pbc_slow.lib``, ``pbc_typical.lib``, ``pbc_fast.lib``
      - ``make handoff``
    * - bump map, IR drop at 1.25 times peak
      - ``pbc_bumps.txt``, ``pbc_ir.txt`` with pictures
@@ -55,7 +55,7 @@ the layout as built. A copy turned by 90 degrees would run every routing
 layer across its direction on the chip and turn the M8 and M9 straps, so R90,
 R270, MXR90 and MYR90 are never used.
 
-.. list-table:: Orientations (run ``dr24-signoff``)
+.. list-table:: Orientations (run ``dr24-rails``)
    :header-rows: 1
 
    * - orientation
@@ -98,7 +98,7 @@ Every signal pin sits on the die edge, on M4 at the west edge and on M5 at
 the north and south edges. The east edge has no pins. Positions run along the
 edge from the die's south-west corner.
 
-.. list-table:: Pins by interface, R0 (run ``dr24-signoff``)
+.. list-table:: Pins by interface, R0 (run ``dr24-rails``)
    :header-rows: 1
 
    * - interface
@@ -267,13 +267,14 @@ Clocks
 rising edge of ``cfg_clk`` coincides with every other rising edge of
 ``core_clk`` at the pins. The block times the paths between the two domains
 in one ``core_clk`` cycle and balances its two trees to each other (their
-mean register delays differ by 3.9 ps at SS and 10.1 ps at FF), so any offset
+mean register delays differ by 0.8 ps at SS and 13.2 ps at FF in run
+``dr24-rails``), so any offset
 between the two pins comes straight out of the slack of those paths. The hold
-slacks at FF bind, and ``cfg_clk`` may reach its pin at most 6.6 ps before
-``core_clk`` and at most 18.9 ps after it. Both figures still hold the 8 ps
+slacks at FF bind, and ``cfg_clk`` may reach its pin at most 7.7 ps before
+``core_clk`` and at most 21.0 ps after it. Both figures still hold the 8 ps
 hold uncertainty of the constraints.
 
-.. list-table:: Worst slack between the two domains (ps, run ``dr24-signoff``)
+.. list-table:: Worst slack between the two domains (ps, run ``dr24-rails``)
    :header-rows: 1
 
    * - paths
@@ -282,15 +283,15 @@ hold uncertainty of the constraints.
      - setup, FF
      - hold, FF
    * - ``core_clk`` to ``cfg_clk``
-     - 222.8
-     - 39.7
-     - 321.4
-     - 18.9
+     - 236.5
+     - 28.8
+     - 323.1
+     - 21.0
    * - ``cfg_clk`` to ``core_clk``
-     - 295.3
-     - 44.8
-     - 387.9
-     - 6.6
+     - 315.8
+     - 54.2
+     - 392.8
+     - 7.7
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -307,7 +308,7 @@ counted as sinks. Sign-off's clock arrival figures count from the input of
 the ``BUFx4_ASAP7_75t_R`` that the SDC puts in front of each pin, and so read
 higher (398.7 ps for ``core_clk`` at SS).
 
-.. list-table:: Clock insertion delay from the pin (ps, run ``dr24-signoff``)
+.. list-table:: Clock insertion delay from the pin (ps, run ``dr24-rails``)
    :header-rows: 1
 
    * - clock
@@ -323,29 +324,29 @@ higher (398.7 ps for ``core_clk`` at SS).
    * - ``core_clk``
      - SS
      - 26,862
-     - 307.2
-     - 377.8
-     - 418.0
+     - 307.4
+     - 381.1
+     - 420.4
      - 14
-     - 352.4
-     - 364.7
-     - 381.6
+     - 356.3
+     - 365.0
+     - 380.3
    * - ``core_clk``
      - FF
      - 26,862
-     - 182.4
-     - 226.3
-     - 261.7
-     - 14
-     - 213.8
-     - 220.2
+     - 183.8
      - 229.6
+     - 264.4
+     - 14
+     - 214.9
+     - 221.3
+     - 230.1
    * - ``cfg_clk``
      - SS
      - 173
-     - 363.0
-     - 381.7
-     - 388.6
+     - 363.2
+     - 381.9
+     - 388.9
      - none
      -
      -
@@ -353,43 +354,43 @@ higher (398.7 ps for ``core_clk`` at SS).
    * - ``cfg_clk``
      - FF
      - 173
+     - 204.0
+     - 216.4
+     - 221.3
+     - none
+     -
+     -
+     -
+   * - ``scan_clk``
+     - SS
+     - 27,035
+     - 347.0
+     - 420.8
+     - 460.0
+     - 14
+     - 396.0
+     - 404.7
+     - 419.9
+   * - ``scan_clk``
+     - FF
+     - 27,035
      - 203.8
-     - 216.2
-     - 221.1
-     - none
-     -
-     -
-     -
-   * - ``scan_clk``
-     - SS
-     - 27,035
-     - 347.6
-     - 418.2
-     - 458.4
-     - 14
-     - 392.8
-     - 405.1
-     - 422.0
-   * - ``scan_clk``
-     - FF
-     - 27,035
-     - 202.4
-     - 246.3
-     - 281.8
-     - 14
-     - 233.8
-     - 240.2
      - 249.6
+     - 284.4
+     - 14
+     - 234.9
+     - 241.3
+     - 250.1
 
 The macros are clocked ahead of the registers around them by design (a
 20 ps lead at the clock tree stage), which gives the bank read cycle a little
-time. Their mean lies 13.1 ps below the register mean at SS and 6.1 ps at FF.
+time. Their mean lies 16.1 ps below the register mean at SS and 8.3 ps at FF.
 
 The port budgets below count from the mean register arrival, which the
 hand-off SDC pins to one register near the mean for each clock. In run
-``dr24-signoff`` that is ``gen_bank[1].u_bank/gen_writeout[11].entry[200]``
-for ``core_clk`` (377.8 ps at SS, 225.2 ps at FF) and
-``u_config/command_request[4]`` for ``cfg_clk`` (384.2 and 217.5 ps). The
+``dr24-rails`` that is ``gen_bank[1].u_bank/gen_writeout[9].entry[42]``
+for ``core_clk`` (381.0 ps at SS, 229.6 ps at FF) and
+``u_config/heap_share[14]`` for ``cfg_clk`` (384.2 and 217.8 ps). The
 SDC chooses the register when it is read after the parasitics, so the choice
 follows the tree of each new layout.
 
@@ -453,8 +454,9 @@ in each domain, so only the wire from the pin to the synchronizer is bounded,
 to 937 ps for ``core_rst_n`` and 1,874 ps for ``cfg_rst_n`` in ``func`` and
 ``mbist``, 5,000 ps in ``shift``, with no hold check. The budgets assume a
 ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The
-constraints are in ``constraints/`` by mode, and ``pbc.sdc`` in the hand-off
-folder is the functional mode as sign-off reads it.
+constraints are in ``constraints/`` by mode, and ``pbc_func.sdc``,
+``pbc_shift.sdc`` and ``pbc_mbist.sdc`` in the hand-off folder are the three
+modes as sign-off reads them, each loading alone.
 
 Timing model
 ~~~~~~~~~~~~
@@ -568,7 +570,7 @@ Every flip-flop except the four flops of the two reset synchronizers
 inverted output only, so each chain inverts once for every flop, and a chain
 of odd length returns the complement of what was shifted in.
 
-.. list-table:: Scan chains traced on the final database (run ``dr24-signoff``)
+.. list-table:: Scan chains traced on the final database (run ``dr24-rails``)
    :header-rows: 1
 
    * - chains
@@ -712,7 +714,7 @@ run's results:
    * - ``INTEGRATION_DB``
      - ``build/flow/results/asap7/pbc/base/6_final.odb``
    * - ``INTEGRATION_HANDOFF``
-     - ``build/flow/handoff`` (``pbc.sdc``, ``pbc.spef``)
+     - ``build/flow/handoff`` (``pbc_func.sdc``, ``pbc.spef``)
    * - ``INTEGRATION_ACTIVITY``
      - ``build/signoff/full/activity/activity.tcl``, sign-off's activity of
        the workload run

@@ -366,7 +366,7 @@ clocks {
     read_spef [input_file INTEGRATION_SPEF [file join $handoff_dir pbc.spef]]
     set ::clock_tree_built 1
     if {$mode eq "func"} {
-        set sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc.sdc]]
+        set sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc_func.sdc]]
         set clocks {core_clk cfg_clk}
     } elseif {$mode eq "shift"} {
         set sdc [input_file INTEGRATION_SDC [file join $project_root constraints shift.sdc]]
@@ -473,7 +473,7 @@ power {
     read_libraries $corner
     read_spef [input_file INTEGRATION_SPEF [file join $handoff_dir pbc.spef]]
     set ::clock_tree_built 1
-    read_sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc.sdc]]
+    read_sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc_func.sdc]]
     namespace eval ::so {}
     source $activity
     if {[array size ::so::activity] == 0} {
