@@ -3,11 +3,13 @@
 Usage: python flow/drc_windows.py FOLDER...  (each a sign-off output folder
 whose drc/ holds the window GDS files of one run). The die is cut into
 ceil(313.2 / 10) x ceil(187.92 / 10) = 32 x 19 = 608 equal windows. A window
-GDS holds the shapes of its window with a margin, and the die's outline; it
-is named by the middle of its shapes (the median box over its layers, the
-outline's full-die boxes left out). Prints, for each folder, the windows run
-and the new ones, then the union against the die's windows. Exits 1 if a
-folder has no window files or two files of one folder fall on one window.
+GDS holds the shapes of its window with a margin, whole long shapes that
+cross it, and the die's outline. It is named by the middle of its V8 cuts
+(GDS layer 85/0), which the grid spreads evenly over every window, or,
+without V8, by the middle of its shapes (the median box over its layers,
+full-die boxes left out). Prints, for each folder, the windows run and the
+new ones, then the union against the die's windows. Exits 1 if a folder has
+no window files or two files of one folder fall on one window.
 """
 import glob
 import math
@@ -28,6 +30,11 @@ def middle(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    v8 = layout.find_layer(85, 0)
+    if v8 is not None:
+        box = top.bbox_per_layer(v8).to_dtype(layout.dbu)
+        if not box.empty():
+            return (int(box.center().x // (DIE[0] / COLUMNS)), int(box.center().y // (DIE[1] / ROWS)))
     boxes = []
     for index in layout.layer_indexes():
         box = top.bbox_per_layer(index).to_dtype(layout.dbu)
