@@ -9,10 +9,10 @@ core's configuration bus. What the ports do is in the interface
 specification, and how the block was built is in the floorplan and clock
 tree notes.
 
-The design is not signed off yet (see Open items). Every figure names the
-run that gave it. The current routed design is run ``dr24-signoff``, and a
-new layout run will replace its figures, so the measured tables are written
-by ``flow/integration.tcl`` and can be measured again on any final database
+Every figure names the run that gave it. The current routed design is run
+``dr24-rails``, which the sign-off command signs off; what is still open is
+listed under Open items. The measured tables are written by
+``flow/integration.tcl`` and can be measured again on any final database
 (see Measuring the figures).
 
 Views
@@ -237,8 +237,8 @@ present with its whole pad on its site. A mirrored copy takes the mirrored
 sites (x becomes 313.2 - x for MY, y becomes 187.92 - y for MX) with their
 nets.
 
-At 1.25 times the peak-workload power (94.0 mW at 0.70 V, run
-``dr24-signoff``) each rail carries 134 mA, about 11 mA a bump on average.
+At 1.25 times the peak-workload power (94.1 mW at 0.70 V, run
+``dr24-rails``) each rail carries 134 mA, about 11 mA a bump on average.
 
 Clocks
 ------
@@ -552,7 +552,7 @@ resume before it takes records or vertex words again. The
 bench runs each reset alone in mid-traffic with an access in the first
 cycle after it (runs ``core_reset``, ``cfg_reset`` and ``link_reset``), and
 they pass on the final netlist in sign-off's gate-level runs (24 of 24, run
-``dr24-signoff``).
+``dr24-rails``).
 
 Test
 ----
@@ -588,7 +588,7 @@ of odd length returns the complement of what was shifted in.
 
 That is 27,031 scan flops, and a full load takes 1,791 ``scan_clk`` cycles
 (17.9 us). ``make check-scan`` shifts random bits through every chain of the
-final netlist and passed on run ``dr24-signoff`` (16 of 16 chains).
+final netlist and passed on run ``dr24-rails`` (16 of 16 chains).
 
 Memory BIST runs March C- on all 14 macros at once at the core clock. It is
 started over AXI4-Lite by writing 1 to ``BIST_CONTROL`` (offset 0x040) while
@@ -599,17 +599,17 @@ A run takes 2,591 ``core_clk`` cycles (2.43 us). A start at any other time
 is refused and reported. A run overwrites every macro and clears the
 state-valid flag, so a frame init or a resume must follow before binning. The bench's
 ``bist`` run passes on the final netlist in sign-off's gate-level runs (run
-``dr24-signoff``).
+``dr24-rails``).
 
 Power and IR drop
 -----------------
 
 The peak workload is the sustained binning run of the bench, in which every
 record covers four tiles, the vertex stream runs at full rate and evictions
-fill the rest of the AXI4 write channel. Sign-off measured 75.2 mW on it at
-the typical corner (run ``dr24-signoff``), with 57.6 mW internal, 15.6 mW
+fill the rest of the AXI4 write channel. Sign-off measured 75.3 mW on it at
+the typical corner (run ``dr24-rails``), with 57.5 mW internal, 15.8 mW
 switching and 2.0 mW leakage power. The 14 macros draw 42.5 mW of it and the
-clock network 14.9 mW.
+clock network 15.0 mW.
 
 The table gives the same activity at each corner, on the hand-off
 parasitics and the kit's macro views. At TT it reads 0.5 mW below sign-off,
@@ -617,7 +617,7 @@ which counts the macros on a view of its own. The macros have a typical
 view only, so their power is the same at every corner, and these figures are
 estimates for that reason.
 
-.. list-table:: Power at the peak workload (mW, run ``dr24-signoff``)
+.. list-table:: Power at the peak workload (mW, run ``dr24-rails``)
    :header-rows: 1
 
    * - corner
@@ -626,20 +626,20 @@ estimates for that reason.
      - leakage in the total
      - total
    * - SS, 0.63 V, 100 C
-     - 27.9
+     - 28.0
      - 42.1
      - 3.4
-     - 70.1
+     - 70.2
    * - TT, 0.70 V, 25 C
-     - 32.5
+     - 32.7
      - 42.1
      - 2.0
-     - 74.7
+     - 74.8
    * - FF, 0.77 V, 0 C
-     - 43.3
+     - 43.4
      - 42.1
      - 1.9
-     - 85.4
+     - 85.6
 
 The specification's IR limit is 3% static drop on each rail at 1.25 times
 the peak-workload power, and the chip's drop from the bumps outward adds to
@@ -672,28 +672,24 @@ above the typical figure, and no IR analysis has been run at FF.
 Open items
 ----------
 
-The block is not signed off. What stands open on run ``dr24-signoff``:
+Run ``dr24-rails`` is signed off by the sign-off command (see the README for
+its verdict and record). What stands open on it:
 
-- Sign-off's DRC finds one V1.S.2 marker (corner-to-corner spacing of two V1
-  cuts, 23 nm) beside the clock pin of an ``ICGx8DC`` clock gate, in the 122
-  of 608 windows that the deck ran on. The kit's technology LEF gives the
-  router only an 18 nm V1 spacing. The project's cut check finds 8 such cuts
-  over the whole die of this run's routed database, the marker among them.
-  The flow now places V1 blockages around the clock gates' own pin cuts
-  before each detailed route, and the new layout run is the first to route
-  with them.
-- The coverage build's kept seed-19 workload stream gives 1.973 tile updates
-  a cycle against 2.0 (``check-workload-stream``), while 40 of 40 seeds of
-  the present bench reach 2.0.
-- Hold margins are thin, with +0.13 ps at FF in ``shift`` on
-  ``vtx_data[58]`` in sign-off's extraction and +2.0 ps at FF in ``func``.
-- The timing models have not been compared with the flat timing (see
-  Timing model).
+- The kept seed-19 workload stream of the coverage build gives 1.973 tile
+  updates a cycle against 2.0 (``check-workload-stream``, listed in
+  ``tb/pending``), while 40 of 40 seeds of the present bench reach 2.0.
+- Sign-off's DRC runs the deck on a fifth of the die's 608 windows, drawn
+  afresh at each seed. The draws made on this run, sign-off's own among
+  them, covered «DRCINTEG» windows with no marker; the rest of the die has
+  not been run through the deck. The project's own cut check covers the
+  whole die for the one rule that the router cannot see (V1.S.2) and finds
+  no router V1 under 23 nm.
+- The timing models carry one clock-to-output arc a corner, the late one,
+  so a hold check at the top on them is optimistic by up to 28.9 ps at SS
+  and 14.9 ps at FF (see Timing model).
 - The abstract has no ``SYMMETRY`` statement and leaves the east core margin
   unobstructed (see Outline and orientation, and Keep-outs).
-
-``tb/pending`` lists the first two with their figures. The new layout run will
-give new figures for every table in this note.
+- The release run (``make release``) has not been made on this build.
 
 Measuring the figures
 ---------------------
@@ -725,6 +721,5 @@ A session that cannot measure stops with a ``FAIL`` line and writes no
 report, and the make target then fails. ``integration-figures-bad`` reads
 ``tests/cases/integration_ideal_clocks.sdc``, whose clocks are ideal, and
 passes only when the clock session stops on it. The figures of run
-``dr24-signoff`` above were measured this way, with all eight sessions
-passing in 13 minutes on a busy machine, and the bad case stopped as it
-must.
+``dr24-rails`` above were measured this way, the eight sessions passing on
+a busy machine.

@@ -118,19 +118,166 @@ the whole die (``doc/clock_route.rst``, Router memory).
 IR drop
 -------
 
-To be entered from the sign-off run, which was running when this was written.
+The floorplan analysis at 1.25 times the estimated peak (93.8 mW), run on
+this floorplan and on a copy with the full V1 arrays built from the same
+netlist (``make ir-floorplan``): 8.94 mV (1.28%) on VDD and 10.04 mV (1.43%)
+on VSS here, against 8.17 mV (1.17%) on both rails with the full arrays.
+Sign-off's ``ir`` check at 1.0 times the measured peak reads 1.06% on VDD
+and 1.18% on VSS (0.93% and 0.98% in run ``dr24-signoff``), against its
+limit of 2.4%.
 
 Sign-off
 --------
 
-To be entered from the sign-off run, which was running when this was written.
+``make signoff-run`` (``signoff run signoff/pbc.toml -j 12 --record``) on
+the final database, started at 20:20 UTC beside the own checks and two
+further DRC draws at a lower priority, it ended at 21:31 after 71 minutes
+with **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record were not applicable (record, since this run
+writes the figures to ``runs/signoff.csv``). Its figures: 98,964 cells
+synthesized, 17,952 um2 of standard cells, 1,052,471 um of wire and
+1,270,374 vias, 75.3 mW at the peak workload, clock slew 41.2 ps at TT, port
+skew 27.0 ps at most (``core_clk``, SS), pin slew 301.1 ps at most (FF),
+coverage 99.5% of lines and 99.2% of branches.
+
+.. list-table:: Sign-off's worst slack (ps) in each mode and corner
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, mbist
+     - +5.65
+     - +100.5
+     - +147.7
+     - +12.6
+     - +9.1
+     - +4.0
+   * - shift
+     - +4,215
+     - +4,386
+     - +4,491
+     - +7.7
+     - +7.8
+     - +3.8
+
+The flow read +6.7 ps of setup at SS and +4.0 and +3.0 ps of hold at FF in
+func and shift; sign-off reads 1.05 ps less setup and 0.76 ps more hold in
+shift. Every mode and corner holds at least +5 ps of setup and +2 ps of hold.
+
+The gate-level runs passed 24 of 24 on the final netlist, the bench's
+``bist`` run (March C- on all 14 macros) and its checkpoint-and-resume run
+among them. Mutants: 28 of 30 caught in the draw over the whole design and
+19 of 20 in the control logic. Sign-off's ``drc`` ran the deck on 122 of the
+608 windows and found no marker; the further draws are under DRC windows
+below.
+
+DRC windows
+-----------
+
+Sign-off's ``drc`` runs the deck on a fifth of the die's 608 windows, a
+fresh draw at each seed. Beside the sign-off run, ``signoff run
+signoff/pbc.toml --only drc --seed N --out build/signoff/drc-N`` ran on the
+same GDS with seeds 1 and 2, each passing with no marker (52 minutes each at
+the lowest priority). ``flow/drc_windows.py`` names the window of each of
+their window files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new
+     - covered so far
+   * - sign-off run
+     - 122
+     - 122
+     - 122
+   * - seed 1
+     - 122
+     - 82
+     - 204
+   * - seed 2
+     - 122
+     - 61
+     - 265
+
+The draws overlap, so the last 343 windows would take many more of them;
+the whole-die cut check stands in for the rule that the router cannot see.
+
+Hand-off views
+--------------
+
+``make -f flow/flow.mk check-handoff``, after the hand-off views were built
+from the final database: each corner's model against the routed block's
+own timing at that corner gave the same setup, hold and clock insertion
+delay to 0.01 ps, and its largest difference on a late clock-to-output
+(-5.89 ps at SS, -6.74 ps at TT, -7.52 ps at FF, each on a ``scan_out``
+pin, within the output's wire); each mode's SDC loaded alone in a fresh
+OpenSTA session on the hand-off netlist and SPEF; the abstract has 1,094
+signal pins on their edges and 24 of 24 bumps as supply pins. The early
+clock-to-output is not judged (see Not done). ``check-handoff-bad`` and
+``bump-map-bad`` failed as they must.
 
 Classes of the closure
 ----------------------
 
-To be entered from the sign-off run, which was running when this was written.
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before (run)
+     - after (this run unless named)
+   * - 1, DRC V1.S.2 at the ``ICGx8DC`` clock pins
+     - one marker in 122 of 608 windows; the whole-die cut check finds 8
+       router V1 cuts under 23 nm (``dr24-signoff``)
+     - no router V1 under 23 nm on the whole die (315,017 cuts at the final
+       database); sign-off ``drc`` passes on its 122 windows, and the three draws cover 265 of 608 with no marker
+   * - 2, hold buffers on the scan shift paths
+     - 12,540 hold buffers at the clock tree (``dr24-signoff``)
+     - 4,081 at the clock tree with the chains in tree order; area at the
+       clock tree 32,837 um2; setup at the clock tree -5.2 ps at SS, +0.7
+       ps at global route; insertion delay and skew by clock in
+       ``doc/clock_route.rst`` (Scan chain order)
+   * - 3, the swap stage
+     - port registers moved by swaps, a chain end on an early leaf, setup
+       drift after each full reroute (``dr24-signoff``)
+     - no clock cell swapped (port registers within 42 ps of the mean at
+       the tree stage); 179 setup swaps after the functional ECO round's
+       slew buffer, 8 hold swaps; reasons in ``doc/clock_route.rst``
+   * - 4, router memory and time
+     - 47.7, 47.9 and 46.0 GB with 32 GB of swap (``dr24-signoff``); 48.8,
+       48.8 and 48.9 GB (``dr24-final``)
+     - 37.7, 42.4 and 40.4 GB with no swap; the ECO routes rerun only the
+       touched nets (305 and 140) in 26.6 and 22.7 minutes of routing
+   * - 5, margins
+     - setup +7.9 ps, hold +0.13 ps in shift and +2.0 ps in func at FF
+       (``dr24-signoff``)
+     - setup +5.65 ps at SS, hold +4.0 ps in func and +3.8 ps in shift at
+       FF
+   * - 6, CI time
+     - 29 minutes on a clean clone
+     - 6.5 minutes on a clean clone of 5e9149e beside a clock tree stage;
+       14.1 minutes (846 s) on a clean clone of b183bc4 beside this run's
+       global route
 
 Not done
 --------
 
-To be entered from the sign-off run, which was running when this was written.
+- The ECO routes peak at 42.4 and 40.4 GB, above the aim of 40 GB (their
+  incremental route builds workers over the whole die), though no session
+  used swap.
+- The functional ECO round's slew repair still puts a ``BUFx24`` on the
+  fan-out of ``u_builder/pop_beat[1]`` and loses 59.6 ps of setup there,
+  which the swap stage mends with 179 faster cells.
+- The gated and ungated branches of ``core_clk`` are not balanced
+  (``doc/clock_route.rst``, Scan chain order).
+- The timing models carry the late clock-to-output only, up to 28.9 ps late
+  for an early check at SS, and the model check does not judge the early
+  arcs.
+- The seed-19 stream's 1.973 tile updates a cycle stands in ``tb/pending``.
+- The release run has not been made on this build.

@@ -22,3 +22,4 @@ port-spread,"swap stage with the interface spread, GDS and sign-off",+5.3 (every
 dr24-ingress,"global route (dr24-flow with the tiler ingress registers at the west pins)",+5.2 (vtx_data into the vertex head registers; -2.4 at the clock tree),0,+4.5 at FF (-68.4 at the clock tree),0,not routed,"33,618, 58% of the core",dr24-ingress.rst
 dr24-signoff,"full flow from an empty build folder, GDS and sign-off (14-line write-out RTL, outline 313.2 x 187.92 um)",+7.9 (every mode met),0,"+0.13 in shift at FF, +2.0 in func (every mode met)",0,"0 router markers; sign-off drc: 1 V1.S.2 marker in 122 of 608 windows","33,643, 58% of the core",dr24-signoff.rst
 dr24-final,"full flow from an empty build folder with the closure changes, GDS; sign-off run cut off by a shutdown",+6.7 flow (every mode met),0,"+3.0 in shift at FF, +4.0 in func (flow)",0,"0 router markers; no router V1 under 23 nm on the whole die; sign-off drc found no V1.S.2 marker in 122 of 608 windows","32,865",dr24-final.rst
+dr24-rails,"full flow from an empty build folder with V1 every 0.54 um along the rails, GDS and sign-off: SIGNOFF PASS, no swap",+5.65 (every mode met),0,"+3.76 in shift at FF, +4.0 in func (every mode met)",0,"0 router markers; sign-off drc: no marker in 122 of 608 windows","32,865",dr24-rails.rst
