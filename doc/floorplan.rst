@@ -338,12 +338,13 @@ stand in, and the first lines of the report say so. Each macro counts at the
 larger of its own power and the specification's estimate, and the standard
 cells share the rest in proportion to their own power.
 
-It was run on the final database and the sign-off run of ``dr24-signoff``.
-The workload's activity gives 74.7 mW here against sign-off's 75.2 mW, so the
-analysis takes 94.0 mW. Every macro draws 3.0 mW of its own, above its
+It was run on the final database and the sign-off run of ``dr24-rails``,
+the first with one V1 cut every 0.54 um along the rails (see Grid). The
+workload's activity gives 74.8 mW here against sign-off's 75.3 mW, so the
+analysis takes 94.1 mW. Every macro draws 3.0 mW of its own, above its
 estimate, and the 14 take 52.7 mW of it.
 
-.. list-table:: Worst static drop at 1.25 times peak (94.0 mW), 0.70 V, limit 21.0 mV (3%)
+.. list-table:: Worst static drop at 1.25 times peak (94.1 mW), 0.70 V, limit 21.0 mV (3%), run ``dr24-rails``
    :header-rows: 1
 
    * - place
@@ -351,21 +352,27 @@ estimate, and the 14 take 52.7 mW of it.
      - VDD
      - VSS
    * - standard cells
-     - 41.3 mW
-     - 13.37 mV, 1.91%
-     - 14.67 mV, 2.10%
+     - 41.5 mW
+     - 15.11 mV, 2.16%
+     - 17.90 mV, 2.56%
    * - pointer macros (8, ``fakeram_256x64``)
      - 3.76 mW each
-     - 7.48 to 8.53 mV
-     - 7.14 to 8.23 mV
+     - 7.48 to 8.55 mV
+     - 7.15 to 8.24 mV
    * - line macros (4, ``fakeram7_64x256``)
      - 3.77 mW each
-     - 5.34 to 6.40 mV
-     - 4.75 to 6.39 mV
+     - 5.35 to 6.42 mV
+     - 4.75 to 6.40 mV
    * - block buffers (2, ``fakeram_256x128``)
      - 3.75 mW each
-     - 5.17 to 5.50 mV
-     - 4.96 to 5.39 mV
+     - 5.18 to 5.50 mV
+     - 4.98 to 5.39 mV
+
+With the full V1 arrays (run ``dr24-signoff``, 94.0 mW) the standard cells
+read 13.37 mV (1.91%) on VDD and 14.67 mV (2.10%) on VSS, and the macros
+within 0.1 mV of the figures above. The thinner V1 costs the cells 1.7 mV on
+VDD and 3.2 mV on VSS; the worst cells are the fill at about (31.9, 113.0)
+um in the west column of block buffers.
 
 The report in ``build/flow/handoff`` gives each macro by name. These figures
 are estimates, because the macros have a typical-only Liberty. They are taken

@@ -644,10 +644,10 @@ estimates for that reason.
 The specification's IR limit is 3% static drop on each rail at 1.25 times
 the peak-workload power, and the chip's drop from the bumps outward adds to
 the block's. The block's own drop was taken from ideal sources on its bump
-pads, at 1.25 times sign-off's 75.2 mW (94.0 mW at 0.70 V, run
-``dr24-signoff``, floorplan note, section IR drop for the chip top):
+pads, at 1.25 times sign-off's 75.3 mW (94.1 mW at 0.70 V, run
+``dr24-rails``, floorplan note, section IR drop for the chip top):
 
-.. list-table:: Share of the 3% IR limit (run ``dr24-signoff``)
+.. list-table:: Share of the 3% IR limit (run ``dr24-rails``)
    :header-rows: 1
 
    * - rail
@@ -655,16 +655,16 @@ pads, at 1.25 times sign-off's 75.2 mW (94.0 mW at 0.70 V, run
      - block, worst at a macro
      - left for the chip
    * - VDD
-     - 13.4 mV, 1.91%
-     - 8.5 mV, 1.22%
-     - 7.6 mV, 1.09%
+     - 15.1 mV, 2.16%
+     - 8.6 mV, 1.22%
+     - 5.9 mV, 0.84%
    * - VSS
-     - 14.7 mV, 2.10%
+     - 17.9 mV, 2.56%
      - 8.2 mV, 1.18%
-     - 6.3 mV, 0.90%
+     - 3.1 mV, 0.44%
 
 The drop from the chip's supply to each bump pad, package and bump included,
-must therefore stay within 6.3 mV on VSS and 7.6 mV on VDD at 1.25 times the
+must therefore stay within 3.1 mV on VSS and 5.9 mV on VDD at 1.25 times the
 peak power, with every bump carrying about 11 mA. These figures rest on the
 macros' typical-only Liberty and are estimates. The power at FF is about 14%
 above the typical figure, and no IR analysis has been run at FF.
@@ -687,6 +687,9 @@ its verdict and record). What stands open on it:
 - The timing models carry one clock-to-output arc a corner, the late one,
   so a hold check at the top on them is optimistic by up to 28.9 ps at SS
   and 14.9 ps at FF (see Timing model).
+- The block's own IR drop leaves the chip only 3.1 mV on VSS and 5.9 mV on
+  VDD at 1.25 times peak (see Power and IR drop), since the grid's V1 along
+  the rails was thinned to bring the router's memory down.
 - The abstract has no ``SYMMETRY`` statement and leaves the east core margin
   unobstructed (see Outline and orientation, and Keep-outs).
 - The release run (``make release``) has not been made on this build.

@@ -124,7 +124,12 @@ netlist (``make ir-floorplan``): 8.94 mV (1.28%) on VDD and 10.04 mV (1.43%)
 on VSS here, against 8.17 mV (1.17%) on both rails with the full arrays.
 Sign-off's ``ir`` check at 1.0 times the measured peak reads 1.06% on VDD
 and 1.18% on VSS (0.93% and 0.98% in run ``dr24-signoff``), against its
-limit of 2.4%.
+limit of 2.4%. The project's IR view at 1.25 times the measured peak (94.1
+mW, ``make power-views``) reads 15.11 mV (2.16%) on VDD and 17.90 mV (2.56%)
+on VSS at the standard cells, against 13.37 and 14.67 mV in run
+``dr24-signoff``, and 8.55 and 8.24 mV at the SRAM pins (within 0.1 mV of
+before); the chip's share of the 3% falls to 5.9 mV on VDD and 3.1 mV on
+VSS.
 
 Sign-off
 --------
@@ -279,5 +284,7 @@ Not done
 - The timing models carry the late clock-to-output only, up to 28.9 ps late
   for an early check at SS, and the model check does not judge the early
   arcs.
+- The thinner V1 costs the standard cells 1.7 mV of IR drop on VDD and 3.2
+  mV on VSS at 1.25 times peak; a denser pitch was not tried.
 - The seed-19 stream's 1.973 tile updates a cycle stands in ``tb/pending``.
 - The release run has not been made on this build.

@@ -42,7 +42,7 @@ a row names another run.
 | utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 54% placed; die 313.2 x 187.92 um (58,857 um2) | `dr24-rails` | met within the 2-point tolerance |
 | power | the peak workload | 75.3 mW at TT (14 macros 42.5 mW, clock network 15.0 mW) | `dr24-rails` | measured |
 | SLVT share | at most 32% | 0.4% (461 cells) | `dr24-rails` | met |
-| IR drop | 3% at 1.25 times peak | sign-off `ir` at 1.0 times: 1.06% VDD, 1.18% VSS (limit 2.4%); own check at 1.25 times on run `dr24-signoff` (before the V1 change): 1.91% VDD, 2.10% VSS | `dr24-rails` | met |
+| IR drop | 3% at 1.25 times peak | sign-off `ir` at 1.0 times: 1.06% VDD, 1.18% VSS (limit 2.4%); own check at 1.25 times (94.1 mW): 2.16% VDD, 2.56% VSS at the standard cells, 1.22% and 1.18% at the SRAM pins | `dr24-rails` | met |
 | gate-level runs | pass | 24 of 24, memory BIST on all 14 macros and checkpoint-and-resume among them | `dr24-rails` | met |
 | DRC | sign-off | no marker in the 122 of 608 windows that sign-off ran; two further draws (`--only drc --seed 1` and `--seed 2`) found none either, and the three cover 265 of the 608 windows (`flow/drc_windows.py`) | `dr24-rails` | met where run |
 | LVS, routing, grid, equivalence, RTL proof | sign-off | pass; 0 router markers after each reroute; no router V1 under 23 nm on the whole die | `dr24-rails` | met |
@@ -68,6 +68,11 @@ Open, each with its figure:
   (run `seed19-stream`, review row W5); no RTL change under the freeze.
 - DRC coverage: sign-off's `drc` runs the deck on a fifth of the die's 608
   windows of 10 um. The three draws made on run `dr24-rails` (sign-off's own and seeds 1 and 2) covered 265 of the 608 windows, none with a marker; the other 343 have not been run through the deck. The project's cut check covers the whole die for V1.S.2, the one rule that the router cannot see, and finds no router V1 under 23 nm.
+- IR share for the chip: with one V1 cut every 0.54 um along the rails,
+  the block's own drop at 1.25 times peak rose from 1.91% to 2.16% on VDD
+  and from 2.10% to 2.56% on VSS, so the chip's drop to the bumps must stay
+  within 5.9 mV on VDD and 3.1 mV on VSS (7.6 and 6.3 mV before). A denser
+  V1 pitch would give some of it back at some router memory; not tried.
 - Router memory: the two ECO routes peak at 42.4 and 40.4 GB, above the aim
   of 40 GB, since their incremental routes build workers over the whole die;
   no session needed swap on the 48 GiB machine.
@@ -97,7 +102,7 @@ signs off.
 | file | view |
 |---|---|
 | `pbc.gds` | the layout, streamed by the flow |
-| `pbc.v`, `pbc_physical.v` | the netlist without and with the physical-only cells (taps, fill, decap) |
+| `pbc.v`, `pbc_physical.v` | the netlist without and with the physical-only cells (taps and fill) |
 | `pbc.lef` | the abstract: signal pins on their edges, M8 and M9 shown as the block's own, the bump pads as supply pins |
 | `pbc.spef` | parasitics of the final database |
 | `pbc_func.sdc`, `pbc_shift.sdc`, `pbc_mbist.sdc` | one SDC for each mode, each loading alone on the hand-off netlist |
