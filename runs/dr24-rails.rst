@@ -228,6 +228,24 @@ signal pins on their edges and 24 of 24 bumps as supply pins. The early
 clock-to-output is not judged (see Not done). ``check-handoff-bad`` and
 ``bump-map-bad`` failed as they must.
 
+Own checks
+----------
+
+The steps of ``make signoff`` after ``finish`` were run as their own targets,
+beside or after the sign-off run: the hand-off views (``check-handoff``'s
+views, ``bump-map``, ``power-views``), then each own check and each bad
+case. Passed: ``check-physical`` (outline, pins, macros, grid, Vt share
+0.43% SLVT, port-register spread 44.1 ps over the tiler's registers and
+55.9 ps over the AXI4 ones against the check's 60 ps, macro power, IR at 1.25
+times), ``checks-sim`` (16 of 16 chains shifted, 20 of 20 control outputs
+known after reset, reset structure), ``check-workload-seeds`` (40 of 40)
+and ``check-handoff``. ``check-workload-stream`` fails at 1.973 tile updates
+a cycle, the listed miss. Every bad case failed as it must:
+``check-cuts-bad``, ``check-handoff-bad``, ``bump-map-bad``,
+``check-physical-bad`` (8 of 8), ``check-scan-bad`` (15 of 16 chains),
+``check-reset-x-bad``, ``check-reset-structure-bad``,
+``check-workload-seeds-bad`` and ``check-workload-stream-bad``.
+
 Classes of the closure
 ----------------------
 
