@@ -680,7 +680,7 @@ its verdict and record). What stands open on it:
   ``tb/pending``), while 40 of 40 seeds of the present bench reach 2.0.
 - Sign-off's DRC runs the deck on a fifth of the die's 608 windows, drawn
   afresh at each seed. The draws made on this run, sign-off's own among
-  them, covered 265 of the 608 windows with no marker; the rest of the die has
+  them, covered 367 of the 608 windows with no marker; the rest of the die has
   not been run through the deck. The project's own cut check covers the
   whole die for the one rule that the router cannot see (V1.S.2) and finds
   no router V1 under 23 nm.

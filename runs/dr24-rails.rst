@@ -185,10 +185,10 @@ DRC windows
 -----------
 
 Sign-off's ``drc`` runs the deck on a fifth of the die's 608 windows, a
-fresh draw at each seed. Beside the sign-off run, ``signoff run
+fresh draw at each seed. Beside and after the sign-off run, ``signoff run
 signoff/pbc.toml --only drc --seed N --out build/signoff/drc-N`` ran on the
-same GDS with seeds 1 and 2, each passing with no marker (52 minutes each at
-the lowest priority). ``flow/drc_windows.py`` names the window of each of
+same GDS with seeds 1 to 6, each passing with no marker (29 to 52 minutes
+each at a low priority). ``flow/drc_windows.py`` names the window of each of
 their window files:
 
 .. list-table::
@@ -210,9 +210,28 @@ their window files:
      - 122
      - 61
      - 265
+   * - seed 3
+     - 122
+     - 39
+     - 304
+   * - seed 4
+     - 122
+     - 29
+     - 333
+   * - seed 5
+     - 122
+     - 16
+     - 349
+   * - seed 6
+     - 122
+     - 18
+     - 367
 
-The draws overlap, so the last 343 windows would take many more of them;
-the whole-die cut check stands in for the rule that the router cannot see.
+Seven draws covered 367 of the 608 windows, with no marker in any. Each
+later draw brought fewer new windows (16 and 18 in the last two), so the
+draws do not fall evenly on the die and the last 241 windows would take
+many more of them. The whole-die cut check stands in for the one rule that
+the router cannot see (V1.S.2).
 
 Hand-off views
 --------------
@@ -259,7 +278,7 @@ Classes of the closure
      - one marker in 122 of 608 windows; the whole-die cut check finds 8
        router V1 cuts under 23 nm (``dr24-signoff``)
      - no router V1 under 23 nm on the whole die (315,017 cuts at the final
-       database); sign-off ``drc`` passes on its 122 windows, and the three draws cover 265 of 608 with no marker
+       database); sign-off ``drc`` passes on its 122 windows, and seven draws cover 367 of 608 with no marker
    * - 2, hold buffers on the scan shift paths
      - 12,540 hold buffers at the clock tree (``dr24-signoff``)
      - 4,081 at the clock tree with the chains in tree order; area at the
