@@ -672,8 +672,8 @@ above the typical figure, and no IR analysis has been run at FF.
 Open items
 ----------
 
-Run ``dr24-rails`` is signed off by the sign-off command (see the README for
-its verdict and record). What stands open on it:
+Run ``dr24-rails`` is signed off by the sign-off command and released as 1.0
+under its release bars (see the README). What stands open on it:
 
 - The kept seed-19 workload stream of the coverage build gives 1.973 tile
   updates a cycle against 2.0 (``check-workload-stream``, listed in
@@ -692,7 +692,6 @@ its verdict and record). What stands open on it:
   the rails was thinned to bring the router's memory down.
 - The abstract has no ``SYMMETRY`` statement and leaves the east core margin
   unobstructed (see Outline and orientation, and Keep-outs).
-- The release run (``make release``) has not been made on this build.
 
 Measuring the figures
 ---------------------

@@ -181,6 +181,16 @@ among them. Mutants: 28 of 30 caught in the draw over the whole design and
 608 windows and found no marker; the further draws are under DRC windows
 below.
 
+Release run
+-----------
+
+``make release`` (``signoff run signoff/pbc.toml --release -j 12 --out
+build/signoff/release``) on the same build, started at 21:31 UTC once the
+record was committed, ended after 71 minutes with **SIGNOFF PASS** under the
+release bars: 29 checks passed, ``record`` among them (18 of 18 figures
+within 2% of the record), and frozen, antenna, rebuilt, levels and faults
+not applicable. Its figures equal the recorded run's.
+
 DRC windows
 -----------
 
@@ -324,4 +334,3 @@ Not done
 - The thinner V1 costs the standard cells 1.7 mV of IR drop on VDD and 3.2
   mV on VSS at 1.25 times peak; a denser pitch was not tried.
 - The seed-19 stream's 1.973 tile updates a cycle stands in ``tb/pending``.
-- The release run has not been made on this build.

@@ -24,7 +24,8 @@ rebuilt, levels, faults, and record, which that run writes). Run
 folder on a machine without swap through the whole flow (4 h 30 min from
 synthesis to GDS, every routing session under the machine's memory, the
 largest 42.4 GB) and then `make signoff-run`, which records its figures in
-`runs/signoff.csv`. The project's own checks pass on it and fail on their bad
+`runs/signoff.csv`; `make release` then passed the release bars on the same
+build (see Release 1.0). The project's own checks pass on it and fail on their bad
 inputs, but for one listed miss, and every figure below comes from that run
 (commit fb4410c for the flow, the sign-off run on the build of that flow) unless
 a row names another run.
@@ -88,11 +89,23 @@ Open, each with its figure:
 
 ## Release 1.0
 
-Release 1.0 is not made yet. `make release` (`signoff run
-signoff/pbc.toml --release`) runs after a recorded sign-off run, on the same
-build, and has not been run on run `dr24-rails`; `v1.0` is not tagged. The
-hand-off views below are built from the database that run `dr24-rails`
-signs off.
+Release 1.0 is the design of run `dr24-rails`, tagged `v1.0`. On the build
+that `make signoff-run` signed off, `make release` (`signoff run
+signoff/pbc.toml --release`, 71 minutes) gave **SIGNOFF PASS** under the
+release bars with nothing open: 29 checks passed, among them `record`
+(18 of 18 figures within 2% of `runs/signoff.csv`), and frozen, antenna,
+rebuilt, levels and faults were not applicable. Its gate-level runs passed
+24 of 24 on the final netlist, memory BIST on all 14 macros (the bench's
+`bist` run) and the checkpoint-and-resume run among them.
+
+1.0 contains the RTL, the constraints of the three modes, the flow that
+rebuilds the layout from an empty build folder, and the hand-off views that
+`make handoff` builds from it (below), with the integration notes in
+`doc/integration.rst`. What 1.0 leaves open stands under Status, each with
+its figure: the kept seed-19 stream (1.973 tile updates a cycle), the DRC
+windows not yet drawn (241 of 608), the chip's smaller IR share (3.1 mV on
+VSS), the ECO routes' memory (42.4 GB), the late-only clock-to-output of the
+models, the ECO round's slew buffer and the unbalanced gated branches.
 
 ## Hand-off views
 
