@@ -33,10 +33,12 @@ synth floorplan place cts grt route eco eco-shift swap finish handoff early chec
 # The whole flow from a clean checkout, the sign-off run in every mode, and
 # the project's own checks on the final database, each with its bad case.
 # Every part runs even when an earlier one fails; the summary line counts them.
-# The hand-off views follow the sign-off run, whose activity the IR view reads.
+# The hand-off views follow the sign-off run, whose activity the IR view reads,
+# and the release run comes last, against the figures that the sign-off run
+# recorded.
 signoff:
 	@passed=0; failed=0; \
-	for step in finish signoff-run handoff own-checks own-checks-bad; do \
+	for step in finish signoff-run handoff own-checks own-checks-bad release; do \
 	  echo "=== sign-off step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== sign-off step $$step FAILED"; fi; \
 	done; \

@@ -150,7 +150,7 @@ and, for `make model`, Debian's `rumur`.
 | `make handoff` | the hand-off views above into `build/flow/handoff`, after `make signoff-run` |
 | `make signoff-run` | `signoff run signoff/pbc.toml --record` on the final database, every mode |
 | `make release` | `signoff run signoff/pbc.toml --release` on the same build |
-| `make signoff` | the flow to GDS, the recorded sign-off run, the hand-off views, and the project's own checks with their bad cases |
+| `make signoff` | the flow to GDS, the recorded sign-off run, the hand-off views, the project's own checks with their bad cases, and the release run; on run `dr24-rails` each of these steps was run as its own target |
 | `make own-checks` | scan shift through every chain, four-state reset, reset structure, outline, pins, macros, grid, Vt share, port-register skew, macro power, IR at 1.25 times, the workload over 40 seeds and on the kept seed-19 stream, and the hand-off views against the block |
 | `make own-checks-bad` | each own check on its bad input, which must fail |
 | `make ir-floorplan`, `make early`, `make check-floorplan` | the floorplan IR analysis, `signoff run --early` on the placed database, the floorplan and scan check |
