@@ -659,29 +659,8 @@ inside the die, and shapes on M1, M2, M4, M7, M9, V1, V6 and V8.
 Hand-off views
 --------------
 
-``make -f flow/flow.mk handoff`` writes into ``build/flow/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - view
-   * - ``pbc.v``, ``pbc_physical.v``
-     - netlist without and with the physical-only cells (fill and taps)
-   * - ``pbc.lef``
-     - abstract
-   * - ``pbc.gds``
-     - the layout
-   * - ``pbc_func.sdc``, ``pbc_shift.sdc``, ``pbc_mbist.sdc``
-     - one mode a file, propagated clocks
-   * - ``pbc.spef``
-     - parasitics with the kit's extraction rules
-   * - ``pbc_slow.lib``, ``pbc_typical.lib``, ``pbc_fast.lib``
-     - timing models
-   * - ``pbc_bumps.txt``, ``pbc_bumps.png``
-     - bump map and its picture
-   * - ``pbc_ir.txt``, ``pbc_ir_VDD.png``, ``pbc_ir_VSS.png``
-     - IR drop at 1.25 times peak, with a map of each rail
+``make -f flow/flow.mk handoff`` writes the views into ``build/flow/handoff/``;
+the integration notes list them (Views).
 
 Each timing model is written in a session with its corner alone, since with
 several corners loaded every view gets the slow clock-to-output. The model is

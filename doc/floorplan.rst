@@ -370,9 +370,11 @@ estimate, and the 14 take 52.7 mW of it.
 
 With the full V1 arrays (run ``dr24-signoff``, 94.0 mW) the standard cells
 read 13.37 mV (1.91%) on VDD and 14.67 mV (2.10%) on VSS, and the macros
-within 0.1 mV of the figures above. The thinner V1 costs the cells 1.7 mV on
-VDD and 3.2 mV on VSS; the worst cells are the fill at about (31.9, 113.0)
-um in the west column of block buffers.
+within 0.1 mV of the figures above. That run also differs in its scan order
+and hold buffers, so the 1.7 and 3.2 mV between the two are not the V1 alone;
+on one netlist at the floorplan (see Grid) the V1 cost 0.8 mV on VDD and 1.9
+mV on VSS. The worst cells are fill at about (31.9, 113.0) um, between the
+two block buffers of the west column.
 
 The report in ``build/flow/handoff`` gives each macro by name. These figures
 are estimates, because the macros have a typical-only Liberty. They are taken

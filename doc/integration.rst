@@ -306,7 +306,7 @@ the pin, as in the timing model. Each figure is the mean of the early and
 late arrival, which the 5% derates move by equal shares. Clock gates are not
 counted as sinks. Sign-off's clock arrival figures count from the input of
 the ``BUFx4_ASAP7_75t_R`` that the SDC puts in front of each pin, and so read
-higher (398.7 ps for ``core_clk`` at SS).
+higher (401.3 ps for ``core_clk`` at SS, run ``dr24-rails``).
 
 .. list-table:: Clock insertion delay from the pin (ps, run ``dr24-rails``)
    :header-rows: 1
@@ -473,7 +473,8 @@ port edges, no derates): the setup and hold of every input, the late clock
 to output of every output (within 1 ps plus the output's own wire, which the
 model lumps into its driver's load) and the clock pins' insertion delay.
 ``check-model-bad`` shows it failing on a slow model with the setup of
-``sb_preempt`` moved 30 ps. On run ``dr24-final``:
+``sb_preempt`` moved 30 ps. On run ``dr24-final``, and with the same figures
+on run ``dr24-rails``:
 
 .. list-table:: Model against the block, largest difference (ps, model minus block; run ``dr24-final``)
    :header-rows: 1
@@ -688,8 +689,10 @@ under its release bars (see the README). What stands open on it:
   so a hold check at the top on them is optimistic by up to 28.9 ps at SS
   and 14.9 ps at FF (see Timing model).
 - The block's own IR drop leaves the chip only 3.1 mV on VSS and 5.9 mV on
-  VDD at 1.25 times peak (see Power and IR drop), since the grid's V1 along
-  the rails was thinned to bring the router's memory down.
+  VDD at 1.25 times peak (see Power and IR drop). The grid's V1 along the
+  rails was thinned to bring the router's memory down; on one netlist at the
+  floorplan that alone cost 0.8 mV on VDD and 1.9 mV on VSS (floorplan note,
+  Grid).
 - The abstract has no ``SYMMETRY`` statement and leaves the east core margin
   unobstructed (see Outline and orientation, and Keep-outs).
 
@@ -724,4 +727,4 @@ report, and the make target then fails. ``integration-figures-bad`` reads
 ``tests/cases/integration_ideal_clocks.sdc``, whose clocks are ideal, and
 passes only when the clock session stops on it. The figures of run
 ``dr24-rails`` above were measured this way, the eight sessions passing on
-a busy machine.
+a busy machine, and the bad case stopped as it must.

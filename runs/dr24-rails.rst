@@ -129,7 +129,8 @@ mW, ``make power-views``) reads 15.11 mV (2.16%) on VDD and 17.90 mV (2.56%)
 on VSS at the standard cells, against 13.37 and 14.67 mV in run
 ``dr24-signoff``, and 8.55 and 8.24 mV at the SRAM pins (within 0.1 mV of
 before); the chip's share of the 3% falls to 5.9 mV on VDD and 3.1 mV on
-VSS.
+VSS. Run ``dr24-signoff`` also differs in its scan order and hold buffers, so
+only the floorplan pair above, on one netlist, isolates the V1.
 
 Sign-off
 --------
@@ -317,6 +318,29 @@ Classes of the closure
        14.1 minutes (846 s) on a clean clone of b183bc4 beside this run's
        global route
 
+Report excerpts
+---------------
+
+Lines as the tools printed them (``build/flow/logs``, ``build/signoff``)::
+
+    detailed route   [INFO DRT-0267] cpu time = 12:30:09, elapsed time = 01:10:54, memory = 32334.63 (MB), peak = 36819.79 (MB)
+    detailed route   Router markers: 0, antenna violations: 0
+    detailed route   314651 router V1 cuts against the pin cuts of 29975 instances, 23 nm corner to corner
+    detailed route   CUT CHECK PASS
+    time -v route    Maximum resident set size (kbytes): 37703468
+    time -v eco      Maximum resident set size (kbytes): 42415716
+    time -v eco-shift Maximum resident set size (kbytes): 40415108
+    swap stage func  corner  setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
+    swap stage func  slow          6.7          0.0        0       12.6          0.0        0
+    swap stage func  fast        147.3          0.0        0        4.0          0.0        0
+    swap stage shift fast       4490.0          0.0        0        3.0          0.0        0
+    ir_peak          VDD  standard cells   15.11 mV  2.16 %  FILLER_412_565/VDD (31.9140, 112.8600)
+    ir_peak          VSS  standard cells   17.90 mV  2.56 %  FILLER_414_566/VSS (31.9410, 113.1300)
+    check_model      PASS slow: largest difference -5.89 ps (clock to output of scan_out[2], fall), tolerance 1.0 ps, 0 over it or unmatched
+    drc_windows      windows run: 367 of 608
+    signoff-run      SIGNOFF PASS pbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    release          SIGNOFF PASS pbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 
@@ -331,6 +355,8 @@ Not done
 - The timing models carry the late clock-to-output only, up to 28.9 ps late
   for an early check at SS, and the model check does not judge the early
   arcs.
-- The thinner V1 costs the standard cells 1.7 mV of IR drop on VDD and 3.2
-  mV on VSS at 1.25 times peak; a denser pitch was not tried.
+- The thinner V1 costs IR drop: 0.8 mV on VDD and 1.9 mV on VSS at the
+  floorplan on one netlist, and the final cells read 1.7 and 3.2 mV more
+  than run ``dr24-signoff``, whose scan order also differs; a denser pitch
+  was not tried.
 - The seed-19 stream's 1.973 tile updates a cycle stands in ``tb/pending``.

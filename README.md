@@ -70,10 +70,12 @@ Open, each with its figure:
 - DRC coverage: sign-off's `drc` runs the deck on a fifth of the die's 608
   windows of 10 um. The seven draws made on run `dr24-rails` (sign-off's own and seeds 1 to 6) covered 367 of the 608 windows, none with a marker; later draws bring few new windows (16 and 18 in the last two), and the other 241 have not been run through the deck. The project's cut check covers the whole die for V1.S.2, the one rule that the router cannot see, and finds no router V1 under 23 nm.
 - IR share for the chip: with one V1 cut every 0.54 um along the rails,
-  the block's own drop at 1.25 times peak rose from 1.91% to 2.16% on VDD
-  and from 2.10% to 2.56% on VSS, so the chip's drop to the bumps must stay
-  within 5.9 mV on VDD and 3.1 mV on VSS (7.6 and 6.3 mV before). A denser
-  V1 pitch would give some of it back at some router memory; not tried.
+  the block's own drop at 1.25 times peak reads 2.16% on VDD and 2.56% on
+  VSS (1.91% and 2.10% on run `dr24-signoff`, whose scan order also
+  differs; on one netlist at the floorplan the V1 alone cost 0.8 and 1.9
+  mV), so the chip's drop to the bumps must stay within 5.9 mV on VDD and
+  3.1 mV on VSS (7.6 and 6.3 mV before). A denser V1 pitch would give some
+  of it back at some router memory; not tried.
 - Router memory: the two ECO routes peak at 42.4 and 40.4 GB, above the aim
   of 40 GB, since their incremental routes build workers over the whole die;
   no session needed swap on the 48 GiB machine.
