@@ -36,6 +36,9 @@ Views
    * - timing models, one session a corner
      - ``pbc_slow.lib``, ``pbc_typical.lib``, ``pbc_fast.lib``
      - ``make handoff``
+   * - early timing models, for hold at the top
+     - ``pbc_slow_early.lib``, ``pbc_typical_early.lib``, ``pbc_fast_early.lib``
+     - ``make handoff`` (``flow/early_model.py``)
    * - bump map, IR drop at 1.25 times peak
      - ``pbc_bumps.txt``, ``pbc_ir.txt`` with pictures
      - ``make -f flow/power_views.mk power-views``
@@ -483,7 +486,7 @@ on run ``dr24-rails``:
      - input setup
      - input hold
      - clock to output, late
-     - clock to output, early (not judged)
+     - clock to output, early (not judged in the late model)
      - insertion delay
    * - SS
      - 0.00
@@ -504,13 +507,36 @@ on run ``dr24-rails``:
      - +3.5 to +14.9
      - 0.00
 
-The early clock to output is the one figure that the models do not carry:
-each output arc has one delay, the late one, so the model gives an output
-up to 28.9 ps at SS (14.9 ps at FF) later than the block's earliest change.
-A hold check at the top against these models is optimistic by that much. A
-top should time hold into its own registers from ``pbc``'s outputs with the
-block's netlist and SPEF, or allow 29 ps at SS and 15 ps at FF. This is
-open (below).
+Each output arc of these models has one delay, the late one, so on its own a
+model gives an output up to 28.9 ps at SS (14.9 ps at FF) later than the
+block's earliest change, and a hold check at the top on it is optimistic by
+that much. The hand-off therefore carries an early model of each corner,
+``pbc_slow_early.lib``, ``pbc_typical_early.lib`` and ``pbc_fast_early.lib``,
+for the top's min (hold) analysis, read beside the late model of the same
+corner (OpenSTA: ``read_liberty -max pbc_slow.lib`` and ``read_liberty -min
+pbc_slow_early.lib``). ``flow/early_model.py`` writes it from the late model
+and the block's own figures above: each output's clock-to-output tables are
+lowered by one offset per output and edge, so that at the output's load they
+give the block's early clock to output, and everything else (setup, hold,
+insertion delay, transitions) stays the late model's. The slope over load
+stays the late arc's, since the early and late paths of an output end in
+the same driver; away from the SDC's 5 fF load the early arc is therefore an
+estimate. On run ``dr24-rails`` the arcs were lowered by 13.2 to 28.9 ps at
+SS, 6.3 to 19.5 ps at TT and 2.3 to 14.9 ps at FF (858 arcs a corner).
+
+``check-model`` compares each early model with the block as well
+(``compare_model.py --early``, judging the early clock to output in place of
+the late one). Since the early arcs are made from the block's figures, that
+comparison holds by construction at each output's load (largest difference
+0.00 ps at every corner); what it shows is that every output has its early
+arc at every corner and that the rest of the file is the late model's.
+``check-model-early-bad`` shows it failing on the slow late model taken as
+the early one (858 arcs over, largest +28.92 ps on ``m_axi_wdata[107]``),
+and the generator stopping on block figures without the early clock to
+output. An OpenSTA session with a top of one register capturing
+``m_axi_wdata[107]`` from ``pbc`` read the early model for min analysis
+(the hold path's arrival 28.8 ps earlier than with the late model alone)
+and the late one for max; that session is not part of the flow.
 
 Resets
 ------
@@ -685,9 +711,9 @@ under its release bars (see the README). What stands open on it:
   not been run through the deck. The project's own cut check covers the
   whole die for the one rule that the router cannot see (V1.S.2) and finds
   no router V1 under 23 nm.
-- The timing models carry one clock-to-output arc a corner, the late one,
-  so a hold check at the top on them is optimistic by up to 28.9 ps at SS
-  and 14.9 ps at FF (see Timing model).
+- The early timing models take each output's early clock to output at the
+  SDC's 5 fF load and the late arc's slope over load; at other loads the
+  early arc is an estimate (see Timing model).
 - The block's own IR drop leaves the chip only 3.1 mV on VSS and 5.9 mV on
   VDD at 1.25 times peak (see Power and IR drop). The grid's V1 along the
   rails was thinned to bring the router's memory down; on one netlist at the

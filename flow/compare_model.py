@@ -17,6 +17,8 @@ from collections import defaultdict
 TOLERANCE_PS = 1.0
 
 JUDGED = ("setup", "hold", "output_max", "latency_min", "latency_max")
+# An early model (flow/early_model.py) is judged on its early arcs instead.
+JUDGED_EARLY = ("setup", "hold", "output_min", "latency_min", "latency_max")
 CHECK_TITLES = {
     "setup": "setup",
     "hold": "hold",
@@ -105,7 +107,7 @@ def pins_of(groups):
             yield from pins_of(inner)
 
 
-def read_model(path, loads):
+def read_model(path, loads, early=False):
     with open(path) as handle:
         attributes, groups, _ = parse_group(tokenize(handle.read()), 0)
     if len(groups) != 1 or groups[0][0] != "library":
@@ -136,7 +138,7 @@ def read_model(path, loads):
             if kind in ("setup_rising", "hold_rising"):
                 checks = [kind.split("_")[0]]
             elif kind == "rising_edge":
-                checks = ["output_max", "output_min"]
+                checks = ["output_min"] if early else ["output_max", "output_min"]
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 checks = ["latency_" + kind[:3]]
             else:
@@ -182,11 +184,14 @@ def main():
     parser.add_argument("--lib", required=True)
     parser.add_argument("--block", required=True, help="figures written by flow/block_timing.tcl")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--early", action="store_true",
+                        help="the model is the early one: judge its arcs as the early clock to output")
     options = parser.parse_args()
+    judged_checks = JUDGED_EARLY if options.early else JUDGED
 
     try:
         block, derated, loads = read_block(options.block)
-        cell, model = read_model(options.lib, loads)
+        cell, model = read_model(options.lib, loads, options.early)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL {options.corner}: {error}")
         return 1
@@ -201,7 +206,7 @@ def main():
     worst = (0.0, None)
     for key in sorted(set(block) | set(model)):
         check, port, clock, edge = key
-        judged = check in JUDGED
+        judged = check in judged_checks
         if key not in model:
             if judged:
                 problems.append(f"{check} {port} {edge} against {clock}: the block has it, the model not")
@@ -239,7 +244,7 @@ def main():
     for (group, clock, check) in sorted(rows, key=lambda item: (order[item[2]], item[1], item[0])):
         row = rows[(group, clock, check)]
         pick = min if check == "latency_min" or check == "output_min" else max
-        limit = f"{row['tolerance']:.2f}" if check in JUDGED else "not judged"
+        limit = f"{row['tolerance']:.2f}" if check in judged_checks else "not judged"
         print(f"| {group} | {clock} | {CHECK_TITLES[check]} | {len(row['ports'])} | {pick(row['model']):.2f} | "
               f"{pick(row['block']):.2f} | {row['difference']:+.2f} | {limit} | {row['ocv']:+.2f} |")
     print()

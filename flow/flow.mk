@@ -163,12 +163,12 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/pbc_%.sdc)
-HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%.lib)
+HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%_early.lib)
 REPORTS := $(BUILD)/reports
 PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: check-handoff check-model check-handoff-sdc check-abstract check-handoff-bad \
-    check-model-bad check-handoff-sdc-bad check-abstract-bad
+    check-model-bad check-model-early-bad check-handoff-sdc-bad check-abstract-bad
 
 handoff: $(HANDOFF_SDC) $(HANDOFF_LIB) power-views
 	ls -l $(HANDOFF)
@@ -189,11 +189,20 @@ $(HANDOFF)/pbc_%.lib: $(HANDOFF)/pbc_func.sdc flow/timing_model.tcl flow/setup.t
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 	test -f $@ -a $@ -nt $(HANDOFF)/pbc_func.sdc
 
+# The early model of each corner, for the top's hold analysis: the late model
+# with each output's clock-to-output lowered to the block's early figure.
+$(HANDOFF)/pbc_%_early.lib: $(HANDOFF)/pbc_%.lib $(REPORTS)/block_timing_%.txt flow/early_model.py flow/compare_model.py
+	$(PYTHON) flow/early_model.py --lib $(HANDOFF)/pbc_$*.lib --block $(REPORTS)/block_timing_$*.txt \
+	    --corner $* --out $@.new 2>&1 | tee $(LOGS)/early_model_$*.log
+	grep -q "^PASS" $(LOGS)/early_model_$*.log
+	mv $@.new $@
+
 # HAND-OFF CHECKS
 check-handoff: check-model check-handoff-sdc check-abstract
 
-# Each corner's model against the routed block's own timing at that corner.
-check-model: $(HANDOFF_CORNERS:%=$(LOGS)/check_model_%.log)
+# Each corner's models, late and early, against the routed block's own
+# timing at that corner.
+check-model: $(HANDOFF_CORNERS:%=$(LOGS)/check_model_%.log) $(HANDOFF_CORNERS:%=$(LOGS)/check_model_early_%.log)
 
 # The block's own figures are kept for the bad case and for reading.
 .SECONDARY: $(HANDOFF_CORNERS:%=$(REPORTS)/block_timing_%.txt)
@@ -208,6 +217,15 @@ $(LOGS)/check_model_%.log: $(HANDOFF)/pbc_%.lib $(REPORTS)/block_timing_%.txt fl
 	mv $@.new $@
 	cat $@
 
+# The early arcs are made from the block's own figures, so this comparison
+# holds by construction at each output's load: it shows that every output
+# has its early arc, and that the rest of the early model is the late one's.
+$(LOGS)/check_model_early_%.log: $(HANDOFF)/pbc_%_early.lib $(REPORTS)/block_timing_%.txt flow/compare_model.py
+	$(PYTHON) flow/compare_model.py --early --lib $(HANDOFF)/pbc_$*_early.lib \
+	    --block $(REPORTS)/block_timing_$*.txt --corner $* > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+
 # Each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist
 # and SPEF.
 check-handoff-sdc: $(HANDOFF_SDC)
@@ -219,7 +237,7 @@ check-abstract: $(HANDOFF)/pbc.spef flow/check_abstract.tcl
 	$(OPENROAD) flow/check_abstract.tcl 2>&1 | tee $(LOGS)/check_abstract.log
 	grep -q "^PASS" $(LOGS)/check_abstract.log
 
-check-handoff-bad: check-model-bad check-handoff-sdc-bad check-abstract-bad
+check-handoff-bad: check-model-bad check-model-early-bad check-handoff-sdc-bad check-abstract-bad
 
 # The comparison must fail on a copy of the slow model whose setup arcs of
 # sb_preempt are 30 ps early.
@@ -233,6 +251,19 @@ check-model-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
 	! $(PYTHON) flow/compare_model.py --lib $(REPORTS)/pbc_slow_shifted.lib --block $(REPORTS)/block_timing_slow.txt \
 	    --corner slow > $(LOGS)/check_model_bad.log
 	grep "^FAIL" $(LOGS)/check_model_bad.log
+
+# Judged as the early model, the slow corner's late model must fail: its
+# outputs change up to 29 ps later than the block's earliest change. The
+# generator must stop on block figures without the early clock to output.
+check-model-early-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
+	! $(PYTHON) flow/compare_model.py --early --lib $(HANDOFF)/pbc_slow.lib \
+	    --block $(REPORTS)/block_timing_slow.txt --corner slow > $(LOGS)/check_model_early_bad.log
+	grep "^FAIL" $(LOGS)/check_model_early_bad.log
+	grep -v "^output_min" $(REPORTS)/block_timing_slow.txt > $(REPORTS)/block_timing_slow_late_only.txt
+	! $(PYTHON) flow/early_model.py --lib $(HANDOFF)/pbc_slow.lib --block $(REPORTS)/block_timing_slow_late_only.txt \
+	    --corner slow --out $(REPORTS)/pbc_slow_early_bad.lib > $(LOGS)/early_model_bad.log
+	grep "^FAIL" $(LOGS)/early_model_bad.log
+	test ! -e $(REPORTS)/pbc_slow_early_bad.lib
 
 # The SDC check must fail on the bad case, which sources a project file
 # through the environment and names a port and a pin that do not exist.

@@ -79,10 +79,11 @@ Open, each with its figure:
 - Router memory: the two ECO routes peak at 42.4 and 40.4 GB, above the aim
   of 40 GB, since their incremental routes build workers over the whole die;
   no session needed swap on the 48 GiB machine.
-- The timing models carry one clock-to-output arc a corner, the late one:
-  a top's hold check on them is optimistic by up to 28.9 ps at SS and 14.9
-  ps at FF (`doc/integration.rst`, Timing model), and the model check
-  judges only the late arcs.
+- The early timing models (for a top's hold analysis) take each output's
+  early clock to output at the SDC's 5 fF load and keep the late arc's slope
+  over load, so at other loads their early arc is an estimate; their check
+  against the block holds by construction at that load (`doc/integration.rst`,
+  Timing model).
 - The functional ECO round's slew repair can buffer a net with little setup
   slack (a `BUFx24` on the fan-out of `u_builder/pop_beat[1]`, -59.6 ps); the
   swap stage mends it with 179 faster cells.
@@ -107,7 +108,8 @@ rebuilds the layout from an empty build folder, and the hand-off views that
 its figure: the kept seed-19 stream (1.973 tile updates a cycle), the DRC
 windows not yet drawn (241 of 608), the chip's smaller IR share (3.1 mV on
 VSS), the ECO routes' memory (42.4 GB), the late-only clock-to-output of the
-models, the ECO round's slew buffer and the unbalanced gated branches.
+models (early models were added to the hand-off after 1.0), the ECO round's
+slew buffer and the unbalanced gated branches.
 
 ## Hand-off views
 
@@ -121,7 +123,8 @@ models, the ECO round's slew buffer and the unbalanced gated branches.
 | `pbc.lef` | the abstract: signal pins on their edges, M8 and M9 shown as the block's own, the bump pads as supply pins |
 | `pbc.spef` | parasitics of the final database |
 | `pbc_func.sdc`, `pbc_shift.sdc`, `pbc_mbist.sdc` | one SDC for each mode, each loading alone on the hand-off netlist |
-| `pbc_slow.lib`, `pbc_typical.lib`, `pbc_fast.lib` | the timing model at SS, TT and FF, each written in a session of its own |
+| `pbc_slow.lib`, `pbc_typical.lib`, `pbc_fast.lib` | the timing model at SS, TT and FF, each written in a session of its own; for a top's max (setup) analysis |
+| `pbc_slow_early.lib`, `pbc_typical_early.lib`, `pbc_fast_early.lib` | the early model of each corner, for a top's min (hold) analysis (`read_liberty -min`): the late model with each output's clock to output lowered to the block's early figure (`flow/early_model.py`) |
 | `pbc_bumps.txt`, `pbc_bumps.png` | the bump map (name, net, x, y, pad) and its picture over the outline |
 | `pbc_ir.txt`, `pbc_ir_VDD.png`, `pbc_ir_VSS.png` | the IR drop at 1.25 times the peak workload's power, with a map of each rail |
 
@@ -131,7 +134,10 @@ block at its corner (setup, hold and insertion delay equal to 0.01 ps; the
 largest difference a late clock-to-output of -5.89 ps at SS, -6.74 at TT and
 -7.52 at FF on `scan_out`, within each output's wire), each mode's SDC alone
 in a fresh OpenSTA session, and the abstract (1,094 signal pins on their
-edges, 24 of 24 bumps as supply pins). The bad cases fail as they must.
+edges, 24 of 24 bumps as supply pins). The bad cases fail as they must. The
+early models were added afterwards, on the same database and figures:
+`check-model` on them passed at all three corners (by construction, see the
+integration notes) and `check-model-early-bad` failed as it must.
 
 ## Building and testing
 
