@@ -169,10 +169,11 @@ chip can bring ``core_clk`` and ``cfg_clk`` to the block side by side.
 Keep-outs
 ---------
 
-The abstract obstructs every layer from M1 to M9 over the die, except a strip
-1.35 um wide along the east edge (x 311.85 to 313.2 um), which is the core
-margin and holds no cell and no power strap of the block. The chip routes no
-signal over the block.
+The abstract obstructs every layer from M1 to M9 over the whole die (one
+rectangle of 0 to 313.2 by 0 to 187.92 um a layer, checked by
+``check-abstract``), the core margin 1.35 um wide along the east edge (x
+311.85 to 313.2 um) included, although that strip holds no cell and no power
+strap of the block. The chip routes no signal over the block.
 
 M8 and M9 belong to the block's power grid over the whole core. Both carry
 straps 1.4 um wide, VDD and VSS alternating every 2.4 um (M8 horizontal, M9
@@ -719,8 +720,7 @@ under its release bars (see the README). What stands open on it:
   rails was thinned to bring the router's memory down; on one netlist at the
   floorplan that alone cost 0.8 mV on VDD and 1.9 mV on VSS (floorplan note,
   Grid).
-- The abstract has no ``SYMMETRY`` statement and leaves the east core margin
-  unobstructed (see Outline and orientation, and Keep-outs).
+- The abstract has no ``SYMMETRY`` statement (see Outline and orientation).
 
 Measuring the figures
 ---------------------
