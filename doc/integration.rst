@@ -303,8 +303,10 @@ Insertion delay
 The chip balances its own registers on the block's port paths to the
 block's registers, so it needs the delay from each clock pin to the
 block's clock sinks. It is measured with OpenSTA on the final database, one
-corner a session, with the hand-off SPEF, propagated clocks, the hand-off SDC
-for the functional clocks and the shift constraints for ``scan_clk``. The
+corner a session, with the hand-off SPEF, propagated clocks, and the
+hand-off SDC of func for the functional clocks and of shift for
+``scan_clk`` (``scan_clk`` was measured with the project's shift constraints
+until run ``dr24-rails``; on that run both gave the same figures). The
 clock pins get no driving cell, so each delay counts from an ideal edge at
 the pin, as in the timing model. Each figure is the mean of the early and
 late arrival, which the 5% derates move by equal shares. Clock gates are not

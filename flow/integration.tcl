@@ -355,7 +355,7 @@ layout {
 clocks {
     # CLOCK INSERTION DELAY
     # One corner a session, on the hand-off parasitics. The functional clocks
-    # take the hand-off SDC and scan_clk the shift constraints, both with
+    # take the hand-off SDC of func and scan_clk that of shift, both with
     # propagated clocks. A clock pin's insertion delay is its arrival less the
     # arrival at the clock port, so the driving cell that the SDC sets on the
     # port is left out. Each arrival is the mean of the early and late one,
@@ -369,7 +369,7 @@ clocks {
         set sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc_func.sdc]]
         set clocks {core_clk cfg_clk}
     } elseif {$mode eq "shift"} {
-        set sdc [input_file INTEGRATION_SDC [file join $project_root constraints shift.sdc]]
+        set sdc [input_file INTEGRATION_SDC [file join $handoff_dir pbc_shift.sdc]]
         set clocks {scan_clk}
     } else {
         stop "INTEGRATION_MODE is $mode, not func or shift"
