@@ -399,9 +399,24 @@ watchdog that enables a 32 GB swap file only when available memory falls
 under 1.5 GB switched it on during detailed routing, and the routes used up
 to 4.5 GB of swap. In run ``dr24-rails`` the same
 watchdog never switched it on: detailed routing peaked at 37.7 GB and the
-two ECO rounds at 42.4 and 40.4 GB, so the ECO routes still stand above 40
-GB. Their incremental route touches 305 and 140 nets, but its workers and
-their copy of the die's shapes cover the whole die.
+two ECO rounds at 42.4 and 40.4 GB. Their incremental route touches 305 and
+140 nets, but its workers and their copy of the die's shapes cover the whole
+die, and in those rounds the router also carried the repair session's
+timing data, parasitics and global router (7.5 GB before its first
+iteration, 3.6 GB in a session of its own). The ECO route now runs in a
+session of its own (ECO, below); on the same databases (trial
+``eco-session``) the two ECO routes peaked at 38.2 and 36.4 GB and gave the
+same layout, so every routing session is now under 40 GB.
+
+Two settings of the C library's allocator were tried on the shift round's
+route in the single session, as diagnostics (trial ``eco-session``):
+``MALLOC_ARENA_MAX=2`` made pin access more than three times slower (10,000
+of 63,539 pattern groups in 20 minutes, against all of them in 6) and was
+stopped there; ``MALLOC_MMAP_THRESHOLD_=262144`` left the first iteration's
+memory as it was (36.9 GB by 70% of it; without the setting the iteration
+ended at 35.4 GB with a peak of 38.8) and was stopped too. The first iteration's growth, about 28 GB over the whole die
+in a full route as in an incremental one, is therefore the router's own
+data and not the allocator's reserve.
 
 ECO
 ---
@@ -431,6 +446,24 @@ saved unchanged as ``eco.odb``. Otherwise a round runs:
   and the router routes them in detail against the wires of every other net,
   which stay as they were.
 
+A round runs in three sessions (``make eco`` and ``make eco-shift`` run all
+three): ``flow/eco.tcl`` repairs and saves the database with the touched
+nets unrouted (``eco_unrouted.odb``, or ``eco.odb`` at once when nothing
+needs a round), together with the constraints as it read them
+(``eco_constraints.sdc``, from ``write_sdc``, which keeps each port budget's
+reference register); ``flow/eco_route.tcl`` reads that database alone, with
+no constraints or parasitics, and routes it; ``flow/eco.tcl`` with
+``ECO_STEP=report`` extracts the result, times it against the same
+constraints (the shift round against the shift SDC read again after the new
+parasitics, as before) and writes the setup guard. Until run ``dr24-rails``
+one session did all three, and its router carried the repair session's
+timing data and global router: 7.5 GB before the first routing iteration,
+against 3.6 GB in a session of its own. Trial ``eco-session`` ran the three
+sessions on run ``dr24-rails``'s routed database and gave the same
+databases, setup guard and reports as the single session, line for line
+(the written DEF of both rounds, below), with the route at 38.2 GB in place
+of 42.4.
+
 A pin that the router finds without an access point (DRT-1231) stops it. The
 round then removes the wires of every net of that cell and routes again, up
 to ``eco_route_attempts`` (4) times. The incremental route gets a third of
@@ -455,7 +488,8 @@ between the two trees and the ports, timed in shift against ``scan_clk``, get
 their hold repaired. Shift has a 10 ns clock, so this round cannot see the
 functional setup that a hold buffer uses up. The first round therefore
 writes, after its own reroute, every net whose driver has less than 50 ps of
-functional setup slack at SS (``eco_setup_guard.txt``, about 1,300 nets), and
+functional setup slack at SS (``eco_setup_guard.txt``, 3,313 nets on run
+``dr24-rails``), and
 the shift round holds those nets with dont_touch while it repairs. A hold
 buffer costs up to about 35 ps. The AXI4 read data inputs get a minimum delay
 lowered by a further 4 ps in this round, because the reroute after the first

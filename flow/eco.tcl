@@ -13,6 +13,77 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
     set eco_mode $::env(ECO_MODE)
 }
 lassign [dict get {func {route eco} shift {eco eco_shift}} $eco_mode] input_stage output_stage
+
+# STEPS
+# A round runs in three sessions, so that the detailed route does not carry
+# the repair session's timing data and global router (2.8 GB more before its
+# first iteration in run dr24-rails): this file's repair step saves the
+# database with the new cells placed and the touched nets unrouted,
+# flow/eco_route.tcl routes it in a session of its own, and this file's
+# report step times the result. The repair step writes the constraints as it
+# read them (write_sdc keeps each port budget's reference register), so that
+# the report step times the routed database against the same budgets as the
+# single session did.
+set eco_step repair
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) ne ""} {
+    set eco_step $::env(ECO_STEP)
+}
+if {$eco_step ni {repair report}} {
+    utl::error FLW 67 "ECO_STEP is $eco_step, not repair or report"
+}
+set round_file [file join $build_dir ${output_stage}_round.txt]
+set constraints_file [file join $build_dir ${output_stage}_constraints.sdc]
+
+if {$eco_step eq "report"} {
+    # REPORTS
+    # After a round the new database is extracted again for the report, and
+    # the shift SDC is read again so that the report holds the ports to
+    # sign-off's budgets, without the round's own margin.
+    foreach file [list $round_file $constraints_file] {
+        if {![file exists $file]} {
+            utl::error FLW 68 "$file is missing: run the repair step first"
+        }
+    }
+    set handle [open $round_file]
+    set round_needed [string trim [read $handle]]
+    close $handle
+    read_db [file join $build_dir $output_stage.odb]
+    set spef [file join $build_dir $input_stage.spef]
+    if {$round_needed} {
+        set spef [file join $build_dir $output_stage.spef]
+        exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
+            openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
+    }
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef
+    }
+    if {$eco_mode eq "shift" && $round_needed} {
+        read_sdc [file join $project_root constraints $eco_mode.sdc]
+    } else {
+        # The written constraints hold no procedures: the clock arrival
+        # measures that the reports use come from the file that
+        # constraints/common.tcl sources.
+        set handle [open [file join $project_root constraints common.tcl]]
+        set budget_procs [lindex [regexp -inline -line {^source\s+(\S+)} [read $handle]] 1]
+        close $handle
+        if {$budget_procs eq ""} {
+            utl::error FLW 70 "constraints/common.tcl sources no port budget procedures"
+        }
+        source $budget_procs
+        read_sdc $constraints_file
+    }
+    source [file join $platform_dir setRC.tcl]
+    source [file join $flow_dir report_timing.tcl]
+    source [file join $flow_dir clock_tree.tcl]
+    report_stage_timing $output_stage
+    if {$eco_mode eq "func"} {
+        source [file join $flow_dir eco_guard.tcl]
+        write_setup_guard [file join $build_dir eco_setup_guard.txt]
+    }
+    exit
+}
+
+file delete -force [file join $build_dir ${output_stage}_unrouted.odb] $round_file $constraints_file
 set spef [file join $build_dir $input_stage.spef]
 exec env EXTRACT_DB=[file join $build_dir $input_stage.odb] EXTRACT_SPEF=$spef \
     openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
@@ -49,6 +120,8 @@ if {$eco_mode eq "shift"} {
     set_input_delay {*}$scan_reference -max 5000 $read_data
     set_input_delay {*}$scan_reference -min [expr {-$eco_port_hold_margin}] $read_data
 }
+
+write_sdc -no_timestamp $constraints_file
 
 # CROSS-TREE HOLD MARGIN
 # In shift both trees run on scan_clk, so a path from a register of one tree
@@ -148,14 +221,6 @@ proc cross_tree_capture_nets {slack_max} {
 proc pin_names {net} {
     set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     return [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-
-proc unroute_nets {nets} {
-    foreach net $nets {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
 }
 
 proc violations {} {
@@ -284,38 +349,6 @@ if {$eco_mode eq "shift"} {
     }
     close $handle
     utl::report "Functional setup guard: [llength $guarded] nets held in the shift round"
-}
-
-proc write_setup_guard {file} {
-    global eco_setup_guard
-    set handle [open $file w]
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        } else {
-            set pin {}
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} {
-                    set pin [get_ports [$bterm getName]]
-                }
-            }
-        }
-        if {$pin eq ""} {
-            continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $eco_setup_guard} {
-            puts $handle [$net getName]
-            incr count
-        }
-    }
-    close $handle
-    utl::report "Functional setup guard: $count nets under $eco_setup_guard ps written to $file"
 }
 
 # REPAIR ROUND
@@ -459,70 +492,10 @@ if {$round_needed} {
     utl::report "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets routed again"
     global_connect
 
-    set drc_report [file join $report_dir ${output_stage}_drc.rpt]
-    source [file join $flow_dir cut_blockages.tcl]
-    set_thread_count $route_threads
-    set routed 0
-    for {set attempt 0} {$attempt < $eco_route_attempts && !$routed} {incr attempt} {
-        # The incremental route gets a third of the iterations: on run route
-        # a partial reroute that had not converged by then stayed at 318
-        # markers to the end, and the full reroute below is the way out.
-        set incremental_iterations [expr {max(8, $route_end_iteration / 3)}]
-        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $incremental_iterations -verbose 1} message]} {
-            set cells [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $message]
-            if {[llength $cells] == 0} {
-                error $message
-            }
-            foreach {match name} $cells {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} {
-                    error $message
-                }
-                unroute_nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-                utl::report "ECO: $name has a pin without an access point, its nets routed again"
-            }
-            continue
-        }
-        set handle [open $drc_report]
-        set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
-        if {$drc_count > 0} {
-            utl::report "ECO: $drc_count markers left, every signal net routed again"
-            unroute_nets [$block getNets]
-            detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-        }
-        set routed 1
-    }
-    set_thread_count $threads
-    if {!$routed} {
-        utl::error FLW 66 "the ECO route found pins without access points $eco_route_attempts times"
-    }
-    set handle [open $drc_report]
-    set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    if {$drc_count > 0 || ![design_is_routed]} {
-        save_stage ${output_stage}_failed
-        utl::error FLW 60 "the ECO route left $drc_count markers or open nets"
-    }
+    save_stage ${output_stage}_unrouted
+} else {
+    save_stage $output_stage
 }
-save_stage $output_stage
-
-# REPORTS
-# After a round the new database is extracted again for the report, and the
-# shift SDC is read again so that the report holds the ports to sign-off's
-# budgets, without the round's own margin.
-if {$round_needed} {
-    set spef [file join $build_dir $output_stage.spef]
-    exec env EXTRACT_DB=[file join $build_dir $output_stage.odb] EXTRACT_SPEF=$spef \
-        openroad -no_init -exit [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
-    foreach corner $flow_corners {
-        read_spef -corner $corner $spef
-    }
-    if {$eco_mode eq "shift"} {
-        read_sdc [file join $project_root constraints $eco_mode.sdc]
-    }
-}
-report_stage_timing $output_stage
-if {$eco_mode eq "func"} {
-    write_setup_guard $guard_file
-}
+set handle [open $round_file w]
+puts $handle $round_needed
+close $handle

@@ -94,8 +94,15 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb flow/drt.tcl flow/cut_blockages.tcl flow/ch
 # unchanged.
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl flow/cut_blockages.tcl $(ROUTE_COMMON)
+# A round is three sessions: repair, the detailed route in a session of its
+# own (so that it does not carry the repair session's timing data), and the
+# report, which for the functional round writes the setup guard.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_guard.tcl flow/clock_tree.tcl flow/cut_blockages.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_SCRIPTS) $(ROUTE_COMMON)
 	/usr/bin/time -v $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	/usr/bin/time -v $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_route.log
+	ECO_STEP=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_report.log
 	test -f $@ -a $@ -nt $(BUILD)/route.odb
 	test $(BUILD)/eco_setup_guard.txt -nt $@
 
@@ -104,8 +111,10 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_tree.tcl flow/cut_b
 # round lists as short of it, and its database is timed in func after it.
 eco-shift: $(BUILD)/eco_shift.odb
 
-$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb flow/eco.tcl flow/clock_tree.tcl flow/cut_blockages.tcl flow/report_mode.tcl $(ROUTE_COMMON)
+$(BUILD)/eco_shift.odb: $(BUILD)/eco.odb $(ECO_SCRIPTS) flow/report_mode.tcl $(ROUTE_COMMON)
 	ECO_MODE=shift /usr/bin/time -v $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+	ECO_MODE=shift /usr/bin/time -v $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_shift_route.log
+	ECO_MODE=shift ECO_STEP=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift_report.log
 	test -f $@ -a $@ -nt $(BUILD)/eco.odb
 	REPORT_STAGE=eco_shift $(OPENROAD) flow/report_mode.tcl 2>&1 | tee $(LOGS)/eco_shift_func.log
 	grep -q "^SLACK" $(BUILD)/reports/eco_shift_func_summary.txt

@@ -28,7 +28,11 @@ largest 42.4 GB) and then `make signoff-run`, which records its figures in
 build (see Release 1.0). The project's own checks pass on it and fail on their bad
 inputs, but for one listed miss, and every figure below comes from that run
 (commit fb4410c for the flow, the sign-off run on the build of that flow) unless
-a row names another run.
+a row names another run. Since then the ECO rounds route in a session of
+their own; trial `eco-session` ran them on that run's routed database and
+gave the same layout, line for line, with less memory, so the signed-off
+build stands for the committed flow. The early timing models and the
+integration figures' shift SDC were also added on that build.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -49,7 +53,7 @@ a row names another run.
 | LVS, routing, grid, equivalence, RTL proof | sign-off | pass; 0 router markers after each reroute; no router V1 under 23 nm on the whole die | `dr24-rails` | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `dr24-rails` | met |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | `dr24-rails` | met |
-| router memory | the machine's 48 GiB, no swap | 37.7 GB in detailed routing, 42.4 and 40.4 GB in the ECO rounds (the closure's aim: 40 GB) | `dr24-rails` | no swap used; ECO routes above the 40 GB aim |
+| router memory | the machine's 48 GiB, no swap | 37.7 GB in detailed routing (`dr24-rails`); 38.2 and 36.4 GB in the ECO routes, each now in a session of its own, with the same layout (42.4 and 40.4 GB in `dr24-rails`'s single sessions; the closure's aim: 40 GB) | `dr24-rails`, trial `eco-session` | met, no swap |
 
 Closed: the specification, interface and review table (DR-1 to DR-31,
 W1 to W5); the two Murphi models (`make model`); full-size RTL with scan
@@ -76,9 +80,6 @@ Open, each with its figure:
   mV), so the chip's drop to the bumps must stay within 5.9 mV on VDD and
   3.1 mV on VSS (7.6 and 6.3 mV before). A denser V1 pitch would give some
   of it back at some router memory; not tried.
-- Router memory: the two ECO routes peak at 42.4 and 40.4 GB, above the aim
-  of 40 GB, since their incremental routes build workers over the whole die;
-  no session needed swap on the 48 GiB machine.
 - The early timing models (for a top's hold analysis) take each output's
   early clock to output at the SDC's 5 fF load and keep the late arc's slope
   over load, so at other loads their early arc is an estimate; their check
@@ -167,8 +168,10 @@ and, for `make model`, Debian's `rumur`.
 committed files. A full `make signoff` takes about six hours on this machine (run
 `dr24-rails`: 4 h 30 min from synthesis to GDS, of which 84 minutes of
 detailed routing and 46 and 41 minutes for the two ECO rounds, then 71 minutes
-for the sign-off run). Detailed routing and the ECO rounds need up to 42.4
-GB; a machine of 48 GiB runs them without swap.
+for the sign-off run). Detailed routing needs up to 37.7 GB and the ECO
+routes, each in a session of its own since trial `eco-session`, 38.2 GB; a
+machine of 48 GiB runs them without swap. The closure's aim of five hours
+for `make signoff` from an empty build folder is not met on this machine.
 
 ## Documents
 
