@@ -252,7 +252,12 @@ which keeps the two rails in parallel between the M5 straps, 5.4 um apart.
 On the floorplan of that run the analysis below gives 8.94 mV (1.28%) on VDD
 and 10.04 mV (1.43%) on VSS, against 8.17 mV (1.17%) on both rails with the
 full arrays on the same netlist and outline: the M1 rail now carries more of
-a cell's current to the next cut alone.
+a cell's current to the next cut alone. A trial floorplan with one cut every
+0.27 um, twice as many, on the same netlist (trial ``v1-pitch``, ``make
+ir-floorplan`` with only the pitch changed, never a layout to keep) gave
+8.54 mV (1.22%) on VDD and 9.78 mV (1.40%) on VSS at the same two places:
+half the pitch gives back 0.40 of the 0.77 mV on VDD but only 0.26 of the
+1.87 mV on VSS. The pitch stays at 0.54 um.
 
 The M8 and M9 straps are sized from the bumps. A 16 um pad must land on
 straps of its own net wherever it falls across the pattern. With a strap

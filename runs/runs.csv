@@ -24,3 +24,4 @@ dr24-signoff,"full flow from an empty build folder, GDS and sign-off (14-line wr
 dr24-final,"full flow from an empty build folder with the closure changes, GDS; sign-off run cut off by a shutdown",+6.7 flow (every mode met),0,"+3.0 in shift at FF, +4.0 in func (flow)",0,"0 router markers; no router V1 under 23 nm on the whole die; sign-off drc found no V1.S.2 marker in 122 of 608 windows","32,865",dr24-final.rst
 dr24-rails,"full flow from an empty build folder with V1 every 0.54 um along the rails, GDS and sign-off: SIGNOFF PASS, no swap",+5.65 (every mode met),0,"+3.76 in shift at FF, +4.0 in func (every mode met)",0,"0 router markers; sign-off drc: no marker in 122 of 608 windows","32,865",dr24-rails.rst
 eco-session,"both ECO rounds on run dr24-rails's routed database, each as repair, route and report sessions; same layout as dr24-rails",as dr24-rails,0,as dr24-rails,0,"0 router markers; DEF of both rounds equal to dr24-rails's",as dr24-rails,eco-session.rst
+v1-pitch,"floorplan IR analysis with one V1 every 0.27 um along the rails (dr24-rails netlist); not kept",,,,,,"IR at 1.25 times: 1.22% VDD, 1.40% VSS (1.28% and 1.43% at 0.54 um)",v1-pitch.rst

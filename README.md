@@ -78,8 +78,8 @@ Open, each with its figure:
   VSS (1.91% and 2.10% on run `dr24-signoff`, whose scan order also
   differs; on one netlist at the floorplan the V1 alone cost 0.8 and 1.9
   mV), so the chip's drop to the bumps must stay within 5.9 mV on VDD and
-  3.1 mV on VSS (7.6 and 6.3 mV before). A denser V1 pitch would give some
-  of it back at some router memory; not tried.
+  3.1 mV on VSS (7.6 and 6.3 mV before). Half the V1 pitch gives little
+  back at the floorplan: 0.40 mV on VDD, 0.26 mV on VSS (trial `v1-pitch`).
 - The early timing models (for a top's hold analysis) take each output's
   early clock to output at the SDC's 5 fF load and keep the late arc's slope
   over load, so at other loads their early arc is an estimate; their check
