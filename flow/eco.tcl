@@ -16,8 +16,8 @@ lassign [dict get {func {route eco} shift {eco eco_shift}} $eco_mode] input_stag
 
 # STEPS
 # A round runs in three sessions, so that the detailed route does not carry
-# the repair session's timing data and global router (2.8 GB more before its
-# first iteration in run dr24-rails): this file's repair step saves the
+# the repair session's timing data and global router (7.5 GB before its
+# first iteration in run dr24-rails, 3.6 GB alone): this file's repair step saves the
 # database with the new cells placed and the touched nets unrouted,
 # flow/eco_route.tcl routes it in a session of its own, and this file's
 # report step times the result. The repair step writes the constraints as it
