@@ -541,6 +541,15 @@ output. An OpenSTA session with a top of one register capturing
 (the hold path's arrival 28.8 ps earlier than with the late model alone)
 and the late one for max; that session is not part of the flow.
 
+A model holds only the block's boundary. Inside the block, sign-off read a
+hold slack of +4.0 ps at FF in func and +3.8 ps in shift on run
+``dr24-rails``, with the block's own SDC (ideal edges at the clock pins,
+through the ``BUFx4_ASAP7_75t_R`` driving cell). A flat analysis of the
+chip, with the chip's own clock edges and slews at the pins, can read those
+internal paths differently; that has not been measured here, so the chip
+should time hold inside ``pbc`` flat at least once, with ``pbc.v`` and
+``pbc.spef``, before it relies on these margins.
+
 Resets
 ------
 
