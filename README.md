@@ -80,6 +80,10 @@ Open, each with its figure:
   mV), so the chip's drop to the bumps must stay within 5.9 mV on VDD and
   3.1 mV on VSS (7.6 and 6.3 mV before). Half the V1 pitch gives little
   back at the floorplan: 0.40 mV on VDD, 0.26 mV on VSS (trial `v1-pitch`).
+- Build time: a full `make signoff` from an empty build folder takes about
+  six hours on this machine (run `dr24-rails`: 4 h 30 min to GDS, 71 min of
+  sign-off), against the closure's aim of five; the ECO rounds' own sessions
+  (trial `eco-session`) took about as long as the single ones.
 - The early timing models (for a top's hold analysis) take each output's
   early clock to output at the SDC's 5 fF load and keep the late arc's slope
   over load, so at other loads their early arc is an estimate; their check
