@@ -718,9 +718,10 @@ under its release bars (see the README). What stands open on it:
   updates a cycle against 2.0 (``check-workload-stream``, listed in
   ``tb/pending``), while 40 of 40 seeds of the present bench reach 2.0.
 - Sign-off's DRC runs the deck on a fifth of the die's 608 windows, drawn
-  afresh at each seed. The draws made on this run, sign-off's own among
-  them, covered 367 of the 608 windows with no marker; the rest of the die has
-  not been run through the deck. The project's own cut check covers the
+  afresh at each seed. The 29 draws made on this run, sign-off's own among
+  them, covered 460 of the 608 windows with no marker; the other 148, over
+  the macro rows and along the die's edges, have not been run through the
+  deck. The project's own cut check covers the
   whole die for the one rule that the router cannot see (V1.S.2) and finds
   no router V1 under 23 nm.
 - The early timing models take each output's early clock to output at the

@@ -1,6 +1,6 @@
 """Count the die's windows that sign-off's drc has run on.
 
-Usage: python flow/drc_windows.py FOLDER...  (each a sign-off output folder
+Usage: python flow/drc_windows.py [--map] FOLDER...  (each a sign-off output folder
 whose drc/ holds the window GDS files of one run). Sign-off cuts the die into
 windows of about 10 um: ceil(width / 10) x ceil(height / 10) equal windows,
 608 on this die. A window GDS holds the die's outline, the shapes of its
@@ -8,8 +8,10 @@ window with a margin, and whole long shapes that cross it; the outline gives
 the die's size. Each file is named by the middle of its V8 cuts (GDS layer
 85/0), which the grid spreads evenly over every window. Prints, for each
 folder, the windows run and the new ones, then the union against the die's
-windows. Exits 1 if a folder has no window files, or a file has no V8 cut or
-falls on a window that another file of its folder already named.
+windows. With --map it also prints the die's windows as rows of characters,
+north at the top: '#' for a window run, '.' for one not run. Exits 1 if a
+folder has no window files, or a file has no V8 cut or falls on a window
+that another file of its folder already named.
 """
 import glob
 import math
@@ -41,7 +43,10 @@ def main():
     seen = set()
     grid = None
     status = 0
-    for folder in sys.argv[1:]:
+    arguments = sys.argv[1:]
+    show_map = "--map" in arguments
+    folders = [argument for argument in arguments if argument != "--map"]
+    for folder in folders:
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
             print(f"FAIL {folder}: no window GDS")
@@ -62,6 +67,9 @@ def main():
         seen |= found
         total = grid[0] * grid[1]
         print(f"{folder}: {len(files)} window files, {len(found)} windows, {len(new)} new, {len(seen)} of {total} so far")
+    if show_map and grid:
+        for row in range(grid[1] - 1, -1, -1):
+            print("".join("#" if (column, row) in seen else "." for column in range(grid[0])))
     print(f"windows run: {len(seen)} of {grid[0] * grid[1] if grid else 'unknown'}")
     return status
 

@@ -237,12 +237,126 @@ their window files:
      - 122
      - 18
      - 367
+   * - seed 7
+     - 122
+     - 13
+     - 380
+   * - seed 8
+     - 122
+     - 11
+     - 391
+   * - seed 9
+     - 122
+     - 6
+     - 397
+   * - seed 10
+     - 122
+     - 5
+     - 402
+   * - seed 11
+     - 122
+     - 1
+     - 403
+   * - seed 12
+     - 122
+     - 6
+     - 409
+   * - seed 13
+     - 122
+     - 4
+     - 413
+   * - seed 14
+     - 122
+     - 4
+     - 417
+   * - seed 15
+     - 122
+     - 8
+     - 425
+   * - seed 16
+     - 122
+     - 3
+     - 428
+   * - seed 17
+     - 122
+     - 3
+     - 431
+   * - seed 18
+     - 122
+     - 3
+     - 434
+   * - seed 19
+     - 122
+     - 3
+     - 437
+   * - seed 20
+     - 122
+     - 3
+     - 440
+   * - seed 21
+     - 122
+     - 5
+     - 445
+   * - seed 22
+     - 122
+     - 0
+     - 445
+   * - seed 23
+     - 122
+     - 1
+     - 446
+   * - seed 24
+     - 122
+     - 3
+     - 449
+   * - seed 25
+     - 122
+     - 1
+     - 450
+   * - seed 26
+     - 122
+     - 4
+     - 454
+   * - seed 27
+     - 122
+     - 2
+     - 456
+   * - seed 28
+     - 122
+     - 4
+     - 460
 
-Seven draws covered 367 of the 608 windows, with no marker in any. Each
-later draw brought fewer new windows (16 and 18 in the last two), so the
-draws do not fall evenly on the die and the last 241 windows would take
-many more of them. The whole-die cut check stands in for the one rule that
-the router cannot see (V1.S.2).
+Seeds 7 to 28 were drawn in the next session, on the same signed-off GDS,
+each alone with one core (``-j 1``, 50 to 59 minutes each, up to 14 side by
+side); each passed with no marker. The 29 draws covered 460 of the 608
+windows, with no marker in any. The later draws brought 0 to 8 new windows
+each: the draw favours windows that hold more signal wires, and the 148
+windows never drawn lie over the macro rows and along the die's edges,
+where few signal wires run (``flow/drc_windows.py --map``, north at the top,
+'#' a window run)::
+
+    #..##.#.#..#.#..##...##.###..##.
+    #.#....##...####.#########..##..
+    ###..##########################.
+    #.##.###########################
+    #.##.###########################
+    #.##############################
+    ####.###########################
+    ####.###########################
+    #.##.####.######..####...###....
+    #########...###.#.#####..####...
+    #########...###...######.####..#
+    ###########.####..####...###....
+    ###############.################
+    ######.#####.##.###.##.###.##.##
+    #.####.######.#..##.##.###.#####
+    ..####.#..###.##.##.##.###.#####
+    ##.###.######.#..##.##.######...
+    .##############.######..#.......
+    ......#######...#....#..#....#..
+
+The whole-die cut check stands in for the one rule that the router cannot
+see (V1.S.2); the other rules have not been run on those 148 windows.
 
 Hand-off views
 --------------
@@ -289,7 +403,7 @@ Classes of the closure
      - one marker in 122 of 608 windows; the whole-die cut check finds 8
        router V1 cuts under 23 nm (``dr24-signoff``)
      - no router V1 under 23 nm on the whole die (315,017 cuts at the final
-       database); sign-off ``drc`` passes on its 122 windows, and seven draws cover 367 of 608 with no marker
+       database); sign-off ``drc`` passes on its 122 windows, and 29 draws cover 460 of 608 with no marker
    * - 2, hold buffers on the scan shift paths
      - 12,540 hold buffers at the clock tree (``dr24-signoff``)
      - 4,081 at the clock tree with the chains in tree order; area at the
@@ -337,7 +451,7 @@ Lines as the tools printed them (``build/flow/logs``, ``build/signoff``)::
     ir_peak          VDD  standard cells   15.11 mV  2.16 %  FILLER_412_565/VDD (31.9140, 112.8600)
     ir_peak          VSS  standard cells   17.90 mV  2.56 %  FILLER_414_566/VSS (31.9410, 113.1300)
     check_model      PASS slow: largest difference -5.89 ps (clock to output of scan_out[2], fall), tolerance 1.0 ps, 0 over it or unmatched
-    drc_windows      windows run: 367 of 608
+    drc_windows      windows run: 460 of 608 (29 draws; 367 after the first seven)
     signoff-run      SIGNOFF PASS pbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     release          SIGNOFF PASS pbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

@@ -49,7 +49,7 @@ integration figures' shift SDC were also added on that build.
 | SLVT share | at most 32% | 0.4% (461 cells) | `dr24-rails` | met |
 | IR drop | 3% at 1.25 times peak | sign-off `ir` at 1.0 times: 1.06% VDD, 1.18% VSS (limit 2.4%); own check at 1.25 times (94.1 mW): 2.16% VDD, 2.56% VSS at the standard cells, 1.22% and 1.18% at the SRAM pins | `dr24-rails` | met |
 | gate-level runs | pass | 24 of 24, memory BIST on all 14 macros and checkpoint-and-resume among them | `dr24-rails` | met |
-| DRC | sign-off | no marker in the 122 of 608 windows that sign-off ran; six further draws (`--only drc --seed 1` to `--seed 6`) found none either, and the seven cover 367 of the 608 windows (`flow/drc_windows.py`) | `dr24-rails` | met where run |
+| DRC | sign-off | no marker in the 122 of 608 windows that sign-off ran; 28 further draws (`--only drc --seed 1` to `--seed 28`) found none either, and the 29 cover 460 of the 608 windows (`flow/drc_windows.py`) | `dr24-rails` | met where run |
 | LVS, routing, grid, equivalence, RTL proof | sign-off | pass; 0 router markers after each reroute; no router V1 under 23 nm on the whole die | `dr24-rails` | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `dr24-rails` | met |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | `dr24-rails` | met |
@@ -72,7 +72,7 @@ Open, each with its figure:
   beats a cycle of the write channel on average but 1.132 over 666 cycles
   (run `seed19-stream`, review row W5); no RTL change under the freeze.
 - DRC coverage: sign-off's `drc` runs the deck on a fifth of the die's 608
-  windows of 10 um. The seven draws made on run `dr24-rails` (sign-off's own and seeds 1 to 6) covered 367 of the 608 windows, none with a marker; later draws bring few new windows (16 and 18 in the last two), and the other 241 have not been run through the deck. The project's cut check covers the whole die for V1.S.2, the one rule that the router cannot see, and finds no router V1 under 23 nm.
+  windows of 10 um. The 29 draws made on run `dr24-rails`'s GDS (sign-off's own and seeds 1 to 28) covered 460 of the 608 windows, none with a marker; the later draws bring 0 to 8 new windows each, since the draw favours windows with more signal wires, and the other 148, over the macro rows and along the die's edges, have not been run through the deck (run record `dr24-rails`, DRC windows). The project's cut check covers the whole die for V1.S.2, the one rule that the router cannot see, and finds no router V1 under 23 nm.
 - IR share for the chip: with one V1 cut every 0.54 um along the rails,
   the block's own drop at 1.25 times peak reads 2.16% on VDD and 2.56% on
   VSS (1.91% and 2.10% on run `dr24-signoff`, whose scan order also
@@ -111,7 +111,7 @@ rebuilds the layout from an empty build folder, and the hand-off views that
 `make handoff` builds from it (below), with the integration notes in
 `doc/integration.rst`. What 1.0 leaves open stands under Status, each with
 its figure: the kept seed-19 stream (1.973 tile updates a cycle), the DRC
-windows not yet drawn (241 of 608), the chip's smaller IR share (3.1 mV on
+windows not yet drawn (241 of 608 at the release; 148 after further draws), the chip's smaller IR share (3.1 mV on
 VSS), the ECO routes' memory (42.4 GB), the late-only clock-to-output of the
 models (early models were added to the hand-off after 1.0), the ECO round's
 slew buffer and the unbalanced gated branches.
