@@ -112,9 +112,14 @@ rebuilds the layout from an empty build folder, and the hand-off views that
 `doc/integration.rst`. What 1.0 leaves open stands under Status, each with
 its figure: the kept seed-19 stream (1.973 tile updates a cycle), the DRC
 windows not yet drawn (241 of 608 at the release; 148 after further draws), the chip's smaller IR share (3.1 mV on
-VSS), the ECO routes' memory (42.4 GB), the late-only clock-to-output of the
-models (early models were added to the hand-off after 1.0), the ECO round's
-slew buffer and the unbalanced gated branches.
+VSS), the ECO routes' memory (42.4 GB; since 1.0 the ECO route runs in a
+session of its own, at 38.2 GB with the same layout), the late-only
+clock-to-output of the models (early models were added to the hand-off after
+1.0), the ECO round's slew buffer and the unbalanced gated branches.
+
+Since 1.0 the main branch changed the flow's ECO sessions (same layout, trial
+`eco-session`), the hand-off (early models) and the integration figures'
+shift SDC; the design, the GDS and the sign-off figures are 1.0's.
 
 ## Hand-off views
 
