@@ -3,16 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set report_dir [file join $build_dir reports]
 
-# MODE
-# The flow times the functional mode, so a first round repairs the routed
-# database in it and a second round, from the first one's result, repairs
-# hold in shift with the shift SDC alone. Shift paths have a 10 ns clock, so
-# its round cannot see the functional setup that a hold buffer eats into.
-set eco_mode func
-if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
-    set eco_mode $::env(ECO_MODE)
-}
-lassign [dict get {func {route eco} shift {eco eco_shift}} $eco_mode] input_stage output_stage
+source [file join $flow_dir eco_common.tcl]
 
 # STEPS
 # A round runs in three sessions, so that the detailed route does not carry
@@ -31,7 +22,6 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) ne ""} {
 if {$eco_step ni {repair report}} {
     utl::error FLW 67 "ECO_STEP is $eco_step, not repair or report"
 }
-set round_file [file join $build_dir ${output_stage}_round.txt]
 set constraints_file [file join $build_dir ${output_stage}_constraints.sdc]
 
 if {$eco_step eq "report"} {
@@ -39,14 +29,10 @@ if {$eco_step eq "report"} {
     # After a round the new database is extracted again for the report, and
     # the shift SDC is read again so that the report holds the ports to
     # sign-off's budgets, without the round's own margin.
-    foreach file [list $round_file $constraints_file] {
-        if {![file exists $file]} {
-            utl::error FLW 68 "$file is missing: run the repair step first"
-        }
+    set round_needed [round_needed]
+    if {![file exists $constraints_file]} {
+        utl::error FLW 68 "$constraints_file is missing: run the repair step first"
     }
-    set handle [open $round_file]
-    set round_needed [string trim [read $handle]]
-    close $handle
     read_db [file join $build_dir $output_stage.odb]
     set spef [file join $build_dir $input_stage.spef]
     if {$round_needed} {
@@ -60,16 +46,10 @@ if {$eco_step eq "report"} {
     if {$eco_mode eq "shift" && $round_needed} {
         read_sdc [file join $project_root constraints $eco_mode.sdc]
     } else {
-        # The written constraints hold no procedures: the clock arrival
-        # measures that the reports use come from the file that
-        # constraints/common.tcl sources.
-        set handle [open [file join $project_root constraints common.tcl]]
-        set budget_procs [lindex [regexp -inline -line {^source\s+(\S+)} [read $handle]] 1]
-        close $handle
-        if {$budget_procs eq ""} {
-            utl::error FLW 70 "constraints/common.tcl sources no port budget procedures"
-        }
-        source $budget_procs
+        # The written constraints hold no procedures: the project's boundary
+        # file brings the clock arrival measures that the reports use, and
+        # the written file then sets every constraint as the repair step read it.
+        source [file join $project_root constraints common.tcl]
         read_sdc $constraints_file
     }
     source [file join $platform_dir setRC.tcl]
@@ -77,7 +57,6 @@ if {$eco_step eq "report"} {
     source [file join $flow_dir clock_tree.tcl]
     report_stage_timing $output_stage
     if {$eco_mode eq "func"} {
-        source [file join $flow_dir eco_guard.tcl]
         write_setup_guard [file join $build_dir eco_setup_guard.txt]
     }
     exit

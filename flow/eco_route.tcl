@@ -7,19 +7,9 @@
 # saved its result, and this session leaves it alone.
 set flow_corners slow
 source [file join [file dirname [info script]] setup.tcl]
-set eco_mode func
-if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
-    set eco_mode $::env(ECO_MODE)
-}
-set output_stage [dict get {func eco shift eco_shift} $eco_mode]
+source [file join $flow_dir eco_common.tcl]
 set report_dir [file join $build_dir reports]
-set round_file [file join $build_dir ${output_stage}_round.txt]
-if {![file exists $round_file]} {
-    utl::error FLW 69 "$round_file is missing: run the repair step first"
-}
-set handle [open $round_file]
-set round_needed [string trim [read $handle]]
-close $handle
+set round_needed [round_needed]
 if {!$round_needed} {
     utl::report "ECO route: the $eco_mode round changed nothing, $output_stage.odb stands"
     exit

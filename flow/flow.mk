@@ -97,7 +97,7 @@ eco: $(BUILD)/eco.odb
 # A round is three sessions: repair, the detailed route in a session of its
 # own (so that it does not carry the repair session's timing data), and the
 # report, which for the functional round writes the setup guard.
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_guard.tcl flow/clock_tree.tcl flow/cut_blockages.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/clock_tree.tcl flow/cut_blockages.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_SCRIPTS) $(ROUTE_COMMON)
 	/usr/bin/time -v $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -77,12 +77,3 @@ proc save_stage {name} {
     global build_dir
     write_db [file join $build_dir $name.odb]
 }
-
-# The wires of the given nets, special nets left alone (the ECO steps).
-proc unroute_nets {nets} {
-    foreach net $nets {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}

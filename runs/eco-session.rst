@@ -87,6 +87,17 @@ its ``eco.odb``:
   36.9 GB by 70% of the die (without it the iteration ended at 35.4 GB, peak
   38.8); stopped. The growth is the router's own data.
 
+After a review of the change, the three sessions' shared code (mode,
+stage names, the round file, the unrouting and the setup guard) moved into
+``flow/eco_common.tcl``, ``flow/setup.tcl`` went back to the content that
+built run ``dr24-rails``, and the report step takes the clock arrival
+measures from ``constraints/common.tcl`` in place of a parsed ``source``
+line. Both report steps ran again on the trial's databases and wrote the
+same reports and setup guard as run ``dr24-rails``; the route session was
+run only on its short paths (a round file of 0 leaves the database, a
+missing or unreadable one stops it with FLW-0069 or FLW-0071), not through a
+route again.
+
 Not done
 --------
 
