@@ -5,7 +5,9 @@ Trial of the floorplan IR analysis (``make -f flow/flow.mk ir-floorplan``)
 on run ``dr24-rails``'s synthesized netlist, in a build folder of its own,
 with one change to the committed settings: ``cut_pitch_m1_m2`` 0.27 um in
 place of 0.54 um (one V1 cut every 0.27 um along the M1 and M2 rails, twice
-as many). Nothing was placed or routed, and the floorplan is not kept.
+as many). Nothing was placed or routed, and the floorplan is not kept. No
+picture was made: the change lies in the V1 cuts under the rails, which do
+not show at the die's scale; the report lines below are the result.
 
 .. list-table:: Worst static drop at 1.25 times the estimated peak (93.8 mW), 0.70 V
    :header-rows: 1
