@@ -143,7 +143,12 @@ module axi_master #(
   // back-to-back bursts leave no gap on the W channel.
   wire         w_push;
   wire         streamer_free = (w_owed == 5'd0) | ((w_owed == 5'd1) & w_push);
-  wire         grant_open = ~reset & ~aw_skid_valid & streamer_free;
+  // No burst is granted once write_count reaches 4,092. A grant needs the AW
+  // skid register empty, so with the pin register, the accepted register and
+  // the new grant at most three AWs are not yet counted, and the count never
+  // goes beyond 4,094: it cannot wrap, however long the L2 holds its responses.
+  reg          write_count_high;
+  wire         grant_open = ~reset & ~aw_skid_valid & streamer_free & ~write_count_high;
 
   assign builder_burst_grant = grant_open & builder_burst_valid;
   assign table_burst_grant = grant_open & ~builder_burst_valid & table_burst_valid;
@@ -625,6 +630,7 @@ module axi_master #(
       aw_accepted <= 1'b0;
       ar_accepted <= 1'b0;
       write_count <= 12'd0;
+      write_count_high <= 1'b0;
       read_count <= 10'd0;
       outstanding_zero <= 1'b1;
       write_error <= 1'b0;
@@ -633,6 +639,7 @@ module axi_master #(
       aw_accepted <= aw_main_valid & m_axi_awready;
       ar_accepted <= ar_valid & m_axi_arready;
       write_count <= write_count_next;
+      write_count_high <= write_count_next[11:2] == 10'h3ff;
       if (ar_accepted) begin
         read_count <= read_count + (ar_accepted_single ? 10'd1 : 10'd16) - {9'd0, r_valid};
       end else begin

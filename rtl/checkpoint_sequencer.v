@@ -111,6 +111,7 @@ module checkpoint_sequencer #(
   reg          pending;                // a checkpoint waits for init or resume
   reg  [1:0]   bist_wait;
   reg          bist_draining;          // a BIST start waits for the drain
+  reg          bist_launched;          // a drained start, until running is seen
   reg  [2:0]   quiet;
   reg  [BANKS-1:0] done_flags;
   reg          closed;
@@ -349,6 +350,7 @@ module checkpoint_sequencer #(
       pending <= 1'b0;
       bist_wait <= 2'd0;
       bist_draining <= 1'b0;
+      bist_launched <= 1'b0;
       quiet <= 3'd0;
       done_flags <= {BANKS{1'b0}};
       closed <= 1'b0;
@@ -361,6 +363,9 @@ module checkpoint_sequencer #(
       end else if (bist_launch) begin
         bist_draining <= 1'b0;
       end
+      // A drained start keeps sb_busy high until the controller's running
+      // flag is seen, or for the three cycles of bist_wait if it refused.
+      bist_launched <= bist_launch | (bist_launched & ~bist_running_in & (bist_wait != 2'd1));
       if ((want_bist & ~take_bist) | bist_launch) begin
         bist_wait <= 2'd3;
       end else if (bist_wait != 2'd0) begin
@@ -410,7 +415,7 @@ module checkpoint_sequencer #(
       end else if (finish) begin
         state_valid <= command_active[0] | (command_active[3] & ~resume_error);
       end
-      sb_busy <= ~idle_state | take_any | pending | defer | bist_running_in;
+      sb_busy <= ~idle_state | take_any | pending | defer | bist_launched | bist_running_in;
       if (take_any) begin
         sb_done <= 1'b0;
       end else if (finish & command_active[2]) begin

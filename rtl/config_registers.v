@@ -95,7 +95,7 @@ wire write_checkpoint_base_hi = write_offset == CHECKPOINT_BASE_HI;
 wire write_bist_control = write_offset == BIST_CONTROL;
 
 wire write_mapped = write_command | write_events | write_irq_enable | write_tile_grid | write_heap_base_lo | write_heap_base_hi | write_heap_share | write_block_base_lo | write_block_base_hi | write_checkpoint_base_lo | write_checkpoint_base_hi | write_bist_control;
-wire write_refused = ~write_mapped | ((write_command | write_events) & core_in_reset);
+wire write_refused = ~write_mapped | ((write_command | write_events | write_bist_control) & core_in_reset);
 wire write_accepted = write_fire & ~write_refused;
 
 always @(posedge clk) begin

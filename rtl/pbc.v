@@ -133,8 +133,13 @@ module pbc #(
     .reset_n_out (cfg_reset_n)
   );
 
+  // The value that sets the hold register also clears the ingress ready
+  // registers at the same edge, so that no record or vertex word is taken at
+  // the first edge at which the ingress is reset.
+  wire core_reset_entry = ~core_reset_n | link_reset;
+
   always @(posedge core_clock) begin
-    core_reset <= ~core_reset_n | link_reset | (core_reset & ~link_idle);
+    core_reset <= core_reset_entry | (core_reset & ~link_idle);
   end
 
   wire cfg_reset = ~cfg_reset_n;
@@ -291,6 +296,7 @@ module pbc #(
   tiler_ingress u_ingress (
     .clk           (core_clock),
     .reset         (core_reset),
+    .reset_entry   (core_reset_entry),
     .scan_en       (scan_en),
     .prim_valid    (prim_valid),
     .prim_ready    (prim_ready),

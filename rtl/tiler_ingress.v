@@ -2,6 +2,7 @@
 module tiler_ingress (
   input          clk,
   input          reset,
+  input          reset_entry,   // sets the core hold register at this edge
   input          scan_en,
   input          prim_valid,
   output         prim_ready,
@@ -32,13 +33,21 @@ module tiler_ingress (
   wire record_skid_load = record_push & record_head_valid & ~record_pop;
   wire record_skid_next = record_skid_valid ? ~record_pop : record_skid_load;
 
+  // The ready register is cleared from the edge that sets the core hold
+  // register, one edge before the rest of the stream is reset.
+  always @(posedge clk) begin
+    if (reset | reset_entry) begin
+      record_ready_q <= 1'b0;
+    end else begin
+      record_ready_q <= accept_enable & ~record_skid_next;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
-      record_ready_q <= 1'b0;
       record_head_valid <= 1'b0;
       record_skid_valid <= 1'b0;
     end else begin
-      record_ready_q <= accept_enable & ~record_skid_next;
       record_head_valid <= record_head_valid ? (~record_pop | record_skid_valid | record_push) : record_push;
       record_skid_valid <= record_skid_next;
     end
@@ -86,13 +95,21 @@ module tiler_ingress (
   wire word_skid_load = word_push & word_head_valid & ~word_pop;
   wire word_skid_next = word_skid_valid ? ~word_pop : word_skid_load;
 
+  // The ready register is cleared from the edge that sets the core hold
+  // register, one edge before the rest of the stream is reset.
+  always @(posedge clk) begin
+    if (reset | reset_entry) begin
+      word_ready_q <= 1'b0;
+    end else begin
+      word_ready_q <= accept_enable & ~word_skid_next;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
-      word_ready_q <= 1'b0;
       word_head_valid <= 1'b0;
       word_skid_valid <= 1'b0;
     end else begin
-      word_ready_q <= accept_enable & ~word_skid_next;
       word_head_valid <= word_head_valid ? (~word_pop | word_skid_valid | word_push) : word_push;
       word_skid_valid <= word_skid_next;
     end
