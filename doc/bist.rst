@@ -111,13 +111,13 @@ Controller
 ----------
 
 A ``start`` pulse is taken only while ``mbist_mode`` and ``command_idle`` are
-high and no run is in progress. Otherwise it sets ``refused``, which stays
-set until the next accepted start. A refused start leaves a run in progress
-and the previous results untouched. An accepted start clears ``done``,
-``fail`` and ``fail_map`` and raises ``running``. At the end of element 5 the
-controller copies the 14 fail flags into ``fail_map``, sets ``fail`` if any is
-set, raises ``done``, drops ``running`` and then ``active``. The results hold
-until the next accepted start.
+high and no run is in progress. Otherwise it sets ``refused``. A refused
+start leaves a run in progress and the previous results untouched. An
+accepted start clears ``done``, ``fail``, ``fail_map`` and ``refused`` and
+raises ``running``. At the end of element 5 the controller copies the 14 fail
+flags into ``fail_map``, sets ``fail`` if any is set, raises ``done``, drops
+``running`` and then ``active``. The results and ``refused`` hold until the
+next accepted start or a core or link reset.
 
 Done and fail flags come back through a register at the controller's end.
 After each ``start`` the controller ignores them for three cycles, which is

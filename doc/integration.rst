@@ -570,9 +570,9 @@ normally.
        with ``WSTRB`` zero, every outstanding response is taken, and the core
        stays in reset until the link is idle. The state-valid flag, the
        events, the command in progress and the captured configuration are
-       cleared. The registers keep their values, and writes to ``COMMAND``
-       and ``EVENTS`` get SLVERR. The core leaves reset at the fifth edge
-       after the pin rises, later if the link is still busy.
+       cleared. The read-write registers keep their values, and writes to
+       ``COMMAND`` and ``EVENTS`` get SLVERR. The core leaves reset at the
+       fifth edge after the pin rises, later if the link is still busy.
    * - ``cfg_rst_n``
      - The registers return to their reset values from the second or third
        ``cfg_clk`` edge after the pin falls until the fourth edge after it

@@ -255,7 +255,7 @@ Sideband and test
    * - ``sb_done``
      - out
      - rises when a checkpoint completes and stays high until the next
-       command starts
+       command starts or a core or link reset
    * - ``sb_error``
      - out
      - high while the ``WRITE_ERROR`` or ``READ_ERROR`` event is set
@@ -320,7 +320,7 @@ reset. Fields not listed read 0 and ignore writes.
      - W1C
      - [0] ``COMMAND_DONE``, [1] ``WRITE_ERROR``, [2] ``READ_ERROR``,
        [3] ``OVERFLOW``, [4] ``IGNORED``, [5] ``BIST_DONE``
-     - 0 after a core reset
+     - 0 after a core or link reset
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -370,7 +370,7 @@ reset. Fields not listed read 0 and ignore writes.
      - ``BLOCK_STATUS``
      - RO
      - [23:0] current primitive block number; [31:24] words in it, 0 to 255
-     - 
+     - 0 after a core or link reset
    * - 0x040
      - ``BIST_CONTROL``
      - WO
@@ -381,7 +381,7 @@ reset. Fields not listed read 0 and ignore writes.
      - RO
      - [0] ``RUNNING``, [1] ``DONE``, [2] ``FAIL``, [3] ``REFUSED``,
        [29:16] failing macros, one bit each (see Memory BIST)
-     - 0
+     - 0 after a core or link reset
 
 ``COMMAND`` takes a write with exactly one bit set. A write with no bit or
 more than one bit set is ignored and sets ``IGNORED``. ``EVENTS`` bits are
@@ -676,8 +676,8 @@ Resets
        write burst whose AW has been issued is completed with ``WSTRB`` zero
        (beats already sent keep theirs), and every outstanding
        response is taken, and the core stays in reset, with ``prim_ready`` and
-       ``vtx_ready`` low, until the link is idle; the registers keep their
-       values; ``COMMAND`` and ``EVENTS`` writes get SLVERR
+       ``vtx_ready`` low, until the link is idle; the read-write registers keep
+       their values; ``COMMAND`` and ``EVENTS`` writes get SLVERR
    * - ``cfg_rst_n`` alone
      - returns the registers to their reset values; the AXI4-Lite ready
        outputs are low during it; the core keeps running on the configuration
