@@ -232,9 +232,10 @@ The port is clocked by ``cfg_clk``. It takes one write and one read at a time:
 a new address is accepted only after the previous response has been taken.
 The address and data of a write may arrive in either order or together. Bits
 [1:0] of an address are ignored. ``WSTRB`` is honoured per byte in the
-read-write registers. An access to an offset not in the register map, or a
-write to a read-only register, completes with SLVERR and has no effect
-(reads return 0). Writes to ``COMMAND`` and ``EVENTS`` while the core is in
+read-write registers, and ``COMMAND``, ``EVENTS`` and ``BIST_CONTROL`` ignore
+it. An access to an offset not in the register map, or a write to a
+read-only register, completes with SLVERR and has no effect (reads return
+0). Writes to ``COMMAND`` and ``EVENTS`` while the core is in
 reset complete with SLVERR and have no effect.
 
 Sideband and test
@@ -432,7 +433,8 @@ beat. Word 0 is the header:
        block's line 0
    * - [26:24]
      - ``tag``
-     - bank-local index bits 8:6 of the owner tile (data line and terminator)
+     - bank-local index bits 8:6 of the owner tile (data line and
+       terminator), else 0
    * - [29:27]
      - ``count``
      - number of entries in words 1 to ``count`` (data line), else 0
@@ -467,10 +469,12 @@ macros.
 Overflow
 ~~~~~~~~
 
-When a tile's block fills and its bank has no overflow block left, the tile's
-list is marked overflowed: later entries for it are counted in the primitive
-count but not stored, and its terminator is written in the link line of the
-last block. ``EVENTS.OVERFLOW`` is set.
+When a new line of a tile takes the last data slot of its block (line 14)
+and its bank has no overflow block left, the tile's list is marked overflowed
+and ``EVENTS.OVERFLOW`` is set. The line in the last data slot goes on taking
+entries until it leaves, and later entries are counted in the primitive
+count but not stored. The list's terminator is written in the link line of
+the last block.
 
 Pointer entry
 ~~~~~~~~~~~~~
