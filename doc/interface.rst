@@ -6,7 +6,8 @@ the tiler, builds one list of entries per screen tile in memory, packs the
 vertex words into 4 KB primitive blocks, and saves or restores its tile-list
 state through a checkpoint buffer. This page gives what is seen at the ports,
 in the registers and in memory, fully enough to verify the block from. The
-configuration delivered is ``BANKS`` = 4.
+configuration delivered is ``BANKS`` = 4. The RTL also builds at ``BANKS`` =
+2, and each rule that differs there says so where it stands.
 
 Clocks and resets
 -----------------
@@ -115,6 +116,8 @@ record whose tiles are all dropped is accepted and has no effect.
 The tile number of column ``x`` and row ``y`` is ``64*y + x``, whatever the
 grid size. Its bank is ``{y[0], x[0]}`` and its bank-local index is
 ``{y[4:1], x[5:1]}``, so the tiles of any rectangle lie in distinct banks.
+At ``BANKS`` = 2 the bank is ``x[0]`` and the bank-local index is
+``{y[4:0], x[5:1]}``.
 
 Vertex words
 ~~~~~~~~~~~~
@@ -413,7 +416,7 @@ heap base plus ``32*slot``. Slots are 24 bits wide.
 Block ``t`` (0 to 2047) is the first block of tile ``t``. Blocks from 2048 on
 are the overflow blocks, shared out by bank: the ``j``-th overflow block of
 bank ``b`` is block ``2048 + 4*j + b``, for ``j`` from 0 to ``HEAP_SHARE``
-minus 1.
+minus 1. At ``BANKS`` = 2 it is block ``2048 + 2*j + b``.
 
 Line format
 ~~~~~~~~~~~
@@ -511,8 +514,9 @@ The checkpoint buffer starts at the checkpoint buffer base, which must be 4
 KB aligned, and is 16,416 bytes long. Beats 0 to 511 hold the pointer table:
 beat ``j`` holds the pointer entry of bank-local index ``j`` of bank ``b`` in
 bits ``[64b+63:64b]``. So the entry of tile (``x``, ``y``) lies at the base plus
-``32*{y[4:1], x[5:1]} + 8*{y[0], x[0]}``. Beat 512, at the base plus 16,384,
-is the header:
+``32*{y[4:1], x[5:1]} + 8*{y[0], x[0]}``. At ``BANKS`` = 2 the entry of tile
+``t`` lies at the base plus ``8*t``. Beat 512, at the base plus 16,384, is
+the header:
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +535,8 @@ is the header:
      - [15:0] overflow blocks taken by bank 0 to 3
    * - 7
      - [6:0] grid width, [13:8] grid height
+
+At ``BANKS`` = 2 header words 5 and 6 are 0.
 
 Commands
 --------
@@ -569,6 +575,10 @@ onto distinct combining lines (the full 64 columns by 4 rows, for example) and m
 on slowly stays within that. Records spread at random over the whole grid
 evict on most updates, so ``prim_ready`` then falls for lack of write
 bandwidth, which is expected.
+
+At ``BANKS`` = 2 the peak is one four-tile record every four cycles beside
+the same vertex stream, and a window of 64 by 2 tiles maps onto distinct
+combining lines.
 
 Every accepted tile reaches its pointer macro's address pins within six
 cycles of the record's acceptance when no earlier update waits for the same
@@ -715,5 +725,10 @@ cycles. ``BIST_STATUS`` reports a failing macro by its bit:
      - combining macros of banks 0 to 3
    * - 12, 13
      - primitive block buffers 0 and 1
+
+At ``BANKS`` = 2 the block has 12 macros. Each bank has four pointer macros,
+and the one that holds bank-local indices ``256*m`` to ``256*m + 255`` of bank
+``b`` reports at bit ``4b + m``. The combining macros of banks 0 and 1 report
+at bits 8 and 9, and bits 10 and 11 read 0.
 
 A BIST run overwrites every macro.
