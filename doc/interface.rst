@@ -571,10 +571,14 @@ The write channel carries one beat a cycle. A vertex stream at one word a
 cycle takes half of it. Full lines take 2/7 of a beat a cycle at two tile
 updates a cycle, so evictions may take the remaining 3/14 of a beat a cycle,
 about one update in nine. A stream whose tiles stay in a window that maps
-onto distinct combining lines (the full 64 columns by 4 rows, for example) and moves
-on slowly stays within that. Records spread at random over the whole grid
-evict on most updates, so ``prim_ready`` then falls for lack of write
-bandwidth, which is expected.
+onto distinct combining lines (the full 64 columns by 4 rows, for example)
+stays within that with ``ready`` held high if it moves on slowly enough that
+its line writes never run more than 14 lines a bank (the depth of the bank's
+write-out buffer) ahead of the half of the channel that the vertex stream
+leaves free. Note that moving such a window by one row evicts the 64 lines of
+the row that it leaves, all in two banks. Records spread at random over the
+whole grid evict on most updates, so ``prim_ready`` then falls for lack of
+write bandwidth, which is expected.
 
 At ``BANKS`` = 2 the peak is one four-tile record every four cycles beside
 the same vertex stream, and a window of 64 by 2 tiles maps onto distinct
