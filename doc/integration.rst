@@ -585,7 +585,9 @@ normally.
        synchronous to ``core_clk``.
 
 The L2 is shared by the four cores and is not reset with the block, so
-``m_axi_aresetn`` must be asserted together with the L2's reset. After a
+``m_axi_aresetn`` must be asserted together with the L2's reset. It must
+also be asserted at every power-up of the block, while the L2 runs, when the
+port has nothing outstanding. After a
 core or link reset, and after a BIST run, the block needs a frame init or a
 resume before it takes records or vertex words again. The
 bench runs each reset alone in mid-traffic with an access in the first

@@ -44,7 +44,9 @@ Clocks and resets
    * - ``m_axi_aresetn``
      - in
      - AXI4 link reset, active low, synchronous to ``core_clk``; the GPU
-       asserts it together with the L2
+       asserts it together with the L2. It is also asserted at every
+       power-up of the block, while the L2 runs, when the port has nothing
+       outstanding.
 
 Every port below belongs to ``core_clk`` except the ``s_axil_`` ports, which
 belong to ``cfg_clk``.
