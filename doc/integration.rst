@@ -578,7 +578,9 @@ normally.
        ``cfg_clk`` edge after the pin falls until the fourth edge after it
        rises, and the AXI4-Lite ready outputs are low meanwhile. The core
        keeps binning on the configuration it took, and no command is started
-       or lost.
+       or lost. The pin is also the reset of the AXI4-Lite interface, which
+       the master shares, and it must be held low for at least three
+       ``cfg_clk`` cycles.
    * - ``m_axi_aresetn``
      - Resets the AXI4 link tracker and holds the core in reset as
        ``core_rst_n`` does, with every AXI4 valid output low. It is

@@ -40,7 +40,9 @@ Clocks and resets
      - in
      - configuration reset, active low, asserted asynchronously; the
        registers are in reset from the second or third ``cfg_clk`` edge
-       after the pin falls until the fourth edge after it rises
+       after the pin falls until the fourth edge after it rises. It is also
+       the reset of the AXI4-Lite interface, which the master shares, and it
+       is held low for at least three ``cfg_clk`` cycles.
    * - ``m_axi_aresetn``
      - in
      - AXI4 link reset, active low, synchronous to ``core_clk``; the GPU
