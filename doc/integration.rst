@@ -15,6 +15,14 @@ listed under Open items. The measured tables are written by
 ``flow/integration.tcl`` and can be measured again on any final database
 (see Measuring the figures).
 
+The timing figures (the slacks between the two clock domains and inside the
+block, and the timing models with their port arcs) are estimates. The three
+SRAM macros have one typical Liberty view only (0.7 V, 25 C, a flat 218 ps
+from clock to output), and the same view stands in at SS and FF. The
+constraints therefore derate the macros by 0.90 early and 1.10 late, so the
+timing assumes a macro access, where the bank read cycle starts, of 218 ps
+typical and 240 ps with the derate.
+
 Views
 -----
 
@@ -274,11 +282,11 @@ in one ``core_clk`` cycle and balances its two trees to each other (their
 mean register delays differ by 0.8 ps at SS and 13.2 ps at FF in run
 ``dr24-rails``), so any offset
 between the two pins comes straight out of the slack of those paths. The hold
-slacks at FF bind, and ``cfg_clk`` may reach its pin at most 7.7 ps before
-``core_clk`` and at most 21.0 ps after it. Both figures still hold the 8 ps
-hold uncertainty of the constraints.
+slacks at FF bind, and on these estimates ``cfg_clk`` may reach its pin at
+most 7.7 ps before ``core_clk`` and at most 21.0 ps after it. Both figures
+still hold the 8 ps hold uncertainty of the constraints.
 
-.. list-table:: Worst slack between the two domains (ps, run ``dr24-rails``)
+.. list-table:: Worst slack between the two domains (ps, run ``dr24-rails``, estimate)
    :header-rows: 1
 
    * - paths
@@ -471,7 +479,8 @@ Timing model
 are written from the final database with its extracted parasitics and the
 hand-off SDC without driving cells, one corner a session. Their arcs count
 from the clock pins, so they carry the insertion delay of the table above.
-The macros have a typical view only, which stands in at every corner.
+The macros have a typical view only, which stands in at every corner, so
+the models are estimates.
 
 ``make -f flow/flow.mk check-model`` holds each model to the routed block's
 own timing at the same corner (``flow/block_timing.tcl``: the SPEF, ideal
@@ -542,7 +551,7 @@ output. An OpenSTA session with a top of one register capturing
 and the late one for max; that session is not part of the flow.
 
 A model holds only the block's boundary. Inside the block, sign-off read a
-hold slack of +4.0 ps at FF in func and +3.8 ps in shift on run
+hold slack of +4.0 ps at FF in func and +3.8 ps in shift (estimates) on run
 ``dr24-rails``, with the block's own SDC (ideal edges at the clock pins,
 through the ``BUFx4_ASAP7_75t_R`` driving cell). A flat analysis of the
 chip, with the chip's own clock edges and slews at the pins, can read those
