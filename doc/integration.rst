@@ -574,14 +574,15 @@ normally.
      - what the block does
    * - ``core_rst_n``
      - The core units enter reset at the third or fourth ``core_clk`` edge
-       after the pin falls. ``prim_ready`` and ``vtx_ready`` go low. The
-       AXI4 link is not reset. Every write burst already issued is completed
-       with ``WSTRB`` zero, every outstanding response is taken, and the core
-       stays in reset until the link is idle. The state-valid flag, the
-       events, the command in progress and the captured configuration are
-       cleared. The read-write registers keep their values, and writes to
-       ``COMMAND`` and ``EVENTS`` get SLVERR. The core leaves reset at the
-       fifth edge after the pin rises, later if the link is still busy.
+       after the pin falls, and ``prim_ready`` and ``vtx_ready`` are low from
+       that edge. The AXI4 link is not reset. Every write burst already
+       issued is completed with ``WSTRB`` zero, every outstanding response is
+       taken, and the core stays in reset until the link is idle. The
+       state-valid flag, the events, the command in progress and the captured
+       configuration are cleared. The read-write registers keep their
+       values, and writes to ``COMMAND``, ``EVENTS`` and ``BIST_CONTROL`` get
+       SLVERR. The core leaves reset at the fifth edge after the pin rises,
+       later if the link is still busy.
    * - ``cfg_rst_n``
      - The registers return to their reset values from the second or third
        ``cfg_clk`` edge after the pin falls until the fourth edge after it
@@ -592,7 +593,9 @@ normally.
        ``cfg_clk`` cycles.
    * - ``m_axi_aresetn``
      - Resets the AXI4 link tracker and holds the core in reset as
-       ``core_rst_n`` does, with every AXI4 valid output low. It is
+       ``core_rst_n`` does, with every AXI4 valid output low. The core enters
+       reset, and ``prim_ready`` and ``vtx_ready`` are low, from the
+       ``core_clk`` edge after the one that samples the pin low. It is
        synchronous to ``core_clk``.
 
 The L2 is shared by the four cores and is not reset with the block, so

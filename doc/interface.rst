@@ -242,8 +242,8 @@ The address and data of a write may arrive in either order or together. Bits
 read-write registers, and ``COMMAND``, ``EVENTS`` and ``BIST_CONTROL`` ignore
 it. An access to an offset not in the register map, or a write to a
 read-only register, completes with SLVERR and has no effect (reads return
-0). Writes to ``COMMAND`` and ``EVENTS`` while the core is in
-reset complete with SLVERR and have no effect.
+0). Writes to ``COMMAND``, ``EVENTS`` and ``BIST_CONTROL`` while the core is
+in reset complete with SLVERR and have no effect.
 
 Sideband and test
 -----------------
@@ -674,7 +674,8 @@ Meeting requests
    * - AXI4-Lite writes during a command
      - take effect in the registers at once and in the core only at the next
        frame init or resume
-   * - a command write while the core is in reset
+   * - a write to ``COMMAND``, ``EVENTS`` or ``BIST_CONTROL`` while the core
+       is in reset
      - SLVERR, no effect
    * - BIST against functional traffic
      - ``BIST_CONTROL.START`` is taken only while ``mbist_mode`` is high and
@@ -697,9 +698,11 @@ Resets
        the captured configuration; the AXI4 link tracker is not reset: every
        write burst whose AW has been issued is completed with ``WSTRB`` zero
        (beats already sent keep theirs), and every outstanding
-       response is taken, and the core stays in reset, with ``prim_ready`` and
-       ``vtx_ready`` low, until the link is idle; the read-write registers keep
-       their values; ``COMMAND`` and ``EVENTS`` writes get SLVERR
+       response is taken, and the core stays in reset until the link is idle;
+       ``prim_ready`` and ``vtx_ready`` are low from the third or fourth
+       ``core_clk`` edge after the pin falls, the edge at which the core
+       enters reset; the read-write registers keep their values;
+       ``COMMAND``, ``EVENTS`` and ``BIST_CONTROL`` writes get SLVERR
    * - ``cfg_rst_n`` alone
      - returns the registers to their reset values; the AXI4-Lite ready
        outputs are low during it; the core keeps running on the configuration
@@ -707,7 +710,9 @@ Resets
    * - ``m_axi_aresetn`` alone
      - resets the AXI4 link tracker and holds the core in reset as
        ``core_rst_n`` does (the L2 has lost the block's writes), with every
-       AXI4 valid output low
+       AXI4 valid output low; the core enters reset, and ``prim_ready`` and
+       ``vtx_ready`` are low, from the ``core_clk`` edge after the one that
+       samples ``m_axi_aresetn`` low
    * - memory BIST
      - clears the state-valid flag
 

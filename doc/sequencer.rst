@@ -389,6 +389,10 @@ Resets
 
 The core hold register is
 ``core_reset <= ~core_reset_n | link_reset | (core_reset & ~link_idle)``.
+The value that sets it (``~core_reset_n | link_reset``) also clears the
+ingress ready registers, so ``prim_ready`` and ``vtx_ready`` fall at the edge
+that sets the hold register, one edge before the rest of the ingress is
+reset, and no record or word is taken at that edge.
 ``core_in_reset`` to the configuration registers is this hold, registered
 once more.
 
