@@ -259,7 +259,8 @@ Sideband and test
      - a rising edge requests a checkpoint
    * - ``sb_busy``
      - out
-     - high while a command or a BIST run is in progress
+     - high while a command is in progress, and in one period from a taken
+       BIST start, through the drain before the run, until the run ends
    * - ``sb_done``
      - out
      - rises when a checkpoint completes and stays high until the next
@@ -319,7 +320,7 @@ reset. Fields not listed read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``STATE_VALID``, [1] ``BUSY``, [2] ``CORE_RESET``,
+     - [0] ``STATE_VALID``, [1] ``BUSY`` (as ``sb_busy``), [2] ``CORE_RESET``,
        [3] ``BIST_RUNNING``, [4] ``DONE`` (as ``sb_done``),
        [11:8] command in progress (one-hot as in ``COMMAND``)
      - 

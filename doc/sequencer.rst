@@ -254,7 +254,10 @@ memory port (``WRITE_ERROR``), a resume error (``READ_ERROR``), any bank's
 fall of the controller's ``running`` flag (``BIST_DONE``). A clear edge
 clears its bits, and a bit set in the same cycle stays set. ``sb_busy`` is
 high from the cycle after a command is taken until ``FINISH`` and while a
-checkpoint is held or BIST runs. ``sb_done`` rises at ``FINISH`` of a
+checkpoint is held. A BIST start that is taken keeps it high in one period
+through the drain, the start pulse and the run, because ``bist_launched``
+covers the cycles between the pulse and the controller's ``running`` flag
+(or the three cycles of ``bist_wait`` if the controller refuses). ``sb_done`` rises at ``FINISH`` of a
 checkpoint and falls when the next command is taken. ``sb_error`` and
 ``sb_irq`` are registered from the event register and lag it by one cycle.
 
