@@ -121,7 +121,8 @@ the memory port, so its drain never waits for a bank.
 
 The arbiter grants a whole burst at AW, and only to a requester whose burst is
 staged; W beats follow the AW order. All writes use one ID, so responses
-return in order and a 12-bit counter tracks outstanding writes.
+return in order and a 12-bit counter tracks outstanding writes. No burst is
+granted once that count reaches 4,092, so it never wraps.
 
 .. list-table:: Write channel at the peak workload (beats a cycle)
    :header-rows: 1

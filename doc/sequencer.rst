@@ -271,9 +271,9 @@ Three kinds of requester offer whole bursts: the builder (4 beats, the first
 burst of a restored block and the last burst of a close 1 to 4), the
 sequencer (16-beat table bursts and the header) and the banks (one beat
 each, at the heap base plus 32 times the slot). A burst is granted only when
-its AW fits into the AW stage and the W streamer is free in the next cycle,
-so W beats leave in the AW order and never interleave. Priority is builder,
-then sequencer, then the banks. Among the banks the one with the longest
+its AW fits into the AW stage, the W streamer is free in the next cycle and
+``write_count`` is below 4,092, so W beats leave in the AW order and never
+interleave. Priority is builder, then sequencer, then the banks. Among the banks the one with the longest
 write-out backlog goes first, in turn among equals. Each bank sends its
 buffer count as ``line_backlog``, and the port registers it once more, so the
 arbiter sees it two cycles old. At a grant the AW goes into the
@@ -363,7 +363,12 @@ is loaded into a pin register. Then:
 - The sequencer's read request can still be high in the first cycle of the
   reset, and the AR stage ignores it.
 
-An assertion holds that ``write_count`` never wraps and never underflows.
+At a grant at most three AWs are not yet in ``write_count``: one in the AW
+pin register, one in the accepted register and the new one, since a grant
+needs the AW skid register empty. The count therefore never goes beyond
+4,094 and never wraps, however long the L2 holds its responses. An assertion
+holds that it never wraps and never underflows.
+
 The valid outputs are also cleared by the pin itself, so they are low from
 the first edge at which ``m_axi_aresetn`` is low, and they stay low for one
 cycle after it rises.
