@@ -17,8 +17,9 @@ memory port in the north strip.
 
 ## Status
 
-The design is **signed off on run `dr24-rails`**: `make signoff-run` gave
-**SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna,
+The design is **signed off on run `dr24-rails`**, with timing figures that
+are estimates resting on the typical-only SRAM Liberty (below the table):
+`make signoff-run` gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, and record, which that run writes). Run
 `dr24-rails` took the committed files of commit fb4410c from an empty build
 folder on a machine without swap through the whole flow (4 h 30 min from
@@ -36,8 +37,8 @@ integration figures' shift SDC were also added on that build.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | +5.65 ps at SS in func and mbist; shift +4.2 ns | `dr24-rails` | met |
-| hold, every mode | SS, TT, FF | +4.0 ps at FF in func and mbist, +3.8 ps at FF in shift | `dr24-rails` | met |
+| setup, every mode | 0.937 ns at SS (10 ns scan clock), 5% OCV, 28 ps | estimate: +5.65 ps at SS in func and mbist; shift +4.2 ns | `dr24-rails` | met on the estimate |
+| hold, every mode | SS, TT, FF | estimate: +4.0 ps at FF in func and mbist, +3.8 ps at FF in shift | `dr24-rails` | met on the estimate |
 | clock slew | 60 ps at TT | 41.2 ps | `dr24-rails` | met |
 | port skew | 5% of the period (46.85 ps) | 27.0 ps at SS, 22.8 at TT, 24.1 at FF over the 988 `core_clk` port registers; 18.7 ps over the 169 `cfg_clk` ones | `dr24-rails` | met |
 | pin slew | 320 ps | 301.1 ps at FF, 273.7 at SS | `dr24-rails` | met |
@@ -54,6 +55,14 @@ integration figures' shift SDC were also added on that build.
 | mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20; three survivors change nothing the specification bounds | `dr24-rails` | met |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | `dr24-rails` | met |
 | router memory | the machine's 48 GiB, no swap | 37.7 GB in detailed routing (`dr24-rails`); 38.2 and 36.4 GB in the ECO routes, each now in a session of its own, with the same layout (42.4 and 40.4 GB in `dr24-rails`'s single sessions; the closure's aim: 40 GB) | `dr24-rails`, trial `eco-session` | met, no swap |
+
+The setup and hold figures, and every timing figure of the integration
+notes, are estimates. The three SRAM macros have one typical Liberty view
+only (0.7 V, 25 C), with a flat clock to output of 218 ps, and that view
+stands in at every corner. The constraints derate the macros by 1.10 late
+and 0.90 early, so setup analysis assumes an access of 240 ps, the figure
+the plan budgets for the bank read that starts at the macro outputs, and
+hold analysis 196 ps.
 
 Closed: the specification, interface and review table (DR-1 to DR-31,
 W1 to W5); the two Murphi models (`make model`); full-size RTL with scan
