@@ -36,8 +36,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=frame_end", "+test=checkpoint",
                  "+test=preempt", "+test=core_reset", "+test=cfg_reset", "+test=link_reset",
-                 "+test=errors", "+test=registers", "+test=bist", "+test=random +seed=2",
-                 "+test=reset_entry", "+test=bist_start", "+test=write_limit"]
+                 "+test=errors", "+test=registers", "+test=bist", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pbc_reference.sv",

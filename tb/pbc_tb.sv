@@ -491,6 +491,8 @@ module pbc_tb;
   longint unsigned done_rises = 0;
   longint unsigned done_rise_cycle = 0;
   bit              done_seen = 0;
+  longint unsigned busy_rises = 0;
+  bit              busy_seen = 0;
   bit              ingress_closed = 0;   // prim_ready and vtx_ready must be low
   bit              window_open = 0;      // prim_ready and vtx_ready must be high
   longint unsigned prim_low_cycles = 0;
@@ -505,6 +507,9 @@ module pbc_tb;
         done_rise_cycle = cycle;
       end
       done_seen = sb_done;
+      if (sb_busy && !busy_seen)
+        busy_rises++;
+      busy_seen = sb_busy;
       if (ingress_closed && (prim_ready || vtx_ready))
         report_error($sformatf("prim_ready %0d, vtx_ready %0d while the tiler must be held off", prim_ready, vtx_ready));
       if (window_open) begin
@@ -1013,12 +1018,21 @@ module pbc_tb;
       "frame_end":  test_frame_end();
       "checkpoint": test_checkpoint();
       "preempt":    test_preempt();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_entry();
+      end
       "cfg_reset":  test_cfg_reset();
-      "link_reset": test_link_reset();
+      "link_reset": begin
+        test_link_reset();
+        test_write_limit();
+      end
       "errors":     test_errors();
       "registers":  test_registers();
-      "bist":       test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_start();
+      end
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     step(8);

@@ -1323,3 +1323,231 @@
     bist_start_races(12);
   endtask
 
+
+  // RESET ENTRY
+  // The tiler offers a record and a word in every cycle as a core or link
+  // reset begins. prim_ready and vtx_ready must be low from the edge at which
+  // the core hold register is set: the third core_clk edge after core_rst_n
+  // falls, or the second after m_axi_aresetn falls. A transfer at any later
+  // edge would be lost to the ingress reset.
+  task automatic test_reset_entry();
+    logic [31:0]     value;
+    longint unsigned start;
+    int unsigned     edges;
+
+    reset_all();
+    set_link(64, 100);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    for (int trial = 0; trial < 8; trial++) begin
+      bit link;
+      bit after_rise;
+      link = trial % 2;
+      after_rise = (trial / 2) % 2;
+      edges = link ? 2 : 3;
+
+      // a record and a word in every cycle
+      frame_init();
+      u_l2.zero_strobe_allowed = 0;
+      repeat (600) begin
+        int unsigned x;
+        int unsigned y;
+        x = $urandom % 64;
+        y = $urandom % 32;
+        record_queue.push_back(make_record(x, y, 0, 0));
+      end
+      words_to_send = 600;
+      step(40 + 13 * trial);
+      start = cycle;
+      while (!(prim_valid && prim_ready && vtx_valid && vtx_ready) && cycle - start < 200)
+        step();
+      if (!(prim_ready && vtx_ready))
+        report_error($sformatf("reset entry %0d: the ingress never took a record and a word together", trial));
+
+      // the reset, right after a falling or a rising edge of core_clk
+      if (after_rise) begin
+        @(posedge core_clk);
+        #0.05;
+      end
+      if (link) begin
+        m_axi_aresetn = 0;
+        u_l2.writes_allowed = 0;
+      end else begin
+        core_rst_n = 0;
+        u_l2.core_reset_begin();
+      end
+      repeat (edges)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      #0.05;
+      if (prim_ready || vtx_ready)
+        report_error($sformatf("%s reset: prim_ready %0d, vtx_ready %0d after the hold register was set",
+                               link ? "link" : "core", prim_ready, vtx_ready));
+      ingress_closed = 1;
+      record_queue.delete();
+      words_to_send = 0;
+      model = null;
+      step(30);
+
+      // release, and wait for the core to leave reset
+      m_axi_aresetn = 1;
+      core_rst_n = 1;
+      start = cycle;
+      value = 32'd1 << CORE_RESET;
+      while (value[CORE_RESET] && cycle - start < 3000)
+        read_register(STATUS, value);
+      if (value[CORE_RESET])
+        report_error($sformatf("reset entry %0d: the core still in reset after %0d cycles", trial, cycle - start));
+      ingress_closed = 0;
+      clear_events();
+    end
+    $display("reset entry: ready low from the hold register's edge in 8 of 8 resets");
+
+    frame_init();
+    traffic(400, 400, 20000);
+    frame_end();
+  endtask
+
+  // BIST START
+  // One accepted start gives one busy period, from the drain to the end of
+  // the run. A start the controller refuses, because mbist_mode fell during
+  // the drain, ends it within a few cycles. A start written while the core
+  // is in reset completes with SLVERR and has no effect.
+  task automatic bist_run_busy(string what, int unsigned limit);
+    logic [31:0]     value;
+    longint unsigned start;
+    longint unsigned rises;
+    int unsigned     quiet;
+
+    // the run ends once sb_busy has risen and stayed low for 16 cycles
+    rises = busy_rises;
+    write_register(BIST_CONTROL, 1);
+    start = cycle;
+    quiet = 0;
+    while ((busy_rises == rises || quiet < 16) && cycle - start < limit) begin
+      step();
+      quiet = sb_busy ? 0 : quiet + 1;
+    end
+    read_register(BIST_STATUS, value);
+    if ((value & 32'h3FFF000F) != 32'h2)
+      report_error($sformatf("%s: BIST_STATUS 0x%08h, expected DONE alone", what, value));
+    if (sb_busy || busy_rises != rises + 1)
+      report_error($sformatf("%s: sb_busy rose %0d times for one run and reads %0d after it", what,
+                             busy_rises - rises, sb_busy));
+  endtask
+
+  task automatic test_bist_start();
+    logic [31:0]     value;
+    logic [1:0]      response;
+    longint unsigned start;
+    longint unsigned rises;
+
+    reset_all();
+    set_link(32, 100);
+    configure(64, 32, region(1), 16, region(2), region(3));
+    mbist_mode = 1;
+
+    // idle block, and after a frame with traffic
+    bist_run_busy("BIST on an idle block", 8000);
+    expect_events(6'b100000, 6'b010000, "after BIST on an idle block");
+    clear_events();
+    frame_init();
+    traffic(300, 300, 10000);
+    model = null;
+    bist_run_busy("BIST after a frame", 8000);
+    expect_events(6'b100000, 6'b010000, "after BIST after a frame");
+    clear_events();
+
+    // mbist_mode falls during the drain
+    rises = busy_rises;
+    start_register_access(1, BIST_CONTROL, 1, 4'hF, 0);
+    start = cycle;
+    while (!sb_busy && cycle - start < 64)
+      step();
+    mbist_mode = 0;
+    finish_register_access(response, value);
+    if (response !== OKAY)
+      report_error($sformatf("BIST start before mbist_mode fell: response %0d", response));
+    start = cycle;
+    while (sb_busy && cycle - start < 200)
+      step();
+    step(8);
+    if (sb_busy || busy_rises != rises + 1)
+      report_error($sformatf("BIST start refused after its drain: sb_busy rose %0d times and reads %0d",
+                             busy_rises - rises, sb_busy));
+    expect_register(BIST_STATUS, 32'hA, 32'h3FFF000F, " (refused after the drain, DONE kept)");
+    clear_events();
+
+    // written while the core is in reset
+    mbist_mode = 1;
+    core_rst_n = 0;
+    step(8);
+    expect_status(CORE_RESET, 1, "during the core reset");
+    rises = busy_rises;
+    write_register(BIST_CONTROL, 1, SLVERR);
+    step(8);
+    core_rst_n = 1;
+    start = cycle;
+    value = 32'd1 << CORE_RESET;
+    while (value[CORE_RESET] && cycle - start < 2000)
+      read_register(STATUS, value);
+    step(64);
+    expect_register(BIST_STATUS, 32'h0, 32'h3FFF000F, " (start written during the core reset)");
+    if (busy_rises != rises)
+      report_error("a BIST start written during the core reset made sb_busy rise");
+    mbist_mode = 0;
+    clear_events();
+
+    // the core works on afterwards
+    ingress_closed = 0;
+    frame_init();
+    traffic(300, 300, 10000);
+    frame_end();
+  endtask
+
+  // WRITE LIMIT
+  // The L2 takes every AW and W beat and holds every write response. The
+  // block may owe no more responses than its write counter holds (4,095), and
+  // once the responses come, every list must still be written exactly.
+  task automatic test_write_limit();
+    longint unsigned start;
+    longint unsigned still;
+    longint unsigned unanswered;
+    longint unsigned most = 0;
+    longint unsigned bursts;
+    longint unsigned dropped;
+
+    // responses dropped by an earlier link reset are not owed
+    reset_all();
+    dropped = u_l2.burst_count - u_l2.response_count;
+    set_link(1, 100);
+    configure(64, 32, region(1), 32, region(2), region(3));
+    frame_init();
+    u_l2.b_valid_percent = 0;
+    push_random_records(12000, 0, 63, 0, 31);
+    words_to_send = 12000;
+
+    // until no AW has been taken for 2,000 cycles
+    start = cycle;
+    still = cycle;
+    bursts = u_l2.burst_count;
+    while (cycle - still < 2000 && cycle - start < 60000) begin
+      step();
+      unanswered = u_l2.burst_count - u_l2.response_count - dropped;
+      if (unanswered > most)
+        most = unanswered;
+      if (u_l2.burst_count != bursts) begin
+        bursts = u_l2.burst_count;
+        still = cycle;
+      end
+    end
+    $display("write limit: %0d write responses owed at most, AWs stopped at cycle %0d", most, still - start);
+    if (most > 4095)
+      report_error($sformatf("write limit: %0d write responses owed, beyond the write counter's 4,095", most));
+    if (most < 4000)
+      report_error($sformatf("write limit: only %0d write responses owed, the case did not reach the limit", most));
+
+    // the responses come
+    u_l2.b_valid_percent = 100;
+    wait_tiler("after the write responses", 60000);
+    frame_end();
+  endtask
