@@ -56,10 +56,10 @@ signoff-run:
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
-own-checks: check-physical checks-sim check-workload-seeds check-workload-stream check-handoff
+own-checks: check-physical checks-sim check-workload-seeds check-workload-stream check-checkpoint-banks check-handoff
 
 own-checks-bad: check-cuts-bad check-handoff-bad bump-map-bad check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad \
-    check-workload-seeds-bad check-workload-stream-bad
+    check-workload-seeds-bad check-workload-stream-bad check-checkpoint-banks-bad
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
 

@@ -14,7 +14,8 @@ CHECKS_SIM_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: checks-sim check-scan check-reset-x check-reset-structure \
     check-scan-bad check-reset-x-bad check-reset-structure-bad \
-    check-workload-seeds check-workload-seeds-bad check-workload-stream check-workload-stream-bad
+    check-workload-seeds check-workload-seeds-bad check-workload-stream check-workload-stream-bad \
+    check-checkpoint-banks check-checkpoint-banks-bad
 
 checks-sim: check-scan check-reset-x check-reset-structure
 
@@ -123,6 +124,27 @@ check-workload-stream-bad: checks/workload_seeds.sh tests/cases/workload_short_s
 	grep -E "^(FAIL|WORKLOAD)" $(WORKLOAD_SEEDS_BUILD)_stream_bad/check.log
 	grep -q "^FAIL seed 1: no FIGURE line, verdict FAIL$$" $(WORKLOAD_SEEDS_BUILD)_stream_bad/check.log
 	grep -q "holds fewer than 2800 records" $(WORKLOAD_SEEDS_BUILD)_stream_bad/logs/seed_1.log
+
+# CHECKPOINT AT TWO BANKS
+# The checkpoint runs of the bench on the design built with two banks, each
+# within 4,000 cycles beside the L2 latency.
+CHECKPOINT_BANKS_BUILD := build/checks/checkpoint_banks
+
+check-checkpoint-banks: checks/checkpoint_banks.sh
+	CHECK_OUT=$(CHECKPOINT_BANKS_BUILD) bash checks/checkpoint_banks.sh
+
+# A stand-in bench: the first run gives 4,626 cycles, the second no figure,
+# the third fails and the fourth hangs past a 3 s time-out.
+check-checkpoint-banks-bad: checks/checkpoint_banks.sh tests/cases/checkpoint_bad_bench.sh
+	mkdir -p $(CHECKPOINT_BANKS_BUILD)_bad
+	! CHECK_BENCH=tests/cases/checkpoint_bad_bench.sh CHECK_TIMEOUT=3 CHECK_OUT=$(CHECKPOINT_BANKS_BUILD)_bad \
+	    bash checks/checkpoint_banks.sh > $(CHECKPOINT_BANKS_BUILD)_bad/check.log 2>&1
+	grep -E "^(FAIL|CHECKPOINT)" $(CHECKPOINT_BANKS_BUILD)_bad/check.log
+	grep -q "^FAIL +test=checkpoint_limit +latency=1: 4626 cycles, more than 4000, verdict PASS$$" $(CHECKPOINT_BANKS_BUILD)_bad/check.log
+	grep -q "^FAIL +test=checkpoint_limit +latency=400: no checkpoint figure, verdict PASS$$" $(CHECKPOINT_BANKS_BUILD)_bad/check.log
+	grep -q "^FAIL +test=checkpoint: 2950 cycles, verdict FAIL$$" $(CHECKPOINT_BANKS_BUILD)_bad/check.log
+	grep -q "^FAIL +test=preempt: 3000 cycles, verdict timeout$$" $(CHECKPOINT_BANKS_BUILD)_bad/check.log
+	grep -q "^CHECKPOINT BANKS FAIL: 0 of 4 runs " $(CHECKPOINT_BANKS_BUILD)_bad/check.log
 
 ifneq ($(CHECKS_SIM_GOAL),)
 .DEFAULT_GOAL := $(CHECKS_SIM_GOAL)

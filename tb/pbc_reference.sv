@@ -10,12 +10,31 @@ package pbc_reference_pkg;
   endfunction
 
   // TILE GEOMETRY
+  // The bank count of the design under test, 4 unless +banks=2 says
+  // otherwise. At two banks the bank is x[0] and the row bit y[0] joins the
+  // bank-local index.
+  int unsigned bank_count = 4;
+
   function automatic int unsigned tile_bank(int unsigned tile);
+    if (bank_count == 2)
+      return tile & 1;
     return (((tile >> 6) & 1) << 1) | (tile & 1);
   endfunction
 
   function automatic int unsigned tile_local(int unsigned tile);
+    if (bank_count == 2)
+      return (((tile >> 6) & 31) << 5) | ((tile >> 1) & 31);
     return (((tile >> 7) & 15) << 5) | ((tile >> 1) & 31);
+  endfunction
+
+  // A table beat holds 4 / bank_count entries of each bank; entry k of a
+  // bank's group lies in lane k * bank_count + bank.
+  function automatic int unsigned table_beat(int unsigned tile);
+    return tile_local(tile) / (4 / bank_count);
+  endfunction
+
+  function automatic int unsigned table_lane(int unsigned tile);
+    return (tile_local(tile) % (4 / bank_count)) * bank_count + tile_bank(tile);
   endfunction
 
   // MEMORY IMAGE
@@ -382,7 +401,8 @@ package pbc_reference_pkg;
             report_error($sformatf("%s: link line expected, found header 0x%08h", where, beat[31:0]));
             return 0;
           end
-          if (next % 16 != 0 || block < 2048 || (block - 2048) % 4 != bank || (block - 2048) / 4 >= heap_share) begin
+          if (next % 16 != 0 || block < 2048 || (block - 2048) % bank_count != bank ||
+              (block - 2048) / bank_count >= heap_share) begin
             report_error($sformatf("%s: link to block %0d, outside the share of bank %0d", where, block, bank));
             return 0;
           end
@@ -460,8 +480,8 @@ package pbc_reference_pkg;
         longint unsigned key;
         bit [63:0] entry;
         bit [63:0] want;
-        key = (base >> 5) + tile_local(t);
-        entry = memory.read(key) >> (64 * tile_bank(t));
+        key = (base >> 5) + table_beat(t);
+        entry = memory.read(key) >> (64 * table_lane(t));
         want = {count[t], 7'd0, overflowed[t], tail[t][23:0]};
         if (!memory.written_by(key, frame) || entry != want) begin
           failures++;

@@ -1004,14 +1004,16 @@ module pbc_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("banks=%d", bank_count));
     void'($urandom(seed));
     u_l2.memory = new;
-    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core clock %0.3f ns, %0d banks", test_name, seed, period_ns, bank_count);
     case (test_name)
       "workload":   test_workload();
       "random":     test_random();
       "frame_end":  test_frame_end();
       "checkpoint": test_checkpoint();
+      "checkpoint_limit": test_checkpoint_limit();
       "preempt":    test_preempt();
       "core_reset": test_core_reset();
       "cfg_reset":  test_cfg_reset();

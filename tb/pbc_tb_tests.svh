@@ -459,6 +459,40 @@
                                writes_in_window(frame_a, regions_b[i]), regions_b[i]));
   endtask
 
+  // CHECKPOINT AT THE LIMIT
+  // Three 2x2 records on every tile, so that every list and every combining
+  // line is open, and 511 vertex words, which leave 255 in the open block.
+  // The preempt finds the L2 with no back-pressure and +latency cycles of
+  // response latency (1 by default), which the figure leaves out at each of
+  // the two waits.
+  task automatic test_checkpoint_limit();
+    longint unsigned cycles;
+    longint signed   figure;
+    int unsigned     latency;
+
+    latency = 1;
+    void'($value$plusargs("latency=%d", latency));
+    reset_all();
+    set_link(latency, 100);
+    configure(64, 32, region(1), 16, region(2), region(3));
+    frame_init();
+    repeat (3)
+      push_every_tile();
+    words_to_send = 511;
+    wait_tiler("three records on every tile", 20000);
+    for (int t = 0; t < 2048; t++)
+      if (model.count[t] != 3)
+        report_error($sformatf("tile %0d has %0d entries before the checkpoint, expected 3", t, model.count[t]));
+
+    checkpoint(cycles);
+    figure = longint'(cycles) - 2 * longint'(u_l2.latency);
+    $display("checkpoint with every list open: %0d cycles from preempt to sb_done, %0d less twice the L2 latency of %0d, limit 4000",
+             cycles, figure, u_l2.latency);
+    $display("FIGURE checkpoint_cycles %0d", figure);
+    if (figure > 4000)
+      report_error($sformatf("checkpoint with every list open took %0d cycles beside the L2 latency, more than 4000", figure));
+  endtask
+
   // PREEMPT
   // A checkpoint of a context with every list open, its resume, and at once
   // records whose every update evicts a line, one every two cycles, beside
