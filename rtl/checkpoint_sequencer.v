@@ -58,7 +58,7 @@ module checkpoint_sequencer #(
   input  [BANKS*16-1:0]        taken_blocks,
   input  [BANKS-1:0]           overflow_event,
   input  [BANKS-1:0]           save_valid,
-  input  [BANKS*64-1:0]        save_entry,
+  input  [255:0]               save_entry,         // each bank's entries of a table beat
   output [BANKS-1:0]           save_credit,
   output reg [BANKS-1:0]       load_valid,
   output [BANKS*64-1:0]        load_entry,
@@ -90,8 +90,9 @@ module checkpoint_sequencer #(
   localparam integer LANES = 4 / BANKS;           // entries of one bank in a table beat
   localparam integer LAST_LANE_INDEX = LANES - 1;
   localparam [1:0] LAST_LANE = LAST_LANE_INDEX[1:0];
+  localparam GROUP = 64 * LANES;
   localparam SCW = $clog2(SAVE_SLOTS + 1);
-  localparam [SCW-1:0] LANE_COUNT = LANES[SCW-1:0];
+  localparam [SCW-1:0] BEAT_ENTRIES = 1;          // landing entries of a bank in a table beat
   localparam [31:0] HEADER_MAGIC = 32'h50424331;
   localparam [2:0] QUIET_CYCLES = 3'd3;
 
@@ -623,9 +624,9 @@ module checkpoint_sequencer #(
   end
 
   // TABLE ASSEMBLY
-  // Every bank streams its pointer entries into its own landing entries. A
-  // table beat takes LANES entries from each bank; entry k of bank b sits in
-  // lane k*BANKS + b.
+  // Every bank streams its entries of each table beat, LANES of them, into
+  // its own landing entries. A table beat takes one landing entry from each
+  // bank, and entry k of bank b's group sits in lane k*BANKS + b.
   wire [BANKS-1:0] bank_has_beat;
   wire [255:0] table_assembled;
   wire         table_entries_pop = table_beat_pop & ~header_phase;
@@ -635,16 +636,16 @@ module checkpoint_sequencer #(
       reg  [SCW-1:0] count;
       reg  [SCW-1:0] credits_owed;
       reg            credit;
-      wire [(SAVE_SLOTS+LANES)*64-1:0] entries;
-      wire [SCW-1:0] count_left = count - (table_entries_pop ? LANE_COUNT : {SCW{1'b0}});
-      wire [SCW-1:0] credits_due = credits_owed + (table_entries_pop ? LANE_COUNT : {SCW{1'b0}});
+      wire [(SAVE_SLOTS+1)*GROUP-1:0] entries;
+      wire [SCW-1:0] count_left = count - (table_entries_pop ? BEAT_ENTRIES : {SCW{1'b0}});
+      wire [SCW-1:0] credits_due = credits_owed + (table_entries_pop ? BEAT_ENTRIES : {SCW{1'b0}});
       wire           credit_now = credits_due != {SCW{1'b0}};
 
       // The landing entries shift towards entry 0 as beats leave, so the
-      // lanes of the next beat are always entries 0 to LANES-1.
+      // lanes of the next beat are always those of entry 0.
       genvar e;
       for (e = 0; e < SAVE_SLOTS; e = e + 1) begin : gen_entry
-        reg  [63:0] entry;
+        reg  [GROUP-1:0] entry;
         wire        entry_clk;
         wire        entry_write = save_valid[b] & (count_left == e);
 
@@ -656,20 +657,20 @@ module checkpoint_sequencer #(
         );
 
         always @(posedge entry_clk) begin
-          entry <= entry_write ? save_entry[b*64 +: 64] : entries[(e+LANES)*64 +: 64];
+          entry <= entry_write ? save_entry[b*GROUP +: GROUP] : entries[(e+1)*GROUP +: GROUP];
         end
 
-        assign entries[e*64 +: 64] = entry;
+        assign entries[e*GROUP +: GROUP] = entry;
       end
 
-      assign entries[SAVE_SLOTS*64 +: LANES*64] = {(LANES*64){1'b0}};
+      assign entries[SAVE_SLOTS*GROUP +: GROUP] = {GROUP{1'b0}};
 
       genvar k;
       for (k = 0; k < LANES; k = k + 1) begin : gen_lane
         assign table_assembled[(k*BANKS+b)*64 +: 64] = entries[k*64 +: 64];
       end
 
-      assign bank_has_beat[b] = count >= LANE_COUNT;
+      assign bank_has_beat[b] = count >= BEAT_ENTRIES;
       assign save_credit[b] = credit;
 
       always @(posedge clk) begin

@@ -89,7 +89,10 @@ module pbc #(
 
   localparam LB = 11 - $clog2(BANKS);
   localparam PM = 8 / BANKS;
-  localparam PORT_LINE_SLOTS = 2;
+  localparam SAVE_WIDTH = 256 / BANKS;
+  // Eight landing entries in all at the memory port, so that two banks also
+  // keep the write channel busy over the credit loop of six cycles.
+  localparam PORT_LINE_SLOTS = 8 / BANKS;
   localparam SAVE_SLOTS = 5;
 
   // CLOCKS
@@ -189,7 +192,7 @@ module pbc #(
   wire [1:0]             op_code;
   wire [BANKS-1:0]       op_done;
   wire [BANKS-1:0]       save_valid;
-  wire [BANKS*64-1:0]    save_entry;
+  wire [255:0]           save_entry;
   wire [BANKS-1:0]       save_credit;
   wire [BANKS-1:0]       load_valid;
   wire [BANKS*64-1:0]    load_entry;
@@ -363,7 +366,7 @@ module pbc #(
         .op_code        (op_code),
         .op_done        (op_done[b]),
         .save_valid     (save_valid[b]),
-        .save_entry     (save_entry[b*64 +: 64]),
+        .save_entry     (save_entry[b*SAVE_WIDTH +: SAVE_WIDTH]),
         .save_credit    (save_credit[b]),
         .load_valid     (load_valid[b]),
         .load_entry     (load_entry[b*64 +: 64]),

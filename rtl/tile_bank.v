@@ -24,7 +24,7 @@ module tile_bank #(
   input  [1:0]                     op_code,
   output reg                       op_done,
   output reg                       save_valid,
-  output reg [63:0]                save_entry,
+  output reg [256/BANKS-1:0]       save_entry,               // entries of the bank in a table beat
   input                            save_credit,
   input                            load_valid,
   input  [63:0]                    load_entry,
@@ -104,8 +104,13 @@ module tile_bank #(
   wire discard = (state == STATE_INIT) | (state == STATE_LOAD) | (state == STATE_SETTLE);
   wire pointer_op = (state == STATE_INIT) | (state == STATE_LOAD) | (state == STATE_TERMINATORS) | (state == STATE_SAVE);
   wire line_op = clear_active | (state == STATE_LINES);
-  wire scan_last = &scan_index;
-  wire [PB-1:0] scan_macro = scan_index[LB-1 -: PB];
+  // At two banks the pointer macro of an index is chosen by its bits 9 and
+  // 0, so the two entries of the bank in a table beat sit at one address in
+  // macros 2h and 2h+1. A save reads both at once, and scan_index then
+  // counts these pairs.
+  wire scan_last = (BANKS == 4) ? &scan_index : ((state == STATE_SAVE) ? &scan_index[LB-2:0] : &scan_index);
+  wire [PB-1:0] scan_macro = (BANKS == 4) ? scan_index[LB-1 -: PB] :
+                             ((state == STATE_SAVE) ? {scan_index[LB-2], 1'b0} : {scan_index[LB-1], scan_index[0]});
 
   wire fifo_pop;
   wire terminator_room = terminator_cycle ? (fifo_count < OUT_LAST) : (fifo_count != OUT_FULL);
@@ -238,7 +243,7 @@ module tile_bank #(
 
   wire [LB-1:0] head_local = queue_flat[QW-1:32];
   wire [31:0]   head_entry = queue_flat[31:0];
-  wire [PB-1:0] head_macro = head_local[LB-1 -: PB];
+  wire [PB-1:0] head_macro = (BANKS == 4) ? head_local[LB-1 -: PB] : {head_local[LB-1], head_local[0]};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -566,8 +571,17 @@ module tile_bank #(
   );
 
   always @(posedge save_clk) begin
-    save_entry <= pointer_read;
+    save_entry[63:0] <= pointer_read;
   end
+
+  // At two banks the second entry of a pair comes from the odd macro.
+  generate
+    if (BANKS < 4) begin : gen_save_pair
+      always @(posedge save_clk) begin
+        save_entry[127:64] <= pointer_rdata[{read_macro[PB-1], 1'b1}];
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
@@ -580,18 +594,22 @@ module tile_bank #(
   end
 
   // POINTER MACROS
-  wire [7:0]  pointer_addr = pointer_op ? scan_index[7:0] : (read_phase ? head_local[7:0] : pending_local[7:0]);
+  wire [7:0]  pointer_addr = (BANKS == 4) ? (pointer_op ? scan_index[7:0] : (read_phase ? head_local[7:0] : pending_local[7:0])) :
+                             pointer_op ? ((init_write | (state == STATE_SAVE)) ? scan_index[7:0] : scan_index[8:1]) :
+                             (read_phase ? head_local[8:1] : pending_local[8:1]);
   wire [63:0] pointer_source = (state == STATE_LOAD) ? load_entry : {pending_count, 7'd0, pending_pointer[24:0]};
   wire        pointer_we = init_write | load_write | (~pointer_op & ~read_phase);
-  wire [PB-1:0] pending_macro = pending_local[LB-1 -: PB];
+  wire [PB-1:0] pending_macro = (BANKS == 4) ? pending_local[LB-1 -: PB] : {pending_local[LB-1], pending_local[0]};
 
   genvar m;
   generate
     for (m = 0; m < PM; m = m + 1) begin : gen_pointer
-      wire [LB-1:0] init_local = {m[PB-1:0], scan_index[7:0]};
+      wire [LB-1:0] init_local = (BANKS == 4) ? {m[PB-1:0], scan_index[7:0]} : {m[PB-1], scan_index[7:0], m[0]};
       wire [10:0]   init_tile;
       wire          pointer_ce = init_write |
-                                 ((load_write | terminator_read | save_read) & (scan_macro == m)) |
+                                 ((BANKS == 4) ? ((load_write | terminator_read | save_read) & (scan_macro == m)) :
+                                                 (((load_write | terminator_read) & (scan_macro == m)) |
+                                                  (save_read & (scan_macro[PB-1] == m[PB-1])))) |
                                  (read_start & (head_macro == m)) |
                                  (~read_phase & pending_pointer_valid & (pending_macro == m));
 
