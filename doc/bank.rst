@@ -10,6 +10,12 @@ tile's pointer entry and its combining line together, merges the entry, and
 writes both back. Lines that leave the cache, link lines and terminators go
 to the memory port through a small write-out buffer.
 
+At ``BANKS`` = 2 a bank owns 1,024 tiles and holds their pointer entries in
+four macros. The macro of a bank-local index is given by its bits 9 and 0
+and the address by bits 8:1. The two entries of the bank in one table beat
+(indices 2p and 2p+1) therefore lie at one address in macros 2h and 2h+1,
+and a save reads both in one cycle.
+
 This note describes the tile path as built in ``tiler_ingress``,
 ``tile_expansion`` and ``tile_bank``. The formats of lines, pointer entries
 and the list heap are those of the interface specification.
@@ -173,10 +179,10 @@ Credits and write-out
      - ``update_credit`` when the update's read starts, or when an
        operation drops it
    * - bank to memory port
-     - ``PORT_LINE_SLOTS`` (default 2)
+     - ``PORT_LINE_SLOTS``, 8 / ``BANKS`` (2 at four banks, 4 at two)
      - ``line_credit``
    * - bank to sequencer, save stream
-     - ``SAVE_SLOTS`` (default 2)
+     - ``SAVE_SLOTS`` (5)
      - ``save_credit``
 
 Each bank sends its write-out count (``line_backlog``) to the memory port,
@@ -431,9 +437,9 @@ since a new frame or a restored state replaces them.
      - cycles
    * - 0
      - init
-     - writes every pointer entry with tail = 16 * tile number, both macros
-       in parallel, clears the valid bit of every combining line, sets the
-       blocks taken to 0
+     - writes every pointer entry with tail = 16 * tile number, every
+       pointer macro in parallel, clears the valid bit of every combining
+       line, sets the blocks taken to 0
      - 258
    * - 1
      - flush
@@ -445,7 +451,9 @@ since a new frame or a restored state replaces them.
    * - 2
      - save
      - reads the pointer entries in index order, one a cycle while it holds
-       a save credit, ``save_valid`` two cycles after each read
+       a save credit, ``save_valid`` two cycles after each read; at two banks
+       each read takes a pair from macros 2h and 2h+1, and ``save_entry``
+       carries both
      - 512 at least
    * - 3
      - load
@@ -454,11 +462,11 @@ since a new frame or a restored state replaces them.
        clears the combining lines
      - the arrival of the last entry
 
-The flush reads one pointer entry a cycle rather than both macros in
+The flush reads one pointer entry a cycle rather than its macros in
 parallel. The line channel of all banks together takes one line a cycle, so
-with every list open a bank gets a line out every four cycles, a quarter of
-the scan rate. Only a flush with few open lists waits for the scan, and then
-it is short.
+with every list open a bank gets a line out every ``BANKS`` cycles, a
+quarter or half of the scan rate. Only a flush with few open lists waits for
+the scan, and then it is short.
 
 Timing of the read cycle
 ------------------------

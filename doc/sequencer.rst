@@ -161,13 +161,18 @@ order. The entries land in ``SAVE_SLOTS`` = 5 entries a bank, which shift
 towards entry 0 as beats leave, so a table beat is the concatenation of the
 four entries 0 with no multiplexer. Beat ``j`` is ``{bank3[j], bank2[j],
 bank1[j], bank0[j]}``. A landing entry returns its credit one cycle after it
-leaves.
+leaves. At two banks a bank streams its 1,024 entries as 512 pairs, one pair
+a read, and a landing entry holds a pair, so beat ``j`` is ``{bank1[2j+1],
+bank0[2j+1], bank1[2j], bank0[2j]}``.
 
 The save credit loop is five cycles long: the bank's pointer read, its
 ``save_valid`` register, the landing register here, the credit register here
 and the bank's credit counter. Five entries therefore keep the table at one
 beat a cycle. With two entries it ran at 0.4 beats a cycle and the table
-phase took 1,283 cycles instead of 518.
+phase took 1,283 cycles instead of 518. At two banks the same loop holds
+only because a bank reads both of its entries of a beat at once. When it
+read one entry a cycle, the table ran at 0.4 beats a cycle there too and
+took 1,285 cycles.
 
 The sequencer offers the 32 table bursts of 16 beats and then the header
 burst of one beat. Their addresses are the checkpoint base plus 512 times the
@@ -282,11 +287,21 @@ wait too, so a W beat never reaches the pins before its AW. Under heavy
 ``AWREADY`` at 40% and ``WREADY`` at 60%, 2.5% fewer beats were sent, and at
 70% on both channels 0.4% fewer.
 
-Each bank has ``PORT_LINE_SLOTS`` = 2 landing entries, written straight from
-the bank's line registers. The address (heap base plus 32 times the slot) is
-added one cycle after landing, and the entry is offered in the cycle after
-that, so no adder sits between the arbiter and the AW register. A landing
-entry returns ``line_credit`` one cycle after its beat enters the W stage.
+Each bank has ``PORT_LINE_SLOTS`` landing entries, written straight from the
+bank's line registers. ``pbc`` sets 8 / ``BANKS``, so there are eight in all,
+two a bank at four banks and four at two. The address (heap base plus 32
+times the slot) is added one cycle after landing, and the entry is offered in
+the cycle after that, so no adder sits between the arbiter and the AW
+register. A landing entry returns ``line_credit`` one cycle after its beat
+enters the W stage.
+
+The credit loop of a landing entry is six cycles long: the bank's line
+register, the address cycle of the landing entry, the grant, the W beat, the
+credit register and the bank's credit counter. A bank with
+two entries therefore sends at most a third of a line a cycle. Four banks
+still fill the W channel, but two banks with two entries each sent two
+thirds of a line a cycle, and a flush with every list open took 3,336
+cycles instead of 2,309.
 
 The builder's staging FIFO holds two bursts of four beats as 16 words of 128
 bits. A drain read fills one word a cycle from the macro output, and a burst
@@ -451,3 +466,10 @@ back-pressure is outside the limit. On the present design the bench's
 ``dr24-writeout``). A block that is still draining at the preempt (up to 256
 read cycles) overlaps the line flush, because the drain does not wait for the
 builder.
+
+At two banks there are 128 combining lines, so the flush writes 128 lines
+fewer. With three 2x2 records on every tile, every combining line valid and
+255 words in the open block, ``check-checkpoint-banks`` measures 2,870 cycles
+at two banks (drain and flush 2,333, table 518) and the same run gives 3,050
+at four. At two banks the ``checkpoint`` run gives 2,773 and the preempt
+after a resume at the peak 2,997.

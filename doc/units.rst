@@ -190,10 +190,11 @@ bank's update queue.
      - one-cycle pulse when the operation has ended; for a flush, once the
        write-out buffer and the link register are empty, so that every line
        has been sent to the memory port
-   * - ``save_valid``, ``save_entry[63:0]``, ``save_credit``
+   * - ``save_valid``, ``save_entry[256/BANKS-1:0]``, ``save_credit``
      - out, out, in
-     - pointer entries in index order, sent only with one of ``SAVE_SLOTS``
-       credits
+     - pointer entries in index order, the bank's entries of one table beat
+       at a time (one at four banks, a pair at two), sent only with one of
+       ``SAVE_SLOTS`` credits
    * - ``load_valid``, ``load_entry[63:0]``
      - in
      - pointer entries in index order, at most one a cycle, never refused

@@ -424,10 +424,27 @@ because sign-off does not judge them. ``make own-checks`` runs them and
      - the same build, ``workload`` with ``+records`` reading the 2,800
        records of ``tests/cases/workload_seed19.hex``
      - the run ends with ``BENCH PASS`` at 2.0 tile updates a cycle
+   * - ``check-checkpoint-banks``
+     - the bench built with ``BANKS`` = 2, ``+banks=2`` for the reference
+       model; ``checkpoint_limit`` at L2 latency 1 and 400, ``checkpoint``
+       and ``preempt``
+     - every run ends with ``BENCH PASS`` and each checkpoint figure is at
+       most 4,000
 
 The bench measures the peak throughput at one seed, and the seed sweep shows
 whether it holds over other record streams. Its bad case is a stand-in bench
 whose seeds fall short, print no figure, fail, crash and hang.
+
+The bench may not override a parameter of the design, so sign-off runs it
+at four banks only. ``checks/checkpoint_banks.sh`` builds it from a copy of
+``rtl/pbc.v`` whose ``BANKS`` default is 2, and the reference model then
+places tiles, overflow blocks and table entries as two banks do. The run
+``checkpoint_limit`` puts three 2x2 records on every tile, so every list is
+open and every combining line valid at the preempt. On the RTL of commit
+b964d76 the check fails at 4,700 cycles. With the pair read of the save and
+four landing entries a bank it passes, at 2,997 cycles at most. Its bad case
+is a stand-in bench that gives 4,626 cycles, no figure, ``BENCH FAIL`` and a
+hang.
 
 The kept stream is the one that the coverage build drew at seed 19 before
 the bench's draws were mended (run ``dr24-writeout``).
