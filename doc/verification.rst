@@ -219,7 +219,11 @@ Runs
        ``COMMAND`` and ``EVENTS`` writes get SLVERR; release with a preempt
        and a record in the first cycle after; ``sb_done`` with no write and
        the record not taken; events cleared; then frame init, checkpoint,
-       resume and frame end.
+       resume and frame end. Then eight resets, core and link by turns, each
+       after a falling or a rising clock edge, while the tiler offers a
+       record and a word every cycle: ``prim_ready`` and ``vtx_ready`` must
+       be low from the edge that sets the core hold register, and no record
+       or word may be taken into the reset.
    * - ``cfg_reset``
      - Configuration reset in mid-traffic: AXI4-Lite ready low during it, a
        read in the first cycle after, every register at its reset value, no
@@ -227,7 +231,10 @@ Runs
    * - ``link_reset``
      - ``m_axi_aresetn`` in mid-traffic: valids low, core reset reported,
        ``COMMAND`` refused; a preempt and a register read in the first cycle
-       after; state-valid clear; then a normal frame.
+       after; state-valid clear; then a normal frame. Then the L2 holds every
+       write response while 12,000 records and words stream in: the block
+       must stop issuing AWs with at most 4,095 responses owed (and reach at
+       least 4,000), and write every list exactly once the responses come.
    * - ``errors``
      - Four lists overflow a share of one block (``OVERFLOW``); a write error
        during the checkpoint (``WRITE_ERROR``, ``sb_error``, the checkpoint
@@ -266,11 +273,15 @@ Runs
        ``mbist_mode`` and a preempt rising together 0 to 11 cycles after the
        write begins. A refused start must leave an exact checkpoint of the
        frame, and a start that runs must hold the preempt until BIST ends,
-       with no write.
+       with no write. Then ``sb_busy`` must rise exactly once for each run,
+       on an idle block and after a frame, through the drain and the run; a
+       start refused once ``mbist_mode`` falls during its drain leaves
+       ``REFUSED`` with the earlier ``DONE``; and a ``BIST_CONTROL`` write
+       during a core reset gets SLVERR, raises no busy and leaves no run.
 
 Every run has a watchdog of 400,000 cycles and a limit on every wait. The
-twelve runs take about 7 s together in Verilator, of which the ``bist`` run
-takes 1.3 s.
+twelve runs take about 7 s together in Verilator, of which the longest,
+``link_reset``, takes 1.4 s.
 
 Readings of the specification
 -----------------------------
