@@ -8,6 +8,48 @@ unchanged, from an empty build folder, each stage started as its own make
 target under ``/usr/bin/time -v``. The RTL changes the netlist by a few
 cells, and the placement moved with it.
 
+The mend and its tests
+----------------------
+
+Each mend has a test that fails on the RTL of release 1.0 (commit 62c7815)
+and passes on this one. The bench runs were built with the committed bench
+and each RTL in turn; the two-bank check builds its own bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - test
+     - on the RTL before the mend
+     - after
+   * - record and word taken at the edge that resets the ingress
+     - ``core_reset`` run (``test_reset_entry``)
+     - ``prim_ready 1, vtx_ready 1 after the hold register was set``, a
+       record and a word accepted with no frame
+     - BENCH PASS
+   * - ``sb_busy`` gap between a BIST start's drain and its run
+     - ``bist`` run (``test_bist_start``)
+     - ``sb_busy rose 2 times for one run``
+     - BENCH PASS
+   * - ``BIST_CONTROL`` written during a core reset answered OKAY
+     - ``bist`` run (``test_bist_start``); on the earlier RTL with only the
+       busy mend added, so that the run reaches this step
+     - ``write of 0x00000001 to 0x040: response 0, expected 2``
+     - BENCH PASS
+   * - write counter wraps beyond 4,095 unanswered writes
+     - ``link_reset`` run (``test_write_limit``)
+     - the RTL's own ``write_count`` assertion in ``axi_master`` stops the
+       run
+     - AWs stop with 4,092 responses owed, BENCH PASS
+   * - checkpoint at ``BANKS`` = 2
+     - ``check-checkpoint-banks``
+     - 4,700, 4,700, 4,644 and 4,787 cycles
+     - 2,870, 2,870, 2,773 and 2,997 cycles
+
+``make test`` on commit 4f1dbf6 passed lock, design, bench (17 of 17),
+coverage (99.5% of lines, 99.2% of branches) and mutants (28 of 30, 19 of 20 in control logic); its three survivors are the ones that the
+verification note lists.
+
 Stages
 ------
 

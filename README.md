@@ -17,23 +17,43 @@ memory port in the north strip.
 
 ## Status
 
-The design is **signed off on run `dr24-rails`**, with timing figures that
-are estimates resting on the typical-only SRAM Liberty (below the table):
-`make signoff-run` gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna,
+**The RTL of this commit is not signed off yet.** It mends four defects of
+release 1.0 and one of its two-bank build:
+
+- a record and a vertex word were taken at the edge that resets the ingress
+  (the ready outputs are now low from the edge that sets the core hold
+  register);
+- `sb_busy` fell for two cycles between a BIST start's drain and its run;
+- a `BIST_CONTROL` write during a core reset was answered OKAY and lost (now
+  SLVERR);
+- more than 4,095 unanswered writes wrapped the write counter (no burst is
+  now granted from 4,092);
+- a checkpoint at `BANKS` = 2 took 4,700 cycles against 4,000 (now 2,870;
+  the `BANKS` = 4 netlist is unchanged by this part but for source-line
+  attributes).
+
+Each has a bench test or own check that fails on the RTL before the mend
+(run record `rtl-mend`). The first layout of this RTL, run `rtl-mend`,
+missed setup by 47.6 ps at global route on the W register gates and was
+stopped; the placement stage now holds the W ready cone, and run
+`ready-cone` of commit 4f1dbf6 met setup at global route (+4.2 ps at SS,
+hold +5.0 ps at FF) and went on through routing and the ECO rounds (stages
+reached in its run record). `make signoff-run` has not run on it, so the
+layout of this commit has no sign-off verdict. `make test` passes on this
+RTL (lock, design, bench 17 of 17, coverage, mutants).
+
+The signed-off design is still release 1.0: run `dr24-rails`, the RTL and
+flow of commit fb4410c, with timing figures that are estimates resting on
+the typical-only SRAM Liberty (below the table). On it `make signoff-run`
+gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, and record, which that run writes). Run
 `dr24-rails` took the committed files of commit fb4410c from an empty build
 folder on a machine without swap through the whole flow (4 h 30 min from
 synthesis to GDS, every routing session under the machine's memory, the
 largest 42.4 GB) and then `make signoff-run`, which records its figures in
 `runs/signoff.csv`; `make release` then passed the release bars on the same
-build (see Release 1.0). The project's own checks pass on it and fail on their bad
-inputs, but for one listed miss, and every figure below comes from that run
-(commit fb4410c for the flow, the sign-off run on the build of that flow) unless
-a row names another run. Since then the ECO rounds route in a session of
-their own; trial `eco-session` ran them on that run's routed database and
-gave the same layout, line for line, with less memory, so the signed-off
-build stands for the committed flow. The early timing models and the
-integration figures' shift SDC were also added on that build.
+build (see Release 1.0). The table gives that run's figures unless a row
+names another run; they are not figures of this commit's layout.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -43,7 +63,7 @@ integration figures' shift SDC were also added on that build.
 | port skew | 5% of the period (46.85 ps) | 27.0 ps at SS, 22.8 at TT, 24.1 at FF over the 988 `core_clk` port registers; 18.7 ps over the 169 `cfg_clk` ones | `dr24-rails` | met |
 | pin slew | 320 ps | 301.1 ps at FF, 273.7 at SS | `dr24-rails` | met |
 | tile updates a cycle | 2.0 at the peak workload | 2.0 at the bench's seed; 40 of seeds 1 to 40 reach 2.0; the kept seed-19 stream of the coverage build gives 1.973 | bench `workload`, `check-workload-seeds`, `check-workload-stream` (run `seed19-stream`) | met at 40 seeds, **open** on the kept stream |
-| checkpoint cycles | at most 4,000 | 2,950 at an L2 latency of 400, waits taken out; 3,132 for the checkpoint right after a resume at the peak | bench `checkpoint` (figures `checkpoint_cycles`, `resume_checkpoint_cycles`) | met |
+| checkpoint cycles | at most 4,000 | 2,950 at an L2 latency of 400, waits taken out; 3,132 for the checkpoint right after a resume at the peak; at `BANKS` = 2 on this commit's RTL 2,870 with every list open, 2,997 right after a resume (`check-checkpoint-banks`) | bench `checkpoint` (figures `checkpoint_cycles`, `resume_checkpoint_cycles`) | met |
 | cells | about 50,000 | 98,964 synthesized, 27,035 flip-flops, `BANKS` = 4 | `dr24-rails` | `BANKS` = 4 is the nearer of 2 and 4; the 14-line write-out buffers of DR-24 add 6,216 flops |
 | utilization, outline | 53%, 5:3, fixed at RTL freeze | 52.8% at the floorplan, 54% placed; die 313.2 x 187.92 um (58,857 um2) | `dr24-rails` | met within the 2-point tolerance |
 | power | the peak workload | 75.3 mW at TT (14 macros 42.5 mW, clock network 15.0 mW) | `dr24-rails` | measured |
@@ -71,9 +91,14 @@ constraints of the three modes; the flow from synthesis to GDS with its
 floorplan, power grid, bump map, scan chains in clock-tree order, clock
 trees, routing, two ECO rounds and the swap stage; the hand-off views and
 their checks; the project's own netlist and physical checks in `make
-signoff`; CI.
+signoff`, among them the checkpoint at `BANKS` = 2
+(`check-checkpoint-banks`); CI.
 
 Open, each with its figure:
+
+- Sign-off of this commit's layout: run `ready-cone` has no
+  `make signoff-run` verdict yet, and its hand-off views, own checks and
+  release run are not built. Its stage figures stand in its run record.
 
 - `check-workload-stream` (`tb/pending`): the coverage build's seed-19
   workload stream from before the bench's draws were mended, kept in
@@ -128,7 +153,9 @@ clock-to-output of the models (early models were added to the hand-off after
 
 Since 1.0 the main branch changed the flow's ECO sessions (same layout, trial
 `eco-session`), the hand-off (early models) and the integration figures'
-shift SDC; the design, the GDS and the sign-off figures are 1.0's.
+shift SDC, and later the RTL (four defects and the two-bank checkpoint) and
+the placement stage (the W ready cone), so its design is no longer 1.0's
+(see Status). The GDS and the sign-off figures above are 1.0's.
 
 ## Hand-off views
 
@@ -178,7 +205,7 @@ and, for `make model`, Debian's `rumur`.
 | `make signoff-run` | `signoff run signoff/pbc.toml --record` on the final database, every mode |
 | `make release` | `signoff run signoff/pbc.toml --release` on the same build |
 | `make signoff` | the flow to GDS, the recorded sign-off run, the hand-off views, the project's own checks with their bad cases, and the release run; on run `dr24-rails` each of these steps was run as its own target |
-| `make own-checks` | scan shift through every chain, four-state reset, reset structure, outline, pins, macros, grid, Vt share, port-register skew, macro power, IR at 1.25 times, the workload over 40 seeds and on the kept seed-19 stream, and the hand-off views against the block |
+| `make own-checks` | scan shift through every chain, four-state reset, reset structure, outline, pins, macros, grid, Vt share, port-register skew, macro power, IR at 1.25 times, the workload over 40 seeds and on the kept seed-19 stream, the checkpoint at `BANKS` = 2, and the hand-off views against the block |
 | `make own-checks-bad` | each own check on its bad input, which must fail |
 | `make ir-floorplan`, `make early`, `make check-floorplan` | the floorplan IR analysis, `signoff run --early` on the placed database, the floorplan and scan check |
 
