@@ -8,6 +8,12 @@ midway between the pin and the centre of the gated registers. The run took
 floorplan scripts) in a build folder of its own and ran every later stage as
 its own make target under ``/usr/bin/time -v``.
 
+The netlist is that of the RTL of commit b964d76. The RTL of the commits
+since, with the two-bank checkpoint mend, gives the same ``BANKS`` = 4
+netlist but for its ``src`` attributes: with those taken out, the netlist
+that CI synthesized from commit 2b7b26c and this run's have the same MD5
+sum.
+
 The placement stage reports the cone::
 
     Ready cone of m_axi_wready: 5 cells set at 183.3 155.4

@@ -195,7 +195,7 @@ and, for `make model`, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit b5af762 passed in 527 s (8.8 minutes) with nothing beside it, one of 76b5bf1 in 439 s beside a placement run, one of 222064c in 435 s beside three sign-off DRC draws, and one of b183bc4 in 846 s (14.1 minutes) with the global-route stage of run `dr24-rails` beside it |
+| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 4f1dbf6 passed in 501 s (8.4 minutes) with an empty HOME, beside the detailed route of run `ready-cone`, and one of b5af762 in 527 s with nothing beside it
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
