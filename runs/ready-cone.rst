@@ -18,6 +18,10 @@ The placement stage reports the cone::
 
     Ready cone of m_axi_wready: 5 cells set at 183.3 155.4
 
+.. image:: ready-cone-place.png
+
+The placed design of run ``ready-cone``; the routed picture follows the finish stage.
+
 Stages
 ------
 

@@ -50,6 +50,10 @@ and each RTL in turn; the two-bank check builds its own bench.
 coverage (99.5% of lines, 99.2% of branches) and mutants (28 of 30, 19 of 20 in control logic); its three survivors are the ones that the
 verification note lists.
 
+.. image:: rtl-mend-place.png
+
+The placed design of run ``rtl-mend``.
+
 Stages
 ------
 
