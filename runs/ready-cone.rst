@@ -18,9 +18,10 @@ The placement stage reports the cone::
 
     Ready cone of m_axi_wready: 5 cells set at 183.3 155.4
 
-.. image:: ready-cone-place.png
+.. image:: ready-cone.png
 
-The placed design of run ``ready-cone``; the routed picture follows the finish stage.
+The routed design of run ``ready-cone``. The placed design is in
+``ready-cone-place.png``.
 
 Stages
 ------
@@ -44,6 +45,32 @@ Stages
        hold +5.0 ps at FF; clock slew 69.9 ps at worst (300 of 29,944 pins
        over 60 ps, at the worst corner)
      - 13.7 min, 4.5 GB
+   * - detailed route
+     - 0 markers, 0 antenna violations, 1,045,811 um of wire, 1,261,067
+       vias; cut check: 314,928 router V1 cuts against the pin cuts of
+       29,937 cells, none under 23 nm (``CUT CHECK PASS``)
+     - 57.9 min (7.6 of pin access), 37.7 GB
+   * - ECO, functional round
+     - 83 endpoints under the round's margins before it; 13 slew
+       buffers, 13 threshold swaps, 302 hold buffers; 328 cells changed, 656
+       nets routed again, markers after each iteration 922, 88, 69, 1, 1, 0;
+       setup +6.8 ps at SS, hold -1.0 ps at FF (1 endpoint)
+     - 34.3 min (26.1 of routing), 35.6 GB
+   * - ECO, shift round
+     - 56 endpoints under the round's margins before it; 119 hold buffers;
+       119 cells changed, 237 nets routed again, markers 50, 21, 21, 0;
+       shift hold +1.6 ps at FF; func setup +6.7 ps at SS, hold +4.0 ps at FF
+     - 37.0 min (26.2 of routing), 36.0 GB
+   * - swap stage
+     - no clock cell swapped (no port register past its target); one path
+       under 7.0 ps, 6 data cells to a faster threshold; func setup +8.1 ps
+       at SS, hold +4.0 ps at FF; LVT 95.6%, RVT 4.1%, SLVT 0.2% (270 cells)
+     - 11.9 min, 3.4 GB
+   * - finish
+     - 32,860 um2 (57%); GDS check: 831,827 instances and 1,263,466 signal
+       vias in the GDS, within the die of 313.2 x 187.92 um
+       (``GDS CHECK PASS``); ``CUT CHECK PASS``
+     - 2.8 min, 2.2 GB
 
 Against run ``rtl-mend``, the same netlist:
 
@@ -66,10 +93,7 @@ Against run ``rtl-mend``, the same netlist:
      - 1,266,330 um
      - 1,272,132 um
 
-What was not run
-----------------
+Sign-off
+--------
 
-Detailed routing started at 14:17 and the ECO rounds, the swap stage and
-the finish follow in the same chain; the stages that ended are listed
-above. ``make signoff-run``, the hand-off views, the own checks on the
-layout and the release run have not run on this build.
+``make signoff-run`` on this build started after the finish stage.
