@@ -96,4 +96,43 @@ Against run ``rtl-mend``, the same netlist:
 Sign-off
 --------
 
-``make signoff-run`` on this build started after the finish stage.
+``make signoff-run`` on this build (67 minutes) gave::
+
+    SIGNOFF PASS pbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``slack`` 63 of 63, ``gatesim`` 24 of 24, ``rtl`` 6 of 6 (the final
+netlist against the RTL of this commit), ``drc`` 3 of 3, ``lvs`` 7 of 7 and
+``ir`` 2 of 2 among them. Its figures, written to ``runs/signoff.csv``,
+against run ``dr24-rails``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dr24-rails``
+     - ``ready-cone``
+   * - setup slack (estimate)
+     - +5.65 ps
+     - +6.37 ps
+   * - hold slack (estimate)
+     - +3.76 ps
+     - +1.89 ps
+   * - power
+     - 75.31 mW
+     - 75.04 mW
+   * - wire
+     - 1,052,470 um
+     - 1,042,170 um
+   * - synthesized cells
+     - 98,964
+     - 99,519
+   * - cell area
+     - 17,952.4 um2
+     - 17,947.6 um2
+
+What was not run
+----------------
+
+The hand-off views (``make handoff``), the own checks on the layout
+(``make own-checks`` and ``make own-checks-bad``) and ``make release`` have
+not run on this build.

@@ -17,8 +17,15 @@ memory port in the north strip.
 
 ## Status
 
-**The RTL of this commit is not signed off yet.** It mends four defects of
-release 1.0 and one of its two-bank build:
+**The RTL of this commit is signed off on run `ready-cone`**: `make
+signoff-run` on its build gave **SIGNOFF PASS** (28 checks passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, and record, which
+that run writes), with setup +6.4 ps and hold +1.9 ps, estimates that rest
+on the typical-only SRAM Liberty (below the table), power 75.0 mW and
+1,042,170 um of wire (`runs/signoff.csv`). Its hand-off views, the own
+checks on its layout and the release run have not run, so no release
+carries this RTL yet. The RTL mends four defects of release 1.0 and one of
+its two-bank build:
 
 - a record and a vertex word were taken at the edge that resets the ingress
   (the ready outputs are now low from the edge that sets the core hold
@@ -35,14 +42,13 @@ release 1.0 and one of its two-bank build:
 Each has a bench test or own check that fails on the RTL before the mend
 (run record `rtl-mend`). The first layout of this RTL, run `rtl-mend`,
 missed setup by 47.6 ps at global route on the W register gates and was
-stopped; the placement stage now holds the W ready cone, and run
-`ready-cone` of commit 4f1dbf6 met setup at global route (+4.2 ps at SS,
-hold +5.0 ps at FF) and went on through routing and the ECO rounds (stages
-reached in its run record). `make signoff-run` has not run on it, so the
-layout of this commit has no sign-off verdict. `make test` passes on this
-RTL (lock, design, bench 17 of 17, coverage, mutants).
+stopped; the placement stage now holds the W ready cone. Run `ready-cone`
+took the flow of commit 4f1dbf6 from `rtl-mend`'s netlist and floorplan
+(this RTL gives the same netlist but for source attributes) through every
+later stage to GDS in 3 h 15 min, and `make signoff-run` followed on the
+same build (67 minutes). Its stages and figures stand in its run record.
 
-The signed-off design is still release 1.0: run `dr24-rails`, the RTL and
+The released design is still 1.0: run `dr24-rails`, the RTL and
 flow of commit fb4410c, with timing figures that are estimates resting on
 the typical-only SRAM Liberty (below the table). On it `make signoff-run`
 gave **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna,
@@ -96,9 +102,9 @@ signoff`, among them the checkpoint at `BANKS` = 2
 
 Open, each with its figure:
 
-- Sign-off of this commit's layout: run `ready-cone` has no
-  `make signoff-run` verdict yet, and its hand-off views, own checks and
-  release run are not built. Its stage figures stand in its run record.
+- Release of this commit's layout: run `ready-cone` is signed off, but its
+  hand-off views, the own checks on its layout and `make release` have not
+  run on it.
 
 - `check-workload-stream` (`tb/pending`): the coverage build's seed-19
   workload stream from before the bench's draws were mended, kept in
