@@ -110,7 +110,9 @@ Open, each with its figure:
   workload stream from before the bench's draws were mended, kept in
   `tests/cases`, gives 1.973 tile updates a cycle against 2.0. It asks 0.950
   beats a cycle of the write channel on average but 1.132 over 666 cycles
-  (run `seed19-stream`, review row W5); no RTL change under the freeze.
+  (run `seed19-stream`, review row W5). The mended RTL gives the same 1.973
+  (`make check-workload-stream` on this commit); no change to the tile path
+  under the freeze.
 - DRC coverage: sign-off's `drc` runs the deck on a fifth of the die's 608
   windows of 10 um. The 29 draws made on run `dr24-rails`'s GDS (sign-off's own and seeds 1 to 28) covered 460 of the 608 windows, none with a marker; the later draws bring 0 to 8 new windows each, since the draw favours windows with more signal wires, and the other 148, over the macro rows and along the die's edges, have not been run through the deck (run record `dr24-rails`, DRC windows). The project's cut check covers the whole die for V1.S.2, the one rule that the router cannot see, and finds no router V1 under 23 nm.
 - IR share for the chip: with one V1 cut every 0.54 um along the rails,
@@ -201,7 +203,7 @@ and, for `make model`, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 4f1dbf6 passed in 501 s (8.4 minutes) with an empty HOME, beside the detailed route of run `ready-cone`, and one of b5af762 in 527 s with nothing beside it
+| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 4f1dbf6 passed in 501 s (8.4 minutes) with an empty HOME, beside the detailed route of run `ready-cone`, and one of b5af762 in 527 s with nothing beside it |
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
