@@ -83,45 +83,38 @@ foreach port {test_mode scan_en mbist_mode} {
 # among the port's other control logic. The clock tree stage then splits each
 # gate into copies beside its registers, and the copies take their clock
 # early, so a cone far from both ends fails setup.
-set ready_gates {
-    m_axi_wready {u_memory_port/u_w_main_gate u_memory_port/u_w_skid_gate}
+set enables {}
+set sum_x 0
+set sum_y 0
+set registers 0
+foreach gate {u_memory_port/u_w_main_gate u_memory_port/u_w_skid_gate} {
+    lappend enables [get_pins $gate/u_icg/ENA]
+    set icg [sta::sta_to_db_inst [get_cells $gate/u_icg]]
+    foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr registers
+        }
+    }
 }
+set box [[$block findBTerm m_axi_wready] getBBox]
+set x [expr {round(([$box xMin] + [$box xMax]) / 4.0 + $sum_x / $registers / 2.0)}]
+set y [expr {round(([$box yMin] + [$box yMax]) / 4.0 + $sum_y / $registers / 2.0)}]
+set port_loads [lmap iterm [[[$block findBTerm m_axi_wready] getNet] getITerms] {$iterm getInst}]
+set fanin [lmap cell [get_fanin -to $enables -only_cells -flat] {get_full_name $cell}]
 set ready_cells {}
-dict for {port gates} $ready_gates {
-    set enables {}
-    set sum_x 0
-    set sum_y 0
-    set registers 0
-    foreach gate $gates {
-        lappend enables [get_pins $gate/u_icg/ENA]
-        set icg [sta::sta_to_db_inst [get_cells $gate/u_icg]]
-        foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr registers
-            }
-        }
+foreach cell [get_fanout -from [get_ports m_axi_wready] -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [get_full_name $cell] in $fanin && $inst ni $port_loads
+            && ![regexp {^(ICG|SDF|DFF)} [get_property $cell ref_name]]} {
+        $inst setLocation [expr {$x + [llength $ready_cells] * $dbu / 2}] $y
+        $inst setPlacementStatus FIRM
+        lappend ready_cells $inst
     }
-    set box [[$block findBTerm $port] getBBox]
-    set x [expr {round(([$box xMin] + [$box xMax]) / 4.0 + $sum_x / $registers / 2.0)}]
-    set y [expr {round(([$box yMin] + [$box yMax]) / 4.0 + $sum_y / $registers / 2.0)}]
-    set port_loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {$iterm getInst}]
-    set fanin [lmap cell [get_fanin -to $enables -only_cells -flat] {get_full_name $cell}]
-    set cone {}
-    foreach cell [get_fanout -from [get_ports $port] -only_cells -flat] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst ne "NULL" && [get_full_name $cell] in $fanin && $inst ni $port_loads
-                && ![regexp {^(ICG|SDF|DFF)} [get_property $cell ref_name]]} {
-            $inst setLocation [expr {$x + [llength $cone] * $dbu / 2}] $y
-            $inst setPlacementStatus FIRM
-            lappend cone $inst
-        }
-    }
-    utl::report "Ready cone of $port: [llength $cone] cells set at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]"
-    lappend ready_cells {*}$cone
 }
+utl::report "Ready cone of m_axi_wready: [llength $ready_cells] cells set at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]"
 
 # GLOBAL PLACEMENT
 # CI (PLACE_STOP=global, below) places without the timing-driven passes and
