@@ -43,7 +43,8 @@ Each has a bench test or own check that fails on the RTL before the mend
 (run record `rtl-mend`). The first layout of this RTL, run `rtl-mend`,
 missed setup by 47.6 ps at global route on the W register gates and was
 stopped; the placement stage now holds the W ready cone. Run `ready-cone`
-took the flow of commit 4f1dbf6 from `rtl-mend`'s netlist and floorplan
+took the flow of commit 4f1dbf6 (whose placement stage commit e310e4a
+only rewrote, with the same placement) from `rtl-mend`'s netlist and floorplan
 (this RTL gives the same netlist but for source attributes) through every
 later stage to GDS in 3 h 15 min, and `make signoff-run` followed on the
 same build (67 minutes). Its stages and figures stand in its run record.
@@ -203,7 +204,7 @@ and, for `make model`, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 4f1dbf6 passed in 501 s (8.4 minutes) with an empty HOME, beside the detailed route of run `ready-cone`, and one of b5af762 in 527 s with nothing beside it |
+| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit e310e4a passed in 313 s (5.2 minutes) with an empty HOME and nothing beside it, one of 4f1dbf6 in 501 s beside the detailed route of run `ready-cone`, and one of b5af762 in 527 s with nothing beside it |
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
