@@ -742,7 +742,7 @@ cycles. ``BIST_STATUS`` reports a failing macro by its bit:
 
 At ``BANKS`` = 2 the block has 12 macros. Each bank has four pointer macros,
 and the one that holds the bank-local indices ``i`` of bank ``b`` with
-``{i[9], i[0]}`` = ``m`` reports at bit ``4b + m``. The combining macros of banks 0 and 1 report
-at bits 8 and 9, and bits 10 and 11 read 0.
+``{i[9], i[0]}`` = ``m`` reports at bit ``4b + m``. The combining macros of
+banks 0 and 1 report at bits 8 and 9, and bits 10 and 11 read 0.
 
 A BIST run overwrites every macro.
