@@ -17,15 +17,14 @@ memory port in the north strip.
 
 ## Status
 
-**The RTL of this commit is signed off on run `ready-cone`**: `make
-signoff-run` on its build gave **SIGNOFF PASS** (28 checks passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, and record, which
-that run writes), with setup +6.4 ps and hold +1.9 ps, estimates that rest
-on the typical-only SRAM Liberty (below the table), power 75.0 mW and
-1,042,170 um of wire (`runs/signoff.csv`). Its hand-off views, the own
-checks on its layout and the release run have not run, so no release
-carries this RTL yet. The RTL mends four defects of release 1.0 and one of
-its two-bank build:
+**The RTL of this commit is not signed off.** The signed-off design is
+release 1.0 (run `dr24-rails`, tag `v1.0`), whose RTL has the defects below.
+Run `ready-cone`, a layout of this RTL, gave **SIGNOFF PASS** in `make
+signoff-run`, but the project's own checks, the hand-off views and the
+release run have not passed on it, and it was not built by one `make
+signoff` from a clean checkout of this commit, as sign-off asks.
+
+The RTL mends four defects of release 1.0 and one of its two-bank build:
 
 - a record and a vertex word were taken at the edge that resets the ingress
   (the ready outputs are now low from the edge that sets the core hold
@@ -103,9 +102,8 @@ signoff`, among them the checkpoint at `BANKS` = 2
 
 Open, each with its figure:
 
-- Release of this commit's layout: run `ready-cone` is signed off, but its
-  hand-off views, the own checks on its layout and `make release` have not
-  run on it.
+- Sign-off of this commit: no `make signoff` from a clean checkout of it
+  has passed yet (see the status above).
 
 - `check-workload-stream` (`tb/pending`): the coverage build's seed-19
   workload stream from before the bench's draws were mended, kept in
