@@ -12,10 +12,9 @@ tree notes.
 Every figure names the run that gave it. The figures are those of run
 ``dr24-rails``, the design of release 1.0, which the sign-off command signs
 off. The RTL since then mends four defects at reset, BIST start and the
-write counter (the port list is unchanged). Its layout, run ``ready-cone``,
-is signed off, but its hand-off views have not been built, so its figures
-are not here yet. What is still open is listed under
-Open items. The measured tables are written by
+write counter (the port list is unchanged); that RTL is not signed off
+yet, so its figures are not here. What is still open is listed under Open
+items. The measured tables are written by
 ``flow/integration.tcl`` and can be measured again on any final database
 (see Measuring the figures).
 
