@@ -56,10 +56,20 @@ signoff-run:
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
-own-checks: check-physical checks-sim check-workload-seeds check-workload-stream check-checkpoint-banks check-handoff
+# Every own check, and every bad case, runs even when an earlier one fails;
+# the summary line counts them.
+OWN_CHECKS := check-physical checks-sim check-workload-seeds check-workload-stream check-checkpoint-banks check-handoff
+OWN_CHECKS_BAD := check-cuts-bad check-handoff-bad bump-map-bad check-physical-bad check-scan-bad check-reset-x-bad \
+    check-reset-structure-bad check-workload-seeds-bad check-workload-stream-bad check-checkpoint-banks-bad
 
-own-checks-bad: check-cuts-bad check-handoff-bad bump-map-bad check-physical-bad check-scan-bad check-reset-x-bad check-reset-structure-bad \
-    check-workload-seeds-bad check-workload-stream-bad check-checkpoint-banks-bad
+own-checks own-checks-bad:
+	@passed=0; failed=0; \
+	for check in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECKS_BAD)); do \
+	  echo "=== $@: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== $@: $$check FAILED"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 PHYSICAL_SIGNOFF_REPORT := build/signoff/full/report.json
 
