@@ -199,8 +199,10 @@ $(HANDOFF)/pbc_%.lib: $(HANDOFF)/pbc_func.sdc flow/timing_model.tcl flow/setup.t
 	test -f $@ -a $@ -nt $(HANDOFF)/pbc_func.sdc
 
 # The early model of each corner, for the top's hold analysis: the late model
-# with each output's clock-to-output lowered to the block's early figure.
-$(HANDOFF)/pbc_%_early.lib: $(HANDOFF)/pbc_%.lib $(REPORTS)/block_timing_%.txt flow/early_model.py flow/compare_model.py
+# with each output's clock-to-output lowered to the block's early figure. A
+# static pattern rule: as an implicit one it lost, in an empty build folder,
+# to pbc_%.lib, whose prerequisites exist sooner.
+$(HANDOFF_CORNERS:%=$(HANDOFF)/pbc_%_early.lib): $(HANDOFF)/pbc_%_early.lib: $(HANDOFF)/pbc_%.lib $(REPORTS)/block_timing_%.txt flow/early_model.py flow/compare_model.py
 	$(PYTHON) flow/early_model.py --lib $(HANDOFF)/pbc_$*.lib --block $(REPORTS)/block_timing_$*.txt \
 	    --corner $* --out $@.new 2>&1 | tee $(LOGS)/early_model_$*.log
 	grep -q "^PASS" $(LOGS)/early_model_$*.log
