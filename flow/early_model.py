@@ -19,9 +19,14 @@ late model with -max). It is the late model with three changes:
   driver;
 - nothing else: setup, hold, insertion delay and transition tables are kept.
 
-An output with a late arc but no early figure in the block, an offset that
-would make an arc later, or a table the script cannot place stops it with
-FAIL. The early arcs are made from the block's figures, so check-model's
+The late arc lumps the port's net into its driver's load and so misses the
+wire delay from the driver to the pin (compare_model.py allows it that
+wire). Where the block's early figure lies after the late arc, by no more
+than that wire and compare_model.py's tolerance, the early arc stays the
+late one: at most that much earlier than the block, which errs on the safe
+side for hold at the top. An output with a late arc but no early figure in
+the block, an early figure later than the late arc by more than that, or a
+table the script cannot place stops it with FAIL. The early arcs are made from the block's figures, so check-model's
 comparison of this file against the block holds by construction at each
 output's load; it shows that every output has its early arc at every corner.
 """
@@ -29,16 +34,18 @@ import argparse
 import re
 import sys
 
-from compare_model import read_block, read_model
+from compare_model import TOLERANCE_PS, read_block, read_model
 
 TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
 
 
 def offsets(lib, block_path):
-    """The amount (ps) to take off each (pin, related clock, edge) arc."""
+    """The amount (ps) to take off each (pin, related clock, edge) arc, and
+    the arcs kept at the late figure."""
     block, _, loads = read_block(block_path)
     _, model = read_model(lib, loads)
     shifts = {}
+    kept = []
     problems = []
     for (check, pin, clock, edge), late in model.items():
         if check != "output_max":
@@ -49,11 +56,15 @@ def offsets(lib, block_path):
             continue
         shift = late - block[key]
         if shift < 0:
-            problems.append(f"{pin} {edge} against {clock}: early {block[key]:.3f} ps lies after the late arc "
-                            f"{late:.3f} ps")
-            continue
+            allowance = block.get(("output_wire", pin, clock, edge), 0.0) + TOLERANCE_PS
+            if -shift > allowance:
+                problems.append(f"{pin} {edge} against {clock}: early {block[key]:.3f} ps lies after the late arc "
+                                f"{late:.3f} ps by more than its wire and the tolerance ({allowance:.3f} ps)")
+                continue
+            kept.append(f"{pin} {edge} against {clock}: early {block[key]:.3f} ps, late arc {late:.3f} ps kept")
+            shift = 0.0
         shifts[(pin, clock, edge)] = shift
-    return shifts, problems
+    return shifts, kept, problems
 
 
 def rewrite(text, shifts, corner):
@@ -129,7 +140,9 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     try:
-        shifts, problems = offsets(options.lib, options.block)
+        shifts, kept, problems = offsets(options.lib, options.block)
+        for arc in kept:
+            print(f"  {arc}")
         if problems:
             for problem in problems[:20]:
                 print(f"  {problem}")
@@ -143,8 +156,9 @@ def main():
     with open(options.out, "w") as handle:
         handle.write(text)
     values = sorted(shifts.values())
-    print(f"PASS {options.corner}: {len(shifts)} output arcs lowered by {values[0]:.2f} to {values[-1]:.2f} ps "
-          f"into {options.out}")
+    lowered = [value for value in values if value > 0] or [0.0]
+    print(f"PASS {options.corner}: {len(shifts) - len(kept)} output arcs lowered by "
+          f"{lowered[0]:.2f} to {lowered[-1]:.2f} ps, {len(kept)} kept at the late arc, into {options.out}")
     return 0
 
 

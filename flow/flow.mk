@@ -265,7 +265,9 @@ check-model-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
 
 # Judged as the early model, the slow corner's late model must fail: its
 # outputs change up to 29 ps later than the block's earliest change. The
-# generator must stop on block figures without the early clock to output.
+# generator must stop on block figures without the early clock to output, and
+# on figures whose early clock to output lies 100 ps after the block's own,
+# beyond the late arc by more than the output's wire.
 check-model-early-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
 	! $(PYTHON) flow/compare_model.py --early --lib $(HANDOFF)/pbc_slow.lib \
 	    --block $(REPORTS)/block_timing_slow.txt --corner slow > $(LOGS)/check_model_early_bad.log
@@ -274,6 +276,13 @@ check-model-early-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
 	! $(PYTHON) flow/early_model.py --lib $(HANDOFF)/pbc_slow.lib --block $(REPORTS)/block_timing_slow_late_only.txt \
 	    --corner slow --out $(REPORTS)/pbc_slow_early_bad.lib > $(LOGS)/early_model_bad.log
 	grep "^FAIL" $(LOGS)/early_model_bad.log
+	test ! -e $(REPORTS)/pbc_slow_early_bad.lib
+	awk '$$1 == "output_min" { $$5 = sprintf("%.3f", $$5 + 100) } { print }' $(REPORTS)/block_timing_slow.txt \
+	    > $(REPORTS)/block_timing_slow_early_late.txt
+	! $(PYTHON) flow/early_model.py --lib $(HANDOFF)/pbc_slow.lib --block $(REPORTS)/block_timing_slow_early_late.txt \
+	    --corner slow --out $(REPORTS)/pbc_slow_early_bad.lib > $(LOGS)/early_model_bad_late.log
+	grep "by more than its wire" $(LOGS)/early_model_bad_late.log | head -3
+	grep "^FAIL" $(LOGS)/early_model_bad_late.log
 	test ! -e $(REPORTS)/pbc_slow_early_bad.lib
 
 # The SDC check must fail on the bad case, which sources a project file
