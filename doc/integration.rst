@@ -10,11 +10,11 @@ specification, and how the block was built is in the floorplan and clock
 tree notes.
 
 Every figure names the run that gave it. The figures are those of run
-``dr24-rails``, the design of release 1.0, which the sign-off command signs
-off. The RTL since then mends four defects at reset, BIST start and the
-write counter (the port list is unchanged); that RTL is not signed off
-yet, so its figures are not here. What is still open is listed under Open
-items. The measured tables are written by
+``ready-cone``, the layout of the mended RTL, whose sign-off status the
+README gives, unless a figure names another run. That RTL mends four
+defects of release 1.0 (run ``dr24-rails``) at reset, BIST start and the
+write counter, and the port list is unchanged. What is still open is listed
+under Open items. The measured tables are written by
 ``flow/integration.tcl`` and can be measured again on any final database
 (see Measuring the figures).
 
@@ -69,7 +69,7 @@ the layout as built. A copy turned by 90 degrees would run every routing
 layer across its direction on the chip and turn the M8 and M9 straps, so R90,
 R270, MXR90 and MYR90 are never used.
 
-.. list-table:: Orientations (run ``dr24-rails``)
+.. list-table:: Orientations (run ``ready-cone``)
    :header-rows: 1
 
    * - orientation
@@ -112,7 +112,7 @@ Every signal pin sits on the die edge, on M4 at the west edge and on M5 at
 the north and south edges. The east edge has no pins. Positions run along the
 edge from the die's south-west corner.
 
-.. list-table:: Pins by interface, R0 (run ``dr24-rails``)
+.. list-table:: Pins by interface, R0 (run ``ready-cone``)
    :header-rows: 1
 
    * - interface
@@ -126,50 +126,50 @@ edge from the die's south-west corner.
      - west
      - M4
      - 130
-     - y 94.0 to 170.2
+     - y 94.0 to 170.3
    * - primitive records
      - ``prim_*``
      - west
      - M4
      - 130
-     - y 40.1 to 93.9
+     - y 54.4 to 93.9
    * - AXI4 master and its link reset
      - ``m_axi_*``
      - north
      - M5
      - 683
-     - x 40.5 to 311.1
+     - x 39.9 to 311.1
    * - AXI4-Lite slave
      - ``s_axil_*``
      - south
      - M5
      - 106
-     - x 2.0 to 130.2
+     - x 2.0 to 136.3
    * - sideband
      - ``sb_*``
      - south
      - M5
      - 5
-     - x 98.0 to 100.8
+     - x 89.8 to 95.3
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
        ``mbist_mode``
      - south
      - M5
      - 35
-     - x 2.4 to 297.1
+     - x 2.4 to 297.2
    * - clocks
-     - ``scan_clk``, ``cfg_clk``, ``core_clk``
+     - ``scan_clk``, ``core_clk``, ``cfg_clk``
      - south
      - M5
      - 3
-     - x 92.27, 92.36, 92.46
+     - x 81.32, 81.42, 81.52
    * - resets
      - ``cfg_rst_n``, ``core_rst_n``
      - south
      - M5
      - 2
-     - x 90.25, 148.52
+     - x 77.58, 110.89
 
 The tiler's bin outputs reach the west pins unregistered across the shader
 array, and the block's ingress registers and the registered ``ready`` sit
@@ -252,8 +252,8 @@ present with its whole pad on its site. A mirrored copy takes the mirrored
 sites (x becomes 313.2 - x for MY, y becomes 187.92 - y for MX) with their
 nets.
 
-At 1.25 times the peak-workload power (94.1 mW at 0.70 V, run
-``dr24-rails``) each rail carries 134 mA, about 11 mA a bump on average.
+At 1.25 times the peak-workload power (93.8 mW at 0.70 V, run
+``ready-cone``) each rail carries 134 mA, about 11 mA a bump on average.
 
 Clocks
 ------
@@ -282,14 +282,14 @@ Clocks
 rising edge of ``cfg_clk`` coincides with every other rising edge of
 ``core_clk`` at the pins. The block times the paths between the two domains
 in one ``core_clk`` cycle and balances its two trees to each other (their
-mean register delays differ by 0.8 ps at SS and 13.2 ps at FF in run
-``dr24-rails``), so any offset
+mean register delays differ by 17.6 ps at SS and 8.3 ps at FF in run
+``ready-cone``), so any offset
 between the two pins comes straight out of the slack of those paths. The hold
 slacks at FF bind, and on these estimates ``cfg_clk`` may reach its pin at
-most 7.7 ps before ``core_clk`` and at most 21.0 ps after it. Both figures
+most 14.8 ps before ``core_clk`` and at most 27.5 ps after it. Both figures
 still hold the 8 ps hold uncertainty of the constraints.
 
-.. list-table:: Worst slack between the two domains (ps, run ``dr24-rails``, estimate)
+.. list-table:: Worst slack between the two domains (ps, run ``ready-cone``, estimate)
    :header-rows: 1
 
    * - paths
@@ -298,15 +298,15 @@ still hold the 8 ps hold uncertainty of the constraints.
      - setup, FF
      - hold, FF
    * - ``core_clk`` to ``cfg_clk``
-     - 236.5
-     - 28.8
-     - 323.1
-     - 21.0
+     - 245.5
+     - 36.1
+     - 319.3
+     - 27.5
    * - ``cfg_clk`` to ``core_clk``
-     - 315.8
-     - 54.2
-     - 392.8
-     - 7.7
+     - 302.9
+     - 69.8
+     - 396.3
+     - 14.8
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -323,9 +323,9 @@ the pin, as in the timing model. Each figure is the mean of the early and
 late arrival, which the 5% derates move by equal shares. Clock gates are not
 counted as sinks. Sign-off's clock arrival figures count from the input of
 the ``BUFx4_ASAP7_75t_R`` that the SDC puts in front of each pin, and so read
-higher (401.3 ps for ``core_clk`` at SS, run ``dr24-rails``).
+higher (411.8 ps for ``core_clk`` at SS, run ``ready-cone``).
 
-.. list-table:: Clock insertion delay from the pin (ps, run ``dr24-rails``)
+.. list-table:: Clock insertion delay from the pin (ps, run ``ready-cone``)
    :header-rows: 1
 
    * - clock
@@ -340,30 +340,30 @@ higher (401.3 ps for ``core_clk`` at SS, run ``dr24-rails``).
      - max
    * - ``core_clk``
      - SS
-     - 26,862
-     - 307.4
-     - 381.1
-     - 420.4
+     - 26,864
+     - 301.5
+     - 382.5
+     - 417.8
      - 14
-     - 356.3
-     - 365.0
-     - 380.3
+     - 356.5
+     - 367.8
+     - 378.2
    * - ``core_clk``
      - FF
-     - 26,862
-     - 183.8
-     - 229.6
-     - 264.4
+     - 26,864
+     - 184.9
+     - 232.7
+     - 258.4
      - 14
-     - 214.9
-     - 221.3
-     - 230.1
+     - 217.4
+     - 225.6
+     - 230.4
    * - ``cfg_clk``
      - SS
      - 173
-     - 363.2
-     - 381.9
-     - 388.9
+     - 381.4
+     - 400.1
+     - 406.9
      - none
      -
      -
@@ -371,43 +371,43 @@ higher (401.3 ps for ``core_clk`` at SS, run ``dr24-rails``).
    * - ``cfg_clk``
      - FF
      - 173
-     - 204.0
-     - 216.4
-     - 221.3
+     - 212.1
+     - 224.4
+     - 229.7
      - none
      -
      -
      -
    * - ``scan_clk``
      - SS
-     - 27,035
-     - 347.0
-     - 420.8
-     - 460.0
+     - 27,037
+     - 353.4
+     - 434.4
+     - 469.7
      - 14
-     - 396.0
-     - 404.7
-     - 419.9
+     - 408.4
+     - 419.7
+     - 430.1
    * - ``scan_clk``
      - FF
-     - 27,035
-     - 203.8
-     - 249.6
-     - 284.4
+     - 27,037
+     - 214.7
+     - 262.4
+     - 288.1
      - 14
-     - 234.9
-     - 241.3
-     - 250.1
+     - 247.1
+     - 255.4
+     - 260.1
 
 The macros are clocked ahead of the registers around them by design (a
 20 ps lead at the clock tree stage), which gives the bank read cycle a little
-time. Their mean lies 16.1 ps below the register mean at SS and 8.3 ps at FF.
+time. Their mean lies 14.7 ps below the register mean at SS and 7.1 ps at FF.
 
 The port budgets below count from the mean register arrival, which the
 hand-off SDC pins to one register near the mean for each clock. In run
-``dr24-rails`` that is ``gen_bank[1].u_bank/gen_writeout[9].entry[42]``
-for ``core_clk`` (381.0 ps at SS, 229.6 ps at FF) and
-``u_config/heap_share[14]`` for ``cfg_clk`` (384.2 and 217.8 ps). The
+``ready-cone`` that is ``gen_bank[1].u_bank/gen_writeout[10].entry[27]``
+for ``core_clk`` (382.5 ps at SS, 232.7 ps at FF) and
+``u_config/checkpoint_base[32]`` for ``cfg_clk`` (402.6 and 226.0 ps). The
 SDC chooses the register when it is read after the parasitics, so the choice
 follows the tree of each new layout.
 
@@ -491,10 +491,9 @@ port edges, no derates): the setup and hold of every input, the late clock
 to output of every output (within 1 ps plus the output's own wire, which the
 model lumps into its driver's load) and the clock pins' insertion delay.
 ``check-model-bad`` shows it failing on a slow model with the setup of
-``sb_preempt`` moved 30 ps. On run ``dr24-final``, and with the same figures
-on run ``dr24-rails``:
+``sb_preempt`` moved 30 ps. On run ``ready-cone``:
 
-.. list-table:: Model against the block, largest difference (ps, model minus block; run ``dr24-final``)
+.. list-table:: Model against the block, largest difference (ps, model minus block; run ``ready-cone``)
    :header-rows: 1
 
    * - corner
@@ -506,24 +505,24 @@ on run ``dr24-rails``:
    * - SS
      - 0.00
      - 0.00
-     - -5.89 (``scan_out``, within its wire)
-     - +15.3 to +28.9 (``m_axi_wdata`` largest)
+     - -9.94 (``scan_out``, within its wire)
+     - +17.7 to +40.3 (``s_axil_awready`` largest)
      - 0.00
    * - TT
      - 0.00
      - 0.00
-     - -6.74 (``scan_out``)
-     - +8.0 to +19.5
+     - -10.84 (``scan_out``)
+     - +11.1 to +26.8
      - 0.00
    * - FF
      - 0.00
      - 0.00
-     - -7.52 (``scan_out``)
-     - +3.5 to +14.9
+     - -11.59 (``scan_out``)
+     - +7.6 to +18.3
      - 0.00
 
 Each output arc of these models has one delay, the late one, so on its own a
-model gives an output up to 28.9 ps at SS (14.9 ps at FF) later than the
+model gives an output up to 40.3 ps at SS (18.3 ps at FF) later than the
 block's earliest change, and a hold check at the top on it is optimistic by
 that much. The hand-off therefore carries an early model of each corner,
 ``pbc_slow_early.lib``, ``pbc_typical_early.lib`` and ``pbc_fast_early.lib``,
@@ -536,26 +535,38 @@ give the block's early clock to output, and everything else (setup, hold,
 insertion delay, transitions) stays the late model's. The slope over load
 stays the late arc's, since the early and late paths of an output end in
 the same driver; away from the SDC's 5 fF load the early arc is therefore an
-estimate. On run ``dr24-rails`` the arcs were lowered by 13.2 to 28.9 ps at
-SS, 6.3 to 19.5 ps at TT and 2.3 to 14.9 ps at FF (858 arcs a corner).
+estimate.
+
+Because the late arc leaves out the output's own wire, the block's early
+figure can lie a little after it. Such an arc keeps the late arc when the
+difference is within that wire and the 1 ps tolerance, and it is then
+earlier than the block by the difference, which is the safe side for hold.
+A larger difference stops the generator. On run ``ready-cone`` the arcs
+were lowered by 13.1 to 40.3 ps at SS and 3.9 to 26.8 ps at TT (858 arcs
+each), and by 5.0 to 18.3 ps at FF (856 arcs). The other two arcs at FF,
+the rise and fall of ``scan_out[11]``, kept the late arc, with the block's
+early figure 0.12 and 0.28 ps after it.
 
 ``check-model`` compares each early model with the block as well
 (``compare_model.py --early``, judging the early clock to output in place of
 the late one). Since the early arcs are made from the block's figures, that
-comparison holds by construction at each output's load (largest difference
-0.00 ps at every corner); what it shows is that every output has its early
-arc at every corner and that the rest of the file is the late model's.
-``check-model-early-bad`` shows it failing on the slow late model taken as
-the early one (858 arcs over, largest +28.92 ps on ``m_axi_wdata[107]``),
-and the generator stopping on block figures without the early clock to
-output. An OpenSTA session with a top of one register capturing
-``m_axi_wdata[107]`` from ``pbc`` read the early model for min analysis
-(the hold path's arrival 28.8 ps earlier than with the late model alone)
-and the late one for max; that session is not part of the flow.
+comparison holds by construction at each output's load. On run
+``ready-cone`` its largest difference is 0.00 ps at SS and TT and -0.28 ps
+at FF, on a kept arc of ``scan_out[11]``. What it shows is that every output
+has its early arc at every corner and that the rest of the file is the late
+model's. ``check-model-early-bad`` shows it failing on the slow late model
+taken as the early one (858 arcs over, largest +40.28 ps on
+``s_axil_awready``). It also shows the generator stopping on block figures
+without the early clock to output, and on early figures moved 100 ps later,
+beyond the late arc by more than the wire. On run ``dr24-rails``, an
+OpenSTA session with a top of one register capturing ``m_axi_wdata[107]``
+from ``pbc`` read the early model for min analysis (the hold path's arrival
+28.8 ps earlier than with the late model alone) and the late one for max.
+That session is not part of the flow.
 
 A model holds only the block's boundary. Inside the block, sign-off read a
-hold slack of +4.0 ps at FF in func and +3.8 ps in shift (estimates) on run
-``dr24-rails``, with the block's own SDC (ideal edges at the clock pins,
+hold slack of +4.0 ps at FF in func and +1.9 ps in shift (estimates) on run
+``ready-cone``, with the block's own SDC (ideal edges at the clock pins,
 through the ``BUFx4_ASAP7_75t_R`` driving cell). A flat analysis of the
 chip, with the chip's own clock edges and slews at the pins, can read those
 internal paths differently; that has not been measured here, so the chip
@@ -610,7 +621,7 @@ resume before it takes records or vertex words again. The
 bench runs each reset alone in mid-traffic with an access in the first
 cycle after it (runs ``core_reset``, ``cfg_reset`` and ``link_reset``), and
 they pass on the final netlist in sign-off's gate-level runs (24 of 24, run
-``dr24-rails``).
+``ready-cone``).
 
 Test
 ----
@@ -628,25 +639,25 @@ Every flip-flop except the four flops of the two reset synchronizers
 inverted output only, so each chain inverts once for every flop, and a chain
 of odd length returns the complement of what was shifted in.
 
-.. list-table:: Scan chains traced on the final database (run ``dr24-rails``)
+.. list-table:: Scan chains traced on the final database (run ``ready-cone``)
    :header-rows: 1
 
    * - chains
      - flops each
      - tree
-   * - 0, 3, 6, 9, 12
+   * - 0, 5, 10
      - 1,790
      - ``core_clk``
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
      - 1,791
      - ``core_clk``
    * - 15
      - 171
      - ``cfg_clk``
 
-That is 27,031 scan flops, and a full load takes 1,791 ``scan_clk`` cycles
+That is 27,033 scan flops, and a full load takes 1,791 ``scan_clk`` cycles
 (17.9 us). ``make check-scan`` shifts random bits through every chain of the
-final netlist and passed on run ``dr24-rails`` (16 of 16 chains).
+final netlist and passed on run ``ready-cone`` (16 of 16 chains).
 
 Memory BIST runs March C- on all 14 macros at once at the core clock. It is
 started over AXI4-Lite by writing 1 to ``BIST_CONTROL`` (offset 0x040) while
@@ -657,17 +668,17 @@ A run takes 2,591 ``core_clk`` cycles (2.43 us). A start at any other time
 is refused and reported. A run overwrites every macro and clears the
 state-valid flag, so a frame init or a resume must follow before binning. The bench's
 ``bist`` run passes on the final netlist in sign-off's gate-level runs (run
-``dr24-rails``).
+``ready-cone``).
 
 Power and IR drop
 -----------------
 
 The peak workload is the sustained binning run of the bench, in which every
 record covers four tiles, the vertex stream runs at full rate and evictions
-fill the rest of the AXI4 write channel. Sign-off measured 75.3 mW on it at
-the typical corner (run ``dr24-rails``), with 57.5 mW internal, 15.8 mW
+fill the rest of the AXI4 write channel. Sign-off measured 75.0 mW on it at
+the typical corner (run ``ready-cone``), with 57.5 mW internal, 15.6 mW
 switching and 2.0 mW leakage power. The 14 macros draw 42.5 mW of it and the
-clock network 15.0 mW.
+clock network 14.8 mW.
 
 The table gives the same activity at each corner, on the hand-off
 parasitics and the kit's macro views. At TT it reads 0.5 mW below sign-off,
@@ -675,7 +686,7 @@ which counts the macros on a view of its own. The macros have a typical
 view only, so their power is the same at every corner, and these figures are
 estimates for that reason.
 
-.. list-table:: Power at the peak workload (mW, run ``dr24-rails``)
+.. list-table:: Power at the peak workload (mW, run ``ready-cone``)
    :header-rows: 1
 
    * - corner
@@ -684,28 +695,29 @@ estimates for that reason.
      - leakage in the total
      - total
    * - SS, 0.63 V, 100 C
-     - 28.0
+     - 27.8
      - 42.1
      - 3.4
-     - 70.2
+     - 69.9
    * - TT, 0.70 V, 25 C
-     - 32.7
+     - 32.4
      - 42.1
      - 2.0
-     - 74.8
+     - 74.5
    * - FF, 0.77 V, 0 C
-     - 43.4
+     - 43.1
      - 42.1
      - 1.9
-     - 85.6
+     - 85.2
 
 The specification's IR limit is 3% static drop on each rail at 1.25 times
 the peak-workload power, and the chip's drop from the bumps outward adds to
 the block's. The block's own drop was taken from ideal sources on its bump
-pads, at 1.25 times sign-off's 75.3 mW (94.1 mW at 0.70 V, run
-``dr24-rails``, floorplan note, section IR drop for the chip top):
+pads, at 1.25 times sign-off's 75.0 mW (93.8 mW at 0.70 V, run
+``ready-cone``, the hand-off's ``pbc_ir.txt``). The floorplan note, section
+IR drop for the chip top, describes the analysis.
 
-.. list-table:: Share of the 3% IR limit (run ``dr24-rails``)
+.. list-table:: Share of the 3% IR limit (run ``ready-cone``)
    :header-rows: 1
 
    * - rail
@@ -713,41 +725,42 @@ pads, at 1.25 times sign-off's 75.3 mW (94.1 mW at 0.70 V, run
      - block, worst at a macro
      - left for the chip
    * - VDD
-     - 15.1 mV, 2.16%
-     - 8.6 mV, 1.22%
-     - 5.9 mV, 0.84%
+     - 20.6 mV, 2.94%
+     - 8.5 mV, 1.22%
+     - 0.4 mV, 0.06%
    * - VSS
-     - 17.9 mV, 2.56%
-     - 8.2 mV, 1.18%
-     - 3.1 mV, 0.44%
+     - 15.7 mV, 2.24%
+     - 8.1 mV, 1.16%
+     - 5.3 mV, 0.76%
 
 The drop from the chip's supply to each bump pad, package and bump included,
-must therefore stay within 3.1 mV on VSS and 5.9 mV on VDD at 1.25 times the
-peak power, with every bump carrying about 11 mA. These figures rest on the
-macros' typical-only Liberty and are estimates. The power at FF is about 14%
-above the typical figure, and no IR analysis has been run at FF.
+must therefore stay within 0.4 mV on VDD and 5.3 mV on VSS at 1.25 times the
+peak power, with every bump carrying about 11 mA. On VDD that leaves the
+chip almost nothing. These figures rest on the macros' typical-only Liberty
+and are estimates. The power at FF is about 14% above the typical figure,
+and no IR analysis has been run at FF.
 
 Open items
 ----------
 
-Run ``dr24-rails`` is signed off by the sign-off command and released as 1.0
-under its release bars (see the README). What stands open on it:
+What stands open on run ``ready-cone``:
 
 - The kept seed-19 workload stream of the coverage build gives 1.973 tile
   updates a cycle against 2.0 (``check-workload-stream``, listed in
   ``tb/pending``), while 40 of 40 seeds of the present bench reach 2.0.
 - Sign-off's DRC runs the deck on a fifth of the die's 608 windows, drawn
-  afresh at each seed. The 29 draws made on this run, sign-off's own among
-  them, covered 460 of the 608 windows with no marker; the other 148, over
-  the macro rows and along the die's edges, have not been run through the
-  deck. The project's own cut check covers the
+  afresh at each seed. On run ``ready-cone`` its own draw covered 122
+  windows, with no marker outside the rules that stock blocks break too. On
+  run ``dr24-rails``, 29 draws covered 460 of the 608 windows with no
+  marker, and the other 148, over the macro rows and along the die's edges,
+  were not run through the deck. The project's own cut check covers the
   whole die for the one rule that the router cannot see (V1.S.2) and finds
   no router V1 under 23 nm.
 - The early timing models take each output's early clock to output at the
   SDC's 5 fF load and the late arc's slope over load; at other loads the
   early arc is an estimate (see Timing model).
-- The block's own IR drop leaves the chip only 3.1 mV on VSS and 5.9 mV on
-  VDD at 1.25 times peak (see Power and IR drop). The grid's V1 along the
+- The block's own IR drop leaves the chip only 0.4 mV on VDD and 5.3 mV on
+  VSS at 1.25 times peak (see Power and IR drop). The grid's V1 along the
   rails was thinned to bring the router's memory down; on one netlist at the
   floorplan that alone cost 0.8 mV on VDD and 1.9 mV on VSS (floorplan note,
   Grid).
@@ -783,5 +796,5 @@ A session that cannot measure stops with a ``FAIL`` line and writes no
 report, and the make target then fails. ``integration-figures-bad`` reads
 ``tests/cases/integration_ideal_clocks.sdc``, whose clocks are ideal, and
 passes only when the clock session stops on it. The figures of run
-``dr24-rails`` above were measured this way, the eight sessions passing on
-a busy machine, and the bad case stopped as it must.
+``ready-cone`` above were measured this way, and the eight sessions passed.
+On the same build the bad case stopped as it must.

@@ -264,7 +264,7 @@ check-model-bad: $(HANDOFF)/pbc_slow.lib $(REPORTS)/block_timing_slow.txt
 	grep "^FAIL" $(LOGS)/check_model_bad.log
 
 # Judged as the early model, the slow corner's late model must fail: its
-# outputs change up to 29 ps later than the block's earliest change. The
+# outputs change tens of picoseconds later than the block's earliest change. The
 # generator must stop on block figures without the early clock to output, and
 # on figures whose early clock to output lies 100 ps after the block's own,
 # beyond the late arc by more than the output's wire.
