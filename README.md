@@ -179,7 +179,7 @@ and, for `make model`, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 0c41c80 passed in 416 s (6.9 minutes) with an empty HOME, beside an ECO route, and one of e310e4a in 313 s with nothing beside it |
+| `make ci` | the test command: `.ci/run`, as CI runs it (`make test` beside the flow through global placement with its checks); a clean clone of commit 83d0ae2 passed in 461 s (7.7 minutes) with an empty HOME, beside a sign-off run, and one of e310e4a in 313 s with nothing beside it |
 | `make test` | `signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | the testbench alone |
 | `make model` | the two Murphi models (outside CI; installs nothing) |
