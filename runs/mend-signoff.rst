@@ -165,7 +165,12 @@ on release 1.0's layout).
 Not run
 -------
 
-- ``make signoff``'s own later steps (the sign-off run, hand-off, own checks
-  and release) on this run's build, since its loop was stopped (above). The
-  build equals run ``ready-cone``'s, on which they ran.
+- ``make signoff``'s own hand-off, own checks and release on this run's
+  build, since its loop was stopped (above). The build equals run
+  ``ready-cone``'s, on which they ran. ``make signoff-run`` was started by
+  hand on this run's build after the release (23:30 to 00:41 UTC, ``-j 8``)
+  and gave ``SIGNOFF PASS pbc: 27 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record`` (``lock`` has no locked copy to
+  compare beside that clone), and its ``--record`` left
+  ``runs/signoff.csv`` unchanged.
 - DRC draws beyond sign-off's own 122 windows on run ``ready-cone``'s GDS.

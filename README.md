@@ -23,8 +23,9 @@ folder, and every database it wrote from synthesis to GDS equals run
 `ready-cone`'s (the final DEF and netlist byte for byte, the GDS but for
 its dates, and every stage's database as DEF). The commits since change only the hand-off's
 make rule and early-model generator, the own checks' make target and the
-documents, so this commit builds the same layout. On run `ready-cone`'s
-build:
+documents, so this commit builds the same layout. `make signoff-run` on
+run `mend-signoff`'s own build gave **SIGNOFF PASS** and recorded the same
+figures. On run `ready-cone`'s build:
 
 - `make signoff-run` gave **SIGNOFF PASS** (28 checks passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, and record, which
