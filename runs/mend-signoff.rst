@@ -1,5 +1,5 @@
 mend-signoff: make signoff from a clean checkout, against run ready-cone
-=======================================================================
+========================================================================
 
 Run ``ready-cone`` gave SIGNOFF PASS, but it was built from run
 ``rtl-mend``'s netlist and floorplan with the placement stage of an earlier
@@ -18,12 +18,13 @@ their own make targets.
 Equal builds
 ------------
 
-Two things differ between the two builds and nothing else does. The
-synthesized netlist of ``ready-cone`` came from commit b964d76, whose RTL
+The two builds differ in three things only. The synthesized netlist of ``ready-cone`` came from commit b964d76, whose RTL
 differs from this commit's in line positions only, so its ``src``
 attributes differ. OpenDB also stores the path of each RTL file, and the two
-checkouts lie in different folders. Databases that hold routing or
-parasitics were therefore compared as DEF, written by ``write_def`` from
+checkouts lie in different folders. From the clock tree on, the OpenDB
+files also differ in the order of a few internal hash lists (230 bytes of
+the clock tree's 65.6 MB), which no DEF, netlist or GDS carries. Those
+databases were therefore compared as DEF, written by ``write_def`` from
 each.
 
 .. list-table::
@@ -38,10 +39,8 @@ each.
    * - floorplan and placement
      - OpenDB files, the RTL paths taken out
      - equal
-   * - clock tree, global route, detailed route, ECO repair
-     - DEF
-     - equal
-   * - ECO rounds, swap stage, final database
+   * - clock tree, global and detailed route, both ECO rounds, swap stage,
+       final database
      - DEF
      - equal
    * - SPEF of both ECO rounds
@@ -55,9 +54,8 @@ each.
        zeroed
      - equal
 
-The clock-tree and later OpenDB files also differ in the order of a few
-internal hash lists (230 bytes of the clock tree's 65.6 MB), which no DEF,
-netlist or GDS carries.
+The layout is therefore run ``ready-cone``'s, whose picture is
+``ready-cone.png``.
 
 Stages
 ------
@@ -92,8 +90,9 @@ on run ``ready-cone``'s build; its flow ran on in ``make finish``. At 20:52
 the functional ECO round's router was killed by the kernel when memory ran
 out (32.6 GB, with a CI run of this project started beside it). ``make
 finish`` resumed from that round at 21:14; the round repeats its repair
-step, and the result matched (table above). Synthesis to GDS took 3 h 13 min
-of wall-clock time (18:59 to 20:43 and 21:14 to 22:42 UTC) on a machine shared with the steps below.
+step, and the result matched (table above). Synthesis to GDS took 3 h 13
+min of wall-clock time (18:59 to 20:43 and 21:14 to 22:42 UTC) on a machine
+shared with the steps below.
 
 Steps on run ready-cone's build
 -------------------------------
@@ -106,8 +105,8 @@ Each step ran as its own make target, with the scripts of this commit.
    * - step
      - result
    * - ``make handoff``
-     - first stopped twice, each time on a fault of the hand-off scripts
-       (below); after both mends it built every view
+     - stopped on two faults of the hand-off scripts in turn (below); after
+       both mends it built every view
    * - ``make own-checks``
      - 5 of 6 pass: ``check-physical`` (8 of 8, SLVT 0.25%),
        ``checks-sim`` (16 of 16 chains shifted, 20 of 20 control outputs
@@ -121,7 +120,10 @@ Each step ran as its own make target, with the scripts of this commit.
    * - ``make -f flow/integration.mk integration-figures``
      - 8 of 8 sessions; ``integration-figures-bad`` stops as it must
    * - ``make release``
-     - gave SIGNOFF PASS under the release bars with nothing open (29 checks passed, among them `record`, with 18 of 18 figures within 2% of `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels, faults)
+     - SIGNOFF PASS under the release bars with nothing open in 62 minutes
+       (29 checks passed, among them ``record`` with 18 of 18 figures within
+       2% of ``runs/signoff.csv``; not applicable: frozen, antenna, rebuilt,
+       levels, faults)
 
 ``make handoff`` first stopped at ``pbc_slow_early.lib``. In an empty build
 folder, make chose the timing model's pattern rule for that file, since the
@@ -162,15 +164,21 @@ reads::
 That is within the 3% limit, but it leaves the chip 0.41 mV on VDD (5.9 mV
 on release 1.0's layout).
 
+Sign-off of this run's own build
+--------------------------------
+
+``make signoff-run`` was started by hand on this run's build after the
+release (23:30 to 00:41 UTC, ``-j 8``) and gave::
+
+    SIGNOFF PASS pbc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` has no locked copy to compare beside that clone. Its ``--record``
+left ``runs/signoff.csv`` unchanged.
+
 Not run
 -------
 
 - ``make signoff``'s own hand-off, own checks and release on this run's
-  build, since its loop was stopped (above). The build equals run
-  ``ready-cone``'s, on which they ran. ``make signoff-run`` was started by
-  hand on this run's build after the release (23:30 to 00:41 UTC, ``-j 8``)
-  and gave ``SIGNOFF PASS pbc: 27 passed; not applicable: lock, frozen,
-  antenna, rebuilt, levels, faults, record`` (``lock`` has no locked copy to
-  compare beside that clone), and its ``--record`` left
-  ``runs/signoff.csv`` unchanged.
+  build, since its loop was stopped (above). They ran on run
+  ``ready-cone``'s build, which equals it.
 - DRC draws beyond sign-off's own 122 windows on run ``ready-cone``'s GDS.

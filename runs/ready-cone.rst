@@ -134,5 +134,6 @@ What was not run
 ----------------
 
 The hand-off views (``make handoff``), the own checks on the layout
-(``make own-checks`` and ``make own-checks-bad``) and ``make release`` have
-not run on this build.
+(``make own-checks`` and ``make own-checks-bad``) and ``make release`` were
+not part of this run. They ran later on this build, in run
+``mend-signoff``.

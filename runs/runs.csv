@@ -27,4 +27,4 @@ eco-session,"both ECO rounds on run dr24-rails's routed database, each as repair
 v1-pitch,"floorplan IR analysis with one V1 every 0.27 um along the rails (dr24-rails netlist); not kept",,,,,,"IR at 1.25 times: 1.22% VDD, 1.40% VSS (1.28% and 1.43% at 0.54 um)",v1-pitch.rst
 rtl-mend,"global route of the mended RTL (commit b964d76) with the dr24-rails flow; detailed route stopped",-47.6 at global route (41 endpoints; -132.4 at the clock tree),"-1,169.3",+6.3 at FF,0,,"30,937 placed",rtl-mend.rst
 ready-cone,"full flow of the mended RTL with the W ready cone held at placement (flow of commit 4f1dbf6), GDS and sign-off: SIGNOFF PASS",+6.37 (sign-off; +4.2 at global route),0,+1.89 (sign-off),0,"0 router markers after each route; sign-off drc passes","32,860",ready-cone.rst
-mend-signoff,"make signoff from a clean checkout of 8fb8ae6, flow to GDS: every database equal to ready-cone's; hand-off, own checks and release on ready-cone's build: SIGNOFF PASS under the release bars, check-workload-stream open",as ready-cone (+6.37),0,as ready-cone (+1.89),0,"0 router markers; GDS equal to ready-cone's but for its dates",as ready-cone (32860),mend-signoff.rst
+mend-signoff,"make signoff from a clean checkout of 8fb8ae6, flow to GDS: every database equal to ready-cone's; hand-off, own checks and release on ready-cone's build: SIGNOFF PASS under the release bars, check-workload-stream open",as ready-cone (+6.37),0,as ready-cone (+1.89),0,"0 router markers; GDS equal to ready-cone's but for its dates","as ready-cone (32,860)",mend-signoff.rst

@@ -21,9 +21,9 @@ The layout of this commit is that of run `ready-cone`. Run `mend-signoff`
 ran `make signoff` from a clean checkout of commit 8fb8ae6 in an empty build
 folder, and every database it wrote from synthesis to GDS equals run
 `ready-cone`'s (the final DEF and netlist byte for byte, the GDS but for
-its dates, and every stage's database as DEF). The commits since change only the hand-off's
-make rule and early-model generator, the own checks' make target and the
-documents, so this commit builds the same layout. `make signoff-run` on
+its dates, and every stage's database as DEF). The commits since change
+only the hand-off's make rule and early-model generator, the own checks'
+make target and the documents, so this commit builds the same layout. `make signoff-run` on
 run `mend-signoff`'s own build gave **SIGNOFF PASS** and recorded the same
 figures. On run `ready-cone`'s build:
 
@@ -198,8 +198,8 @@ and, for `make model`, Debian's `rumur`.
 committed files. A full `make signoff` takes about six and a half hours on
 this machine (Status, Open). Detailed routing needs up to 37.6 GB and each
 ECO route 35.8 GB (run `mend-signoff`). A machine of 48 GiB runs them
-without swap, but nothing large can run beside them: an ECO route of run
-`mend-signoff` was killed for memory when a CI run was started beside it.
+without swap, but nothing large can run beside them (a CI run beside an
+ECO route ran the machine out of memory).
 
 ## Documents
 
